@@ -1,0 +1,33 @@
+// Two-port register file macro model
+
+module fakeregfile_128x64 (
+  input  wire        rclk,
+  input  wire        ren_in,
+  input  wire [6:0]  raddr_in,
+  output reg  [63:0] rdata_out,
+  input  wire        wclk,
+  input  wire        wen_in,
+  input  wire [6:0]  waddr_in,
+  input  wire [63:0] wdata_in,
+  input  wire [63:0] wmask_in
+);
+
+  reg [63:0] memory [0:127];
+
+  // Read on the rising rclk edge; the output holds while ren_in is low
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+  // Write the masked bits on the rising wclk edge. A read and a write of one
+  // address at one edge return the old word, because the array is updated
+  // after the read has sampled it. Logic that needs the new word must bypass.
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+endmodule
