@@ -1,0 +1,574 @@
+Kobellite-GPLL Engine Specification
+===================================
+
+Design
+------
+
+The engine recovers the clock of a serial-data record from its edge
+timestamps, as a standard's reference receiver does, and reports the time
+interval error (TIE) of every edge against the recovered clock. For each edge
+a phase detector, a proportional path and a charge-pump integrator update a
+second-order loop. Every width and rounding is fixed below, so the engine and
+the reference model (``model/gpll_model_pkg.sv``) agree bit for bit.
+
+A record is cut into segments of 512 edges. Each segment starts from a loop
+state seeded by a warm-up of W preceding edges whose results are dropped, so
+segments are independent and run in parallel. The engine holds 144 loop
+contexts in eight identical tiles (``gpll_tile``). A tile has two loop lanes,
+and each lane interleaves nine contexts, one edge per cycle. The 16 lanes make
+16 edge updates per cycle, and with W = 128 edges, 512 of every 640 updates
+give a result, which is 12.8 results per cycle at 1.5 GHz.
+
+The top level (``gpll_engine``) holds the tiles and a spine between their two
+rows. The spine contains the feeder, which requests edges and writes them
+into 16 edge buffers, the collector, which reads 8 result buffers and sends
+finished beats east, the AXI4-Lite register block, and the 24 two-port SRAMs.
+
+===================== ===========================================================
+Module                Function
+===================== ===========================================================
+``gpll_engine``       top level, eight tiles, spine logic and SRAMs
+``gpll_tile``         two lanes, sequencer, packer and context register file
+``gpll_lane``         nine-stage loop update (S1 to S8)
+``gpll_regfile``      18 x 96 context register file of scan flops
+``gpll_sequencer``    slot counters, ring state, issue decision, seeding, debug
+``gpll_packer``       result pairing, write skid, drain read, beat notices
+``gpll_feeder``       segment requests, ingress check, staging, edge-buffer writes
+``gpll_collector``    result-buffer reads, collector stages, egress pipe
+``gpll_regblock``     AXI4-Lite registers on ``axi_clk``
+``gpll_axi_clock``    ``axi_clk`` from ``clk`` and ``axi_phase``
+``sram_2p_128x64``    wrapper of the ``fakeregfile_128x64`` macro
+``clock_gate``        wrapper of the kit's ``ICGx*_ASAP7_75t_L`` cells
+===================== ===========================================================
+
+The ports, registers and protocols are specified in the interface document
+(Kobellite-GPLL Engine Interface), and what the chip integration must provide
+is in the integration notes.
+
+Loop arithmetic
+---------------
+
+================================ =================================================================
+Quantity                         Format
+================================ =================================================================
+edge t                           32-bit unsigned, 12 integer and 20 fraction bits, modulo 4096 UI
+recovered phase p                40-bit unsigned, 12 integer and 28 fraction bits, modulo 4096 UI
+integrator i, seed I0            signed 28-bit in units of 2^-28 UI, saturating
+gains kp, ki                     unsigned 16-bit fractions
+shifts sp, si                    unsigned 5-bit, so a gain is k / 2^(16 + s)
+phase error e                    signed 28-bit in units of 2^-28 UI, in [-0.5, 0.5) UI
+UI count n                       12-bit, bits since the previous edge
+UI count to the next edge m      12-bit
+TIE                              signed 24-bit in units of 2^-24 UI, saturating
+bit count                        8-bit, n saturated at 255
+result word                      32-bit, TIE in bits 31 to 8 and the bit count in bits 7 to 0
+================================ =================================================================
+
+For each edge t, with t_next the next edge of the same context's stream, the
+lane computes the following. All sums are modulo 2^40 unless saturated.
+
+.. code-block:: text
+
+   d   = (t << 8) - p
+   n   = ((d + 2^27) >> 28) mod 2^12            rounds half up
+   e   = ((d + 2^27) mod 2^28) - 2^27
+   P   = RNE(kp * e / 2^(16 + sp))
+   dI  = RNE(ki * e / 2^(16 + si))
+   i'  = sat28(i + dI)
+   m   = ((t_next - t + 2^19) mod 2^32) >> 20   0 on a segment's last edge
+   p'  = p + (n << 28) + P + m * i
+   TIE = sat24(RNE(e / 2^4))
+
+RNE divides by a power of two and rounds half to even. sat28 limits to
+[-2^27, 2^27 - 1] and sat24 to [-2^23, 2^23 - 1]. Signed terms are sign
+extended before the 40-bit sum. Note that the frequency term uses the
+integrator from before this edge's update, so that ``m * i`` is formed in
+parallel with the two gain products.
+
+The first edge of a segment is its seed edge. Before the steps above, p is
+set to ``t << 8`` and i to I0, so d, n, e, P and dI are 0, the TIE is 0 and
+the bit count is 0. A seed edge in the warm-up gives no result.
+
+The frequency term is the integrator times the UI count to the next edge.
+This differs from the architecture plan (section Loop arithmetic), which
+added the integrator once per edge. The loop then corrects a frequency offset
+per edge instead of per UI, and with data whose gaps vary (1 and 5 UI
+alternating at 5000 ppm) its TIE alternates by about 0.005 UI where it should
+settle to 0. m is known in the lane because every visit also reads the next
+timestamp (section Next-edge look-ahead).
+
+Segments and warm-up
+--------------------
+
+You set the warm-up W from 0 to 256 edges in steps of 16 and the record length
+L from 1 to 2^18 - 1 segments. Segment s runs on context s mod 144, and a
+context that finishes segment s continues with segment s + 144. Contexts with
+a number of L or more get no work.
+
+========= ======================== ============== ==========================
+Segment   Record edges             Edge counts    Results
+========= ======================== ============== ==========================
+0         0 to 511                 W to W + 511   all 512
+s >= 1    512s - W to 512s + 511   0 to W + 511   counts W to W + 511 (512)
+========= ======================== ============== ==========================
+
+Segment 0 has no warm-up. It starts with its edge count at W, so it still
+gives 512 results and 32 whole beats. Its seed edge is a result edge with TIE
+0, and so is the seed edge of every segment when W is 0.
+
+Contexts and numbering
+----------------------
+
+Context c lives in tile T, lane l and slot k with ``c = 16k + 8l + T``. In the
+tile it is register-file entry ``9l + k``, so lane 0 owns entries 0 to 8 and
+lane 1 entries 9 to 17.
+
+=========== ======= ==================================
+Entry field Bits    Content
+=========== ======= ==================================
+phase       39:0    recovered phase p
+integrator  67:40   integrator i
+edge count  77:68   count of the next edge to process
+segment tag 95:78   segment number s
+=========== ======= ==================================
+
+At record start each tile seeds its 18 entries through the seed port with
+tag c, count ``W`` for context 0 and 0 for the rest, and phase and integrator
+0. For an edge with count n_c and tag s:
+
+* it is the seed edge when n_c equals W for segment 0, or 0 otherwise;
+* it gives a result when n_c >= W;
+* it is the segment's last edge when n_c = W + 511, after which the count
+  returns to 0 and the tag becomes s + 144;
+* it closes a beat when n_c mod 16 = 15.
+
+A beat is 16 consecutive edges of one context's stream, on the ingress and on
+the result side. W is a multiple of 16, so result beats align with edge beats,
+and the result beat index is ``(n_c - W) / 16``, from 0 to 31.
+
+Tile pipeline
+-------------
+
+A lane is a nine-stage loop. A context's entry is read in S0 and written from
+the S8 result register at the edge that starts the context's next S0, so the
+round trip is exactly nine cycles and no bypass is needed. The edge buffer
+has a clocked read (data 218 ps after the edge that samples the address, 240
+ps with the derate for its typical-only view), so its address is issued one
+cycle ahead, in S-1.
+
+====== =========================================================================
+Stage  Work
+====== =========================================================================
+S-1    slot counter (cycle mod 9), issue decision, edge-buffer read address register
+S0     register-file read address register, valid and slot register, SRAM read
+S1     operand register (entry, edge word, hold word), t and t_next by parity,
+       40-bit subtract d, 32-bit difference for m
+S2     n, e and m, Booth recoding of kp and ki
+S3     partial-product trees of kp * e, ki * e and m * i
+S4     final adds of the three products
+S5     shifts by sp and si with round and sticky bits
+S6     rounding increments, i' with saturation, TIE
+S7     p' sum
+S8     result register, write into the entry, result to the packer, drain read
+       of a closing edge
+====== =========================================================================
+
+The sequencer issues a context in S-1 only when all of these hold:
+
+* the edge's word is in the ring, and for an odd edge that is not a
+  segment's last edge, the next word too;
+* the ring word that the result will complete is free, or for a closing edge
+  a tail word is free, counting the packer's skid;
+* a closing edge issues only at its close phase (section Beat schedule).
+
+Otherwise the slot passes as a bubble. The sustained workload has no bubbles.
+
+Register file
+-------------
+
+The context register file has 18 entries of 96 bits built from scan flops,
+one clock gate per entry and no reset, placed as one region between the two
+lanes. Every read port has an address register and returns the entry
+combinationally from it, and every write lands at the next clock edge.
+
+================ ===================================== ==============
+Port             User and timing                       Reaches
+================ ===================================== ==============
+lane read 0, 1   S0 address register to S1 operand     its lane's 9
+                 register, one cycle
+lane write 0, 1  S8 result register to the entry,      its lane's 9
+                 one cycle
+seed write       record-start seeding and debug        all 18
+                 writes, only while the tile is idle
+drain read       packer, issued in S8 of a closing     all 18
+                 edge
+debug read       AXI debug window                      all 18
+================ ===================================== ==============
+
+The drain read is issued in S8 of the closing edge, before that edge's write
+lands, so it returns the closing edge's own tag and count, also at a segment
+change. The beat schedule gives a tile at most one close per cycle, so the
+single drain port is never shared. A seed write and a lane write never meet
+on one entry, because seed and debug writes happen only while the tile is
+idle. The register file gives the lane write priority and an assertion flags
+the case.
+
+Next-edge look-ahead
+--------------------
+
+The frequency term needs t_next, which the lane takes from the edge buffer in
+the same single read per visit. Edge j of a context's stream is stored in
+ring word ``j / 2``, with the even edge in the low half.
+
+* An even edge reads the word that holds it. t is the low half and t_next the
+  high half, which is also kept in the slot's hold register.
+* An odd edge reads the next word. t comes from the hold register and t_next
+  from the low half of that word. A segment's last edge reads no next word,
+  since its m is 0.
+
+Every visit reads one word, so the read port stays at the planned 100 %. A
+word is freed after the even visit that reads it last. Each lane keeps a hold
+register of 9 x 32 bits. The cost against the architecture plan is this hold
+register and the earlier need for the next beat's first word (at the closing
+edge instead of the next beat's first edge), which the ring reserve covers.
+
+Beat schedule
+-------------
+
+A cycle counter starts at record start in the same cycle in every tile. Lane
+slot k is visited in the cycles with ``cycle mod 9 = k``, in both lanes of all
+tiles. Each context has a close phase
+
+.. code-block:: text
+
+   P = 8 * pi + T,   pi = ((T - k) mod 9) + 9 * l
+
+and a closing edge issues only in a cycle with ``cycle mod 144 = P``. Other
+edges issue at their slot whenever their words and room allow. P maps the 144
+contexts one to one onto 0 to 143, with ``P mod 9 = k`` and ``P mod 8 = T``.
+This gives, without any arbitration:
+
+* a tile's closes fall at cycles equal to T modulo 8, so they are at least 8
+  cycles apart and match the tile's egress window;
+* the two lanes of a tile never close in one cycle, so the drain read never
+  collides (an assertion in the packer checks it);
+* in steady state each context closes one beat every 144 cycles, which is 16
+  visits, so the rule adds no bubble.
+
+The schedule also fixes the result-buffer write pattern. Both lanes visit the
+same slot in each cycle, and lane 1's close phase lies 72 cycles (8 visits)
+after lane 0's, so both lanes complete a result word in the same cycle and
+neither does in the next one. The packer's one-word skid writes the second
+word in that next cycle.
+
+The architecture plan spread segment starts by delaying each context's first
+request and expected the beat ends to fall apart. Under egress back-pressure
+or a source pause that spacing is lost, and two closes in one cycle then
+shared the drain read and gave the second beat the next edge's tag. The fixed
+close phases keep the spacing under every stall.
+
+Feeder
+------
+
+The feeder requests one 16-edge beat per cycle on ``seg_req``. In cycle x it
+asks for the context with ``P = (x + D) mod 144``, where D is the request lead,
+so every context is asked once per 144 cycles, a fixed D cycles before its
+close phase. A slot is skipped when the context has no more work in the record
+or its ring has fewer than 16 free edges. The request carries the context and
+the record index of the beat's first edge (``16b`` for beat b of segment 0,
+``512s - W + 16b`` otherwise).
+
+The source returns the beats in request order. The feeder keeps the order of
+its outstanding requests, and an ingress beat whose tag differs from the
+oldest outstanding context sets ERROR.TAG. Inputs are registered at the west
+edge, and the beat is piped east along the spine to its lane's column. There a
+staging register takes seven words while the first word is written, and the
+eight words are written in eight cycles, each announced to the tile on
+``eb_word_valid``. Consecutive requests for one lane are 8 cycles apart in the
+schedule, which matches the staging time. A source that pauses and then
+bursts can bring two beats for one lane closer, so ``edge_in_ready`` is low
+while the next beat's lane is still writing its staging register.
+
+Each slot k has a ring of 28 edges in words ``14k`` to ``14k + 13`` of its
+lane's edge buffer. Words 126 and 127 are unused. The tile reports on
+``eb_room`` whether a slot's ring holds at most 12 unfreed edges, so that a
+beat fits.
+
+Collector
+---------
+
+Each tile's result buffer holds a ring of seven words per entry (words ``7e``
+to ``7e + 6``) and two tail words (126 and 127). Word w of a beat holds
+results 2w (low half) and 2w + 1. Words 0 to 6 go to the entry's ring, and
+word 7 goes to a free tail word. When the last word is written the tile sends
+the entry, the tail used and the beat's tag on ``beat_*``.
+
+The collector has a 512-bit stage per tile beside that tile's result buffer.
+For each notice it reads the tail word first, then words 0 to 6, and reports
+each word on ``rb_free_*`` as it reads it, so the tile may reuse it from the
+next cycle. Finished beats travel east on one 512-bit egress pipe with one
+register per column, to the egress register at the east edge. Egress cycles
+are owned in turn, tile ``x mod 8`` in cycle x, which gives a tile up to 16
+results per 8 cycles, its peak output. The egress beat's tag is the segment
+tag and the beat index.
+
+A tail word is free only from the notice of its read, not from a forecast of
+it. Under egress back-pressure the collector stops reading, the tile's room
+check then holds the next closing edge, and no unread word is overwritten.
+
+Memories
+--------
+
+All 24 SRAMs are ``fakeregfile_128x64`` macros (one read and one write port,
+8.36 x 33.6 um) behind the wrapper ``sram_2p_128x64``. Both clock pins take
+``clk`` and the write mask is tied high.
+
+============== ===== =============== ============== ==================
+Buffer         Count Writer          Reader         Use of 128 words
+============== ===== =============== ============== ==================
+edge buffer    16    feeder          its lane       9 rings of 14, 2 spare
+result buffer  8     its tile        collector      18 rings of 7, 2 tails
+============== ===== =============== ============== ==================
+
+The kit's Verilog model of the macro has the wrong ports, so the project
+models the macro from its Liberty and LEF pins (``sim/fakeregfile_128x64.v``).
+Its Liberty is a single typical view, so sign-off derates it by 10 % and every
+figure that depends on it is an estimate. Each SRAM counts 5 mW in the IR
+analysis.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 1.5 GHz (666.7 ps) in functional mode and at 200 MHz in scan
+shift. ``axi_clk`` runs at 750 MHz and is made by a clock gate on ``clk``
+whose enable is a phase detector on the input ``axi_phase``. Two clk
+registers sample ``axi_phase``, and the gate passes the core edge after the
+edge that samples it high following a low sample. You drive ``axi_phase`` from
+the AXI master's divided clock, so the engine's ``axi_clk`` rises on the same
+core edges as the master's clock. In shift mode ``scan_en`` holds the gate
+open, and while ``rst_n`` is asserted the gate is open too, so that the
+register block takes the reset.
+
+The architecture plan derived ``axi_clk`` from a toggle register released by
+``rst_n`` and required the master's divider to be released by the same
+reset. Two such dividers can differ by a core cycle, which leaves 66 ps of
+the 733 ps that sign-off assumes for the AXI ports. With ``axi_phase`` the
+boundary carries the master's own phase.
+
+Both resets are synchronous and active low.
+
+=================== =========== ============== ===========================================
+Reset               Clock       Minimum length Clears
+=================== =========== ============== ===========================================
+``rst_n``           ``clk``     16 cycles      the whole engine, register block included
+``s_axi_aresetn``   ``axi_clk`` 4 cycles       the register block's AXI side and its
+                                               configuration
+=================== =========== ============== ===========================================
+
+``rst_n`` is registered twice at the top and again in each tile. While it is
+asserted every ready and valid output is low. ``s_axi_aresetn`` is registered
+where it enters the register block. The engine keeps running through it on
+the configuration that it captured at START. The interface document gives
+what each reset does alone and with the other.
+
+Floorplan
+---------
+
+The top is a rectangle of about 2:1. Tiles 0 to 3 form the north row and tiles
+4 to 7 the south row, mirrored about the x axis, so that every tile's pin edge
+faces the spine. Channels between tiles are 10 um at most.
+
+========================= ========================================================
+Edge                      Pins
+========================= ========================================================
+west, within the spine    ``clk``, ``rst_n``, ``edge_in_*``, ``seg_req_*``
+east, within the spine    ``result_out_*``
+south, middle             ``s_axi_*``, ``s_axi_aresetn``, ``axi_phase``, ``scan_*``
+========================= ========================================================
+
+The spine runs west to east in the order of the data. Every SRAM signal pin is
+on M4 along one 33.6 um edge, and M1 to M4 are blocked over the macro, so the
+macros stand unrotated (R0 or MY) with the long side north to south. At each
+tile column the six SRAMs of the two tiles (four edge buffers and two result
+buffers) stand in three pairs whose pin edges face each other across a
+channel. The channel holds that pair's staging registers or collector stage
+and the routes to the tile pins. The ingress and egress pipes run over the
+macros on the upper layers, the egress register sits at the east end, and the
+register block in the middle, reached by the AXI wires through the middle
+channel of the south row.
+
+Inside a tile, lane 0 lies on the west half and lane 1 on the east half, with
+the register file between them. The sequencer and packer lie along the spine
+edge in the middle. The edge-buffer pins of each lane lie under that lane and
+the result-buffer pins under the middle.
+
+Power grid and IR budget
+------------------------
+
+Tiles route and build their grid on M1 to M6, with supply pins on M6. The top
+routes on M1 to M7 and carries power on M8 and M9, with via stacks through M7
+to the tile pins and to the spine's own M1 to M6 grid. The static IR limit of
+3 % per rail is shared out as 1.0 % for the tile and 2.0 % for the top,
+because their drops add. The top takes the larger share because its current
+comes from the bumps across the whole die and includes the 120 mW of the 24
+SRAMs in the spine. A tile draws only its own current from M6 pins that lie
+under the top's straps. The project's own check adds the two measured drops.
+
+Test and scan
+-------------
+
+Every flop is a scan flop. ASAP7's SDFH flops have only QN and no
+asynchronous reset, so the chains invert and every reset is synchronous. A
+tile has eight chains and the top sixteen, made of the top's own flops and the
+tile chains joined in series and balanced within 10 %. The scan ports stand
+in the RTL, tied off, and the chains are stitched by location after the first
+global placement. Every clock gate's test enable is ``scan_en``. A functional
+run after scan starts with ``rst_n``.
+
+Timing budgets
+--------------
+
+Targets hold at SS (0.63 V, 100 C) for setup and hold and at FF for hold, with
+20 ps setup and 8 ps hold uncertainty and 5 % OCV on cells and nets.
+
+================ ====== =========== ============ ===========
+Ports            Mode   Input delay Output delay Clock
+================ ====== =========== ============ ===========
+``edge_in_*``    func   330 ps      300 ps       ``clk``
+``seg_req_*``    func   330 ps      300 ps       ``clk``
+``result_out_*`` func   330 ps      300 ps       ``clk``
+``s_axi_*``      func   600 ps      600 ps       ``axi_clk``
+all others       func   330 ps      300 ps       ``clk``
+all              shift  1.0 ns      1.0 ns       ``clk`` at 5 ns
+================ ====== =========== ============ ===========
+
+Budgets count from the mean clock arrival at the port registers, so insertion
+delay is not spent from them, and sign-off holds every port register within 30
+ps of that mean. Every port is driven by ``BUFx4_ASAP7_75t_L`` and loaded with
+4 fF.
+
+Tile ports are registered at the tile edge. A register-to-register path
+across the edge gives the tile 40 % of the period and the spine 60 %, so a
+register port has 400 ps outside and 266.7 ps inside. On the SRAM paths the
+macro's derated 240 ps read and 55 ps setup come off the cycle first and the
+rest is split the same way.
+
+================================== ============== ===========
+Tile path                          Outside delay  Inside time
+================================== ============== ===========
+register input or output           400 ps         266.7 ps
+``eb_rdata`` (SRAM read data)      496 ps         170.7 ps
+``eb_raddr``, ``rb_w*`` to SRAM    422 ps         244.7 ps
+================================== ============== ===========
+
+Sizes and margins
+-----------------
+
+Ring reserve
+~~~~~~~~~~~~
+
+A context consumes one edge every 9 cycles. Its ring holds 28 edges (14
+words), and a request needs 16 free edges (8 words), so the request for the
+next beat can be made once words 0 and 1 of the current beat are freed, after
+its edge 2. Edge 3 is then in the hold register, and the context runs through
+edges 3 to 14 before its closing edge 15 needs the next beat's first word.
+That reserve is 13 visits, or 117 cycles.
+
+It must cover the time from a free word to the request (f), the source's round
+trip from the request handshake to ``edge_in_valid`` (R), and the feeder's
+latency from the ingress pins to a word that the issue decision sees (F).
+The request lead D is chosen with ``R + F <= D <= 117 - f``.
+
+========================================= ============= ============
+Term                                      Cycles        Source
+========================================= ============= ============
+reserve                                   117           derived above
+source round trip R                       90 at most    specification's bound
+feeder latency F                          about 12      estimate
+free notice to room flag f                about 2       estimate
+margin, 117 - R - F - f                   about 13      estimate
+========================================= ============= ============
+
+Result-buffer words
+~~~~~~~~~~~~~~~~~~~
+
+A beat's words are written over 144 cycles, one every second visit, and read
+only after the beat closes, so all but the last must wait in the buffer. That
+is seven words for each of 18 entries, or 126 words. The eighth word is written
+at the close and read first. A tile's closes are at least 8 cycles apart and
+its tail read follows its notice at once, so two tail words suffice, which
+fills the 128 words exactly. The ring word 0 of the next beat is written 18
+cycles after the close plus the pipeline, by which time the collector has read
+it.
+
+Cell counts and areas
+~~~~~~~~~~~~~~~~~~~~~
+
+All figures here are estimates until the first synthesis is recorded. The
+scan flop SDFHx1 is 1.35 x 0.27 um (0.3645 um2), and the average of the other
+cells is taken as 0.08 um2.
+
+=========================== ======= ======= ========= ==========
+Level                       Cells   Flops   Cell area At 72 %
+=========================== ======= ======= ========= ==========
+``gpll_tile``               38,000  7,600   5,200 um2 7,200 um2
+``gpll_engine`` own logic   28,000  17,500  7,200 um2 (spine)
+=========================== ======= ======= ========= ==========
+
+The tile's flops are the register file (1,728), two lanes of about 2,000
+(pipeline registers and a 288-bit hold register each), the packer (about 800,
+with 18 x 32 holding registers) and the sequencer, configuration and debug
+registers (about 1,100). The top's are the feeder staging (16 x 448), the
+collector stages (8 x 512), the ingress and egress pipes (about 4,700) and the
+register block and control (about 1,500).
+
+A tile of 7,200 um2 is about 95 x 76 um. Four tiles and three 10 um channels
+give a die width of 4 x 95 + 3 x 10 + 10 = 420 um, and two tile rows and a
+55 um spine give a height of 2 x 76 + 55 + 10 = 217 um, an aspect ratio of
+1.94. The spine of 420 x 55 um less the 24 SRAMs leaves about 16,400 um2 for
+the top's 7,200 um2 of cells, which is 44 % before macro halos.
+
+SRAM area
+~~~~~~~~~
+
+Each macro is 8.36 x 33.6 um = 280.9 um2, so the 24 macros take 6,742 um2.
+A tile column of 105 um holds three facing pairs of 2 x 8.36 um each, which
+leaves about 18 um for each pair's channel.
+
+Pins against the tile edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With two lanes a tile has 580 signal pins: 172 for the edge buffers, 72 for
+the result-buffer write, 38 for beat and free notices, 200 for debug access,
+75 for configuration, 17 for scan and 6 for clock, reset, strap and start.
+Along a 95 um edge that is 6.1 pins per um. M5 (48 nm pitch) at every second
+track gives 10.4 pins per um and M3 (36 nm) at every third track 9.3, so one
+layer fills 59 % of the edge and two layers leave room to keep each group
+under its lane or the middle.
+
+At the top, the west edge carries 561 pins (``clk``, ``rst_n``, 522 of
+ingress and 37 of requests) within the spine's 55 um. M4 at every second
+track gives 573 places and M6 at every second track 430, so the pins fill 56
+% of the two layers. The east edge carries 537 egress pins alike.
+
+Changes against the architecture plan
+-------------------------------------
+
+==================================== ====================================================
+Change                               Reason
+==================================== ====================================================
+frequency term ``m * i``             the plan's per-edge term leaves a TIE that
+                                     alternates by about 0.005 UI when gaps vary
+next-edge look-ahead                 gives m without a second read or a tenth stage
+fixed beat schedule (close phases)   keeps a tile's closes 8 cycles apart and the drain
+                                     read unshared under every stall
+tail word freed by its read notice   a forecast of the read let a stalled tile
+                                     overwrite an unread tail word
+``axi_phase`` input                  the AXI port had neither its clock nor its
+                                     phase at the boundary
+source drops requests on ``rst_n``   beats of the old record could answer the new
+                                     record's requests; ERROR.TAG flags a stray beat
+==================================== ====================================================
+
+Each change has a row in the design review (Kobellite-GPLL Design Review) with
+the failing case that it prevents.
