@@ -1,7 +1,7 @@
 # Synthesis script
 
 # Read the run's settings
-array set setting {blackbox {} keep {} resets {} sdc_dir {} lefs {} threads 1}
+array set setting {blackbox {} keep {} resets {} sdc_dir {} lefs {} threads 1 effort high}
 array set setting $argv
 foreach key {top out sdc files libs} {
     if {![info exists setting($key)]} {
@@ -54,6 +54,12 @@ if {$setting(sdc_dir) ne ""} {
     read_sdc $setting(sdc)
 }
 
+# Count port budgets from the registers' clock edge
+# The constraints measure port delays from the mean clock arrival after the
+# tree, so a zero network latency keeps synthesis from charging the tree's
+# depth to every output.
+set_clock_latency 0 [all_clocks]
+
 # Keep the clock gates that the wrapper places
 set gates [get_cells -quiet -hierarchical *u_icg]
 puts "synth: keeping [llength $gates] clock gates"
@@ -62,7 +68,7 @@ if {[llength $gates]} {
 }
 
 # Build
-synthesize -stages $setting(out)/stages
+synthesize -effort $setting(effort) -stages $setting(out)/stages
 
 # Write the netlist and reports
 write_netlist -flat -paths $setting(out)/netlist.v

@@ -7,7 +7,7 @@ SYNTHESIZE = gatesyn
 # Synthesize one level from its sources and functional constraints
 build/%/synth/netlist.v: build/%/synth/inputs.sha
 	@echo "synth: $* from $(words $($*_RTL)) sources"
-	$(SYNTHESIZE) --run-record build/$*/synth/run.json tools/synth.tcl \
+	@$(SYNTHESIZE) --run-record build/$*/synth/run.json tools/synth.tcl \
 	  top $* out build/$*/synth threads $(SYNTH_THREADS) \
 	  sdc $($*_SDC) sdc_dir $(SIGNOFF_HOME) \
 	  files "$($*_RTL)" keep "$($*_UNITS)" blackbox "$($*_BLACKBOX)" resets "$($*_RESETS)" \
