@@ -149,29 +149,36 @@ and the result beat index is ``(n_c - W) / 16``, from 0 to 31.
 Tile pipeline
 -------------
 
-A lane is a nine-stage loop. A context's entry is read in S0 and written from
-the S8 result register at the edge that starts the context's next S0, so the
-round trip is exactly nine cycles and no bypass is needed. The edge buffer
-has a clocked read (data 218 ps after the edge that samples the address, 240
-ps with the derate for its typical-only view), so its address is issued one
-cycle ahead, in S-1.
+A lane is a nine-stage loop. Each stage below is named after the register
+that holds its operands. A context's entry is read in S0 and written at the
+end of S8, at the edge that starts the same context's next S0, so the round
+trip is exactly nine cycles and no bypass is needed. The edge buffer has a
+clocked read (data 218 ps after the edge that samples the address, 240 ps with
+the derate for its typical-only view), so its address register leads the
+register file's by one cycle.
 
-====== =========================================================================
-Stage  Work
-====== =========================================================================
-S-1    slot counter (cycle mod 9), issue decision, edge-buffer read address register
-S0     register-file read address register, valid and slot register, SRAM read
-S1     operand register (entry, edge word, hold word), t and t_next by parity,
-       40-bit subtract d, 32-bit difference for m
-S2     n, e and m, Booth recoding of kp and ki
-S3     partial-product trees of kp * e, ki * e and m * i
-S4     final adds of the three products
-S5     shifts by sp and si with round and sticky bits
-S6     rounding increments, i' with saturation, TIE
-S7     p' sum
-S8     result register, write into the entry, result to the packer, drain read
-       of a closing edge
-====== =========================================================================
+======= ================================== ==================================================
+Stage   Register at its start              Work
+======= ================================== ==================================================
+issue   slot counter (cycle mod 9)         issue decision in the sequencer
+S-1     edge-buffer read address           the SRAM samples the address
+S0      register-file read address,        register-file read, SRAM read data
+        valid and slot
+S1      operand register (entry, edge      t and t_next by parity, d, the gap for m,
+        word)                              seed and last flags
+S2      d, m, integrator, edge             n, e, TIE and bit count, trees of kp * e and
+                                           ki * e, tree of m * i + t * 2^8 - e
+S3      carry-save products                final adds of the three products, sticky bits
+S4      products                           shifts by sp and si, rounding
+S5      rounded P and dI                   i' with saturation
+S6      sums                               p' (adds the rounded P)
+S7      next state                         count, tag (+144 after the last edge), result place
+S8      result register                    write into the entry, result to the packer,
+                                           drain read of a closing edge
+======= ================================== ==================================================
+
+The tree of S2 uses ``t * 2^8 - e``, which equals ``p + (n << 28)`` modulo
+2^40, so the UI count never waits for its rounding before the phase sum starts.
 
 The sequencer issues a context in S-1 only when all of these hold:
 
