@@ -1,0 +1,442 @@
+// Loop lane datapath
+
+module gpll_lane (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic [4:0]  cfg_warmup,
+  input  logic [15:0] cfg_kp,
+  input  logic [4:0]  cfg_sp,
+  input  logic [15:0] cfg_ki,
+  input  logic [4:0]  cfg_si,
+  input  logic [27:0] cfg_i0,
+
+  input  logic        op_valid,
+  input  logic [3:0]  op_slot,
+  input  logic [95:0] rf_rdata,
+  input  logic [63:0] eb_rdata,
+
+  output logic        wb_valid,
+  output logic [3:0]  wb_slot,
+  output logic [95:0] wb_data,
+
+  output logic        res_valid,
+  output logic [3:0]  res_slot,
+  output logic [3:0]  res_pos,
+  output logic [31:0] res_word
+);
+
+  localparam int SLOTS = 9;
+  localparam logic [17:0] TAG_STEP = 18'd144;
+
+  logic [9:0]  warmup_edges;
+  logic [9:0]  last_count;
+
+  assign warmup_edges = {1'b0, cfg_warmup, 4'b0000};
+  assign last_count = warmup_edges + 10'd511;
+
+  // ---------------------------------------------------------------- S1 operand register
+  logic        s1_valid;
+  logic [3:0]  s1_slot;
+  logic [95:0] s1_entry;
+  logic [63:0] s1_word;
+  logic [31:0] s1_hold;
+
+  logic [31:0] hold [SLOTS];
+  logic [31:0] hold_read;
+
+  // Read the slot's held odd edge
+  always_comb begin
+    hold_read = '0;
+    for (int k = 0; k < SLOTS; k++)
+      hold_read = hold_read | ({32{op_slot == 4'(k)}} & hold[k]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      s1_valid <= 1'b0;
+    else
+      s1_valid <= op_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    s1_slot <= op_slot;
+    s1_entry <= rf_rdata;
+    s1_word <= eb_rdata;
+    s1_hold <= hold_read;
+  end
+
+  // ---------------------------------------------------------------- S1: flags, d, m
+  logic [39:0] s1_phase;
+  logic [27:0] s1_integ;
+  logic [9:0]  s1_count;
+  logic [17:0] s1_tag;
+  logic [9:0]  seed_count;
+  logic        s1_seed;
+  logic        s1_last;
+  logic        s1_even;
+  logic [31:0] s1_edge;
+  logic [31:0] s1_edge_next;
+  logic [39:0] s1_diff;
+  logic [11:0] s1_gap_ui;
+
+  assign s1_phase = s1_entry[39:0];
+  assign s1_integ = s1_entry[67:40];
+  assign s1_count = s1_entry[77:68];
+  assign s1_tag = s1_entry[95:78];
+
+  // Decode seed and last edges
+  assign seed_count = (s1_tag == '0) ? warmup_edges : 10'd0;
+  assign s1_seed = s1_count == seed_count;
+  assign s1_last = s1_count == last_count;
+
+  // Pick t and t_next by visit parity
+  assign s1_even = ~s1_count[0];
+  assign s1_edge = s1_even ? s1_word[31:0] : s1_hold;
+  assign s1_edge_next = s1_even ? s1_word[63:32] : s1_word[31:0];
+
+  // Keep the odd edge of an even visit for the next visit
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < SLOTS; k++)
+      if (s1_valid && s1_even && s1_slot == 4'(k))
+        hold[k] <= s1_word[63:32];
+  end
+
+  // Subtract the phase and measure the gap to the next edge
+  assign s1_diff = {s1_edge, 8'h00} - s1_phase;
+  assign s1_gap_ui = 12'((s1_edge_next - s1_edge + 32'h0008_0000) >> 20);
+
+  logic        s2_valid;
+  logic [3:0]  s2_slot;
+  logic [9:0]  s2_count;
+  logic [17:0] s2_tag;
+  logic [31:0] s2_edge;
+  logic [39:0] s2_diff;
+  logic [11:0] s2_gap_ui;
+  logic [27:0] s2_integ;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      s2_valid <= 1'b0;
+    else
+      s2_valid <= s1_valid;
+  end
+
+  // A seed edge replaces the state, so d is zero and the integrator is I0
+  always_ff @(posedge clk) begin
+    s2_slot <= s1_slot;
+    s2_count <= s1_count;
+    s2_tag <= s1_tag;
+    s2_edge <= s1_edge;
+    s2_diff <= s1_seed ? 40'd0 : s1_diff;
+    s2_gap_ui <= s1_last ? 12'd0 : s1_gap_ui;
+    s2_integ <= s1_seed ? cfg_i0 : s1_integ;
+  end
+
+  // ---------------------------------------------------------------- S2: n, e, product trees
+  logic [27:0] s2_error;
+  logic [11:0] s2_ui;
+  logic [7:0]  s2_bitcount;
+  logic [23:0] s2_tie_floor;
+  logic        s2_tie_up;
+  logic [23:0] s2_tie;
+  logic [43:0] prop_sum;
+  logic [43:0] prop_carry;
+  logic [43:0] integ_sum;
+  logic [43:0] integ_carry;
+  logic [39:0] base_sum;
+  logic [39:0] base_carry;
+  logic [79:0] base_addend;
+
+  assign s2_error = s2_diff[27:0];
+
+  // Round the UI count half up and saturate the bit count
+  assign s2_ui = s2_diff[39:28] + 12'(s2_diff[27]);
+  assign s2_bitcount = (s2_ui > 12'd255) ? 8'd255 : s2_ui[7:0];
+
+  // Round e / 16 to even; only the largest value can overflow
+  assign s2_tie_floor = s2_error[27:4];
+  assign s2_tie_up = s2_error[3] & ((|s2_error[2:0]) | s2_error[4]) & (s2_tie_floor != 24'h7f_ffff);
+  assign s2_tie = s2_tie_floor + 24'(s2_tie_up);
+
+  // Form kp * e and ki * e in carry-save form
+  gpll_lane_mult #(
+    .MULTIPLIER_WIDTH(16),
+    .MULTIPLICAND_WIDTH(28),
+    .PRODUCT_WIDTH(44),
+    .ADDENDS(0)
+  ) u_prop_mult (
+    .multiplier(cfg_kp),
+    .multiplicand(s2_error),
+    .addend(44'd0),
+    .sum(prop_sum),
+    .carry(prop_carry)
+  );
+
+  gpll_lane_mult #(
+    .MULTIPLIER_WIDTH(16),
+    .MULTIPLICAND_WIDTH(28),
+    .PRODUCT_WIDTH(44),
+    .ADDENDS(0)
+  ) u_integ_mult (
+    .multiplier(cfg_ki),
+    .multiplicand(s2_error),
+    .addend(44'd0),
+    .sum(integ_sum),
+    .carry(integ_carry)
+  );
+
+  // Form t * 2^8 - e + m * i, which equals p + n * 2^28 + m * i; the -1 of ~e sits in bit 0
+  assign base_addend = {{s2_edge, 8'h01}, {{12{~s2_error[27]}}, ~s2_error}};
+
+  gpll_lane_mult #(
+    .MULTIPLIER_WIDTH(12),
+    .MULTIPLICAND_WIDTH(28),
+    .PRODUCT_WIDTH(40),
+    .ADDENDS(2)
+  ) u_base_mult (
+    .multiplier(s2_gap_ui),
+    .multiplicand(s2_integ),
+    .addend(base_addend),
+    .sum(base_sum),
+    .carry(base_carry)
+  );
+
+  logic        s3_valid;
+  logic [3:0]  s3_slot;
+  logic [9:0]  s3_count;
+  logic [17:0] s3_tag;
+  logic [31:0] s3_word;
+  logic [27:0] s3_integ;
+  logic [43:0] s3_prop_sum;
+  logic [43:0] s3_prop_carry;
+  logic [43:0] s3_integ_sum;
+  logic [43:0] s3_integ_carry;
+  logic [39:0] s3_base_sum;
+  logic [39:0] s3_base_carry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      s3_valid <= 1'b0;
+    else
+      s3_valid <= s2_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    s3_slot <= s2_slot;
+    s3_count <= s2_count;
+    s3_tag <= s2_tag;
+    s3_word <= {s2_tie, s2_bitcount};
+    s3_integ <= s2_integ;
+    s3_prop_sum <= prop_sum;
+    s3_prop_carry <= prop_carry;
+    s3_integ_sum <= integ_sum;
+    s3_integ_carry <= integ_carry;
+    s3_base_sum <= base_sum;
+    s3_base_carry <= base_carry;
+  end
+
+  // ---------------------------------------------------------------- S3: final product adds
+  logic [43:0] s3_prop;
+  logic [43:0] s3_integ_step;
+  logic [39:0] s3_base;
+
+  assign s3_prop = s3_prop_sum + s3_prop_carry;
+  assign s3_integ_step = s3_integ_sum + s3_integ_carry;
+  assign s3_base = s3_base_sum + s3_base_carry;
+
+  logic        s4_valid;
+  logic [3:0]  s4_slot;
+  logic [9:0]  s4_count;
+  logic [17:0] s4_tag;
+  logic [31:0] s4_word;
+  logic [27:0] s4_integ;
+  logic [28:0] s4_prop_high;
+  logic        s4_prop_sticky;
+  logic [28:0] s4_integ_high;
+  logic        s4_integ_sticky;
+  logic [39:0] s4_base;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      s4_valid <= 1'b0;
+    else
+      s4_valid <= s3_valid;
+  end
+
+  // Keep the low 15 product bits only as a sticky bit
+  always_ff @(posedge clk) begin
+    s4_slot <= s3_slot;
+    s4_count <= s3_count;
+    s4_tag <= s3_tag;
+    s4_word <= s3_word;
+    s4_integ <= s3_integ;
+    s4_prop_high <= s3_prop[43:15];
+    s4_prop_sticky <= |s3_prop[14:0];
+    s4_integ_high <= s3_integ_step[43:15];
+    s4_integ_sticky <= |s3_integ_step[14:0];
+    s4_base <= s3_base;
+  end
+
+  // ---------------------------------------------------------------- S4: shifts and rounding
+  logic [27:0] prop_quotient;
+  logic        prop_increment;
+  logic [27:0] integ_quotient;
+  logic        integ_increment;
+
+  gpll_lane_round u_prop_round (
+    .product_high(s4_prop_high),
+    .product_sticky(s4_prop_sticky),
+    .shift(cfg_sp),
+    .quotient(prop_quotient),
+    .increment(prop_increment)
+  );
+
+  gpll_lane_round u_integ_round (
+    .product_high(s4_integ_high),
+    .product_sticky(s4_integ_sticky),
+    .shift(cfg_si),
+    .quotient(integ_quotient),
+    .increment(integ_increment)
+  );
+
+  logic        s5_valid;
+  logic [3:0]  s5_slot;
+  logic [9:0]  s5_count;
+  logic [17:0] s5_tag;
+  logic [31:0] s5_word;
+  logic [27:0] s5_integ;
+  logic [27:0] s5_prop_quotient;
+  logic        s5_prop_increment;
+  logic [27:0] s5_integ_quotient;
+  logic        s5_integ_increment;
+  logic [39:0] s5_base;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      s5_valid <= 1'b0;
+    else
+      s5_valid <= s4_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    s5_slot <= s4_slot;
+    s5_count <= s4_count;
+    s5_tag <= s4_tag;
+    s5_word <= s4_word;
+    s5_integ <= s4_integ;
+    s5_prop_quotient <= prop_quotient;
+    s5_prop_increment <= prop_increment;
+    s5_integ_quotient <= integ_quotient;
+    s5_integ_increment <= integ_increment;
+    s5_base <= s4_base;
+  end
+
+  // ---------------------------------------------------------------- S5: integrator update
+  logic [28:0] s5_integ_total;
+  logic [27:0] s5_integ_next;
+
+  // Add the rounded step; the rounding increment is the carry in
+  assign s5_integ_total = {s5_integ[27], s5_integ} + {s5_integ_quotient[27], s5_integ_quotient}
+                        + 29'(s5_integ_increment);
+
+  // Saturate to 28 bits
+  always_comb begin
+    s5_integ_next = s5_integ_total[27:0];
+    if (s5_integ_total[28] != s5_integ_total[27])
+      s5_integ_next = s5_integ_total[28] ? 28'h800_0000 : 28'h7ff_ffff;
+  end
+
+  logic        s6_valid;
+  logic [3:0]  s6_slot;
+  logic [9:0]  s6_count;
+  logic [17:0] s6_tag;
+  logic [31:0] s6_word;
+  logic [27:0] s6_integ;
+  logic [27:0] s6_prop_quotient;
+  logic        s6_prop_increment;
+  logic [39:0] s6_base;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      s6_valid <= 1'b0;
+    else
+      s6_valid <= s5_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    s6_slot <= s5_slot;
+    s6_count <= s5_count;
+    s6_tag <= s5_tag;
+    s6_word <= s5_word;
+    s6_integ <= s5_integ_next;
+    s6_prop_quotient <= s5_prop_quotient;
+    s6_prop_increment <= s5_prop_increment;
+    s6_base <= s5_base;
+  end
+
+  // ---------------------------------------------------------------- S6: phase update
+  logic [39:0] s6_phase_next;
+
+  // Add the rounded proportional term; its increment is the carry in
+  assign s6_phase_next = s6_base + {{12{s6_prop_quotient[27]}}, s6_prop_quotient} + 40'(s6_prop_increment);
+
+  logic        s7_valid;
+  logic [3:0]  s7_slot;
+  logic [9:0]  s7_count;
+  logic [17:0] s7_tag;
+  logic [31:0] s7_word;
+  logic [27:0] s7_integ;
+  logic [39:0] s7_phase;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      s7_valid <= 1'b0;
+    else
+      s7_valid <= s6_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    s7_slot <= s6_slot;
+    s7_count <= s6_count;
+    s7_tag <= s6_tag;
+    s7_word <= s6_word;
+    s7_integ <= s6_integ;
+    s7_phase <= s6_phase_next;
+  end
+
+  // ---------------------------------------------------------------- S7: count, tag, result place
+  logic        s7_last;
+  logic        s7_result;
+  logic [9:0]  s7_count_next;
+  logic [17:0] s7_tag_next;
+
+  assign s7_last = s7_count == last_count;
+  assign s7_result = s7_count >= warmup_edges;
+
+  // Move to the segment 144 ahead after the last edge
+  assign s7_count_next = s7_last ? 10'd0 : s7_count + 10'd1;
+  assign s7_tag_next = s7_last ? s7_tag + TAG_STEP : s7_tag;
+
+  // ---------------------------------------------------------------- S8 result register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_valid <= 1'b0;
+      res_valid <= 1'b0;
+    end else begin
+      wb_valid <= s7_valid;
+      res_valid <= s7_valid & s7_result;
+    end
+  end
+
+  // The warm-up is a whole number of beats, so the place in the beat is count % 16
+  always_ff @(posedge clk) begin
+    wb_slot <= s7_slot;
+    wb_data <= {s7_tag_next, s7_count_next, s7_integ, s7_phase};
+    res_pos <= s7_count[3:0];
+    res_word <= s7_word;
+  end
+
+  assign res_slot = wb_slot;
+
+endmodule
