@@ -1,0 +1,490 @@
+#!/usr/bin/env python3
+"""Cycle model of the engine's beat schedule"""
+
+import argparse
+import collections
+import sys
+
+# Geometry
+TILES = 8
+LANES = 2
+SLOTS = 9
+CONTEXTS = TILES * LANES * SLOTS
+ROUND = 144
+BEAT_EDGES = 16
+BEAT_WORDS = 8
+EDGE_RING_WORDS = 14
+RESULT_RING_WORDS = 7
+TAILS = 2
+COLUMNS = 4
+SEGMENT_RESULTS = 512
+
+# Tile latencies, counted from the tile's own ports
+TILE_WORD_TO_ISSUE = 2      # eb_word_valid in cycle a, S-1 may use the word in cycle a + 2
+TILE_FREE_TO_ROOM = 2       # an edge word freed by S-1 in cycle v shows in eb_room from v + 2
+TILE_WRITE_TO_ROOM = 2      # a word noticed in cycle a counts in eb_room from a + 2
+TILE_CLOSE_TO_NOTICE = 11   # a beat closed by S-1 in cycle x is noticed in beat_valid in cycle x + 11
+TILE_RBFREE_TO_CHECK = 2    # rb_free_valid in cycle f frees the word for S-1 in cycle f + 2
+TILE_ISSUE_TO_WRITE = 10    # S-1 in cycle x writes the result word in cycle x + 10
+
+# Top latencies
+ROOM_REGISTER = 1           # eb_room is registered at the feeder before the decision
+REQUEST_REGISTER = 1        # a decision in cycle d drives seg_req in cycle d + 1
+WEST_REGISTER = 1           # an accepted beat reaches column 0 one cycle later, then one column a cycle
+REQUEST_QUEUE = 2           # seg_req output register and its skid entry
+INFLIGHT_CLEAR = TILE_WRITE_TO_ROOM + ROOM_REGISTER + 1
+COLLECTOR_PINS = 8          # tail, then ring words 0 to 6, one read a cycle
+EAST_QUEUE = 3              # egress register and two skid entries
+
+
+def close_phase(context):
+    """Phase P of the closing edge of a context's beats within a 144-cycle round."""
+    tile = context % 8
+    lane = (context // 8) % 2
+    slot = context // 16
+    position = (tile - slot) % SLOTS + SLOTS * lane
+    return 8 * position + tile
+
+
+def context_of_phase(phase):
+    tile = phase % 8
+    slot = phase % SLOTS
+    lane = (phase // 8) // SLOTS
+    return 16 * slot + 8 * lane + tile
+
+
+def beats_per_segment(segment, warmup):
+    if segment == 0:
+        return SEGMENT_RESULTS // BEAT_EDGES
+    return (SEGMENT_RESULTS + warmup) // BEAT_EDGES
+
+
+def start_round(context, warmup):
+    """Round of a context's first request: c x (W + 512) x 9 / 144 cycles, rounded to whole rounds."""
+    beats = (SEGMENT_RESULTS + warmup) // BEAT_EDGES
+    return (context * beats + ROUND // 2) // ROUND
+
+
+def column_of(tile):
+    return tile % COLUMNS
+
+
+def request_window(round_trip):
+    """Offsets d - X of a request decision after the close X of the beat before the one in use."""
+    # Room: word 1 of the beat in use is freed by its edge 2, 27 cycles after X.
+    earliest = 27 + TILE_FREE_TO_ROOM + ROOM_REGISTER
+    # Data: word 0 of the requested beat must be usable by the close of the beat in use, at X + 144.
+    worst_column = COLUMNS - 1
+    arrival = REQUEST_REGISTER + round_trip + WEST_REGISTER + worst_column
+    latest = ROUND - arrival - TILE_WORD_TO_ISSUE
+    return earliest, latest
+
+
+class Engine:
+    def __init__(self, warmup, segments, round_trip, request_phase, egress_phase, stall=None):
+        self.warmup = warmup
+        self.segments = segments
+        self.round_trip = round_trip
+        self.request_phase = request_phase
+        self.egress_phase = egress_phase
+        self.stall = stall or (lambda cycle: False)
+        self.events = collections.defaultdict(list)
+
+        # Feeder state
+        self.feed_segment = [c for c in range(CONTEXTS)]
+        self.feed_beat = [0] * CONTEXTS
+        self.inflight = [False] * CONTEXTS
+        self.request_queue = collections.deque()
+        self.expected = collections.deque()
+        self.source = collections.deque()
+        self.lane_accept = [-100] * (TILES * LANES)
+        self.edge_ready = False
+        self.round = 0
+
+        # Views of eb_room: written and freed edge words, at the tile and at the feeder
+        self.room_written = [0] * CONTEXTS
+        self.room_freed = [0] * CONTEXTS
+        self.feed_written = [0] * CONTEXTS
+        self.feed_freed = [0] * CONTEXTS
+
+        # Tile state per context
+        self.words_usable = [0] * CONTEXTS
+        self.segment = [c for c in range(CONTEXTS)]
+        self.count = [warmup if c == 0 else 0 for c in range(CONTEXTS)]
+        self.stream_edge = [0] * CONTEXTS
+        self.active = [c < segments for c in range(CONTEXTS)]
+        self.ring_busy = [[False] * RESULT_RING_WORDS for _ in range(CONTEXTS)]
+        self.tail_busy = [[False] * TAILS for _ in range(TILES)]
+        self.ring_freed_at = [[-ROUND] * RESULT_RING_WORDS for _ in range(CONTEXTS)]
+        self.room_slack = None
+
+        # Collector state per tile
+        self.notices = [collections.deque() for _ in range(TILES)]
+        self.bank_state = [["empty", "empty"] for _ in range(TILES)]
+        self.bank_beat = [[None, None] for _ in range(TILES)]
+        self.fill_bank = [0] * TILES
+        self.send_bank = [0] * TILES
+        self.sequence_end = [-1] * TILES
+
+        # Egress
+        self.pipe = [None] * COLUMNS
+        self.east = collections.deque()
+        self.advance_east = True
+        self.advance = True
+        self.slot = egress_phase
+
+        # Figures
+        self.bubbles = collections.Counter()
+        self.issues = 0
+        self.result_blocks = 0
+        self.collector_waits = 0
+        self.results_at = []
+        self.requests = 0
+        self.request_skips = collections.Counter()
+        self.ready_low = 0
+        self.late_words = 0
+        self.finish_cycle = None
+
+    def at(self, cycle, action):
+        self.events[cycle].append(action)
+
+    # Tile: issue decisions of every lane in S-1
+    def tile_cycle(self, cycle):
+        slot = cycle % SLOTS
+        for tile in range(TILES):
+            for lane in range(LANES):
+                context = 16 * slot + 8 * lane + tile
+                if not self.active[context]:
+                    continue
+                if self.tile_issue(cycle, tile, context):
+                    self.issues += 1
+                else:
+                    self.bubbles[cycle] += 1
+
+    def tile_issue(self, cycle, tile, context):
+        warmup = self.warmup
+        count = self.count[context]
+        segment = self.segment[context]
+        edge = self.stream_edge[context]
+        last = count == warmup + SEGMENT_RESULTS - 1
+        need = edge // 2 + 1
+        if edge % 2 == 1 and not last:
+            need = (edge + 1) // 2 + 1
+        if self.words_usable[context] < need:
+            return False
+        closing = count % BEAT_EDGES == BEAT_EDGES - 1
+        if closing and cycle % ROUND != close_phase(context):
+            return False
+        result = count >= warmup
+        position = (count - warmup) % BEAT_EDGES
+        tail = None
+        if result and position % 2 == 1:
+            word = position // 2
+            if word < RESULT_RING_WORDS:
+                if self.ring_busy[context][word]:
+                    self.result_blocks += 1
+                    return False
+                slack = cycle - self.ring_freed_at[context][word]
+                if self.room_slack is None or slack < self.room_slack:
+                    self.room_slack = slack
+                self.ring_busy[context][word] = True
+            else:
+                free = [t for t in range(TAILS) if not self.tail_busy[tile][t]]
+                if not free:
+                    self.result_blocks += 1
+                    return False
+                tail = free[0]
+                self.tail_busy[tile][tail] = True
+
+        # Free the edge word on its even visit
+        if edge % 2 == 0:
+            self.at(cycle + TILE_FREE_TO_ROOM, lambda c=context: self.room_freed.__setitem__(c, self.room_freed[c] + 1))
+            self.at(cycle + TILE_FREE_TO_ROOM + ROOM_REGISTER,
+                    lambda c=context: self.feed_freed.__setitem__(c, self.feed_freed[c] + 1))
+
+        # Notice a closed result beat
+        if tail is not None:
+            beat = (count - warmup) // BEAT_EDGES
+            notice = (context, tail, segment, beat)
+            self.at(cycle + TILE_CLOSE_TO_NOTICE, lambda t=tile, n=notice: self.notices[t].append(n))
+
+        # Advance the context
+        self.stream_edge[context] = edge + 1
+        if last:
+            self.count[context] = 0
+            self.segment[context] = segment + CONTEXTS
+            if self.segment[context] >= self.segments:
+                self.active[context] = False
+        else:
+            self.count[context] = count + 1
+        return True
+
+    # Feeder: one candidate a cycle, by close phase
+    def feeder_cycle(self, cycle):
+        phase = (cycle + self.request_phase) % ROUND
+        if phase == 0 and cycle > 0:
+            self.round += 1
+        context = context_of_phase(phase)
+        reason = None
+        if self.feed_segment[context] >= self.segments:
+            reason = "done"
+        elif self.round < start_round(context, self.warmup):
+            reason = "start"
+        elif self.inflight[context]:
+            reason = "inflight"
+        elif 2 * (self.feed_written[context] - self.feed_freed[context]) > EDGE_RING_WORDS * 2 - BEAT_EDGES:
+            reason = "room"
+        elif len(self.request_queue) >= REQUEST_QUEUE:
+            reason = "queue"
+        if reason:
+            self.request_skips[reason] += 1
+            return
+        self.requests += 1
+        self.inflight[context] = True
+        self.request_queue.append((context, cycle + REQUEST_REGISTER))
+        self.expected.append(context)
+        beats = beats_per_segment(self.feed_segment[context], self.warmup)
+        self.feed_beat[context] += 1
+        if self.feed_beat[context] == beats:
+            self.feed_beat[context] = 0
+            self.feed_segment[context] += CONTEXTS
+
+    # Source and ingress
+    def ingress_cycle(self, cycle):
+        if self.request_queue and self.request_queue[0][1] <= cycle:
+            context, _ = self.request_queue.popleft()
+            self.source.append((context, cycle + self.round_trip))
+
+        ready = self.edge_ready
+        accepted = False
+        if self.source and self.source[0][1] <= cycle:
+            if ready:
+                context, _ = self.source.popleft()
+                expected = self.expected.popleft()
+                assert expected == context
+                self.accept(cycle, context)
+                accepted = True
+            else:
+                self.ready_low += 1
+
+        # Registered ready for the next cycle
+        head = None
+        if self.expected:
+            head = self.expected[0]
+        lane = None if head is None else head % 16
+        self.edge_ready = head is not None and cycle + 1 - self.lane_accept[lane] >= BEAT_WORDS
+        return accepted
+
+    def accept(self, cycle, context):
+        lane = context % 16
+        tile = context % 8
+        self.lane_accept[lane] = cycle
+        arrival = cycle + WEST_REGISTER + column_of(tile)
+        for word in range(BEAT_WORDS):
+            notice = arrival + word
+            self.at(notice + TILE_WORD_TO_ISSUE,
+                    lambda c=context: self.words_usable.__setitem__(c, self.words_usable[c] + 1))
+            self.at(notice + TILE_WRITE_TO_ROOM,
+                    lambda c=context: self.room_written.__setitem__(c, self.room_written[c] + 1))
+            self.at(notice + TILE_WRITE_TO_ROOM + ROOM_REGISTER,
+                    lambda c=context: self.feed_written.__setitem__(c, self.feed_written[c] + 1))
+        self.at(arrival + BEAT_WORDS - 1 + INFLIGHT_CLEAR,
+                lambda c=context: self.inflight.__setitem__(c, False))
+
+    # Collector: reads, banks and egress windows
+    def collector_cycle(self, cycle):
+        advance = self.advance
+        for tile in range(TILES):
+            column = column_of(tile)
+            sending = False
+            bank = self.send_bank[tile]
+            label = (self.slot + 1 - column) % 8
+            if advance and label == tile and self.bank_state[tile][bank] == "full":
+                sending = True
+            start_bank = self.fill_bank[tile]
+            if self.notices[tile] and self.sequence_end[tile] <= cycle:
+                state = self.bank_state[tile][start_bank]
+                if state == "empty" or (state == "full" and sending and start_bank == bank):
+                    self.start_reads(cycle, tile)
+                else:
+                    self.collector_waits += 1
+            if sending:
+                self.send(cycle, tile, bank)
+
+        # Egress pipe and east queue
+        if advance:
+            if self.pipe[COLUMNS - 1] is not None:
+                self.east.append(self.pipe[COLUMNS - 1])
+            for column in range(COLUMNS - 1, 0, -1):
+                self.pipe[column] = self.pipe[column - 1]
+            self.pipe[0] = None
+            for tile, beat in self.pending_sends:
+                assert self.pipe[column_of(tile)] is None, "egress slot taken"
+                self.pipe[column_of(tile)] = beat
+            self.slot = (self.slot + 1) % 8
+        self.pending_sends = []
+        assert len(self.east) <= EAST_QUEUE
+        if self.east and not self.stall(cycle):
+            self.east.popleft()
+            self.results_at.append(cycle)
+        self.advance = self.advance_east
+        self.advance_east = len(self.east) <= EAST_QUEUE - 2
+
+    def start_reads(self, cycle, tile):
+        context, tail, segment, beat = self.notices[tile].popleft()
+        bank = self.fill_bank[tile]
+        self.fill_bank[tile] ^= 1
+        self.bank_state[tile][bank] = "filling"
+        self.sequence_end[tile] = cycle + COLLECTOR_PINS
+        first_pin = cycle + 1
+        self.at(first_pin + TILE_RBFREE_TO_CHECK,
+                lambda t=tile, n=tail: self.tail_busy[t].__setitem__(n, False))
+        for word in range(RESULT_RING_WORDS):
+            pin = first_pin + 1 + word
+            self.at(pin + TILE_RBFREE_TO_CHECK, lambda c=context, w=word: self.free_ring(c, w))
+        last_capture = first_pin + COLLECTOR_PINS
+        self.at(last_capture + 1, lambda t=tile, b=bank, v=(segment, beat): self.fill(t, b, v))
+
+    def free_ring(self, context, word):
+        self.ring_busy[context][word] = False
+        self.ring_freed_at[context][word] = self.now
+
+    def fill(self, tile, bank, beat):
+        self.bank_state[tile][bank] = "full"
+        self.bank_beat[tile][bank] = beat
+
+    def send(self, cycle, tile, bank):
+        self.pending_sends.append((tile, self.bank_beat[tile][bank]))
+        self.bank_state[tile][bank] = "empty"
+        self.send_bank[tile] ^= 1
+
+    def run(self, cycles):
+        self.pending_sends = []
+        for cycle in range(cycles):
+            self.now = cycle
+            for action in self.events.pop(cycle, []):
+                action()
+            self.tile_cycle(cycle)
+            self.feeder_cycle(cycle)
+            self.ingress_cycle(cycle)
+            self.collector_cycle(cycle)
+            if self.finish_cycle is None and len(self.results_at) * BEAT_EDGES == SEGMENT_RESULTS * self.segments:
+                self.finish_cycle = cycle
+                break
+        return self
+
+
+def steady_window(warmup, segments):
+    """Cycles in which every context has started and none has finished."""
+    period = beats_per_segment(1, warmup) * ROUND
+    last_start = (start_round(CONTEXTS - 1, warmup) + 2) * ROUND
+    rounds = (segments - 1) // CONTEXTS
+    first_finish = (beats_per_segment(0, warmup) + rounds * beats_per_segment(1, warmup)) * ROUND
+    return last_start, first_finish, period
+
+
+def evaluate(engine, warmup, segments):
+    begin, end, period = steady_window(warmup, segments)
+    periods = (end - begin) // period
+    end = begin + periods * period
+    bubbles = sum(n for cycle, n in engine.bubbles.items() if begin <= cycle < end)
+    results = sum(BEAT_EDGES for cycle in engine.results_at if begin <= cycle < end)
+    rate = results / (end - begin) if periods else 0.0
+    return begin, end, periods, bubbles, rate
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--warmup", type=int, default=128)
+    parser.add_argument("--round-trip", type=int, default=90)
+    parser.add_argument("--segments", type=int, default=5 * CONTEXTS)
+    parser.add_argument("--request-phase", type=int, default=None)
+    parser.add_argument("--egress-phase", type=int, default=None)
+    parser.add_argument("--stall", type=int, default=0, help="hold result_out_ready low this many cycles in every 97")
+    parser.add_argument("--edges", action="store_true", help="also run the request window's edges and one step outside")
+    args = parser.parse_args()
+
+    warmup = args.warmup
+    failures = []
+
+    # Check the close phases
+    phases = [close_phase(c) for c in range(CONTEXTS)]
+    if sorted(phases) != list(range(ROUND)):
+        failures.append("close phases are not a bijection onto the round")
+    if any(context_of_phase(close_phase(c)) != c for c in range(CONTEXTS)):
+        failures.append("phase decode does not invert the close phase")
+    for tile in range(TILES):
+        closes = sorted(close_phase(c) for c in range(CONTEXTS) if c % 8 == tile)
+        gaps = [(closes[(i + 1) % len(closes)] - closes[i]) % ROUND for i in range(len(closes))]
+        if min(gaps) < 8:
+            failures.append(f"tile {tile} closes {min(gaps)} cycles apart")
+    print(f"model: close phases checked, {len(failures)} failures")
+
+    # Derive the request phase
+    earliest, latest = request_window(args.round_trip)
+    print(f"model: request decision {earliest} to {latest} cycles after the close, round trip {args.round_trip}")
+    if latest < earliest:
+        failures.append("no request window")
+    middle = (earliest + latest) // 2
+    request_phase = args.request_phase if args.request_phase is not None else (-middle) % ROUND
+    print(f"model: request phase D_REQ = {request_phase} (decision {(-request_phase) % ROUND} cycles after the close)")
+
+    # Derive the egress phase: the full bank of tile T is ready about X + TILE_CLOSE_TO_NOTICE + 10,
+    # and the window of column 0 opens in that cycle.
+    ready_offset = TILE_CLOSE_TO_NOTICE + 1 + COLLECTOR_PINS + 1
+    egress_phase = args.egress_phase if args.egress_phase is not None else (-ready_offset - 1) % 8
+    print(f"model: egress slot counter starts at {egress_phase}, a bank is full {ready_offset} cycles after its close")
+
+    start = [start_round(c, warmup) for c in range(CONTEXTS)]
+    print(f"model: start rounds 0 to {max(start)}, context 143 waits {start[-1] * ROUND} cycles")
+
+    def run(phase, label):
+        period = beats_per_segment(1, warmup) * ROUND
+        cycles = (args.segments // CONTEXTS + 3) * period + 20 * ROUND
+        stall = (lambda cycle: cycle % 97 < args.stall) if args.stall else None
+        engine = Engine(warmup, args.segments, args.round_trip, phase, egress_phase, stall).run(cycles)
+        begin, end, periods, bubbles, rate = evaluate(engine, warmup, args.segments)
+        print(f"model: {label}: D_REQ {phase}, steady cycles {begin} to {end} ({periods} segment periods), "
+              f"bubbles {bubbles}, results per cycle {rate:.3f}, result-side blocks {engine.result_blocks}, "
+              f"collector waits {engine.collector_waits}, ready low {engine.ready_low}, "
+              f"finished in cycle {engine.finish_cycle}, least room slack {engine.room_slack}")
+        return engine, periods, bubbles, rate
+
+    engine, periods, bubbles, rate = run(request_phase, "chosen")
+    if periods < 1:
+        failures.append("the run has no whole segment period in steady state")
+    if not args.stall:
+        if bubbles != 0:
+            failures.append(f"{bubbles} bubbles in steady state")
+        if abs(rate - 16 * SEGMENT_RESULTS / (SEGMENT_RESULTS + warmup)) > 1e-9:
+            failures.append(f"results per cycle {rate:.3f}")
+        if engine.result_blocks or engine.collector_waits:
+            failures.append("the result side blocked")
+    if engine.finish_cycle is None:
+        failures.append("the record did not finish")
+    ramp = evaluate_ramp(engine)
+    print(f"model: first result in cycle {ramp}")
+
+    if args.edges:
+        for offset in (earliest - 1, earliest, latest, latest + 1):
+            phase = (-offset) % ROUND
+            _, _, bubbles, _ = run(phase, f"decision {offset} after close")
+            inside = earliest <= offset <= latest
+            if inside and bubbles:
+                failures.append(f"bubbles inside the request window at {offset}")
+            if not inside and not bubbles:
+                print(f"model: note: no bubbles at {offset}, outside the derived window")
+
+    print(f"FIGURE model_results_per_cycle {rate:.3f}")
+    for failure in failures:
+        print(f"model: FAIL {failure}")
+    print("MODEL PASS" if not failures else "MODEL FAIL")
+    return 1 if failures else 0
+
+
+def evaluate_ramp(engine):
+    return engine.results_at[0] if engine.results_at else None
+
+
+if __name__ == "__main__":
+    sys.exit(main())
