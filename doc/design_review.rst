@@ -1,0 +1,201 @@
+Kobellite-GPLL Design Review
+============================
+
+The architecture plan was reviewed before design work began, by reviewers who
+had only the requirements and the plan and who worked concrete cases through
+it. Rows R1 to R11 are their findings. Rows L1 to L5 are failing cases found
+later, each of which held for the plan and is fixed in the specification.
+Rows C1 to C4 record the changes of the specification against the plan, each
+with the failing case that it prevents, since a change of the architecture
+gets the same review.
+
+Bench runs are named by their ``+test`` argument, and each of them compares
+every egress beat (data and tag) with the reference model. A severity of
+serious means that the plan would have failed its function or a target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The edge buffer reads on a clock edge and delivers 240 ps later. With
+       the address in S0 the edge arrives in S2, a cycle after S1 needs it.
+       A tenth stage would need ten contexts per lane and 140 words per
+       buffer.
+     - serious
+     - The sequencer decides one cycle ahead and registers the edge-buffer
+       address in S-1.
+     - sign-off timing of the tile (``eb_rdata`` budget) and the flat timing
+       script; ``test=workload`` at full rate
+   * - R2
+     - Both lanes of a tile complete a result word in the same cycle, about
+       every second cycle at peak, and the result buffer takes one word a
+       cycle.
+     - serious
+     - The packer holds a one-word write skid, which the room check counts.
+     - packer assertion ``skid_room``; ``test=workload`` at peak rate
+   * - R3
+     - The SRAM has its 212 signal pins on M4 along one 33.6 um edge and
+       blocks M1 to M4. Six macros rotated to face a tile need 201.6 um of a
+       95 um column.
+     - serious
+     - The macros stand unrotated (R0 or MY) in pairs whose pin edges face
+       each other across a channel that holds their logic.
+     - the top's floorplan script and the floorplan check (macro orientation)
+   * - R4
+     - The drain read of beat 31 of a segment came after the segment's last
+       write and returned the next segment's tag and count.
+     - serious
+     - The drain read is issued in S8 of the closing edge and returns the
+       entry before that edge's write.
+     - every run's tag check; ``test=warmup_edges`` runs past one turn of
+       the 144 contexts
+   * - R5
+     - Ring word 0 was freed only after the whole beat was read, 12 cycles
+       after the close, while the next word's room check came after 10.
+       Every beat then cost a bubble: 16 x 512 / 672 = 12.19 results per
+       cycle.
+     - serious
+     - The collector frees each word as it reads it, and the schedule
+       leaves word 0 read before it is needed again.
+     - ``test=workload``: ``results_per_cycle`` at least 12.8 and
+       ``bubbles`` 0
+   * - R6
+     - The AXI clock's toggle register was reset by ``rst_n`` with the gate
+       state during reset unstated. Held shut, the register block misses its
+       reset. Held open without resetting the block, AXI runs at 1.5 GHz.
+       The phase after ``rst_n`` was not visible outside.
+     - serious
+     - The gate is open while ``rst_n`` is asserted, and ``rst_n`` resets
+       the register block. ``s_axi_aresetn`` alone resets only the
+       register block. The phase now comes from ``axi_phase`` (C4).
+     - ``test=core_reset``, ``test=axi_reset``, ``test=both_resets``
+   * - R7
+     - Segment 0 with W > 0 has no warm-up. Its seed edge gave no result,
+       so it had 511 results, which broke beat framing and mixed its tags
+       with segment 144.
+     - serious
+     - Segment 0 starts with its edge count at W, and a seed edge in the
+       result range gives TIE 0 and bit count 0.
+     - ``test=smoke`` (W = 128), ``test=warmup_edges`` (W = 0 and 256),
+       ``test=gains`` (random W)
+   * - R8
+     - A source that pauses and then bursts can bring two beats for one lane
+       a few cycles apart, while the lane's staging register still holds
+       the first.
+     - serious
+     - ``edge_in_ready`` is low while the next beat's lane is still writing
+       its staging register.
+     - ``test=latency`` (pauses and bursts near the end of a record)
+   * - R9
+     - The eight collector stages, four lanes' staging and the egress
+       register in one spine segment need 110 % of its area after halos,
+       and 1,024 wires converge there.
+     - serious
+     - Each tile's collector stage stands beside its result buffer, and
+       beats travel east on one 512-bit egress pipe.
+     - the placed top's utilization and congestion in its run record
+   * - R10
+     - The ring reserve must also cover the feeder's own latency, so a source
+       round trip of 100 cycles starves some contexts.
+     - minor
+     - The specification bounds the source round trip at 90 cycles.
+     - ``test=latency`` (round trip up to 90), ``test=workload`` (90
+       throughout)
+   * - R11
+     - A 300 ps output budget cannot hold a 300 ps clock insertion to the
+       east port registers.
+     - none
+     - Not adopted. Budgets count from the mean clock arrival at the port
+       registers, so insertion is not spent from them. The tree must still
+       hold each port register within 30 ps of that mean.
+     - sign-off's clocks and sdc checks
+   * - L1
+     - The integrator corrected the frequency once per edge instead of per
+       UI. At a 5000 ppm offset with gaps alternating 1 and 5 UI the TIE
+       alternates by about 0.005 UI where it should settle to 0. A
+       bit-exact model written from the same formula cannot see it.
+     - serious
+     - The frequency term is m times the integrator, with m the UI count to
+       the next edge from the buffered next timestamp, inside the nine
+       stages (C1, C2).
+     - ``tests/model/frequency_tb.sv`` (new rule settles within a few
+       2^-24 UI, plan's rule alternates by about 0.005 UI); every bench run
+       bit-exact against the model
+   * - L2
+     - Under egress back-pressure a tile could overwrite an unread tail
+       word, because its room check forecast that the word would be read in
+       time.
+     - serious
+     - The collector reads the tail word first and the tile counts it free
+       only from that read's notice. The close schedule keeps a tile's
+       closes 8 cycles apart (C3).
+     - ``test=stalls`` (sink ready 55 % of cycles)
+   * - L3
+     - Two beats of one tile closing in the same cycle shared the single
+       drain read, so the second got the next edge's tag (beat index + 1,
+       or segment + 144 at a segment change).
+     - serious
+     - A tile's closing edges issue only at distinct close phases, so two
+       closes never meet (C3).
+     - packer assertion ``single_close`` in ``test=stalls`` and
+       ``test=latency``
+   * - L4
+     - The AXI port had neither its divided clock nor its phase at the
+       boundary. Two dividers released by one ``rst_n`` can differ by a core
+       cycle, which leaves 66 ps where sign-off assumes 733 ps.
+     - serious
+     - The input ``axi_phase`` carries the master's divided clock and
+       ``axi_clk`` follows it (C4).
+     - ``test=core_reset``, ``test=axi_reset``, ``test=both_resets``,
+       ``test=registers``; sign-off timing of the ``s_axi_*`` ports on
+       ``axi_clk``
+   * - L5
+     - After a reset in the middle of a record, beats of the old record
+       could answer the new record's requests.
+     - serious
+     - The source must drop its outstanding requests on ``rst_n``, before
+       its release. The ingress tag check flags a stray beat (ERROR.TAG).
+     - ``test=core_reset`` (reset in mid-traffic with requests outstanding,
+       then a stray beat)
+   * - C1
+     - Frequency term ``m * i`` in place of the plan's per-edge ``i'``.
+       Without it, data with varying gaps gives a TIE that follows the gap
+       pattern (L1).
+     - serious
+     - Adopted. The integrator before the update is used, so the product
+       is formed beside the gain products and the round trip stays at nine
+       cycles.
+     - as L1
+   * - C2
+     - Next-edge look-ahead. Without it, m needs a second edge-buffer read
+       per visit (a read port at 200 %) or a stage that waits for the next
+       edge (ten contexts, as in R1).
+     - serious
+     - Adopted. Each visit reads one word, and odd visits take t from a
+       9 x 32 hold register. The next beat's first word is now needed at
+       the closing edge, which the ring reserve covers.
+     - every bench run bit-exact against the model; ``test=latency`` and
+       ``test=workload`` at a 90-cycle round trip
+   * - C3
+     - Fixed close phases (beat schedule). Without them a stall or pause
+       brings two closes of a tile together, so the drain read is shared
+       (L3) and the two tail words run out (L2).
+     - serious
+     - Adopted. A closing edge issues only at its phase, which adds no
+       bubble in steady state. At record start a first beat can wait up to
+       143 cycles, which shows only in the start-up ramp.
+     - ``test=stalls``, ``test=latency``, ``test=workload`` (``bubbles`` 0
+       and the ramp figures)
+   * - C4
+     - ``axi_phase`` input in place of a divider released by ``rst_n``.
+       Without it the AXI ports can be a core cycle out of phase (L4).
+     - serious
+     - Adopted. The master must drive ``axi_phase`` with its divided clock,
+       as the integration notes state.
+     - as L4
