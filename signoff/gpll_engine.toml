@@ -1,0 +1,35 @@
+# Sign-off of the engine top level (gpll_engine)
+include = "signoff/gpll_engine.limits.toml"
+design = "designs/gpll_engine.json"
+
+[files]
+synth = "build/gpll_engine/synth/gpll_engine.v"
+def = "build/gpll_engine/flow/gpll_engine.def"
+gds = "build/gpll_engine/flow/gpll_engine.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gpll_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gpll_engine.shift.sdc"]
+
+# The eight tiles, hardened at their own level
+[[macro]]
+name = "gpll_tile"
+lef = "build/gpll_tile/flow/views/gpll_tile.lef"
+gds = "build/gpll_tile/flow/gpll_tile.gds"
+lib = { slow = "build/gpll_tile/flow/views/gpll_tile_SS.lib", fast = "build/gpll_tile/flow/views/gpll_tile_FF.lib" }
+
+# Edge and result buffers
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+# Scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
