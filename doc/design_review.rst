@@ -124,9 +124,9 @@ serious means that the plan would have failed its function or a target.
      - The frequency term is m times the integrator, with m the UI count to
        the next edge from the buffered next timestamp, inside the nine
        stages (C1, C2).
-     - ``tests/model/frequency_tb.sv`` (new rule settles within a few
-       2^-24 UI, plan's rule alternates by about 0.005 UI); every bench run
-       bit-exact against the model
+     - ``tests/model/run_frequency.sh``: the specification's rule settles
+       within 2 x 2^-24 UI and the plan's rule alternates by 0.0053 UI on
+       the same edges; every bench run bit-exact against the model
    * - L2
      - Under egress back-pressure a tile could overwrite an unread tail
        word, because its room check forecast that the word would be read in
