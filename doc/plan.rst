@@ -278,10 +278,19 @@ Feeder
 ------
 
 The feeder requests one 16-edge beat per cycle on ``seg_req``. In cycle x it
-asks for the context with ``P = (x + D) mod 144``, where D is the request lead,
-so every context is asked once per 144 cycles, a fixed D cycles before its
-close phase. A slot is skipped when the context has no more work in the record
-or its ring has fewer than 16 free edges. The request carries the context and
+decides on the context with ``P = (x + D) mod 144``, where D = 106 is the
+request lead, so every context is considered once per 144 cycles, 38 cycles
+after its close. The decision is skipped when the context has no more work in
+the record, has not reached its start round, still has a beat in flight, has
+fewer than 16 free edges in its ring, or when the request queue (the output
+register and one skid entry) is full. A skipped context is considered again
+144 cycles later.
+
+At record start the feeder holds context c back for
+``(c x (W + 512) / 16 + 72) / 144`` whole rounds of 144 cycles (integer
+division), so that the contexts' segments start spread evenly over a segment
+period. About 14.4 of a tile's 18 contexts are then in their result phase at
+any time, and the egress load is even. The request carries the context and
 the record index of the beat's first edge (``16b`` for beat b of segment 0,
 ``512s - W + 16b`` otherwise).
 
@@ -476,25 +485,31 @@ Ring reserve
 
 A context consumes one edge every 9 cycles. Its ring holds 28 edges (14
 words), and a request needs 16 free edges (8 words), so the request for the
-next beat can be made once words 0 and 1 of the current beat are freed, after
-its edge 2. Edge 3 is then in the hold register, and the context runs through
-edges 3 to 14 before its closing edge 15 needs the next beat's first word.
-That reserve is 13 visits, or 117 cycles.
+next beat can be made once words 0 and 1 of the current beat are freed, at
+the visit of its edge 2. Edge 3 is then in the hold register, and the context
+runs through edges 3 to 14 before its closing edge 15 needs the next beat's
+first word. That reserve is 13 visits, or 117 cycles, and it must cover the
+whole path from the freed word to the new word in the ring.
 
-It must cover the time from a free word to the request (f), the source's round
-trip from the request handshake to ``edge_in_valid`` (R), and the feeder's
-latency from the ingress pins to a word that the issue decision sees (F).
-The request lead D is chosen with ``R + F <= D <= 117 - f``.
+================================================ ========== ============
+Term                                             Cycles     Source
+================================================ ========== ============
+reserve, edge 2 to the closing edge              117        derived above
+freed word to ``eb_room`` at the feeder          3          tile and feeder registers
+request register                                 1          feeder
+source round trip                                90 at most specification's bound
+west register and spine pipe to column 3         4          feeder
+word notice to the issue decision                2          tile registers
+margin                                           17
+================================================ ========== ============
 
-========================================= ============= ============
-Term                                      Cycles        Source
-========================================= ============= ============
-reserve                                   117           derived above
-source round trip R                       90 at most    specification's bound
-feeder latency F                          about 12      estimate
-free notice to room flag f                about 2       estimate
-margin, 117 - R - F - f                   about 13      estimate
-========================================= ============= ============
+The feeder therefore decides on a context's request in a window of 30 to 47
+cycles after that context's close, and the request lead D = 106 puts the
+decision 38 cycles after the close, near the middle of the window. The cycle
+model of the schedule (``model/schedule_model.py``) runs this arrangement at
+W = 128 with a 90-cycle round trip and shows no bubble and 12.8 results per
+cycle over three segment periods. The latencies in the table are the model's
+and are checked by the bench runs on the RTL.
 
 Result-buffer words
 ~~~~~~~~~~~~~~~~~~~
