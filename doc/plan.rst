@@ -180,13 +180,17 @@ S8      result register                    write into the entry, result to the p
 The tree of S2 uses ``t * 2^8 - e``, which equals ``p + (n << 28)`` modulo
 2^40, so the UI count never waits for its rounding before the phase sum starts.
 
-The sequencer issues a context in S-1 only when all of these hold:
+The sequencer issues a context in its issue cycle only when all of these
+hold:
 
-* the edge's word is in the ring, and for an odd edge that is not a
-  segment's last edge, the next word too;
-* the ring word that the result will complete is free, or for a closing edge
-  a tail word is free, counting the packer's skid;
-* a closing edge issues only at its close phase (section Beat schedule).
+* for an even edge, its word is in the ring, and for an odd edge, the next
+  word is, except on a segment's last edge, which takes t from the hold
+  register and needs no word;
+* the result word that the edge completes is free in the result buffer, or
+  for a closing edge a tail word is free;
+* a closing edge is at its close phase (section Beat schedule);
+* the packer's write skid can take a second word. When both lanes would
+  complete a word while the skid is full, the lane that is not closing waits.
 
 Otherwise the slot passes as a bubble. The sustained workload has no bubbles.
 
