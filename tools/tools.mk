@@ -23,6 +23,11 @@ build/%/synth/netlist.v: build/%/synth/inputs.sha
 PNR_THREADS = 4
 PNR = laypnr -no_init -no_splash -exit -threads $(PNR_THREADS)
 
+# Fail a layout stage whose log shows a constraint that names nothing
+PNR_CONSTRAINT_FAULTS = STA-0366|STA-9730
+pnr_check_log = ! grep -E '\[(WARNING|ERROR) ($(PNR_CONSTRAINT_FAULTS))\]' $(1) || \
+  { echo "flow: $(1) shows a constraint that names nothing"; exit 1; }
+
 # Simulation
 SIMULATE = poppy sim
 VERILATE = poppy verilate
