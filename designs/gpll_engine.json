@@ -4,6 +4,7 @@
     "rtl/clock_gate.sv",
     "rtl/sram_2p_128x64.sv",
     "rtl/gpll_reset_pipe.sv",
+    "rtl/gpll_lane_recode.sv",
     "rtl/gpll_lane_mult.sv",
     "rtl/gpll_lane_round.sv",
     "rtl/gpll_lane.sv",

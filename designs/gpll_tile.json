@@ -3,6 +3,7 @@
   "files": [
     "rtl/clock_gate.sv",
     "rtl/gpll_reset_pipe.sv",
+    "rtl/gpll_lane_recode.sv",
     "rtl/gpll_lane_mult.sv",
     "rtl/gpll_lane_round.sv",
     "rtl/gpll_lane.sv",
