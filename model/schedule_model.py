@@ -20,19 +20,20 @@ COLUMNS = 4
 SEGMENT_RESULTS = 512
 
 # Tile latencies, counted from the tile's own ports
-TILE_WORD_TO_ISSUE = 2      # eb_word_valid in cycle a, S-1 may use the word in cycle a + 2
-TILE_FREE_TO_ROOM = 2       # an edge word freed by S-1 in cycle v shows in eb_room from v + 2
+TILE_START = 2              # record_start in cycle s, the tile's cycle counter is 0 in cycle s + 2
+TILE_WORD_TO_ISSUE = 1      # eb_word_valid in cycle a, the issue decision may use the word in cycle a + 1
+TILE_FREE_TO_ROOM = 1       # an edge word freed by the issue in cycle v shows in eb_room from v + 1
 TILE_WRITE_TO_ROOM = 2      # a word noticed in cycle a counts in eb_room from a + 2
-TILE_CLOSE_TO_NOTICE = 11   # a beat closed by S-1 in cycle x is noticed in beat_valid in cycle x + 11
-TILE_RBFREE_TO_CHECK = 2    # rb_free_valid in cycle f frees the word for S-1 in cycle f + 2
-TILE_ISSUE_TO_WRITE = 10    # S-1 in cycle x writes the result word in cycle x + 10
+TILE_CLOSE_TO_NOTICE = 11   # a beat closed by the issue in cycle x is noticed in beat_valid in cycle x + 11
+TILE_RBFREE_TO_CHECK = 1    # rb_free_valid in cycle f frees the word for the issue in cycle f + 1
 
 # Top latencies
-ROOM_REGISTER = 1           # eb_room is registered at the feeder before the decision
+ROOM_REGISTER = 2           # eb_room is registered at the feeder, then selected into the decision stage
 REQUEST_REGISTER = 1        # a decision in cycle d drives seg_req in cycle d + 1
 WEST_REGISTER = 1           # an accepted beat reaches column 0 one cycle later, then one column a cycle
 REQUEST_QUEUE = 2           # seg_req output register and its skid entry
 INFLIGHT_CLEAR = TILE_WRITE_TO_ROOM + ROOM_REGISTER + 1
+NOTICE_REGISTER = 1         # a beat notice enters the collector's queue before its reads start
 COLLECTOR_PINS = 8          # tail, then ring words 0 to 6, one read a cycle
 EAST_QUEUE = 3              # egress register and two skid entries
 
@@ -117,6 +118,8 @@ class Engine:
         self.tail_busy = [[False] * TAILS for _ in range(TILES)]
         self.ring_freed_at = [[-ROUND] * RESULT_RING_WORDS for _ in range(CONTEXTS)]
         self.room_slack = None
+        self.skid = [False] * TILES
+        self.skid_yields = 0
 
         # Collector state per tile
         self.notices = [collections.deque() for _ in range(TILES)]
@@ -148,53 +151,79 @@ class Engine:
     def at(self, cycle, action):
         self.events[cycle].append(action)
 
-    # Tile: issue decisions of every lane in S-1
+    # Tile: issue decisions of every lane
     def tile_cycle(self, cycle):
         slot = cycle % SLOTS
         for tile in range(TILES):
+            checks = []
+            for lane in range(LANES):
+                context = 16 * slot + 8 * lane + tile
+                checks.append(self.tile_check(cycle, tile, context) if self.active[context] else None)
+
+            # Keep the packer's write skid within one word: lane 1 yields unless it closes
+            if self.skid[tile] and all(c is not None and c["completes"] for c in checks):
+                loser = 0 if checks[1]["closing"] else 1
+                checks[loser] = None
+                self.skid_yields += 1
+
+            completing = 0
             for lane in range(LANES):
                 context = 16 * slot + 8 * lane + tile
                 if not self.active[context]:
                     continue
-                if self.tile_issue(cycle, tile, context):
-                    self.issues += 1
-                else:
+                if checks[lane] is None:
                     self.bubbles[cycle] += 1
+                    continue
+                self.tile_commit(cycle, tile, context, checks[lane])
+                self.issues += 1
+                completing += checks[lane]["completes"]
+            self.skid[tile] = self.skid[tile] + completing == 2
 
-    def tile_issue(self, cycle, tile, context):
+    def tile_check(self, cycle, tile, context):
         warmup = self.warmup
         count = self.count[context]
-        segment = self.segment[context]
         edge = self.stream_edge[context]
         last = count == warmup + SEGMENT_RESULTS - 1
         need = edge // 2 + 1
         if edge % 2 == 1 and not last:
             need = (edge + 1) // 2 + 1
         if self.words_usable[context] < need:
-            return False
+            return None
         closing = count % BEAT_EDGES == BEAT_EDGES - 1
         if closing and cycle % ROUND != close_phase(context):
-            return False
+            return None
         result = count >= warmup
         position = (count - warmup) % BEAT_EDGES
-        tail = None
-        if result and position % 2 == 1:
-            word = position // 2
+        completes = result and position % 2 == 1
+        word = position // 2
+        if completes and word < RESULT_RING_WORDS and self.ring_busy[context][word]:
+            self.result_blocks += 1
+            return None
+        if completes and word == RESULT_RING_WORDS and all(self.tail_busy[tile]):
+            self.result_blocks += 1
+            return None
+        return {"completes": completes, "closing": closing, "word": word, "last": last}
+
+    def tile_commit(self, cycle, tile, context, check):
+        count = self.count[context]
+        segment = self.segment[context]
+        edge = self.stream_edge[context]
+
+        # Reserve the result word or a tail
+        if check["completes"]:
+            word = check["word"]
             if word < RESULT_RING_WORDS:
-                if self.ring_busy[context][word]:
-                    self.result_blocks += 1
-                    return False
                 slack = cycle - self.ring_freed_at[context][word]
                 if self.room_slack is None or slack < self.room_slack:
                     self.room_slack = slack
                 self.ring_busy[context][word] = True
             else:
-                free = [t for t in range(TAILS) if not self.tail_busy[tile][t]]
-                if not free:
-                    self.result_blocks += 1
-                    return False
-                tail = free[0]
+                tail = 0 if not self.tail_busy[tile][0] else 1
                 self.tail_busy[tile][tail] = True
+                beat = (count - self.warmup) // BEAT_EDGES
+                visible = cycle + TILE_CLOSE_TO_NOTICE + NOTICE_REGISTER
+                notice = (context, tail, segment, beat, visible)
+                self.at(cycle + TILE_CLOSE_TO_NOTICE, lambda t=tile, n=notice: self.notices[t].append(n))
 
         # Free the edge word on its even visit
         if edge % 2 == 0:
@@ -202,22 +231,15 @@ class Engine:
             self.at(cycle + TILE_FREE_TO_ROOM + ROOM_REGISTER,
                     lambda c=context: self.feed_freed.__setitem__(c, self.feed_freed[c] + 1))
 
-        # Notice a closed result beat
-        if tail is not None:
-            beat = (count - warmup) // BEAT_EDGES
-            notice = (context, tail, segment, beat)
-            self.at(cycle + TILE_CLOSE_TO_NOTICE, lambda t=tile, n=notice: self.notices[t].append(n))
-
         # Advance the context
         self.stream_edge[context] = edge + 1
-        if last:
+        if check["last"]:
             self.count[context] = 0
             self.segment[context] = segment + CONTEXTS
             if self.segment[context] >= self.segments:
                 self.active[context] = False
         else:
             self.count[context] = count + 1
-        return True
 
     # Feeder: one candidate a cycle, by close phase
     def feeder_cycle(self, cycle):
@@ -302,7 +324,7 @@ class Engine:
             if advance and label == tile and self.bank_state[tile][bank] == "full":
                 sending = True
             start_bank = self.fill_bank[tile]
-            if self.notices[tile] and self.sequence_end[tile] <= cycle:
+            if self.notices[tile] and self.notices[tile][0][4] <= cycle and self.sequence_end[tile] <= cycle:
                 state = self.bank_state[tile][start_bank]
                 if state == "empty" or (state == "full" and sending and start_bank == bank):
                     self.start_reads(cycle, tile)
@@ -331,7 +353,7 @@ class Engine:
         self.advance_east = len(self.east) <= EAST_QUEUE - 2
 
     def start_reads(self, cycle, tile):
-        context, tail, segment, beat = self.notices[tile].popleft()
+        context, tail, segment, beat, _ = self.notices[tile].popleft()
         bank = self.fill_bank[tile]
         self.fill_bank[tile] ^= 1
         self.bank_state[tile][bank] = "filling"
@@ -429,9 +451,8 @@ def main():
     request_phase = args.request_phase if args.request_phase is not None else (-middle) % ROUND
     print(f"model: request phase D_REQ = {request_phase} (decision {(-request_phase) % ROUND} cycles after the close)")
 
-    # Derive the egress phase: the full bank of tile T is ready about X + TILE_CLOSE_TO_NOTICE + 10,
-    # and the window of column 0 opens in that cycle.
-    ready_offset = TILE_CLOSE_TO_NOTICE + 1 + COLLECTOR_PINS + 1
+    # Derive the egress phase so that the window of column 0 opens in the cycle in which a bank becomes full
+    ready_offset = TILE_CLOSE_TO_NOTICE + NOTICE_REGISTER + 1 + COLLECTOR_PINS + 1
     egress_phase = args.egress_phase if args.egress_phase is not None else (-ready_offset - 1) % 8
     print(f"model: egress slot counter starts at {egress_phase}, a bank is full {ready_offset} cycles after its close")
 
@@ -447,7 +468,8 @@ def main():
         print(f"model: {label}: D_REQ {phase}, steady cycles {begin} to {end} ({periods} segment periods), "
               f"bubbles {bubbles}, results per cycle {rate:.3f}, result-side blocks {engine.result_blocks}, "
               f"collector waits {engine.collector_waits}, ready low {engine.ready_low}, "
-              f"finished in cycle {engine.finish_cycle}, least room slack {engine.room_slack}")
+              f"finished in cycle {engine.finish_cycle}, least room slack {engine.room_slack}, "
+              f"skid yields {engine.skid_yields}")
         return engine, periods, bubbles, rate
 
     engine, periods, bubbles, rate = run(request_phase, "chosen")
