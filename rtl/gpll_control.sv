@@ -1,0 +1,172 @@
+// Record control, counters and debug routing
+
+module gpll_control (
+  input  logic          clk,
+  input  logic          rst_n,
+
+  input  logic [4:0]    cfg_warmup,
+  input  logic [17:0]   cfg_segments,
+  input  logic          start_toggle,
+  input  logic          dbg_toggle,
+  input  logic          dbg_write,
+  input  logic [2:0]    dbg_tile,
+  input  logic [4:0]    dbg_entry,
+  input  logic [95:0]   dbg_wdata,
+
+  input  logic          ingress_beat,
+  input  logic          egress_beat,
+  input  logic          tag_error,
+
+  output logic          record_start,
+  output logic [4:0]    warmup,
+  output logic [17:0]   segments,
+
+  output logic          busy,
+  output logic          done,
+  output logic [31:0]   count_edges,
+  output logic [31:0]   count_results,
+  output logic [31:0]   count_cycles,
+  output logic          err_tag_toggle,
+  output logic          dbg_done_toggle,
+  output logic          dbg_refused,
+  output logic [95:0]   dbg_rdata,
+
+  output logic [7:0]    tile_dbg_req,
+  output logic          tile_dbg_write,
+  output logic [4:0]    tile_dbg_entry,
+  output logic [95:0]   tile_dbg_wdata,
+  input  logic [7:0]    tile_dbg_ack,
+  input  logic [767:0]  tile_dbg_rdata
+);
+
+  // Sample the register block's toggles on clk
+  logic start_seen;
+  logic start_last;
+  logic dbg_seen;
+  logic dbg_last;
+  logic start_event;
+  logic dbg_event;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_seen <= 1'b0;
+      start_last <= 1'b0;
+      dbg_seen <= 1'b0;
+      dbg_last <= 1'b0;
+    end else begin
+      start_seen <= start_toggle;
+      start_last <= start_seen;
+      dbg_seen <= dbg_toggle;
+      dbg_last <= dbg_seen;
+    end
+  end
+
+  assign start_event = start_seen != start_last;
+  assign dbg_event = dbg_seen != dbg_last;
+
+  // Start a record unless one is running, and capture its shape. BUSY lasts
+  // at least two cycles, so that the register block sees it on axi_clk even
+  // for an empty record.
+  logic [26:0] result_target;
+  logic        started;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_start <= 1'b0;
+      started <= 1'b0;
+      busy <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      record_start <= start_event && !busy && !record_start;
+      started <= record_start;
+      if (record_start) begin
+        busy <= 1'b1;
+        done <= 1'b0;
+      end else if (busy && !started && (count_results == 32'(result_target))) begin
+        busy <= 1'b0;
+        done <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      warmup <= '0;
+      segments <= '0;
+    end else if (start_event && !busy && !record_start) begin
+      warmup <= cfg_warmup;
+      segments <= cfg_segments;
+    end
+  end
+
+  assign result_target = {segments, 9'd0};
+
+  // Count edges in, results out and busy cycles
+  always_ff @(posedge clk) begin
+    if (!rst_n || record_start) begin
+      count_edges <= '0;
+      count_results <= '0;
+      count_cycles <= '0;
+    end else begin
+      if (ingress_beat) begin
+        count_edges <= count_edges + 32'd16;
+      end
+      if (egress_beat) begin
+        count_results <= count_results + 32'd16;
+      end
+      if (busy) begin
+        count_cycles <= count_cycles + 32'd1;
+      end
+    end
+  end
+
+  // Flip the tag error toggle on every mismatch
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      err_tag_toggle <= 1'b0;
+    end else if (tag_error) begin
+      err_tag_toggle <= !err_tag_toggle;
+    end
+  end
+
+  // Route a debug command to its tile, or refuse a write while busy
+  logic       dbg_pending;
+  logic [2:0] dbg_target;
+  logic       dbg_answer;
+
+  assign dbg_answer = dbg_pending && tile_dbg_ack[dbg_target];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dbg_pending <= 1'b0;
+      dbg_done_toggle <= 1'b0;
+      dbg_refused <= 1'b0;
+      dbg_rdata <= '0;
+      tile_dbg_req <= '0;
+    end else begin
+      tile_dbg_req <= '0;
+      if (dbg_event && dbg_write && busy) begin
+        dbg_refused <= 1'b1;
+        dbg_done_toggle <= !dbg_done_toggle;
+      end else if (dbg_event) begin
+        tile_dbg_req[dbg_tile] <= 1'b1;
+        dbg_pending <= 1'b1;
+      end else if (dbg_answer) begin
+        dbg_pending <= 1'b0;
+        dbg_refused <= 1'b0;
+        dbg_rdata <= tile_dbg_rdata[96*dbg_target +: 96];
+        dbg_done_toggle <= !dbg_done_toggle;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dbg_event) begin
+      dbg_target <= dbg_tile;
+      tile_dbg_write <= dbg_write;
+      tile_dbg_entry <= dbg_entry;
+      tile_dbg_wdata <= dbg_wdata;
+    end
+  end
+
+endmodule
