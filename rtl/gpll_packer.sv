@@ -87,11 +87,12 @@ module gpll_packer #(
   assign close_entry = closes[1] ? word_entry[1] : word_entry[0];
   assign close_tag = {close_segment, close_beat[4:0]};
 
-  // Write one word a cycle. A second word waits one cycle in the skid.
+  // Write one word a cycle. A second word waits one cycle in the skid, and a closing word goes first so that its beat is not delayed.
   logic        skid_valid;
   logic        skid_close;
   logic [6:0]  skid_addr;
   logic [63:0] skid_data;
+  logic        first;
   logic        write_now;
   logic        write_close;
   logic [6:0]  write_addr;
@@ -101,37 +102,29 @@ module gpll_packer #(
   logic [6:0]  park_addr;
   logic [63:0] park_data;
 
+  assign first = complete[1] && (!complete[0] || closes[1]);
+
   always_comb begin
     write_now = 1'b0;
     write_close = 1'b0;
-    write_addr = word_addr[0];
-    write_data = word_data[0];
+    write_addr = word_addr[first];
+    write_data = word_data[first];
     park = 1'b0;
-    park_close = closes[0];
-    park_addr = word_addr[0];
-    park_data = word_data[0];
+    park_close = closes[!first];
+    park_addr = word_addr[!first];
+    park_data = word_data[!first];
     if (skid_valid) begin
       write_now = 1'b1;
       write_addr = skid_addr;
       write_data = skid_data;
       park = complete[0] || complete[1];
-      if (!complete[0]) begin
-        park_close = closes[1];
-        park_addr = word_addr[1];
-        park_data = word_data[1];
-      end
-    end else if (complete[0]) begin
+      park_close = closes[first];
+      park_addr = word_addr[first];
+      park_data = word_data[first];
+    end else if (complete[first]) begin
       write_now = 1'b1;
-      write_close = closes[0];
-      park = complete[1];
-      park_close = closes[1];
-      park_addr = word_addr[1];
-      park_data = word_data[1];
-    end else if (complete[1]) begin
-      write_now = 1'b1;
-      write_close = closes[1];
-      write_addr = word_addr[1];
-      write_data = word_data[1];
+      write_close = closes[first];
+      park = complete[!first];
     end
   end
 
