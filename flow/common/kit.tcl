@@ -1,0 +1,50 @@
+# ASAP7 kit views
+
+set kit_dir $::env(FLOW_HOME)/platforms/asap7
+set kit_corner SS
+if {[info exists ::env(FLOW_CORNER)]} {
+  set kit_corner $::env(FLOW_CORNER)
+}
+set_thread_count $::env(FLOW_THREADS)
+
+# Read the abstracts
+proc kit_read_lefs {} {
+  global kit_dir
+  read_lef $kit_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $kit_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $kit_dir/lef/fakeregfile_128x64.lef
+}
+
+# Read the timing views of one corner
+proc kit_read_liberty {corner} {
+  global kit_dir
+  set lib_dir $kit_dir/lib/NLDM
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      foreach file [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*] {
+        read_liberty $file
+      }
+    }
+  }
+  read_liberty $lib_dir/fakeregfile_128x64.lib
+}
+
+# Set the wire parasitics
+# The kit estimates clock wires at 51 ohm/um, which is the thin lower metal. Clock trees
+# run on M5 here, so clock wires take the M5 values instead.
+proc kit_set_rc {} {
+  global kit_dir
+  source $kit_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-01
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-01
+}
+
+# Keep cells out of repair
+# The smallest drive strengths have poor pin access, scan flops and clock gates come only
+# from the netlist and the scan swap, and DFFHQx4 has no scan twin.
+proc kit_set_dont_use {} {
+  set_dont_use {*x1p*_ASAP7* SDF* ICG* DFFHQx* *_ASAP7_75t_R}
+}

@@ -1,0 +1,108 @@
+# Tile floorplan
+
+source [file dirname [info script]]/../common/open.tcl
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../common/regions.tcl
+source [file dirname [info script]]/../common/scan.tcl
+flow_open_netlist
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Sum the netlist's cell area with the scan swap's growth
+set netlist_area 0.0
+set swap_growth 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set netlist_area [expr {$netlist_area + $area}]
+  set scan_master [scan_twin [$master getName]]
+  if {$scan_master ne ""} {
+    set twin [[ord::get_db] findMaster $scan_master]
+    set twin_area [expr {[$twin getWidth] * [$twin getHeight] / double($dbu * $dbu)}]
+    set swap_growth [expr {$swap_growth + $twin_area - $area}]
+  }
+}
+
+# Derive the core from the area and the top's aspect
+set core_area [expr {($netlist_area + $swap_growth) * $placed_growth / $core_utilization}]
+set width_excess [expr {$spine_height / 2.0 - 0.75 * $channel_width}]
+set core_height [expr {(-$width_excess + sqrt($width_excess * $width_excess + 4.0 * $core_area)) / 2.0}]
+set core_width [expr {$core_area / $core_height}]
+
+# Snap the core to whole sites and an even number of rows
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite asap7sc7p5t]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set rows [expr {2 * int(ceil($core_height / $row_height / 2.0))}]
+set sites [expr {int(ceil($core_width / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "flow: netlist area %.1f um2, scan swap adds %.1f um2" $netlist_area $swap_growth]
+puts [format "flow: core %.3f x %.3f um (%d rows, %d sites), die %.3f x %.3f um" \
+  $core_width $core_height $rows $sites $die_width $die_height]
+
+# Make the die, rows and tracks
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $kit_dir/openRoad/make_tracks.tcl
+
+# Fence the register file between the lanes
+# The fence stands on the middle of the core above a band along the pin edge, which is
+# left to the sequencer and packer. Its width follows from its members' area.
+set regfile_cells [region_members $regfile_prefixes]
+set regfile_area [region_area $regfile_cells]
+set band_top [expr {$core_margin + $spine_band_share * $core_height}]
+set fence_height [expr {$core_margin + $core_height - $band_top}]
+set fence_width [expr {$regfile_area / $regfile_density / $fence_height}]
+set fence_width [expr {$site_width * ceil($fence_width / $site_width)}]
+set fence_left [expr {$site_width * round(($die_width - $fence_width) / 2.0 / $site_width)}]
+set fence_bottom [expr {$row_height * round($band_top / $row_height)}]
+puts [format "flow: register file %.1f um2 in a fence of %.2f x %.2f um" $regfile_area $fence_width $fence_height]
+region_create regfile [list $fence_left $fence_bottom [expr {$fence_left + $fence_width}] \
+  [expr {$core_margin + $core_height}]] $regfile_cells
+
+# Keep every pin on the south edge
+proc port_names {ports} {
+  set names {}
+  foreach port $ports {
+    lappend names [get_name $port]
+  }
+  return $names
+}
+proc span_region {span} {
+  global die_width
+  lassign $span low high
+  return [format "bottom:%.3f-%.3f" [expr {$low * $die_width}] [expr {$high * $die_width}]]
+}
+foreach lane {0 1} {
+  set names {}
+  foreach {bus bits} $lane_buses {
+    for {set bit [expr {$lane * $bits}]} {$bit < ($lane + 1) * $bits} {incr bit} {
+      lappend names [get_name [get_ports "$bus\\\[$bit\\\]"]]
+    }
+  }
+  set_io_pin_constraint -pin_names $names -region [span_region $lane_pin_span($lane)]
+}
+set_io_pin_constraint -pin_names [port_names [get_ports $result_pins]] -region [span_region $result_pin_span]
+
+# Put the clock pin in the middle of that edge, and each chain's scan pins under its strip
+place_pin -pin_name clk -layer $pin_layer -location [list [expr {$die_width / 2.0}] 0] -force_to_die_boundary
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set x [expr {$core_margin + ($chain + 0.5) * $core_width / $scan_chains}]
+  place_pin -pin_name "scan_in\[$chain\]" -layer $pin_layer -location [list [expr {$x - 0.24}] 0] -force_to_die_boundary
+  place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer -location [list [expr {$x + 0.24}] 0] -force_to_die_boundary
+}
+place_pins -hor_layers M4 -ver_layers $pin_layer -exclude top:* -exclude left:* -exclude right:*
+
+# Place the taps
+tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
+
+flow_save 1_floorplan

@@ -1,0 +1,29 @@
+# Tile placement repair
+
+source [file dirname [info script]]/../common/open.tcl
+source [file dirname [info script]]/settings.tcl
+flow_open_stage 4_global_place
+set block [ord::get_db_block]
+
+# Release the register file fence
+# The fence has shaped global placement. Repair and clock tree buffers join no group and
+# would be kept out of it, so it is dropped before they are added.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# Buffer the ports and fix slew, load and fanout
+# scan_en reaches every flop, so the fanout bound builds its buffer tree here.
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
+estimate_parasitics -placement
+set_max_fanout $max_fanout [current_design]
+buffer_ports
+repair_design
+
+# Repair setup with ideal clocks
+repair_timing -setup -setup_margin $setup_margin
+
+flow_save 5_repair

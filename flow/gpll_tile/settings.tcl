@@ -1,0 +1,57 @@
+# Tile flow settings
+
+# Floorplan
+# The core is sized from the netlist's cell area. Growth covers the scan swap, taps,
+# repair buffers and the clock tree, taken from the last placed run, so that the placed
+# design lands on the utilization target.
+set core_utilization 0.72
+set placed_growth 1.056
+set core_margin 0.54
+
+# The top's outline is about 2:1 with a spine of spine_height between two rows of four
+# tiles and channels of channel_width, so a tile is wider than tall by
+# spine_height / 2 - 1.5 * channel_width / 2 (see the engine's floorplan settings).
+set spine_height 55.0
+set channel_width 10.0
+
+# Register file fence
+# Lane 0 lies west and lane 1 east of it, drawn there by their edge-buffer pins. The band
+# under the fence, along the pin edge, holds the sequencer and packer.
+set regfile_prefixes {u_regfile}
+set regfile_density 0.62
+set spine_band_share 0.15
+
+# Pins
+# Every pin lies on the south edge on M5. Each lane's edge-buffer pins stand under that
+# lane and the result-buffer pins under the middle, as shares of the die width, so that
+# each group faces the channel of its SRAM pair in the spine. Each lane's port is a slice
+# of these buses, given as name and bits a lane.
+set pin_layer M5
+set lane_buses {eb_ren 1 eb_raddr 7 eb_rdata 64 eb_word_valid 1 eb_word_slot 4 eb_room 9}
+set lane_pin_span(0) {0.05 0.25}
+set lane_pin_span(1) {0.75 0.95}
+set result_pins {rb_wen rb_waddr* rb_wdata* beat_* rb_free_*}
+set result_pin_span {0.42 0.58}
+
+# Taps
+set tap_distance 25
+
+# Power grid
+# M1 and M2 follow the rails, M5 straps run north to south and M6 straps east to west.
+# The M6 straps are the tile's supply pins.
+set grid_m5_width 0.12
+set grid_m5_pitch 8.64
+set grid_m6_width 0.288
+set grid_m6_pitch 8.64
+
+# Scan
+set scan_chains 8
+
+# Placement
+set place_density 0.66
+set min_route_layer M2
+set max_route_layer M6
+
+# Repair
+set max_fanout 24
+set setup_margin 0.0
