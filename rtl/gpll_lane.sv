@@ -66,7 +66,7 @@ module gpll_lane (
     s1_hold <= hold_read;
   end
 
-  // ---------------------------------------------------------------- S1: flags, d, m
+  // ---------------------------------------------------------------- S1: flags, t, d
   logic [39:0] s1_phase;
   logic [27:0] s1_integ;
   logic [9:0]  s1_count;
@@ -78,7 +78,6 @@ module gpll_lane (
   logic [31:0] s1_edge;
   logic [31:0] s1_edge_next;
   logic [39:0] s1_diff;
-  logic [11:0] s1_gap_ui;
 
   assign s1_phase = s1_entry[39:0];
   assign s1_integ = s1_entry[67:40];
@@ -102,17 +101,17 @@ module gpll_lane (
         hold[k] <= s1_word[63:32];
   end
 
-  // Subtract the phase and measure the gap to the next edge
+  // Subtract the phase
   assign s1_diff = {s1_edge, 8'h00} - s1_phase;
-  assign s1_gap_ui = 12'((s1_edge_next - s1_edge + 32'h0008_0000) >> 20);
 
   logic        s2_valid;
   logic [3:0]  s2_slot;
   logic [9:0]  s2_count;
   logic [17:0] s2_tag;
+  logic        s2_last;
   logic [31:0] s2_edge;
+  logic [31:0] s2_edge_next;
   logic [39:0] s2_diff;
-  logic [11:0] s2_gap_ui;
   logic [27:0] s2_integ;
 
   always_ff @(posedge clk) begin
@@ -127,93 +126,87 @@ module gpll_lane (
     s2_slot <= s1_slot;
     s2_count <= s1_count;
     s2_tag <= s1_tag;
+    s2_last <= s1_last;
     s2_edge <= s1_edge;
-    s2_diff <= s1_seed ? 40'd0 : s1_diff;
-    s2_gap_ui <= s1_last ? 12'd0 : s1_gap_ui;
+    s2_edge_next <= s1_edge_next;
     s2_integ <= s1_seed ? cfg_i0 : s1_integ;
+    s2_diff <= s1_seed ? 40'd0 : s1_diff;
   end
 
-  // ---------------------------------------------------------------- S2: n, e, product trees
-  logic [27:0] s2_error;
-  logic [11:0] s2_ui;
-  logic [7:0]  s2_bitcount;
-  logic [23:0] s2_tie_floor;
-  logic        s2_tie_up;
-  logic [23:0] s2_tie;
+
+  // ---------------------------------------------------------------- S2: gain product trees, m
+  logic [26:0] prop_code;
+  logic [26:0] integ_code;
+  logic [26:0] s2_prop_code;
+  logic [26:0] s2_integ_code;
   logic [43:0] prop_sum;
   logic [43:0] prop_carry;
   logic [43:0] integ_sum;
   logic [43:0] integ_carry;
-  logic [39:0] base_sum;
-  logic [39:0] base_carry;
-  logic [79:0] base_addend;
+  logic [11:0] s2_gap_ui;
 
-  assign s2_error = s2_diff[27:0];
+  // Recode the gains once; they are static within a record
+  gpll_lane_recode #(
+    .WIDTH(16)
+  ) u_prop_recode (
+    .multiplier(cfg_kp),
+    .code(prop_code)
+  );
 
-  // Round the UI count half up and saturate the bit count
-  assign s2_ui = s2_diff[39:28] + 12'(s2_diff[27]);
-  assign s2_bitcount = (s2_ui > 12'd255) ? 8'd255 : s2_ui[7:0];
+  gpll_lane_recode #(
+    .WIDTH(16)
+  ) u_integ_recode (
+    .multiplier(cfg_ki),
+    .code(integ_code)
+  );
 
-  // Round e / 16 to even; only the largest value can overflow
-  assign s2_tie_floor = s2_error[27:4];
-  assign s2_tie_up = s2_error[3] & ((|s2_error[2:0]) | s2_error[4]) & (s2_tie_floor != 24'h7f_ffff);
-  assign s2_tie = s2_tie_floor + 24'(s2_tie_up);
+  always_ff @(posedge clk) begin
+    s2_prop_code <= prop_code;
+    s2_integ_code <= integ_code;
+  end
 
   // Form kp * e and ki * e in carry-save form
   gpll_lane_mult #(
-    .MULTIPLIER_WIDTH(16),
+    .DIGITS(9),
     .MULTIPLICAND_WIDTH(28),
     .PRODUCT_WIDTH(44),
     .ADDENDS(0)
   ) u_prop_mult (
-    .multiplier(cfg_kp),
-    .multiplicand(s2_error),
+    .code(s2_prop_code),
+    .multiplicand(s2_diff[27:0]),
     .addend(44'd0),
     .sum(prop_sum),
     .carry(prop_carry)
   );
 
   gpll_lane_mult #(
-    .MULTIPLIER_WIDTH(16),
+    .DIGITS(9),
     .MULTIPLICAND_WIDTH(28),
     .PRODUCT_WIDTH(44),
     .ADDENDS(0)
   ) u_integ_mult (
-    .multiplier(cfg_ki),
-    .multiplicand(s2_error),
+    .code(s2_integ_code),
+    .multiplicand(s2_diff[27:0]),
     .addend(44'd0),
     .sum(integ_sum),
     .carry(integ_carry)
   );
 
-  // Form t * 2^8 - e + m * i, which equals p + n * 2^28 + m * i; the -1 of ~e sits in bit 0
-  assign base_addend = {{s2_edge, 8'h01}, {{12{~s2_error[27]}}, ~s2_error}};
-
-  gpll_lane_mult #(
-    .MULTIPLIER_WIDTH(12),
-    .MULTIPLICAND_WIDTH(28),
-    .PRODUCT_WIDTH(40),
-    .ADDENDS(2)
-  ) u_base_mult (
-    .multiplier(s2_gap_ui),
-    .multiplicand(s2_integ),
-    .addend(base_addend),
-    .sum(base_sum),
-    .carry(base_carry)
-  );
+  // Count the UIs to the next edge
+  assign s2_gap_ui = 12'((s2_edge_next - s2_edge + 32'h0008_0000) >> 20);
 
   logic        s3_valid;
   logic [3:0]  s3_slot;
   logic [9:0]  s3_count;
   logic [17:0] s3_tag;
-  logic [31:0] s3_word;
+  logic [31:0] s3_edge;
+  logic [39:0] s3_diff;
   logic [27:0] s3_integ;
+  logic [11:0] s3_span;
   logic [43:0] s3_prop_sum;
   logic [43:0] s3_prop_carry;
   logic [43:0] s3_integ_sum;
   logic [43:0] s3_integ_carry;
-  logic [39:0] s3_base_sum;
-  logic [39:0] s3_base_carry;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -222,40 +215,66 @@ module gpll_lane (
       s3_valid <= s2_valid;
   end
 
+  // m is zero on the last edge of a segment
   always_ff @(posedge clk) begin
     s3_slot <= s2_slot;
     s3_count <= s2_count;
     s3_tag <= s2_tag;
-    s3_word <= {s2_tie, s2_bitcount};
+    s3_edge <= s2_edge;
+    s3_diff <= s2_diff;
     s3_integ <= s2_integ;
+    s3_span <= s2_last ? 12'd0 : s2_gap_ui;
     s3_prop_sum <= prop_sum;
     s3_prop_carry <= prop_carry;
     s3_integ_sum <= integ_sum;
     s3_integ_carry <= integ_carry;
-    s3_base_sum <= base_sum;
-    s3_base_carry <= base_carry;
   end
 
-  // ---------------------------------------------------------------- S3: final product adds
+  // ---------------------------------------------------------------- S3: final product adds, TIE
   logic [43:0] s3_prop;
   logic [43:0] s3_integ_step;
-  logic [39:0] s3_base;
+  logic [27:0] s3_error;
+  logic [11:0] s3_ui;
+  logic [7:0]  s3_bitcount;
+  logic [23:0] s3_tie_floor;
+  logic        s3_tie_up;
+  logic [23:0] s3_tie;
+  logic [20:0] span_code;
 
   assign s3_prop = s3_prop_sum + s3_prop_carry;
   assign s3_integ_step = s3_integ_sum + s3_integ_carry;
-  assign s3_base = s3_base_sum + s3_base_carry;
+  assign s3_error = s3_diff[27:0];
+
+  // Round the UI count half up and saturate the bit count
+  assign s3_ui = s3_diff[39:28] + 12'(s3_diff[27]);
+  assign s3_bitcount = (s3_ui > 12'd255) ? 8'd255 : s3_ui[7:0];
+
+  // Round e / 16 to even; only the largest value can overflow
+  assign s3_tie_floor = s3_error[27:4];
+  assign s3_tie_up = s3_error[3] & ((|s3_error[2:0]) | s3_error[4]) & (s3_tie_floor != 24'h7f_ffff);
+  assign s3_tie = s3_tie_floor + 24'(s3_tie_up);
+
+  // Recode m for the frequency product
+  gpll_lane_recode #(
+    .WIDTH(12)
+  ) u_span_recode (
+    .multiplier(s3_span),
+    .code(span_code)
+  );
 
   logic        s4_valid;
   logic [3:0]  s4_slot;
   logic [9:0]  s4_count;
   logic [17:0] s4_tag;
   logic [31:0] s4_word;
+  logic [31:0] s4_edge;
+  logic [27:0] s4_error;
   logic [27:0] s4_integ;
+  logic [20:0] s4_span_code;
   logic [28:0] s4_prop_high;
   logic        s4_prop_sticky;
   logic [28:0] s4_integ_high;
   logic        s4_integ_sticky;
-  logic [39:0] s4_base;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -269,20 +288,25 @@ module gpll_lane (
     s4_slot <= s3_slot;
     s4_count <= s3_count;
     s4_tag <= s3_tag;
-    s4_word <= s3_word;
+    s4_word <= {s3_tie, s3_bitcount};
+    s4_edge <= s3_edge;
+    s4_error <= s3_error;
     s4_integ <= s3_integ;
+    s4_span_code <= span_code;
     s4_prop_high <= s3_prop[43:15];
     s4_prop_sticky <= |s3_prop[14:0];
     s4_integ_high <= s3_integ_step[43:15];
     s4_integ_sticky <= |s3_integ_step[14:0];
-    s4_base <= s3_base;
   end
 
-  // ---------------------------------------------------------------- S4: shifts and rounding
+  // ---------------------------------------------------------------- S4: shifts and rounding, phase tree
   logic [27:0] prop_quotient;
   logic        prop_increment;
   logic [27:0] integ_quotient;
   logic        integ_increment;
+  logic [79:0] base_addend;
+  logic [39:0] base_sum;
+  logic [39:0] base_carry;
 
   gpll_lane_round u_prop_round (
     .product_high(s4_prop_high),
@@ -300,6 +324,22 @@ module gpll_lane (
     .increment(integ_increment)
   );
 
+  // Form t * 2^8 - e + m * i, which equals p + n * 2^28 + m * i; the +1 of -e sits in bit 0
+  assign base_addend = {{s4_edge, 8'h01}, {{12{~s4_error[27]}}, ~s4_error}};
+
+  gpll_lane_mult #(
+    .DIGITS(7),
+    .MULTIPLICAND_WIDTH(28),
+    .PRODUCT_WIDTH(40),
+    .ADDENDS(2)
+  ) u_base_mult (
+    .code(s4_span_code),
+    .multiplicand(s4_integ),
+    .addend(base_addend),
+    .sum(base_sum),
+    .carry(base_carry)
+  );
+
   logic        s5_valid;
   logic [3:0]  s5_slot;
   logic [9:0]  s5_count;
@@ -310,7 +350,8 @@ module gpll_lane (
   logic        s5_prop_increment;
   logic [27:0] s5_integ_quotient;
   logic        s5_integ_increment;
-  logic [39:0] s5_base;
+  logic [39:0] s5_base_sum;
+  logic [39:0] s5_base_carry;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -329,33 +370,36 @@ module gpll_lane (
     s5_prop_increment <= prop_increment;
     s5_integ_quotient <= integ_quotient;
     s5_integ_increment <= integ_increment;
-    s5_base <= s4_base;
+    s5_base_sum <= base_sum;
+    s5_base_carry <= base_carry;
   end
 
-  // ---------------------------------------------------------------- S5: integrator update
+  // ---------------------------------------------------------------- S5: integrator sum, phase rows
   logic [28:0] s5_integ_total;
-  logic [27:0] s5_integ_next;
+  logic [39:0] s5_prop_wide;
+  logic [39:0] s5_phase_sum;
+  logic [39:0] s5_phase_majority;
+  logic [39:0] s5_phase_carry;
 
   // Add the rounded step; the rounding increment is the carry in
   assign s5_integ_total = {s5_integ[27], s5_integ} + {s5_integ_quotient[27], s5_integ_quotient}
                         + 29'(s5_integ_increment);
 
-  // Saturate to 28 bits
-  always_comb begin
-    s5_integ_next = s5_integ_total[27:0];
-    if (s5_integ_total[28] != s5_integ_total[27])
-      s5_integ_next = s5_integ_total[28] ? 28'h800_0000 : 28'h7ff_ffff;
-  end
+  // Add the rounded proportional term in carry-save form; its increment fills the free carry bit
+  assign s5_prop_wide = {{12{s5_prop_quotient[27]}}, s5_prop_quotient};
+  assign s5_phase_sum = s5_base_sum ^ s5_base_carry ^ s5_prop_wide;
+  assign s5_phase_majority = (s5_base_sum & s5_base_carry) | (s5_base_sum & s5_prop_wide)
+                           | (s5_base_carry & s5_prop_wide);
+  assign s5_phase_carry = {s5_phase_majority[38:0], s5_prop_increment};
 
   logic        s6_valid;
   logic [3:0]  s6_slot;
   logic [9:0]  s6_count;
   logic [17:0] s6_tag;
   logic [31:0] s6_word;
-  logic [27:0] s6_integ;
-  logic [27:0] s6_prop_quotient;
-  logic        s6_prop_increment;
-  logic [39:0] s6_base;
+  logic [28:0] s6_integ_total;
+  logic [39:0] s6_phase_sum;
+  logic [39:0] s6_phase_carry;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -369,17 +413,23 @@ module gpll_lane (
     s6_count <= s5_count;
     s6_tag <= s5_tag;
     s6_word <= s5_word;
-    s6_integ <= s5_integ_next;
-    s6_prop_quotient <= s5_prop_quotient;
-    s6_prop_increment <= s5_prop_increment;
-    s6_base <= s5_base;
+    s6_integ_total <= s5_integ_total;
+    s6_phase_sum <= s5_phase_sum;
+    s6_phase_carry <= s5_phase_carry;
   end
 
-  // ---------------------------------------------------------------- S6: phase update
+  // ---------------------------------------------------------------- S6: phase update, integrator saturation
   logic [39:0] s6_phase_next;
+  logic [27:0] s6_integ_next;
 
-  // Add the rounded proportional term; its increment is the carry in
-  assign s6_phase_next = s6_base + {{12{s6_prop_quotient[27]}}, s6_prop_quotient} + 40'(s6_prop_increment);
+  assign s6_phase_next = s6_phase_sum + s6_phase_carry;
+
+  // Saturate the integrator to 28 bits
+  always_comb begin
+    s6_integ_next = s6_integ_total[27:0];
+    if (s6_integ_total[28] != s6_integ_total[27])
+      s6_integ_next = s6_integ_total[28] ? 28'h800_0000 : 28'h7ff_ffff;
+  end
 
   logic        s7_valid;
   logic [3:0]  s7_slot;
@@ -401,7 +451,7 @@ module gpll_lane (
     s7_count <= s6_count;
     s7_tag <= s6_tag;
     s7_word <= s6_word;
-    s7_integ <= s6_integ;
+    s7_integ <= s6_integ_next;
     s7_phase <= s6_phase_next;
   end
 

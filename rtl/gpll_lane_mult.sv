@@ -1,21 +1,21 @@
 // Booth multiplier tree
 
 module gpll_lane_mult #(
-  parameter int MULTIPLIER_WIDTH = 16,
+  parameter int DIGITS = 9,
   parameter int MULTIPLICAND_WIDTH = 28,
   parameter int PRODUCT_WIDTH = 44,
   parameter int ADDENDS = 0
 ) (
-  input  logic [MULTIPLIER_WIDTH-1:0]                     multiplier,
+  input  logic [3*DIGITS-1:0]                             code,
   input  logic [MULTIPLICAND_WIDTH-1:0]                   multiplicand,
   input  logic [PRODUCT_WIDTH*(ADDENDS > 0 ? ADDENDS : 1)-1:0] addend,
   output logic [PRODUCT_WIDTH-1:0]                        sum,
   output logic [PRODUCT_WIDTH-1:0]                        carry
 );
 
-  // The multiplier is unsigned and the multiplicand signed. The product plus the addends is
-  // returned in carry-save form, modulo 2^PRODUCT_WIDTH.
-  localparam int DIGITS = MULTIPLIER_WIDTH / 2 + 1;
+  // The multiplier comes as Booth digits of an unsigned number, whose top digit is never
+  // negative, and the multiplicand is signed. The product plus the addends is returned in
+  // carry-save form, modulo 2^PRODUCT_WIDTH.
   localparam int ROW_WIDTH = MULTIPLICAND_WIDTH + 2;
   localparam int ROWS = DIGITS + ADDENDS;
   localparam int PLACED_WIDTH = PRODUCT_WIDTH + ROW_WIDTH + 2 * DIGITS;
@@ -42,10 +42,7 @@ module gpll_lane_mult #(
 
   localparam int LEVELS = level_count(ROWS);
 
-  logic [MULTIPLIER_WIDTH+2:0]  recode_bits;
   logic [PRODUCT_WIDTH-1:0]     first_rows [ROWS];
-
-  assign recode_bits = {2'b00, multiplier, 1'b0};
 
   // Build one partial product per radix-4 digit
   for (genvar j = 0; j < DIGITS; j++) begin : g_digit
@@ -57,10 +54,9 @@ module gpll_lane_mult #(
     logic                  sign;
     logic [PLACED_WIDTH-1:0] placed;
 
-    assign negative = recode_bits[2*j+2];
-    assign single = recode_bits[2*j+1] ^ recode_bits[2*j];
-    assign double = (recode_bits[2*j+2] & ~recode_bits[2*j+1] & ~recode_bits[2*j])
-                  | (~recode_bits[2*j+2] & recode_bits[2*j+1] & recode_bits[2*j]);
+    assign negative = code[3*j];
+    assign single = code[3*j+1];
+    assign double = code[3*j+2];
 
     always_comb begin
       magnitude = '0;
@@ -80,7 +76,7 @@ module gpll_lane_mult #(
     end else begin : g_next
       logic [ROW_WIDTH+2:0] body;
 
-      assign body = {1'b1, ~sign, row[ROW_WIDTH-2:0], 1'b0, recode_bits[2*j]};
+      assign body = {1'b1, ~sign, row[ROW_WIDTH-2:0], 1'b0, code[3*j-3]};
       assign placed = PLACED_WIDTH'(body) << (2 * j - 2);
     end
 

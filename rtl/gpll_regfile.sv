@@ -33,14 +33,23 @@ module gpll_regfile #(
   logic [ENTRIES-1:0] lane_hit;
   logic [ENTRIES-1:0] seed_hit;
   logic [ENTRIES-1:0] gated_clk;
+  logic [95:0]        write_bus [LANES];
 
+  // Share one write bus per lane between its lane port and the seed port. Seeding happens only
+  // while the tile is idle, so the lane port wins the bus and a seed beside it is flagged.
   for (genvar l = 0; l < LANES; l++) begin : g_lane_write
     for (genvar k = 0; k < SLOTS; k++) begin : g_slot
       assign lane_hit[SLOTS*l+k] = wr_en[l] & (wr_slot[4*l +: 4] == 4'(k));
     end
+
+    assign write_bus[l] = wr_en[l] ? wr_data[96*l +: 96] : seed_data;
+
+    seed_beside_lane_write : assert property (@(posedge clk) !(seed_en && wr_en[l] && int'(seed_entry) / SLOTS == l));
   end
 
   for (genvar n = 0; n < ENTRIES; n++) begin : g_entry
+    logic [95:0] value;
+
     assign seed_hit[n] = seed_en & (seed_entry == 5'(n));
 
     // Clock each entry only when a port writes it
@@ -51,20 +60,12 @@ module gpll_regfile #(
       .gated_clk(gated_clk[n])
     );
 
-    // The lane port wins; seeding happens only while the tile is idle
-    logic [95:0] value;
-
     always_ff @(posedge gated_clk[n]) begin
-      if (lane_hit[n])
-        value <= wr_data[96*(n/SLOTS) +: 96];
-      else
-        value <= seed_data;
+      value <= write_bus[n / SLOTS];
     end
 
     assign entry[n] = value;
   end
-
-  collision_check : assert property (@(posedge clk) (lane_hit & seed_hit) == '0);
 
   // ---------------------------------------------------------------- lane reads
   // The address registers hold one-hot selects, so each read is one AND-OR tree
