@@ -1,0 +1,1415 @@
+// Engine top-level testbench
+
+module gpll_engine_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import gpll_model_pkg::*;
+  import gpll_tb_pkg::*;
+
+  // Register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_ERROR = 12'h00C;
+  localparam logic [11:0] REG_WARMUP = 12'h010;
+  localparam logic [11:0] REG_KP = 12'h014;
+  localparam logic [11:0] REG_SP = 12'h018;
+  localparam logic [11:0] REG_KI = 12'h01C;
+  localparam logic [11:0] REG_SI = 12'h020;
+  localparam logic [11:0] REG_I0 = 12'h024;
+  localparam logic [11:0] REG_SEGMENTS = 12'h028;
+  localparam logic [11:0] REG_EDGES = 12'h030;
+  localparam logic [11:0] REG_RESULTS = 12'h034;
+  localparam logic [11:0] REG_CYCLES = 12'h038;
+  localparam logic [11:0] REG_DBG_ENTRY = 12'h040;
+  localparam logic [11:0] REG_DBG_CTRL = 12'h044;
+  localparam logic [11:0] REG_DBG_DATA0 = 12'h048;
+  localparam logic [11:0] REG_DBG_DATA1 = 12'h04C;
+  localparam logic [11:0] REG_DBG_DATA2 = 12'h050;
+
+  localparam logic [31:0] ID_VALUE = 32'h4750_4C4C;
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+  localparam logic [1:0] RESP_NONE = 2'b11;
+
+  localparam int unsigned STATUS_BUSY = 0;
+  localparam int unsigned STATUS_DONE = 1;
+  localparam int unsigned STATUS_DBG_BUSY = 2;
+  localparam int unsigned ERROR_TAG = 0;
+  localparam int unsigned ERROR_DBG = 1;
+  localparam int unsigned ERROR_START = 2;
+
+  localparam int unsigned AXI_TIMEOUT = 200;
+  localparam int unsigned CORE_RESET_CYCLES = 16;
+  localparam int unsigned AXI_RESET_CYCLES = 4;
+  localparam int unsigned STALL_LIMIT = 8000;
+  localparam int unsigned REPORT_LIMIT = 12;
+
+  // Design ports
+  logic clk;
+  logic rst_n;
+  logic axi_phase;
+  logic edge_in_valid;
+  logic edge_in_ready;
+  logic [511:0] edge_in_data;
+  logic [7:0] edge_in_tag;
+  logic seg_req_valid;
+  logic seg_req_ready;
+  logic [7:0] seg_req_context;
+  logic [26:0] seg_req_edge;
+  logic result_out_valid;
+  logic result_out_ready;
+  logic [511:0] result_out_data;
+  logic [22:0] result_out_tag;
+  logic s_axi_aresetn;
+  logic [11:0] s_axi_awaddr;
+  logic s_axi_awvalid;
+  logic s_axi_awready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0] s_axi_wstrb;
+  logic s_axi_wvalid;
+  logic s_axi_wready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_bvalid;
+  logic s_axi_bready;
+  logic [11:0] s_axi_araddr;
+  logic s_axi_arvalid;
+  logic s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic s_axi_rvalid;
+  logic s_axi_rready;
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  gpll_engine dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .axi_phase        (axi_phase),
+    .edge_in_valid    (edge_in_valid),
+    .edge_in_ready    (edge_in_ready),
+    .edge_in_data     (edge_in_data),
+    .edge_in_tag      (edge_in_tag),
+    .seg_req_valid    (seg_req_valid),
+    .seg_req_ready    (seg_req_ready),
+    .seg_req_context  (seg_req_context),
+    .seg_req_edge     (seg_req_edge),
+    .result_out_valid (result_out_valid),
+    .result_out_ready (result_out_ready),
+    .result_out_data  (result_out_data),
+    .result_out_tag   (result_out_tag),
+    .s_axi_aresetn    (s_axi_aresetn),
+    .s_axi_awaddr     (s_axi_awaddr),
+    .s_axi_awvalid    (s_axi_awvalid),
+    .s_axi_awready    (s_axi_awready),
+    .s_axi_wdata      (s_axi_wdata),
+    .s_axi_wstrb      (s_axi_wstrb),
+    .s_axi_wvalid     (s_axi_wvalid),
+    .s_axi_wready     (s_axi_wready),
+    .s_axi_bresp      (s_axi_bresp),
+    .s_axi_bvalid     (s_axi_bvalid),
+    .s_axi_bready     (s_axi_bready),
+    .s_axi_araddr     (s_axi_araddr),
+    .s_axi_arvalid    (s_axi_arvalid),
+    .s_axi_arready    (s_axi_arready),
+    .s_axi_rdata      (s_axi_rdata),
+    .s_axi_rresp      (s_axi_rresp),
+    .s_axi_rvalid     (s_axi_rvalid),
+    .s_axi_rready     (s_axi_rready),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // Run settings
+  string test_name = "smoke";
+  int unsigned seed = 1;
+  real period_ns = 0.6667;
+  real settle_ns = 0.06;
+  longint unsigned cycle_limit = 200000;
+
+  // Source and sink behaviour
+  int unsigned latency_min = 40;
+  int unsigned latency_max = 40;
+  int unsigned request_ready_percent = 100;
+  int unsigned sink_ready_percent = 100;
+  int unsigned pause_per_mille = 0;
+  int unsigned pause_min = 10;
+  int unsigned pause_max = 40;
+  bit pause_near_end = 1'b0;
+  int corrupt_tag_beat = -1;
+
+  // Random streams, one per user so that each repeats alone
+  longint unsigned source_random;
+  longint unsigned sink_random;
+  longint unsigned test_random;
+
+  // Bench state
+  longint unsigned cycle = 0;
+  int unsigned errors = 0;
+  int unsigned reset_generation = 0;
+  bit reset_acted = 1'b0;
+  bit engine_armed = 1'b0;
+  logic axi_div = 1'b0;
+  int unsigned core_reset_low = 0;
+  int unsigned axi_reset_low = 0;
+  int unsigned core_run_cycles = 0;
+  longint unsigned last_progress = 0;
+
+  // Record under test
+  gpll_config_t config_now;
+  int unsigned segments_now = 0;
+  logic [31:0] record_edges[];
+  logic [31:0] expected_words[];
+  bit segment_known[];
+  bit beat_seen[];
+  int unsigned beats_seen = 0;
+  int unsigned mismatches = 0;
+  bit record_active = 1'b0;
+  bit record_checking = 1'b0;
+  longint unsigned record_start_cycle = 0;
+  longint unsigned first_beat_cycle = 0;
+  longint unsigned last_beat_cycle = 0;
+  longint unsigned egress_cycles[$];
+  int unsigned egress_segments[$];
+
+  // Feeder requests, tracked per context
+  int unsigned request_segment[CONTEXTS];
+  int unsigned request_beat[CONTEXTS];
+  int unsigned requests_seen = 0;
+  int unsigned requests_expected = 0;
+  int unsigned ingress_beats = 0;
+
+  // Source queue of answered requests, in request order
+  typedef struct {
+    int unsigned context_id;
+    int unsigned first_edge_index;
+    longint unsigned due;
+  } source_beat_t;
+
+  source_beat_t source_queue[$];
+  bit ingress_taken = 1'b0;
+  int unsigned pause_left = 0;
+  int unsigned request_hold = 0;
+  bit request_ready_state = 1'b1;
+  int unsigned sink_hold = 0;
+  bit sink_ready_state = 1'b1;
+
+  // Port history for the hold checks
+  bit request_held = 1'b0;
+  logic [34:0] request_last;
+  bit result_held = 1'b0;
+  logic [534:0] result_last;
+  logic [39:0] axi_outputs_last;
+
+  // Report one failed check
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("[%0d] ERROR %s: %s", cycle, test_name, message);
+  endfunction
+
+  // End the run with its verdict
+  task automatic finish_bench();
+    $display("[%0d] %s: %0d errors, %0d result mismatches, %0d beats checked", cycle, test_name, errors,
+             mismatches, beats_seen);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish(0);
+  endtask
+
+  // Core clock
+  initial begin
+    clk = 1'b0;
+    if ($value$plusargs("period_ns=%f", period_ns) == 0)
+      period_ns = 0.6667;
+    settle_ns = period_ns * 0.1;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Master clock divider, free-running and never reset
+  always @(posedge clk)
+    axi_div <= ~axi_div;
+
+  // Copy the divided clock to the engine away from the edge that samples it
+  always @(negedge clk)
+    axi_phase <= axi_div;
+
+  // Count reset cycles as the engine samples them
+  always @(posedge clk) begin
+    core_reset_low <= rst_n ? 0 : core_reset_low + 1;
+    core_run_cycles <= rst_n ? core_run_cycles + 1 : 0;
+    if (axi_div == 1'b0)
+      axi_reset_low <= s_axi_aresetn ? 0 : axi_reset_low + 1;
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Source, sink and port monitors, evaluated at each falling edge
+  // ---------------------------------------------------------------------------------------------
+
+  // Choose the next hold state of a randomly stalled ready
+  function automatic void next_ready(inout int unsigned hold, inout bit state, input int unsigned percent,
+                                     inout longint unsigned stream);
+    if (percent >= 100) begin
+      state = 1'b1;
+      return;
+    end
+    if (hold > 0) begin
+      hold--;
+      return;
+    end
+    state = chance(stream, percent);
+    hold = pick(stream, 0, 11);
+  endfunction
+
+  // Allow a source pause now
+  function automatic bit pause_allowed();
+    if (pause_per_mille == 0)
+      return 1'b0;
+    if (!pause_near_end)
+      return 1'b1;
+    return requests_seen * 10 >= requests_expected * 8;
+  endfunction
+
+  // Present one queued beat on the ingress
+  function automatic void present_beat(source_beat_t beat);
+    int unsigned index;
+    edge_in_valid = 1'b1;
+    edge_in_tag = beat.context_id[7:0];
+    if (corrupt_tag_beat >= 0 && ingress_beats == corrupt_tag_beat)
+      edge_in_tag = 8'(beat.context_id ^ 1);
+    for (int j = 0; j < BEAT; j++) begin
+      index = beat.first_edge_index + j;
+      edge_in_data[32 * j +: 32] = (index < record_edges.size()) ? record_edges[index] : 32'h0;
+    end
+  endfunction
+
+  // Drive the source for the coming edge
+  function automatic void drive_source();
+    if (!rst_n) begin
+      source_queue.delete();
+      edge_in_valid = 1'b0;
+      seg_req_ready = 1'b0;
+      pause_left = 0;
+      ingress_taken = 1'b0;
+      return;
+    end
+    if (ingress_taken) begin
+      edge_in_valid = 1'b0;
+      ingress_taken = 1'b0;
+    end
+    if (pause_left > 0)
+      pause_left--;
+    else if (pause_allowed() && pick(source_random, 0, 999) < pause_per_mille)
+      pause_left = pick(source_random, pause_min, pause_max);
+    if (!edge_in_valid && pause_left == 0 && source_queue.size() > 0 && source_queue[0].due <= cycle)
+      present_beat(source_queue[0]);
+    next_ready(request_hold, request_ready_state, request_ready_percent, source_random);
+    seg_req_ready = request_ready_state && pause_left == 0;
+  endfunction
+
+  // Drive the sink for the coming edge
+  function automatic void drive_sink();
+    if (!rst_n) begin
+      result_out_ready = 1'b0;
+      return;
+    end
+    next_ready(sink_hold, sink_ready_state, sink_ready_percent, sink_random);
+    result_out_ready = sink_ready_state;
+  endfunction
+
+  // Check one segment request against the context's own sequence of beats
+  function automatic void check_request(int unsigned context_id, int unsigned edge_index);
+    int unsigned segment;
+    int unsigned expected;
+    if (record_active && !record_checking)
+      return;
+    if (!record_active) begin
+      fail($sformatf("segment request (context %0d, edge %0d) outside a record", context_id, edge_index));
+      return;
+    end
+    if (context_id >= CONTEXTS) begin
+      fail($sformatf("segment request for context %0d", context_id));
+      return;
+    end
+    segment = request_segment[context_id];
+    if (segment >= segments_now) begin
+      fail($sformatf("segment request (context %0d, edge %0d) past the record's %0d segments", context_id,
+                     edge_index, segments_now));
+      return;
+    end
+    expected = first_edge(segment, config_now.warmup) + BEAT * request_beat[context_id];
+    if (edge_index != expected)
+      fail($sformatf("segment request of context %0d asks for edge %0d, expected %0d (segment %0d beat %0d)",
+                     context_id, edge_index, expected, segment, request_beat[context_id]));
+    request_beat[context_id]++;
+    if (request_beat[context_id] * BEAT == segment_edges(segment, config_now.warmup)) begin
+      request_beat[context_id] = 0;
+      request_segment[context_id] = segment + CONTEXTS;
+    end
+  endfunction
+
+  // Compute and cache the expected results of one segment
+  function automatic void learn_segment(int unsigned segment);
+    logic [31:0] edges[$];
+    logic [31:0] results[$];
+    longint first;
+    int unsigned total;
+    first = first_edge(segment, config_now.warmup);
+    total = segment_edges(segment, config_now.warmup);
+    for (int unsigned j = 0; j < total; j++)
+      edges.push_back(record_edges[first + j]);
+    run_segment(config_now, segment, edges, results);
+    for (int unsigned j = 0; j < SEGMENT_RESULTS; j++)
+      expected_words[segment * SEGMENT_RESULTS + j] = results[j];
+    segment_known[segment] = 1'b1;
+  endfunction
+
+  // Score one egress beat
+  function automatic void check_beat(logic [22:0] tag, logic [511:0] data);
+    int unsigned segment;
+    int unsigned beat;
+    int unsigned index;
+    int unsigned wrong;
+    logic [31:0] expected;
+    segment = tag[22:5];
+    beat = tag[4:0];
+    if (!record_active) begin
+      fail($sformatf("egress beat (segment %0d beat %0d) outside a record", segment, beat));
+      return;
+    end
+    if (!record_checking) begin
+      beats_seen++;
+      return;
+    end
+    if (segment >= segments_now) begin
+      fail($sformatf("egress beat tag 0x%06h names segment %0d of %0d", tag, segment, segments_now));
+      return;
+    end
+    index = segment * 32 + beat;
+    if (beat_seen[index]) begin
+      fail($sformatf("egress beat segment %0d beat %0d delivered twice", segment, beat));
+      return;
+    end
+    beat_seen[index] = 1'b1;
+    beats_seen++;
+    if (beats_seen == 1)
+      first_beat_cycle = cycle;
+    last_beat_cycle = cycle;
+    egress_cycles.push_back(cycle);
+    egress_segments.push_back(segment);
+    if (!segment_known[segment])
+      learn_segment(segment);
+    wrong = 0;
+    for (int r = 0; r < BEAT; r++) begin
+      expected = expected_words[segment * SEGMENT_RESULTS + beat * BEAT + r];
+      if (data[32 * r +: 32] !== expected) begin
+        wrong++;
+        mismatches++;
+        if (mismatches <= REPORT_LIMIT)
+          $display("[%0d] MISMATCH %s: segment %0d beat %0d (tag 0x%06h) result %0d: expected 0x%08h actual 0x%08h",
+                   cycle, test_name, segment, beat, tag, r, expected, data[32 * r +: 32]);
+      end
+    end
+    if (wrong > 0)
+      fail($sformatf("segment %0d beat %0d has %0d wrong results", segment, beat, wrong));
+  endfunction
+
+  // Check the handshake ports against reset and idle rules
+  function automatic void check_ports();
+    logic [39:0] axi_outputs;
+
+    // Hold every port low while the logic behind it is in reset
+    if (core_reset_low >= 4) begin
+      if (seg_req_valid || edge_in_ready || result_out_valid)
+        fail($sformatf("handshake port active in core reset (seg_req_valid %b edge_in_ready %b result_out_valid %b)",
+                       seg_req_valid, edge_in_ready, result_out_valid));
+    end
+    if (core_reset_low >= 6 || axi_reset_low >= 2) begin
+      if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
+        fail("AXI port active in reset");
+    end
+
+    // Keep the engine quiet while no record runs
+    if (reset_acted && rst_n && !engine_armed && (seg_req_valid || result_out_valid))
+      fail($sformatf("engine output while idle (seg_req_valid %b result_out_valid %b)", seg_req_valid,
+                     result_out_valid));
+
+    // Move AXI outputs only on the master's clock edges, where the divided clock has just risen. The gate
+    // is open during a core reset and for a few cycles after it, so those cycles are left out.
+    axi_outputs = {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, s_axi_bresp,
+                   s_axi_rresp, s_axi_rdata, 1'b0};
+    if (reset_acted && core_run_cycles > 8 && axi_div == 1'b0 && axi_outputs !== axi_outputs_last)
+      fail("AXI outputs changed on a core edge that is not an AXI clock edge");
+    axi_outputs_last = axi_outputs;
+  endfunction
+
+  // Source, sink and monitors
+  always @(negedge clk) begin
+    cycle++;
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run passed %0d cycles", cycle_limit));
+      finish_bench();
+    end
+    drive_source();
+    drive_sink();
+
+    #(settle_ns);
+
+    if (!rst_n) begin
+      edge_in_valid = 1'b0;
+      seg_req_ready = 1'b0;
+      result_out_ready = 1'b0;
+      request_held = 1'b0;
+      result_held = 1'b0;
+    end else begin
+
+      // Hold an unaccepted request and result stable
+      if (request_held && (!seg_req_valid || {seg_req_context, seg_req_edge} !== request_last))
+        fail("segment request changed before it was accepted");
+      if (result_held && (!result_out_valid || {result_out_tag, result_out_data} !== result_last))
+        fail("egress beat changed before it was accepted");
+
+      // Take a segment request
+      request_held = seg_req_valid && !seg_req_ready;
+      request_last = {seg_req_context, seg_req_edge};
+      if (seg_req_valid && seg_req_ready) begin
+        requests_seen++;
+        last_progress = cycle;
+        check_request(seg_req_context, seg_req_edge);
+        source_queue.push_back('{context_id: seg_req_context, first_edge_index: seg_req_edge,
+                                 due: cycle + pick(source_random, latency_min, latency_max)});
+      end
+
+      // Deliver an ingress beat
+      if (edge_in_valid && edge_in_ready) begin
+        ingress_taken = 1'b1;
+        ingress_beats++;
+        last_progress = cycle;
+        void'(source_queue.pop_front());
+      end
+
+      // Score an egress beat
+      result_held = result_out_valid && !result_out_ready;
+      result_last = {result_out_tag, result_out_data};
+      if (result_out_valid && result_out_ready) begin
+        last_progress = cycle;
+        check_beat(result_out_tag, result_out_data);
+      end
+    end
+    check_ports();
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // AXI4-Lite master on the divided clock
+  // ---------------------------------------------------------------------------------------------
+
+  // Wait for the falling edge before the next master clock edge
+  task automatic axi_edge();
+    do
+      @(negedge clk);
+    while (axi_div != 1'b0);
+  endtask
+
+  // Drop every master request
+  function automatic void axi_idle();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+  endfunction
+
+  // Write one register; a reset in between abandons the transfer
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response, output bit completed);
+    int unsigned generation;
+    bit address_open;
+    bit data_open;
+    int unsigned waited;
+    generation = reset_generation;
+    address_open = 1'b1;
+    data_open = 1'b1;
+    waited = 0;
+    response = RESP_NONE;
+    completed = 1'b0;
+    while (1) begin
+      axi_edge();
+      if (generation != reset_generation)
+        break;
+      s_axi_awaddr = address;
+      s_axi_awvalid = address_open;
+      s_axi_wdata = data;
+      s_axi_wstrb = strobe;
+      s_axi_wvalid = data_open;
+      s_axi_bready = 1'b1;
+      #(settle_ns);
+      if (generation != reset_generation)
+        break;
+      if (s_axi_bvalid) begin
+        if (address_open || data_open)
+          fail($sformatf("write response to 0x%03h before its address and data", address));
+        response = s_axi_bresp;
+        completed = 1'b1;
+        break;
+      end
+      if (address_open && s_axi_awready)
+        address_open = 1'b0;
+      if (data_open && s_axi_wready)
+        data_open = 1'b0;
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("AXI write to 0x%03h got no response", address));
+        break;
+      end
+    end
+    if (completed)
+      axi_edge();
+    if (generation == reset_generation) begin
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_bready = 1'b0;
+    end
+  endtask
+
+  // Read one register; a reset in between abandons the transfer
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
+                          output bit completed);
+    int unsigned generation;
+    bit address_open;
+    int unsigned waited;
+    generation = reset_generation;
+    address_open = 1'b1;
+    waited = 0;
+    data = '0;
+    response = RESP_NONE;
+    completed = 1'b0;
+    while (1) begin
+      axi_edge();
+      if (generation != reset_generation)
+        break;
+      s_axi_araddr = address;
+      s_axi_arvalid = address_open;
+      s_axi_rready = 1'b1;
+      #(settle_ns);
+      if (generation != reset_generation)
+        break;
+      if (s_axi_rvalid) begin
+        if (address_open)
+          fail($sformatf("read data from 0x%03h before its address", address));
+        data = s_axi_rdata;
+        response = s_axi_rresp;
+        completed = 1'b1;
+        break;
+      end
+      if (address_open && s_axi_arready)
+        address_open = 1'b0;
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("AXI read of 0x%03h got no data", address));
+        break;
+      end
+    end
+    if (completed)
+      axi_edge();
+    if (generation == reset_generation) begin
+      s_axi_arvalid = 1'b0;
+      s_axi_rready = 1'b0;
+    end
+  endtask
+
+  // Write a register and expect OKAY
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+    logic [1:0] response;
+    bit completed;
+    axi_write(address, data, strobe, response, completed);
+    if (completed && response != RESP_OKAY)
+      fail($sformatf("write to 0x%03h answered %b", address, response));
+  endtask
+
+  // Read a register and expect OKAY
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    bit completed;
+    axi_read(address, data, response, completed);
+    if (completed && response != RESP_OKAY)
+      fail($sformatf("read of 0x%03h answered %b", address, response));
+  endtask
+
+  // Read a register and compare it
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected)
+      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, address, data, expected));
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------------------------
+
+  // Assert rst_n for a number of core cycles
+  task automatic core_reset(int unsigned cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    reset_generation++;
+    axi_idle();
+    engine_armed = 1'b0;
+    record_active = 1'b0;
+    repeat (cycles)
+      @(negedge clk);
+    rst_n = 1'b1;
+    reset_acted = 1'b1;
+  endtask
+
+  // Assert s_axi_aresetn for a number of AXI clock cycles
+  task automatic axi_reset(int unsigned cycles);
+    axi_edge();
+    s_axi_aresetn = 1'b0;
+    reset_generation++;
+    axi_idle();
+    repeat (cycles)
+      axi_edge();
+    s_axi_aresetn = 1'b1;
+  endtask
+
+  // Assert both resets in one cycle, each for its own length
+  task automatic both_resets(int unsigned core_cycles, int unsigned axi_cycles);
+    axi_edge();
+    rst_n = 1'b0;
+    s_axi_aresetn = 1'b0;
+    reset_generation++;
+    axi_idle();
+    engine_armed = 1'b0;
+    record_active = 1'b0;
+    for (int unsigned k = 1; k <= core_cycles || k <= 2 * axi_cycles; k++) begin
+      @(negedge clk);
+      if (k == 2 * axi_cycles)
+        s_axi_aresetn = 1'b1;
+      if (k == core_cycles)
+        rst_n = 1'b1;
+    end
+    reset_acted = 1'b1;
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Records
+  // ---------------------------------------------------------------------------------------------
+
+  typedef struct {
+    gpll_config_t config_set;
+    int unsigned segments;
+    int unsigned seed;
+    record_shape_t shape;
+  } record_plan_t;
+
+  // Build a record plan with the common shape
+  function automatic record_plan_t plan_record(int unsigned warmup, int unsigned segments, int unsigned record_seed);
+    record_plan_t plan;
+    plan.config_set.kp = 16'h3000;
+    plan.config_set.sp = 5'd1;
+    plan.config_set.ki = 16'h4000;
+    plan.config_set.si = 5'd9;
+    plan.config_set.i0 = 28'h0;
+    plan.config_set.warmup = warmup;
+    plan.segments = segments;
+    plan.seed = record_seed;
+    plan.shape.edges = segments * SEGMENT_RESULTS;
+    plan.shape.offset_ppm = real'(int'(record_seed % 10001) - 5000);
+    plan.shape.spread_ppm = 2500.0;
+    plan.shape.spread_period_ui = 40000.0;
+    plan.shape.jitter_ui = 0.03;
+    plan.shape.long_run_per_mille = 3;
+    plan.shape.long_run_max = 24;
+    return plan;
+  endfunction
+
+  // Draw gains, shifts and seed, extremes included
+  function automatic void random_gains(ref record_plan_t plan);
+    case (pick(test_random, 0, 3))
+      0: plan.config_set.kp = 16'h0000;
+      1: plan.config_set.kp = 16'hFFFF;
+      default: plan.config_set.kp = 16'(pick(test_random, 0, 65535));
+    endcase
+    case (pick(test_random, 0, 3))
+      0: plan.config_set.ki = 16'h0000;
+      1: plan.config_set.ki = 16'hFFFF;
+      default: plan.config_set.ki = 16'(pick(test_random, 0, 65535));
+    endcase
+    case (pick(test_random, 0, 3))
+      0: plan.config_set.sp = 5'd0;
+      1: plan.config_set.sp = 5'd31;
+      default: plan.config_set.sp = 5'(pick(test_random, 0, 31));
+    endcase
+    case (pick(test_random, 0, 3))
+      0: plan.config_set.si = 5'd0;
+      1: plan.config_set.si = 5'd31;
+      default: plan.config_set.si = 5'(pick(test_random, 0, 31));
+    endcase
+    case (pick(test_random, 0, 4))
+      0: plan.config_set.i0 = 28'h7FF_FFFF;
+      1: plan.config_set.i0 = 28'h800_0000;
+      2: plan.config_set.i0 = 28'h0;
+      default: plan.config_set.i0 = 28'(pick(test_random, 0, 32'h0FFF_FFFF));
+    endcase
+  endfunction
+
+  // Write the configuration of a record and read it back
+  task automatic program_config(record_plan_t plan);
+    reg_write(REG_WARMUP, plan.config_set.warmup / 16);
+    reg_write(REG_KP, {16'h0, plan.config_set.kp});
+    reg_write(REG_SP, {27'h0, plan.config_set.sp});
+    reg_write(REG_KI, {16'h0, plan.config_set.ki});
+    reg_write(REG_SI, {27'h0, plan.config_set.si});
+    reg_write(REG_I0, {4'h0, plan.config_set.i0});
+    reg_write(REG_SEGMENTS, plan.segments);
+    reg_expect(REG_WARMUP, plan.config_set.warmup / 16, "configuration");
+    reg_expect(REG_KP, {16'h0, plan.config_set.kp}, "configuration");
+    reg_expect(REG_SP, {27'h0, plan.config_set.sp}, "configuration");
+    reg_expect(REG_KI, {16'h0, plan.config_set.ki}, "configuration");
+    reg_expect(REG_SI, {27'h0, plan.config_set.si}, "configuration");
+    reg_expect(REG_I0, {{4{plan.config_set.i0[27]}}, plan.config_set.i0}, "configuration");
+    reg_expect(REG_SEGMENTS, plan.segments, "configuration");
+  endtask
+
+  // Prepare the scoreboard and the source for a record
+  function automatic void arm_record(record_plan_t plan);
+    config_now = plan.config_set;
+    segments_now = plan.segments;
+    make_record(plan.seed, plan.shape, record_edges);
+    expected_words = new[plan.segments * SEGMENT_RESULTS];
+    segment_known = new[plan.segments];
+    beat_seen = new[plan.segments * 32];
+    beats_seen = 0;
+    egress_cycles.delete();
+    egress_segments.delete();
+    for (int c = 0; c < CONTEXTS; c++) begin
+      request_segment[c] = c;
+      request_beat[c] = 0;
+    end
+    requests_seen = 0;
+    requests_expected = 0;
+    for (int unsigned s = 0; s < plan.segments; s++)
+      requests_expected += segment_edges(s, plan.config_set.warmup) / BEAT;
+    ingress_beats = 0;
+    record_checking = 1'b1;
+    record_active = 1'b1;
+    engine_armed = 1'b1;
+  endfunction
+
+  // Configure and start a record
+  task automatic start_record(record_plan_t plan);
+    logic [31:0] status;
+    $display("[%0d] %s: record of %0d segments, W %0d, kp 0x%04h sp %0d ki 0x%04h si %0d I0 0x%07h, seed %0d",
+             cycle, test_name, plan.segments, plan.config_set.warmup, plan.config_set.kp, plan.config_set.sp,
+             plan.config_set.ki, plan.config_set.si, plan.config_set.i0, plan.seed);
+    program_config(plan);
+    arm_record(plan);
+    record_start_cycle = cycle;
+    last_progress = cycle;
+    reg_write(REG_CTRL, 32'h1);
+    reg_read(REG_STATUS, status);
+    if (!status[STATUS_BUSY] || status[STATUS_DONE])
+      fail($sformatf("STATUS 0x%08h after START, expected BUSY without DONE", status));
+  endtask
+
+  // Wait until a number of egress beats have been scored
+  task automatic wait_beats(int unsigned target);
+    int unsigned quarter;
+    quarter = segments_now * 8;
+    while (beats_seen < target) begin
+      @(negedge clk);
+      if (quarter > 0 && beats_seen > 0 && beats_seen % quarter == 0 && last_beat_cycle == cycle)
+        $display("[%0d] %s: %0d of %0d beats scored", cycle, test_name, beats_seen, segments_now * 32);
+      if (cycle - last_progress > STALL_LIMIT) begin
+        fail($sformatf("no traffic for %0d cycles: %0d of %0d requests, %0d ingress beats, %0d of %0d egress beats",
+                       STALL_LIMIT, requests_seen, requests_expected, ingress_beats, beats_seen,
+                       segments_now * 32));
+        finish_bench();
+      end
+    end
+  endtask
+
+  // Wait for the end of a record and check its status and counters
+  task automatic finish_record();
+    logic [31:0] status;
+    logic [31:0] value;
+    int unsigned polls;
+    longint unsigned done_cycle;
+    int unsigned edges_expected;
+    wait_beats(segments_now * 32);
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+    end while (!status[STATUS_DONE] && polls < 100);
+    done_cycle = cycle;
+    if (!status[STATUS_DONE] || status[STATUS_BUSY])
+      fail($sformatf("STATUS 0x%08h after the last beat, expected DONE without BUSY", status));
+    if (requests_seen != requests_expected)
+      fail($sformatf("%0d segment requests, expected %0d", requests_seen, requests_expected));
+    edges_expected = requests_expected * BEAT;
+    reg_expect(REG_EDGES, edges_expected, "EDGES");
+    if (ingress_beats * BEAT != edges_expected)
+      fail($sformatf("%0d ingress beats, expected %0d", ingress_beats, requests_expected));
+    reg_expect(REG_RESULTS, segments_now * SEGMENT_RESULTS, "RESULTS");
+    reg_read(REG_CYCLES, value);
+    if (value < last_beat_cycle - record_start_cycle - 64 || value > done_cycle - record_start_cycle)
+      fail($sformatf("CYCLES reads %0d, outside %0d to %0d", value, last_beat_cycle - record_start_cycle - 64,
+                     done_cycle - record_start_cycle));
+    $display("[%0d] %s: record done, %0d beats, %0d mismatches, CYCLES %0d", cycle, test_name, beats_seen,
+             mismatches, value);
+    engine_armed = 1'b0;
+    record_active = 1'b0;
+  endtask
+
+  // Run one record from start to end
+  task automatic run_record(record_plan_t plan);
+    start_record(plan);
+    finish_record();
+  endtask
+
+  // Clear every error flag and check that they stay clear
+  task automatic clear_errors();
+    reg_write(REG_ERROR, 32'h7);
+    reg_expect(REG_ERROR, 32'h0, "ERROR after clearing");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Reset values
+  // ---------------------------------------------------------------------------------------------
+
+  logic [31:0] reset_values[int];
+
+  // Learn the configuration's reset values once
+  task automatic learn_reset_values();
+    logic [11:0] registers[11] = '{REG_WARMUP, REG_KP, REG_SP, REG_KI, REG_SI, REG_I0, REG_SEGMENTS,
+                                 REG_DBG_ENTRY, REG_DBG_DATA0, REG_DBG_DATA1, REG_DBG_DATA2};
+    logic [31:0] value;
+    foreach (registers[k]) begin
+      reg_read(registers[k], value);
+      reset_values[int'(registers[k])] = value;
+    end
+  endtask
+
+  // Check identity, status, errors, counters and configuration after a reset
+  task automatic check_after_reset(string what, bit core_too);
+    logic [31:0] value;
+    reg_expect(REG_ID, ID_VALUE, what);
+    reg_expect(REG_ERROR, 32'h0, what);
+    if (core_too) begin
+      reg_expect(REG_STATUS, 32'h0, what);
+      reg_expect(REG_EDGES, 32'h0, what);
+      reg_expect(REG_RESULTS, 32'h0, what);
+      reg_expect(REG_CYCLES, 32'h0, what);
+    end
+    foreach (reset_values[address])
+      reg_expect(12'(address), reset_values[address], $sformatf("%s, reset value", what));
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------------------------------------
+
+  // Offer one unrequested ingress beat for a while, then withdraw it
+  task automatic stray_beat(output bit accepted);
+    int unsigned beats_before;
+    beats_before = ingress_beats;
+    source_queue.push_back('{context_id: 0, first_edge_index: 0, due: cycle});
+    present_beat(source_queue[0]);
+    repeat (32)
+      @(negedge clk);
+    accepted = ingress_beats != beats_before;
+    if (!accepted) begin
+      source_queue.delete();
+      edge_in_valid = 1'b0;
+    end
+  endtask
+
+  // Run 1: one record at the planned warm-up
+  task automatic run_smoke();
+    run_record(plan_record(128, 288, seed));
+  endtask
+
+  // Run 2: records with random gains, shifts, seeds and warm-ups
+  task automatic run_gains();
+    record_plan_t plan;
+    for (int k = 0; k < 4; k++) begin
+      plan = plan_record(16 * pick(test_random, 0, 16), pick(test_random, 20, 60), seed * 16 + k);
+      random_gains(plan);
+      plan.shape.jitter_ui = 0.01 * pick(test_random, 1, 6);
+      plan.shape.long_run_per_mille = 2;
+      plan.shape.long_run_max = (k == 3) ? 400 : 40;
+      run_record(plan);
+    end
+  endtask
+
+  // Run 3: no warm-up and the longest warm-up, past one turn of the contexts
+  task automatic run_warmup_edges();
+    run_record(plan_record(0, 146, seed));
+    run_record(plan_record(256, 146, seed + 1));
+  endtask
+
+  // Run 4: random stalls at the egress and on the request channel
+  task automatic run_stalls();
+    sink_ready_percent = 55;
+    request_ready_percent = 80;
+    run_record(plan_record(64, 200, seed));
+  endtask
+
+  // Run 5: random source latency up to the limit, with pauses and bursts near the end
+  task automatic run_latency();
+    latency_min = 1;
+    latency_max = 90;
+    request_ready_percent = 90;
+    pause_per_mille = 25;
+    pause_min = 8;
+    pause_max = 60;
+    pause_near_end = 1'b1;
+    run_record(plan_record(128, 200, seed));
+  endtask
+
+  // Run 6: core reset alone in mid-traffic, then an access in the first cycle after
+  task automatic run_core_reset();
+    record_plan_t plan;
+    logic [31:0] value;
+    logic [1:0] response;
+    bit completed;
+    bit accepted;
+    plan = plan_record(128, 200, seed);
+    start_record(plan);
+    wait_beats(segments_now * 6);
+    $display("[%0d] %s: core reset for %0d cycles at %0d beats", cycle, test_name, CORE_RESET_CYCLES, beats_seen);
+    core_reset(CORE_RESET_CYCLES);
+    fork
+      axi_read(REG_ID, value, response, completed);
+      stray_beat(accepted);
+    join
+    if (!completed || response != RESP_OKAY || value != ID_VALUE)
+      fail($sformatf("first read after the core reset: data 0x%08h response %b", value, response));
+    $display("[%0d] %s: stray ingress beat after the reset %s", cycle, test_name,
+             accepted ? "accepted" : "refused");
+    repeat (20)
+      @(negedge clk);
+    reg_read(REG_ERROR, value);
+    if (accepted && !value[ERROR_TAG])
+      fail("a stray ingress beat was accepted without ERROR.TAG");
+    if (!accepted && value != 0)
+      fail($sformatf("ERROR 0x%08h after the core reset", value));
+    clear_errors();
+    reg_expect(REG_STATUS, 32'h0, "STATUS after the core reset");
+    plan = plan_record(32, 160, seed + 1);
+    plan.config_set.kp = 16'h5000;
+    run_record(plan);
+  endtask
+
+  // Run 7: AXI reset alone in mid-traffic; the record goes on and completes
+  task automatic run_axi_reset();
+    record_plan_t plan;
+    logic [31:0] value;
+    logic [1:0] response;
+    bit completed;
+    plan = plan_record(128, 200, seed);
+    start_record(plan);
+    wait_beats(segments_now * 6);
+    $display("[%0d] %s: AXI reset for %0d AXI cycles at %0d beats", cycle, test_name, AXI_RESET_CYCLES, beats_seen);
+    axi_reset(AXI_RESET_CYCLES);
+    axi_read(REG_STATUS, value, response, completed);
+    if (!completed || response != RESP_OKAY || !value[STATUS_BUSY])
+      fail($sformatf("first read after the AXI reset: STATUS 0x%08h response %b", value, response));
+    check_after_reset("after the AXI reset", 1'b0);
+    finish_record();
+  endtask
+
+  // Write a register with one reset asserted in a given cycle of the transfer
+  task automatic reset_in_transfer(int unsigned kind, bit write, int unsigned offset, output bit completed);
+    logic [31:0] value;
+    logic [1:0] response;
+    completed = 1'b0;
+    fork
+      begin
+        if (write)
+          axi_write(REG_KP, 32'h0000_A5A5, 4'hF, response, completed);
+        else
+          axi_read(REG_ID, value, response, completed);
+      end
+      begin
+        axi_edge();
+        repeat (offset)
+          @(negedge clk);
+        case (kind)
+          0: core_reset(CORE_RESET_CYCLES);
+          1: axi_reset(AXI_RESET_CYCLES);
+          default: both_resets(CORE_RESET_CYCLES, AXI_RESET_CYCLES);
+        endcase
+      end
+    join
+    axi_read(REG_KP, value, response, completed);
+    if (!completed || response != RESP_OKAY || value != reset_values[int'(REG_KP)])
+      fail($sformatf("first read after reset kind %0d at offset %0d: KP 0x%08h response %b", kind, offset, value,
+                     response));
+  endtask
+
+  // Run 8: both resets together, and each reset swept across one AXI transfer
+  task automatic run_both_resets();
+    record_plan_t plan;
+    logic [31:0] value;
+    logic [1:0] response;
+    bit completed;
+    string names[3] = '{"core", "AXI", "both"};
+    plan = plan_record(128, 200, seed);
+    random_gains(plan);
+    start_record(plan);
+    wait_beats(pick(test_random, 100, segments_now * 10));
+    $display("[%0d] %s: both resets together at %0d beats", cycle, test_name, beats_seen);
+    both_resets(CORE_RESET_CYCLES, AXI_RESET_CYCLES);
+    axi_read(REG_STATUS, value, response, completed);
+    if (!completed || response != RESP_OKAY || value != 0)
+      fail($sformatf("first read after both resets: STATUS 0x%08h response %b", value, response));
+    check_after_reset("after both resets", 1'b1);
+
+    // Sweep the assertion cycle over a write and a read
+    for (int unsigned kind = 0; kind < 3; kind++) begin
+      for (int write = 1; write >= 0; write--) begin
+        for (int unsigned offset = 0; offset <= 10; offset++) begin
+          reset_in_transfer(kind, write[0], offset, completed);
+        end
+      end
+      $display("[%0d] %s: %s reset swept across a write and a read", cycle, test_name, names[kind]);
+    end
+    check_after_reset("after the reset sweep", 1'b1);
+    plan = plan_record(16 * pick(test_random, 0, 16), 40, seed + 1);
+    run_record(plan);
+  endtask
+
+  // Expected context entry of a context after a complete record
+  function automatic logic [95:0] entry_after_record(int unsigned context_id);
+    int unsigned segment;
+    logic [31:0] edges[$];
+    gpll_state_t state;
+    gpll_step_t out;
+    longint first;
+    int unsigned total;
+    if (context_id >= segments_now)
+      return {18'(context_id), 10'(context_id == 0 ? config_now.warmup : 0), 28'h0, 40'h0};
+    segment = context_id + CONTEXTS * ((segments_now - 1 - context_id) / CONTEXTS);
+    first = first_edge(segment, config_now.warmup);
+    total = segment_edges(segment, config_now.warmup);
+    state.phase = '0;
+    state.integ = '0;
+    for (int unsigned j = 0; j < total; j++) begin
+      out = step(config_now, state, record_edges[first + j], record_edges[first + j + ((j + 1 < total) ? 1 : 0)],
+                 j == 0, j == total - 1);
+      state = out.next;
+    end
+    return {18'(segment + CONTEXTS), 10'h0, state.integ, state.phase};
+  endfunction
+
+  // Read one context entry through the debug window
+  task automatic debug_read(int unsigned context_id, output logic [95:0] entry);
+    logic [31:0] status;
+    int unsigned polls;
+    reg_write(REG_DBG_ENTRY, {24'h0, 3'(context_id % 8), 5'(9 * ((context_id / 8) % 2) + context_id / 16)});
+    reg_write(REG_DBG_CTRL, 32'h1);
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+    end while (status[STATUS_DBG_BUSY] && polls < 50);
+    if (status[STATUS_DBG_BUSY])
+      fail("debug read never finished");
+    reg_read(REG_DBG_DATA0, entry[31:0]);
+    reg_read(REG_DBG_DATA1, entry[63:32]);
+    reg_read(REG_DBG_DATA2, entry[95:64]);
+  endtask
+
+  // Write one context entry through the debug window
+  task automatic debug_write(int unsigned context_id, logic [95:0] entry);
+    logic [31:0] status;
+    int unsigned polls;
+    reg_write(REG_DBG_ENTRY, {24'h0, 3'(context_id % 8), 5'(9 * ((context_id / 8) % 2) + context_id / 16)});
+    reg_write(REG_DBG_DATA0, entry[31:0]);
+    reg_write(REG_DBG_DATA1, entry[63:32]);
+    reg_write(REG_DBG_DATA2, entry[95:64]);
+    reg_write(REG_DBG_CTRL, 32'h2);
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+    end while (status[STATUS_DBG_BUSY] && polls < 50);
+    if (status[STATUS_DBG_BUSY])
+      fail("debug write never finished");
+  endtask
+
+  // Check a register's writable bits, reset aside
+  task automatic check_field(logic [11:0] address, logic [31:0] written, logic [31:0] expected);
+    reg_write(address, written);
+    reg_expect(address, expected, $sformatf("write of 0x%08h", written));
+  endtask
+
+  // Run 9: registers, strobes, errors and the debug window
+  task automatic run_registers();
+    record_plan_t plan;
+    logic [31:0] value;
+    logic [31:0] other;
+    logic [1:0] response;
+    logic [1:0] other_response;
+    bit completed;
+    bit other_completed;
+    logic [95:0] entry;
+    logic [95:0] pattern;
+    logic [11:0] unmapped[6] = '{12'h02C, 12'h03C, 12'h054, 12'h100, 12'h800, 12'hFFC};
+    logic [11:0] read_only[5] = '{REG_ID, REG_STATUS, REG_EDGES, REG_RESULTS, REG_CYCLES};
+
+    // Read identity and reset values
+    $display("[%0d] %s: identity and reset values", cycle, test_name);
+    check_after_reset("after power-on reset", 1'b1);
+
+    // Check every writable field
+    $display("[%0d] %s: writable fields", cycle, test_name);
+    check_field(REG_WARMUP, 32'hFFFF_FFFF, 32'h10);
+    for (int unsigned w = 0; w < 32; w++)
+      check_field(REG_WARMUP, w, (w > 16) ? 16 : w);
+    check_field(REG_KP, 32'hFFFF_FFFF, 32'h0000_FFFF);
+    check_field(REG_KP, 32'h5A5A_A5A5, 32'h0000_A5A5);
+    check_field(REG_SP, 32'hFFFF_FFFF, 32'h0000_001F);
+    check_field(REG_SP, 32'h0000_0015, 32'h0000_0015);
+    check_field(REG_KI, 32'hFFFF_FFFF, 32'h0000_FFFF);
+    check_field(REG_KI, 32'h1234_5678, 32'h0000_5678);
+    check_field(REG_SI, 32'hFFFF_FFFF, 32'h0000_001F);
+    check_field(REG_SI, 32'h0000_000A, 32'h0000_000A);
+    check_field(REG_I0, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+    check_field(REG_I0, 32'h0800_0000, 32'hF800_0000);
+    check_field(REG_I0, 32'h07FF_FFFF, 32'h07FF_FFFF);
+    check_field(REG_I0, 32'hF000_0000, 32'h0000_0000);
+    check_field(REG_SEGMENTS, 32'hFFFF_FFFF, 32'h0003_FFFF);
+    check_field(REG_SEGMENTS, 32'h0001_2345, 32'h0001_2345);
+    check_field(REG_DBG_ENTRY, 32'hFFFF_FFFF, 32'h0000_00FF);
+    check_field(REG_DBG_ENTRY, 32'h0000_00A3, 32'h0000_00A3);
+    check_field(REG_DBG_DATA0, 32'hDEAD_BEEF, 32'hDEAD_BEEF);
+    check_field(REG_DBG_DATA1, 32'h0123_4567, 32'h0123_4567);
+    check_field(REG_DBG_DATA2, 32'h89AB_CDEF, 32'h89AB_CDEF);
+
+    // Check byte strobes
+    $display("[%0d] %s: byte strobes", cycle, test_name);
+    reg_write(REG_KP, 32'h0000_1234);
+    reg_write(REG_KP, 32'hFFFF_ABCD, 4'b0001);
+    reg_expect(REG_KP, 32'h0000_12CD, "KP after a byte 0 write");
+    reg_write(REG_KP, 32'hFFFF_ABCD, 4'b0010);
+    reg_expect(REG_KP, 32'h0000_ABCD, "KP after a byte 1 write");
+    reg_write(REG_KP, 32'h0000_0000, 4'b1100);
+    reg_expect(REG_KP, 32'h0000_ABCD, "KP after an upper half write");
+    reg_write(REG_I0, 32'h0000_0000);
+    reg_write(REG_I0, 32'hF8FF_FFFF, 4'b1000);
+    reg_expect(REG_I0, 32'hF800_0000, "I0 after a byte 3 write");
+    reg_write(REG_I0, 32'h0055_AA00, 4'b0110);
+    reg_expect(REG_I0, 32'hF855_AA00, "I0 after a middle write");
+    reg_write(REG_SEGMENTS, 32'h0000_0000);
+    reg_write(REG_SEGMENTS, 32'hFF03_0201, 4'b0101);
+    reg_expect(REG_SEGMENTS, 32'h0003_0001, "SEGMENTS after bytes 0 and 2");
+    reg_write(REG_DBG_DATA1, 32'h1122_3344, 4'b0000);
+    reg_expect(REG_DBG_DATA1, 32'h0123_4567, "DBG_DATA1 after an empty strobe");
+    reg_write(REG_DBG_DATA1, 32'h1122_3344, 4'b1001);
+    reg_expect(REG_DBG_DATA1, 32'h1123_4544, "DBG_DATA1 after bytes 0 and 3");
+
+    // Leave read-only registers unchanged by writes
+    $display("[%0d] %s: read-only registers and unmapped addresses", cycle, test_name);
+    foreach (read_only[k]) begin
+      reg_read(read_only[k], other);
+      axi_write(read_only[k], 32'hFFFF_FFFF, 4'hF, response, completed);
+      reg_expect(read_only[k], other, "read-only register after a write");
+    end
+
+    // Answer unmapped addresses with SLVERR
+    foreach (unmapped[k]) begin
+      axi_write(unmapped[k], 32'hFFFF_FFFF, 4'hF, response, completed);
+      if (!completed || response != RESP_SLVERR)
+        fail($sformatf("write to unmapped 0x%03h answered %b", unmapped[k], response));
+      axi_read(unmapped[k], value, response, completed);
+      if (!completed || response != RESP_SLVERR)
+        fail($sformatf("read of unmapped 0x%03h answered %b", unmapped[k], response));
+    end
+    reg_expect(REG_DBG_DATA2, 32'h89AB_CDEF, "DBG_DATA2 after unmapped writes");
+
+    // Read and write one register in the same cycle
+    $display("[%0d] %s: read and write of one register at once", cycle, test_name);
+    reg_write(REG_KI, 32'h0000_1111);
+    fork
+      axi_write(REG_KI, 32'h0000_2222, 4'hF, response, completed);
+      axi_read(REG_KI, value, other_response, other_completed);
+    join
+    if (!completed || !other_completed || response != RESP_OKAY || other_response != RESP_OKAY)
+      fail("simultaneous read and write did not both complete with OKAY");
+    if (value != 32'h1111 && value != 32'h2222)
+      fail($sformatf("simultaneous read of KI gave 0x%08h, neither old nor new value", value));
+    $display("[%0d] %s: simultaneous read returned the %s value", cycle, test_name, (value == 32'h2222) ? "new" : "old");
+    reg_expect(REG_KI, 32'h0000_2222, "KI after simultaneous read and write");
+
+    // Run a record; start and debug-write while busy must be refused and flagged
+    $display("[%0d] %s: commands while busy", cycle, test_name);
+    plan = plan_record(64, 150, seed);
+    start_record(plan);
+    wait_beats(200);
+    reg_write(REG_CTRL, 32'h1);
+    debug_write(5, 96'h0);
+    debug_read(5, entry);
+    reg_write(REG_KP, 32'h0000_7777);
+    reg_read(REG_ERROR, value);
+    if (value != 32'h6)
+      fail($sformatf("ERROR 0x%08h after START and a debug write while busy, expected 0x6", value));
+    reg_write(REG_ERROR, 32'h2);
+    reg_expect(REG_ERROR, 32'h4, "ERROR after clearing DBG alone");
+    reg_write(REG_ERROR, 32'h4);
+    reg_expect(REG_ERROR, 32'h0, "ERROR after clearing START");
+    finish_record();
+
+    // Read entries through the debug window while stopped
+    $display("[%0d] %s: debug window while stopped", cycle, test_name);
+    for (int k = 0; k < 6; k++) begin
+      int unsigned context_id;
+      if (k == 0)
+        context_id = 0;
+      else if (k == 5)
+        context_id = 5;
+      else
+        context_id = pick(test_random, 0, 143);
+      debug_read(context_id, entry);
+      if (entry !== entry_after_record(context_id))
+        fail($sformatf("debug read of context %0d: 0x%024h, expected 0x%024h", context_id, entry,
+                       entry_after_record(context_id)));
+    end
+
+    // Write an entry while stopped and read it back
+    pattern = {18'h2_AAAA, 10'h155, 28'hC0F_FEE5, 40'h12_3456_789A};
+    debug_write(77, pattern);
+    debug_read(77, entry);
+    if (entry !== pattern)
+      fail($sformatf("debug write then read of context 77: 0x%024h, expected 0x%024h", entry, pattern));
+    debug_read(78, entry);
+    if (entry !== entry_after_record(78))
+      fail("debug write reached another context");
+    reg_expect(REG_ERROR, 32'h0, "ERROR after debug accesses while stopped");
+
+    // Flag a wrong ingress tag, then recover with a core reset
+    $display("[%0d] %s: wrong ingress tag", cycle, test_name);
+    plan = plan_record(16, 30, seed + 1);
+    corrupt_tag_beat = 40;
+    start_record(plan);
+    record_checking = 1'b0;
+    do begin
+      reg_read(REG_ERROR, value);
+    end while (!value[ERROR_TAG] && ingress_beats < 200 && cycle - last_progress < 2000);
+    if (value != 32'h1)
+      fail($sformatf("ERROR 0x%08h after a wrong ingress tag, expected 0x1", value));
+    corrupt_tag_beat = -1;
+    core_reset(CORE_RESET_CYCLES);
+    check_after_reset("after the core reset", 1'b1);
+    plan = plan_record(128, 30, seed + 2);
+    run_record(plan);
+  endtask
+
+  // Run 10: sustained workload for the throughput figure
+  task automatic run_workload();
+    record_plan_t plan;
+    longint unsigned period;
+    longint unsigned window_start;
+    longint unsigned window_end;
+    longint unsigned steady_cycle;
+    int unsigned delivered;
+    int unsigned expected_beats;
+    latency_min = 90;
+    latency_max = 90;
+    plan = plan_record(128, 3 * CONTEXTS, seed);
+    run_record(plan);
+
+    // Open the window at the first result of the last context's first segment
+    period = (plan.config_set.warmup + SEGMENT_RESULTS) * 9;
+    steady_cycle = 0;
+    foreach (egress_segments[k]) begin
+      if (egress_segments[k] == CONTEXTS - 1) begin
+        steady_cycle = egress_cycles[k];
+        break;
+      end
+    end
+    window_start = steady_cycle;
+    window_end = window_start + 2 * period;
+    delivered = 0;
+    foreach (egress_cycles[k]) begin
+      if (egress_cycles[k] >= window_start && egress_cycles[k] < window_end)
+        delivered++;
+    end
+    expected_beats = 2 * CONTEXTS * 32;
+    if (steady_cycle == 0 || window_end > last_beat_cycle)
+      fail("the workload record is too short for a steady window of two segment periods");
+    $display("[%0d] %s: steady window from cycle %0d to %0d, %0d beats delivered, %0d expected", cycle, test_name,
+             window_start - record_start_cycle, window_end - record_start_cycle, delivered, expected_beats);
+    $display("FIGURE results_per_cycle %0.4f", real'(delivered * BEAT) / real'(2 * period));
+    $display("FIGURE bubbles %0d", (delivered < expected_beats) ? expected_beats - delivered : 0);
+    $display("FIGURE ramp_first_result_cycles %0d", first_beat_cycle - record_start_cycle);
+    $display("FIGURE ramp_steady_cycles %0d", steady_cycle - record_start_cycle);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Main sequence
+  // ---------------------------------------------------------------------------------------------
+
+  initial begin
+    rst_n = 1'b0;
+    s_axi_aresetn = 1'b0;
+    edge_in_valid = 1'b0;
+    edge_in_data = '0;
+    edge_in_tag = '0;
+    seg_req_ready = 1'b0;
+    result_out_ready = 1'b0;
+    s_axi_awaddr = '0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_araddr = '0;
+    axi_idle();
+    scan_en = 1'b0;
+    scan_in = '0;
+    axi_phase = 1'b0;
+
+    // Read the run's settings
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    source_random = seed_state(seed, 2);
+    sink_random = seed_state(seed, 3);
+    test_random = seed_state(seed, 4);
+    case (test_name)
+      "workload": cycle_limit = 60000;
+      "registers", "both_resets", "gains": cycle_limit = 60000;
+      default: cycle_limit = 40000;
+    endcase
+    $display("[0] %s: seed %0d, clock period %0.4f ns", test_name, seed, period_ns);
+
+    // Apply both resets from power-on
+    both_resets(2 * CORE_RESET_CYCLES, 2 * AXI_RESET_CYCLES);
+    repeat (4)
+      @(negedge clk);
+    learn_reset_values();
+
+    case (test_name)
+      "smoke": run_smoke();
+      "gains": run_gains();
+      "warmup_edges": run_warmup_edges();
+      "stalls": run_stalls();
+      "latency": run_latency();
+      "core_reset": run_core_reset();
+      "axi_reset": run_axi_reset();
+      "both_resets": run_both_resets();
+      "registers": run_registers();
+      "workload": run_workload();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    repeat (50)
+      @(negedge clk);
+    finish_bench();
+  end
+
+endmodule
