@@ -39,8 +39,10 @@ module gpll_packer #(
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      if (res_valid[l] && !res_pos[4*l]) begin
-        hold[9*l + int'(res_slot[4*l +: 4])] <= res_word[32*l +: 32];
+      for (int k = 0; k < 9; k++) begin
+        if (res_valid[l] && !res_pos[4*l] && (res_slot[4*l +: 4] == 4'(k))) begin
+          hold[9*l + k] <= res_word[32*l +: 32];
+        end
       end
     end
   end
@@ -61,7 +63,15 @@ module gpll_packer #(
       assign slot = res_slot[4*l +: 4];
       assign position = res_pos[4*l +: 4];
       assign word_entry[l] = 5'(9 * l) + 5'(slot);
-      assign partner = hold[int'(word_entry[l])];
+      always_comb begin
+        partner = '0;
+        for (int k = 0; k < 9; k++) begin
+          if (slot == 4'(k)) begin
+            partner = hold[9*l + k];
+          end
+        end
+      end
+
       assign complete[l] = res_valid[l] && position[0];
       assign closes[l] = res_valid[l] && (position == 4'hf);
       assign word_data[l] = {res_word[32*l +: 32], partner};

@@ -82,6 +82,12 @@ module gpll_sequencer #(
   assign close_phase[0] = (cycle[2:0] == tile_id) && (cycle < 8'd72);
   assign close_phase[1] = (cycle[2:0] == tile_id) && (cycle >= 8'd72);
 
+  // Seeding and debug state
+  logic       seed_lane;
+  logic [3:0] seed_slot;
+  logic [7:0] seed_context;
+  logic       dbg_accept;
+
   // Per-slot state
   logic [9:0] count    [LANES][9];
   logic [3:0] word_ptr [LANES][9];
@@ -115,15 +121,28 @@ module gpll_sequencer #(
     logic       in_result;
     logic [2:0] ring_word;
     logic [6:0] entry_base;
-    logic [6:0] entry_words;
-    logic       ring_ok;
+    logic [3:0] current_unfreed;
+    logic [7:0] entry_words;
     logic       room_ok;
     logic       phase_ok;
     logic [3:0] unfreed_next [9];
 
     // Select the visited slot
-    assign current_count = count[l][slot];
-    assign current_ptr = word_ptr[l][slot];
+    always_comb begin
+      current_count = '0;
+      current_ptr = '0;
+      current_unfreed = '0;
+      entry_words = '0;
+      for (int k = 0; k < 9; k++) begin
+        if (slot == 4'(k)) begin
+          current_count = count[l][k];
+          current_ptr = word_ptr[l][k];
+          current_unfreed = unfreed[l][k];
+          entry_words = {tail_free != 2'b00, word_free[7 * (9 * l + k) +: 7]};
+        end
+      end
+    end
+
     assign next_ptr = (current_ptr == 4'd13) ? 4'd0 : current_ptr + 4'd1;
     assign notice_here = word_valid[l] && (word_slot[4*l +: 4] == slot);
 
@@ -136,16 +155,14 @@ module gpll_sequencer #(
     assign result_close[l] = in_result && closing[l];
 
     // Check the edge words. An odd last edge takes its own time from the lane's hold register and needs no next word.
-    assign have_word = (unfreed[l][slot] != 4'd0) || notice_here;
+    assign have_word = (current_unfreed != 4'd0) || notice_here;
 
     // Check the result word that this edge completes
     assign ring_word = current_count[3:1];
     assign tail_needed[l] = (ring_word == 3'd7);
     assign entry_base = 7'(63 * l) + 7'(slot) * 7'd7;
     assign ring_addr[l] = entry_base + 7'(ring_word);
-    assign entry_words = word_free[entry_base +: 7];
-    assign ring_ok = tail_needed[l] ? (tail_free != 2'b00) : entry_words[ring_word];
-    assign room_ok = !completes[l] || ring_ok;
+    assign room_ok = !completes[l] || entry_words[ring_word];
 
     // Hold a closing edge for its own phase
     assign phase_ok = !closing[l] || close_phase[l];
@@ -175,18 +192,18 @@ module gpll_sequencer #(
           unfreed[l][k] <= '0;
           open[l][k] <= 1'b0;
         end
-        if (l == 0 && tile_id == 3'd0) begin
-          count[l][0] <= {1'b0, cfg_warmup, 4'd0};
-        end
       end else begin
         for (int k = 0; k < 9; k++) begin
           unfreed[l][k] <= unfreed_next[k];
-        end
-        if (issue[l]) begin
-          count[l][slot] <= last[l] ? 10'd0 : current_count + 10'd1;
-          open[l][slot] <= !last[l];
-          if (parity[l]) begin
-            word_ptr[l][slot] <= next_ptr;
+          if (seeding && (seed_lane == 1'(l)) && (seed_slot == 4'(k))) begin
+            count[l][k] <= seed_data[77:68];
+          end
+          if (issue[l] && (slot == 4'(k))) begin
+            count[l][k] <= last[l] ? 10'd0 : current_count + 10'd1;
+            open[l][k] <= !last[l];
+            if (parity[l]) begin
+              word_ptr[l][k] <= next_ptr;
+            end
           end
         end
       end
@@ -305,10 +322,6 @@ module gpll_sequencer #(
   assign close_tail = close_pipe_tail[CLOSE_DEPTH-1];
 
   // Seed every entry at record start
-  logic       seed_lane;
-  logic [3:0] seed_slot;
-  logic [7:0] seed_context;
-  logic       dbg_accept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -90,7 +90,7 @@ module gpll_tile #(
     dbg_wdata_q <= dbg_wdata;
   end
 
-  // Capture the configuration at record start
+  // Capture the configuration one cycle after record start. The enable comes from the start register to keep the port's fanout small, so the configuration must hold for that cycle too.
   logic [4:0]  warmup;
   logic [15:0] kp;
   logic [4:0]  sp;
@@ -99,7 +99,7 @@ module gpll_tile #(
   logic [27:0] i0;
 
   always_ff @(posedge clk) begin
-    if (record_start) begin
+    if (start_q) begin
       warmup <= cfg_warmup;
       kp <= cfg_kp;
       sp <= cfg_sp;

@@ -483,6 +483,7 @@ module tile_tb #(
     late_beats = 0;
     @(negedge clk);
     record_start = 1'b0;
+    @(negedge clk);
     cfg_kp = '1;
     record_cycle = 0;
     running = 1'b1;
