@@ -2,7 +2,7 @@
 # Lane and register file unit run
 #
 # Usage: tb/unit/run_lane.sh [SEED ...]
-# CLOCK_GATE_MODEL may name a clock_gate model to use while rtl/clock_gate.sv is absent.
+# CLOCK_GATE_MODEL may name another clock_gate model to use in place of the wrapper.
 
 set -euo pipefail
 
@@ -18,13 +18,10 @@ fi
 gate_files=()
 if [ -n "${CLOCK_GATE_MODEL:-}" ]; then
   gate_files+=("$CLOCK_GATE_MODEL")
-elif [ -f "$root/rtl/clock_gate.sv" ]; then
-  gate_files+=("$root/rtl/clock_gate.sv")
-  if [ -f "$root/sim/icg_asap7.v" ]; then
-    gate_files+=("$root/sim/icg_asap7.v")
-  fi
+elif [ -f "$root/rtl/clock_gate.sv" ] && [ -f "$root/sim/asap7_cells.v" ]; then
+  gate_files+=("$root/rtl/clock_gate.sv" "$root/sim/asap7_cells.v")
 else
-  echo "run_lane: rtl/clock_gate.sv is missing and CLOCK_GATE_MODEL is not set"
+  echo "run_lane: rtl/clock_gate.sv or sim/asap7_cells.v is missing and CLOCK_GATE_MODEL is not set"
   exit 1
 fi
 
