@@ -35,7 +35,7 @@ module gpll_lane (
   assign warmup_edges = {1'b0, cfg_warmup, 4'b0000};
   assign last_count = warmup_edges + 10'd511;
 
-  // ---------------------------------------------------------------- S1 operand register
+  // S1 operand register
   logic        s1_valid;
   logic [3:0]  s1_slot;
   logic [95:0] s1_entry;
@@ -66,7 +66,7 @@ module gpll_lane (
     s1_hold <= hold_read;
   end
 
-  // ---------------------------------------------------------------- S1: flags, t, d
+  // S1 flags, t and d
   logic [39:0] s1_phase;
   logic [27:0] s1_integ;
   logic [9:0]  s1_count;
@@ -134,7 +134,7 @@ module gpll_lane (
   end
 
 
-  // ---------------------------------------------------------------- S2: gain product trees, m
+  // S2 gain product trees and m
   logic [26:0] prop_code;
   logic [26:0] integ_code;
   logic [26:0] s2_prop_code;
@@ -145,7 +145,7 @@ module gpll_lane (
   logic [43:0] integ_carry;
   logic [11:0] s2_gap_ui;
 
-  // Recode the gains once; they are static within a record
+  // Recode the gains, which are static within a record
   gpll_lane_recode #(
     .WIDTH(16)
   ) u_prop_recode (
@@ -230,7 +230,7 @@ module gpll_lane (
     s3_integ_carry <= integ_carry;
   end
 
-  // ---------------------------------------------------------------- S3: final product adds, TIE
+  // S3 final product adds and TIE
   logic [43:0] s3_prop;
   logic [43:0] s3_integ_step;
   logic [27:0] s3_error;
@@ -249,7 +249,7 @@ module gpll_lane (
   assign s3_ui = s3_diff[39:28] + 12'(s3_diff[27]);
   assign s3_bitcount = (s3_ui > 12'd255) ? 8'd255 : s3_ui[7:0];
 
-  // Round e / 16 to even; only the largest value can overflow
+  // Round e / 16 to even, where only the largest value can overflow
   assign s3_tie_floor = s3_error[27:4];
   assign s3_tie_up = s3_error[3] & ((|s3_error[2:0]) | s3_error[4]) & (s3_tie_floor != 24'h7f_ffff);
   assign s3_tie = s3_tie_floor + 24'(s3_tie_up);
@@ -299,7 +299,7 @@ module gpll_lane (
     s4_integ_sticky <= |s3_integ_step[14:0];
   end
 
-  // ---------------------------------------------------------------- S4: shifts and rounding, phase tree
+  // S4 rounding and phase tree
   logic [27:0] prop_quotient;
   logic        prop_increment;
   logic [27:0] integ_quotient;
@@ -324,7 +324,7 @@ module gpll_lane (
     .increment(integ_increment)
   );
 
-  // Form t * 2^8 - e + m * i, which equals p + n * 2^28 + m * i; the +1 of -e sits in bit 0
+  // Form t * 2^8 - e + m * i, which equals p + n * 2^28 + m * i. The +1 of -e sits in bit 0.
   assign base_addend = {{s4_edge, 8'h01}, {{12{~s4_error[27]}}, ~s4_error}};
 
   gpll_lane_mult #(
@@ -374,18 +374,18 @@ module gpll_lane (
     s5_base_carry <= base_carry;
   end
 
-  // ---------------------------------------------------------------- S5: integrator sum, phase rows
+  // S5 integrator sum and phase rows
   logic [28:0] s5_integ_total;
   logic [39:0] s5_prop_wide;
   logic [39:0] s5_phase_sum;
   logic [39:0] s5_phase_majority;
   logic [39:0] s5_phase_carry;
 
-  // Add the rounded step; the rounding increment is the carry in
+  // Add the rounded step with its rounding increment as carry in
   assign s5_integ_total = {s5_integ[27], s5_integ} + {s5_integ_quotient[27], s5_integ_quotient}
                         + 29'(s5_integ_increment);
 
-  // Add the rounded proportional term in carry-save form; its increment fills the free carry bit
+  // Add the rounded proportional term in carry-save form, with its increment in the free carry bit
   assign s5_prop_wide = {{12{s5_prop_quotient[27]}}, s5_prop_quotient};
   assign s5_phase_sum = s5_base_sum ^ s5_base_carry ^ s5_prop_wide;
   assign s5_phase_majority = (s5_base_sum & s5_base_carry) | (s5_base_sum & s5_prop_wide)
@@ -418,7 +418,7 @@ module gpll_lane (
     s6_phase_carry <= s5_phase_carry;
   end
 
-  // ---------------------------------------------------------------- S6: phase update, integrator saturation
+  // S6 phase sum and integrator saturation
   logic [39:0] s6_phase_next;
   logic [27:0] s6_integ_next;
 
@@ -455,7 +455,7 @@ module gpll_lane (
     s7_phase <= s6_phase_next;
   end
 
-  // ---------------------------------------------------------------- S7: count, tag, result place
+  // S7 count, tag and result place
   logic        s7_last;
   logic        s7_result;
   logic [9:0]  s7_count_next;
@@ -468,7 +468,7 @@ module gpll_lane (
   assign s7_count_next = s7_last ? 10'd0 : s7_count + 10'd1;
   assign s7_tag_next = s7_last ? s7_tag + TAG_STEP : s7_tag;
 
-  // ---------------------------------------------------------------- S8 result register
+  // S8 result register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wb_valid <= 1'b0;

@@ -29,7 +29,7 @@ module gpll_regfile #(
 
   logic [95:0] entry [ENTRIES];
 
-  // ---------------------------------------------------------------- writes
+  // Writes
   logic [ENTRIES-1:0] lane_hit;
   logic [ENTRIES-1:0] seed_hit;
   logic [ENTRIES-1:0] gated_clk;
@@ -67,7 +67,7 @@ module gpll_regfile #(
     assign entry[n] = value;
   end
 
-  // ---------------------------------------------------------------- lane reads
+  // Lane reads
   // The address registers hold one-hot selects, so each read is one AND-OR tree
   for (genvar l = 0; l < LANES; l++) begin : g_lane_read
     logic [SLOTS-1:0] select;
@@ -84,7 +84,7 @@ module gpll_regfile #(
     end
   end
 
-  // ---------------------------------------------------------------- drain and debug reads
+  // Drain and debug reads
   logic [ENTRIES-1:0] drain_select;
   logic [ENTRIES-1:0] dbg_select;
 

@@ -27,13 +27,13 @@ module lane_tb;
     logic [17:0] tag;
   } entry_t;
 
-  // ---------------------------------------------------------------- clock and reset
+  // clock and reset
   logic clk = 1'b0;
   logic rst_n = 1'b0;
 
   always #(HALF_PERIOD) clk = ~clk;
 
-  // ---------------------------------------------------------------- configuration
+  // configuration
   logic [4:0]  cfg_warmup = '0;
   logic [15:0] cfg_kp = '0;
   logic [4:0]  cfg_sp = '0;
@@ -41,7 +41,7 @@ module lane_tb;
   logic [4:0]  cfg_si = '0;
   logic [27:0] cfg_i0 = '0;
 
-  // ---------------------------------------------------------------- open lane, driven with random states
+  // open lane, driven with random states
   logic        open_op_valid = 1'b0;
   logic [3:0]  open_op_slot = '0;
   logic [95:0] open_rf_rdata = '0;
@@ -76,7 +76,7 @@ module lane_tb;
     .res_word(open_res_word)
   );
 
-  // ---------------------------------------------------------------- closed loop: two lanes on the register file
+  // closed loop: two lanes on the register file
   logic                 scan_en = 1'b0;
   logic [4*LANES-1:0]   rd_slot = '0;
   logic [96*LANES-1:0]  rd_data;
@@ -142,7 +142,7 @@ module lane_tb;
     );
   end
 
-  // ---------------------------------------------------------------- bench state
+  // bench state
   int unsigned seed = 1;
   int unsigned records = 16;
   int unsigned record_cycles = 6000;
@@ -200,7 +200,7 @@ module lane_tb;
     "tag wraps past 2^18", "odd visit", "loop segment ends in lane"
   };
 
-  // ---------------------------------------------------------------- helpers
+  // helpers
   function automatic logic [31:0] random_word();
     return $urandom();
   endfunction
@@ -416,7 +416,7 @@ module lane_tb;
     return entry;
   endfunction
 
-  // ---------------------------------------------------------------- checks at mid-cycle
+  // checks at mid-cycle
   task automatic check_lane(int dut, bit wb_valid, logic [3:0] wb_slot, logic [95:0] wb_data, bit res_valid,
                             logic [3:0] res_slot, logic [3:0] res_pos, logic [31:0] res_word);
     expect_t want;
@@ -500,7 +500,7 @@ module lane_tb;
     dbg_prev = int'(dbg_entry);
   end
 
-  // ---------------------------------------------------------------- stimulus, one cycle at a time
+  // stimulus, one cycle at a time
   task automatic drive_open();
     entry_t      entry;
     entry_t      next;
@@ -665,7 +665,7 @@ module lane_tb;
       drive_loop(l);
   endtask
 
-  // ---------------------------------------------------------------- main sequence
+  // main sequence
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("records=%d", records));
