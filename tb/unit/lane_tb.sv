@@ -209,6 +209,11 @@ module lane_tb;
     return $urandom_range(range - 1, 0);
   endfunction
 
+  // Slot of the expectation ring for a cycle
+  function automatic int ring(int at);
+    return at & 15;
+  endfunction
+
   function automatic gpll_config_t current_config();
     gpll_config_t cfg;
     cfg.kp = cfg_kp;
@@ -423,7 +428,7 @@ module lane_tb;
     bit      ok;
     if (cycle < LATENCY)
       return;
-    want = expected[dut][4'(cycle - LATENCY)];
+    want = expected[dut][ring(cycle - LATENCY)];
     ok = 1'b1;
     if (wb_valid !== want.valid || res_valid !== (want.valid & want.res_valid))
       ok = 1'b0;
@@ -511,7 +516,7 @@ module lane_tb;
     expect_t     want;
 
     slot = 4'(cycle % SLOTS);
-    expected[OPEN][4'(cycle)].valid = 1'b0;
+    expected[OPEN][ring(cycle)].valid = 1'b0;
     open_op_valid = 1'b0;
     open_op_slot = slot;
     open_rf_rdata = {random_word(), random_word(), random_word()};
@@ -548,7 +553,7 @@ module lane_tb;
       want.res_valid = 1'b1;
       fault_done = 1'b1;
     end
-    expected[OPEN][4'(cycle)] = want;
+    expected[OPEN][ring(cycle)] = want;
     open_op_valid = 1'b1;
     open_rf_rdata = pack(entry);
     issued++;
@@ -566,7 +571,7 @@ module lane_tb;
 
     slot = 4'(cycle % SLOTS);
     n = SLOTS * l + int'(slot);
-    expected[l][4'(cycle)].valid = 1'b0;
+    expected[l][ring(cycle)].valid = 1'b0;
     loop_op_valid[l] = 1'b0;
     loop_op_slot[4*l +: 4] = slot;
     loop_eb_rdata[64*l +: 64] = {random_word(), random_word()};
@@ -582,7 +587,7 @@ module lane_tb;
       loop_eb_rdata[64*l +: 64] = {stream[n][q + 1], stream[n][q]};
     else if (q + 2 < stream[n].size())
       loop_eb_rdata[64*l +: 64] = {stream[n][q + 2], stream[n][q + 1]};
-    expected[l][4'(cycle)] = predict(entry, edge_now, edge_next, slot, next);
+    expected[l][ring(cycle)] = predict(entry, edge_now, edge_next, slot, next);
     loop_op_valid[l] = 1'b1;
     issued++;
 
@@ -648,7 +653,7 @@ module lane_tb;
     if (issuing && spare_slots && pick(8) == 0) begin
       n = SLOTS * int'(pick(LANES));
       n = n + spare_slot[n / SLOTS];
-      if (!expected[n / SLOTS][4'(cycle - LATENCY)].valid) begin
+      if (!expected[n / SLOTS][ring(cycle - LATENCY)].valid) begin
         seed_en = 1'b1;
         seed_entry = 5'(n);
         seed_data = {random_word(), random_word(), random_word()};
@@ -743,7 +748,7 @@ module lane_tb;
       failed++;
     end
     for (int c = 0; c < int'(C_COUNT); c++) begin
-      $display("lane_tb: corner %-28s %0d", corner_names[c], corner_hits[c]);
+      $display("lane_tb: corner %s: %0d", corner_names[c], corner_hits[c]);
       if (corner_hits[c] == 0) begin
         $display("lane_tb: corner %s was never reached", corner_names[c]);
         failed++;
