@@ -219,9 +219,9 @@ Where requests meet
 ====================================================== ============================================================
 Case                                                   Outcome
 ====================================================== ============================================================
-seed or debug write and a lane write on one entry      cannot occur, because seed and debug writes are made only
-                                                       while the tile is idle; the lane write would win and an
-                                                       assertion fails
+seed or debug write and a lane write on one entry,     cannot occur, because seed and debug writes are made only
+or on any entry of the same lane                       while the tile is idle; the lane write would take the
+                                                       lane's write bus and an assertion fails
 drain read at a segment change                         returns the entry before the closing edge's write, so
                                                        the last beat of segment s carries tag s and beat 31
 two closing edges in one tile and cycle                cannot occur under the close schedule; an assertion fails

@@ -164,21 +164,25 @@ issue   slot counter (cycle mod 9)         issue decision in the sequencer
 S-1     edge-buffer read address           the SRAM samples the address
 S0      register-file read address,        register-file read, SRAM read data
         valid and slot
-S1      operand register (entry, edge      t and t_next by parity, d, the gap for m,
-        word)                              seed and last flags
-S2      d, m, integrator, edge             n, e, TIE and bit count, trees of kp * e and
-                                           ki * e, tree of m * i + t * 2^8 - e
-S3      carry-save products                final adds of the three products, sticky bits
-S4      products                           shifts by sp and si, rounding
-S5      rounded P and dI                   i' with saturation
-S6      sums                               p' (adds the rounded P)
+S1      operand register (entry, edge      t and t_next by parity, d, seed and last flags
+        word)
+S2      d, t, t_next, integrator           trees of kp * e and ki * e from the recoded
+                                           gains, the gap for m
+S3      carry-save products, m             final adds of both products, n, TIE and bit
+                                           count, recoding of m
+S4      products, sticky bits              shifts by sp and si with rounding, tree of
+                                           m * i + t * 2^8 - e
+S5      rounded P and dI, phase rows       integrator sum, P added as a carry-save row
+S6      sums                               p' sum, i' saturation
 S7      next state                         count, tag (+144 after the last edge), result place
 S8      result register                    write into the entry, result to the packer,
                                            drain read of a closing edge
 ======= ================================== ==================================================
 
-The tree of S2 uses ``t * 2^8 - e``, which equals ``p + (n << 28)`` modulo
-2^40, so the UI count never waits for its rounding before the phase sum starts.
+The gains are static within a record, so their Booth digits are recoded once
+and held in registers. The tree of S4 uses ``t * 2^8 - e``, which equals
+``p + (n << 28)`` modulo 2^40, so the phase sum never waits for the rounding
+of the UI count.
 
 The sequencer issues a context in its issue cycle only when all of these
 hold:
@@ -219,10 +223,11 @@ debug read       AXI debug window                      all 18
 The drain read is issued in S8 of the closing edge, before that edge's write
 lands, so it returns the closing edge's own tag and count, also at a segment
 change. The beat schedule gives a tile at most one close per cycle, so the
-single drain port is never shared. A seed write and a lane write never meet
-on one entry, because seed and debug writes happen only while the tile is
-idle. The register file gives the lane write priority and an assertion flags
-the case.
+single drain port is never shared. Each lane has one write bus into its nine
+entries, which its lane port and the seed port share. Seed and debug writes
+are made only while the tile is idle, so they never meet a lane write. If they
+did, the lane port would take the bus, the seeded entry would receive the
+lane's data, and an assertion in the register file fails.
 
 Next-edge look-ahead
 --------------------
