@@ -1,12 +1,14 @@
 # Engine constraints, functional mode
 
 # Core clock
-create_clock -name clk -period 666.7 [get_ports clk]
+# Set the period 0.05 ps under 666.7, so that axi_clk at twice the period
+# stays within the specification's 1333.3 ps.
+create_clock -name clk -period 666.65 [get_ports clk]
 
 # AXI clock
 # Define axi_clk on the output of the clock gate that passes every second core
 # pulse. Its high phase is one core pulse, so edges 1, 2 and 5 of clk give the
-# waveform (rise 0, fall 333.35, period 1333.4 ps).
+# waveform (rise 0, fall 333.325, period 1333.3 ps).
 create_generated_clock -name axi_clk -source [get_ports clk] -edges {1 2 5} [get_pins u_axi_clock.u_gate.u_icg/GCLK]
 
 # Clock uncertainty
