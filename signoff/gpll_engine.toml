@@ -20,7 +20,7 @@ sdc = ["constraints/gpll_engine.shift.sdc"]
 name = "gpll_tile"
 lef = "build/gpll_tile/flow/views/gpll_tile.lef"
 gds = "build/gpll_tile/flow/gpll_tile.gds"
-lib = { slow = "build/gpll_tile/flow/views/gpll_tile_SS.lib", fast = "build/gpll_tile/flow/views/gpll_tile_FF.lib" }
+lib = { slow = "build/gpll_tile/flow/views/gpll_tile_SS.lib", typical = "build/gpll_tile/flow/views/gpll_tile_TT.lib", fast = "build/gpll_tile/flow/views/gpll_tile_FF.lib" }
 
 # Edge and result buffers
 [[macro]]
