@@ -303,16 +303,22 @@ any time, and the egress load is even. The request carries the context and
 the record index of the beat's first edge (``16b`` for beat b of segment 0,
 ``512s - W + 16b`` otherwise).
 
-The source returns the beats in request order. The feeder keeps the order of
-its outstanding requests, and an ingress beat whose tag differs from the
-oldest outstanding context sets ERROR.TAG. Inputs are registered at the west
-edge, and the beat is piped east along the spine to its lane's column. There a
-staging register takes seven words while the first word is written, and the
-eight words are written in eight cycles, each announced to the tile on
-``eb_word_valid``. Consecutive requests for one lane are 8 cycles apart in the
-schedule, which matches the staging time. A source that pauses and then
-bursts can bring two beats for one lane closer, so ``edge_in_ready`` is low
-while the next beat's lane is still writing its staging register.
+The source returns the beats in request order. The feeder writes the context
+of every transferred request into a queue of 128 entries and takes each
+ingress beat for the oldest one. A beat whose tag differs from it sets
+ERROR.TAG and is written for the queued context all the same. The feeder
+issues a request only while the queue and the requests not yet transferred
+stay within 128 entries.
+
+Inputs are registered at the west edge, and the beat is piped east along the
+spine, one register a column, to its tile's column. There the tile's staging
+register takes words 1 to 7 while word 0 is written, and the eight words are
+written into the lane's edge buffer in eight cycles, each announced to the
+tile on ``eb_word_valid``. Consecutive requests for one tile are 8 cycles
+apart in the schedule, which matches the staging time. A source that pauses
+and then bursts can bring two beats for one tile closer, so
+``edge_in_ready`` is low while the tile of the next expected beat is still
+writing its staging register.
 
 Each slot k has a ring of 28 edges in words ``14k`` to ``14k + 13`` of its
 lane's edge buffer. Words 126 and 127 are unused. The tile reports on
@@ -328,14 +334,23 @@ results 2w (low half) and 2w + 1. Words 0 to 6 go to the entry's ring, and
 word 7 goes to a free tail word. When the last word is written the tile sends
 the entry, the tail used and the beat's tag on ``beat_*``.
 
-The collector has a 512-bit stage per tile beside that tile's result buffer.
-For each notice it reads the tail word first, then words 0 to 6, and reports
-each word on ``rb_free_*`` as it reads it, so the tile may reuse it from the
-next cycle. Finished beats travel east on one 512-bit egress pipe with one
-register per column, to the egress register at the east edge. Egress cycles
-are owned in turn, tile ``x mod 8`` in cycle x, which gives a tile up to 16
-results per 8 cycles, its peak output. The egress beat's tag is the segment
-tag and the beat index.
+Beside each tile's result buffer the collector has a queue of two beat
+notices, an assembly register and an outgoing register of 512 bits each. For
+each notice it reads the tail word first and then words 0 to 6, one a cycle,
+and the SRAM read enable and address go to the tile as ``rb_free_*`` in the
+cycle of each read, so the tile may reuse the word from the next cycle. A
+sequence starts only when the previous one has issued its last read and the
+outgoing register is free. A complete beat moves from the assembly register
+to the outgoing register and waits there for its egress window.
+
+Finished beats travel east on one 512-bit egress pipe with one register per
+column, to the egress register and its one skid entry at the east edge. Each
+column has a slot counter, and tile T may put its beat into column T mod 4
+when that column's slot label is T, the pipe advances and no beat comes from
+the west. This gives each tile one window in 8 cycles, or up to 16 results per
+8 cycles, which is its peak output. The slot counters run in every cycle, so
+the windows keep their place against the close schedule through any stall.
+The pipe stops while the egress register and its skid entry are both full.
 
 A tail word is free only from the notice of its read, not from a forecast of
 it. Under egress back-pressure the collector stops reading, the tile's room
@@ -543,21 +558,27 @@ cells is taken as 0.08 um2.
 Level                       Cells   Flops   Cell area At 72 %
 =========================== ======= ======= ========= ==========
 ``gpll_tile``               38,000  7,600   5,200 um2 7,200 um2
-``gpll_engine`` own logic   28,000  17,500  7,200 um2 (spine)
+``gpll_engine`` own logic   35,000  23,400  9,500 um2 (spine)
 =========================== ======= ======= ========= ==========
 
 The tile's flops are the register file (1,728), two lanes of about 2,000
 (pipeline registers and a 288-bit hold register each), the packer (about 800,
 with 18 x 32 holding registers) and the sequencer, configuration and debug
-registers (about 1,100). The top's are the feeder staging (16 x 448), the
-collector stages (8 x 512), the ingress and egress pipes (about 4,700) and the
-register block and control (about 1,500).
+registers (about 1,100). Its cell count is the plan's estimate.
+
+The top's flops are the collector (8 x about 1,140, with its assembly and
+outgoing registers), the feeder staging and write registers (8 x about 530),
+the feeder's rotating progress table (144 x 17) and request queue (128 x 8),
+the ingress pipe (4 x 523), the egress pipe, register and skid (about 3,200)
+and the register block and control (about 900). About 12,000 other cells are
+mostly the multiplexers of the staging, pipe and skid registers. That is above
+the plan's 28,000 cells but within the specification's ceiling of 56,000.
 
 A tile of 7,200 um2 is about 95 x 76 um. Four tiles and three 10 um channels
 give a die width of 4 x 95 + 3 x 10 + 10 = 420 um, and two tile rows and a
 55 um spine give a height of 2 x 76 + 55 + 10 = 217 um, an aspect ratio of
 1.94. The spine of 420 x 55 um less the 24 SRAMs leaves about 16,400 um2 for
-the top's 7,200 um2 of cells, which is 44 % before macro halos.
+the top's 9,500 um2 of cells, which is 58 % before macro halos.
 
 SRAM area
 ~~~~~~~~~
