@@ -200,7 +200,7 @@ module lane_tb;
     "tag wraps past 2^18", "odd visit", "loop segment ends in lane"
   };
 
-  // helpers
+  // Common functions
   function automatic logic [31:0] random_word();
     return $urandom();
   endfunction
