@@ -73,7 +73,8 @@ are both high. It asks for one beat of 16 consecutive record edges for one
 context. ``seg_req_edge`` is the record index of the first edge: ``16b`` for
 beat b of segment 0, and ``512s - W + 16b`` for beat b of segment s >= 1,
 counting the warm-up beats. A context's requests come in stream order. The
-engine makes at most one request per cycle and has at most 144 outstanding.
+engine makes at most one request per cycle and has at most 128 outstanding.
+``seg_req_valid`` stays high with its payload until the request transfers.
 
 You must return the beats on ``edge_in`` in request order, each with
 ``edge_in_tag`` equal to its request's context, and each no later than 90
@@ -89,8 +90,9 @@ both high. ``edge_in_data[32j+31:32j]`` holds edge j of the beat, j = 0 to 15,
 in stream order. You may pause between beats for any number of cycles.
 
 ``edge_in_ready`` is low while ``rst_n`` is asserted, while no request is
-outstanding, and while the lane of the next expected beat is still writing
-the previous beat from its staging register. A beat is taken for the oldest
+outstanding, and while the tile of the next expected beat is still writing
+the previous beat from its staging register, which takes 8 cycles from its
+transfer. A beat is taken for the oldest
 outstanding request. If its tag differs from that request's context,
 ERROR.TAG is set and the beat is still written for the requested context.
 
@@ -147,7 +149,7 @@ Address   Name         Access Reset        Fields
 0x01C     KI           RW     0            bits 15:0 ki
 0x020     SI           RW     0            bits 4:0 si
 0x024     I0           RW     0            bits 27:0 I0, read sign-extended to 32 bits
-0x028     SEGMENTS     RW     0            bits 17:0 record length L in segments
+0x028     SEGMENTS     RW     0            bits 17:0 record length L in segments, 0 for an empty record
 0x030     EDGES        RO     0            edges accepted at the ingress
 0x034     RESULTS      RO     0            results sent at the egress
 0x038     CYCLES       RO     0            core cycles while busy
@@ -174,7 +176,9 @@ DBG_CTRL.READ, and when STATUS.DBG_BUSY is low again DBG_DATA0 to DBG_DATA2
 hold the entry. For a write you set DBG_DATA0 to DBG_DATA2 and DBG_ENTRY,
 then DBG_CTRL.WRITE. A write is refused while the engine is busy, which sets
 ERROR.DBG and leaves the entry and DBG_DATA as they were. If both bits are
-set, the command is a write.
+set, the command is a write. An entry number above 17 reads as 0 and ignores
+writes. A record with SEGMENTS at 0 sets BUSY for a few cycles and then
+DONE, with no request.
 
 Resets
 ------
@@ -188,6 +192,17 @@ Reset              Clock       Minimum length  Registered
 ``rst_n``          ``clk``     16 cycles       twice at the top, once in each tile
 ``s_axi_aresetn``  ``axi_clk`` 4 cycles        once in the register block
 ================== =========== =============== ==============================
+
+The engine's own registers clear in one cycle of either reset, because every
+valid, pointer, count and toggle register takes the reset directly and the
+AXI clock gate is open while ``rst_n`` is asserted. The registers without a
+reset (data paths, the register file and the SRAMs) are written before they
+are read again. ``rst_n`` reaches the register block and the tiles after its
+two and three registers, which delay it but keep its length. The minimum
+lengths leave the rest of the time to the AXI master and the edge source on
+the same resets: 16 core cycles are eight periods of the master's divided
+clock, and 4 ``axi_clk`` cycles cover a master that registers its own reset
+twice.
 
 ================================ ======================== ======================== ========================
 State                            ``rst_n`` alone          ``s_axi_aresetn`` alone  both
@@ -294,9 +309,12 @@ Port                 Dir   Width Function
 Tile protocols
 --------------
 
-``record_start`` is a one-cycle pulse in the same cycle at every tile. The
-tile captures ``cfg_*`` at its edge, restarts its cycle counter, clears its
-rings and result bookkeeping, and seeds its 18 entries in the next 18 cycles.
+``record_start`` is a one-cycle pulse in the same cycle at every tile, and
+``cfg_*`` must hold their values in that cycle and the next. The tile
+registers the pulse, captures ``cfg_*`` one cycle later, restarts its cycle
+counter, clears its rings and result bookkeeping, and seeds its 18 entries in
+the 18 cycles that follow. Its cycle 0 of the beat schedule is two cycles
+after ``record_start``.
 
 The edge-buffer read is a clocked SRAM read. The SRAM samples ``eb_raddr``
 and ``eb_ren`` at the edge after the tile drives them, and the tile captures
