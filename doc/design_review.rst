@@ -89,9 +89,10 @@ serious means that the plan would have failed its function or a target.
        a few cycles apart, while the lane's staging register still holds
        the first.
      - serious
-     - ``edge_in_ready`` is low while the next beat's lane is still writing
+     - ``edge_in_ready`` is low while the next beat's tile is still writing
        its staging register.
-     - ``test=latency`` (pauses and bursts near the end of a record)
+     - ``test=latency`` (pauses and bursts near the end of a record) with
+       the feeder's assertion ``staging_free``
    * - R9
      - The eight collector stages, four lanes' staging and the egress
        register in one spine segment need 110 % of its area after halos,
