@@ -20,13 +20,16 @@ opens its ``axi_clk`` gate for the core edge after the one that first samples
 it high. If your master's clock rises at core edge n, ``axi_clk`` rises at
 edge n + 2, so both clocks rise on the same core edges and the AXI ports are
 timed as ordinary synchronous ports on a 1.333 ns clock with the budgets of
-600 ps in and out.
+600 ps in and out. Note that ``axi_clk`` is high for one core pulse (333 ps)
+in each period, because it is a gated ``clk``. ``s_axi_aresetn`` is timed
+with the other AXI inputs on ``axi_clk``.
 
 Keep ``axi_phase`` toggling on every core cycle while the engine is in
 functional mode. If it stops, ``axi_clk`` stops and the register block
-answers nothing. While ``rst_n`` is asserted the gate is open and
-``axi_clk`` follows every ``clk`` edge, so your master must not run AXI
-transfers during ``rst_n``. In scan shift ``scan_en`` also holds the gate
+answers nothing. The gate is also open from two cycles after ``rst_n`` is
+asserted until two cycles after it is released, and ``axi_clk`` then follows
+every ``clk`` edge, so your master must not run AXI transfers during
+``rst_n``. In scan shift ``scan_en`` also holds the gate
 open.
 
 The architecture plan made ``axi_clk`` from a toggle register and asked that
