@@ -92,9 +92,9 @@ in stream order. You may pause between beats for any number of cycles.
 ``edge_in_ready`` is low while ``rst_n`` is asserted, while no request is
 outstanding, and while the tile of the next expected beat is still writing
 the previous beat from its staging register, which takes 8 cycles from its
-transfer. A beat is taken for the oldest
-outstanding request. If its tag differs from that request's context,
-ERROR.TAG is set and the beat is still written for the requested context.
+transfer. A beat is taken for the oldest outstanding request. If its tag
+differs from that request's context, ERROR.TAG is set and the beat is still
+written for the requested context.
 
 Result egress
 -------------
