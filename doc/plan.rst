@@ -421,9 +421,9 @@ faces the spine. Channels between tiles are 10 um at most.
 ========================= ========================================================
 Edge                      Pins
 ========================= ========================================================
-west, within the spine    ``clk``, ``rst_n``, ``edge_in_*``, ``seg_req_*``
+west, within the spine    ``clk``, ``rst_n``, ``axi_phase``, ``edge_in_*``, ``seg_req_*``
 east, within the spine    ``result_out_*``
-south, middle             ``s_axi_*``, ``s_axi_aresetn``, ``axi_phase``, ``scan_*``
+south, middle fifth       ``s_axi_*``, ``s_axi_aresetn``, ``scan_*``
 ========================= ========================================================
 
 The spine runs west to east in the order of the data. Every SRAM signal pin is
@@ -453,6 +453,18 @@ because their drops add. The top takes the larger share because its current
 comes from the bumps across the whole die and includes the 120 mW of the 24
 SRAMs in the spine. A tile draws only its own current from M6 pins that lie
 under the top's straps. The project's own check adds the two measured drops.
+
+======= =========== ========= ========= ==============================================
+Layer   Level       Width     Pitch     Use
+======= =========== ========= ========= ==============================================
+M1, M2  both                            cell rails
+M5      both        0.12 um   4.32 um   tile straps north to south (8.64 um in the
+                                        spine), over the SRAMs' M4 rails
+M6      both        0.288 um  4.32 um   tile straps east to west, the tile's supply
+                                        pins (8.64 um in the spine)
+M7      top         0.544 um  17.28 um  straps north to south onto the tiles' M6 pins
+M8, M9  top         1.6 um    34.56 um  die-wide power from the bumps
+======= =========== ========= ========= ==============================================
 
 Test and scan
 -------------
@@ -577,8 +589,10 @@ the plan's 28,000 cells but within the specification's ceiling of 56,000.
 A tile of 7,200 um2 is about 95 x 76 um. Four tiles and three 10 um channels
 give a die width of 4 x 95 + 3 x 10 + 10 = 420 um, and two tile rows and a
 55 um spine give a height of 2 x 76 + 55 + 10 = 217 um, an aspect ratio of
-1.94. The spine of 420 x 55 um less the 24 SRAMs leaves about 16,400 um2 for
-the top's 9,500 um2 of cells, which is 58 % before macro halos.
+1.94. The spine is sized from its contents. The top's 9,500 um2 of cells,
+grown by 5 % for the scan swap and placed at 70 %, take 14,250 um2, and the 24
+SRAMs with a 1 um halo take 24 x 10.36 x 35.6 = 8,850 um2. Their 23,100 um2
+over the 420 um width give the 55 um spine.
 
 SRAM area
 ~~~~~~~~~
@@ -598,10 +612,12 @@ track gives 10.4 pins per um and M3 (36 nm) at every third track 9.3, so one
 layer fills 59 % of the edge and two layers leave room to keep each group
 under its lane or the middle.
 
-At the top, the west edge carries 561 pins (``clk``, ``rst_n``, 522 of
-ingress and 37 of requests) within the spine's 55 um. M4 at every second
-track gives 573 places and M6 at every second track 430, so the pins fill 56
-% of the two layers. The east edge carries 537 egress pins alike.
+At the top, the west edge carries 562 pins (``clk``, ``rst_n``,
+``axi_phase``, 522 of ingress and 37 of requests) within the spine's 55 um.
+M4 at every second track gives 573 places and M6 at every second track 430,
+so the pins fill 56 % of the two layers. The east edge carries 537 egress
+pins alike on M4 and M6, and the south edge's 140 AXI and scan pins stand on
+M5 and M7 in its middle fifth.
 
 Changes against the architecture plan
 -------------------------------------
