@@ -118,7 +118,8 @@ Power hook-up
 The engine has one supply, VDD, and its ground, VSS. The top carries them on
 M8 and M9 and drops via stacks through M7 to the tiles' M6 supply pins and to
 the spine's own M1 to M6 grid. A tile's M6 straps are its supply pins, at a
-4.32 um pitch. You feed the top's M9 straps from the bumps. The static IR
+4.32 um pitch. You feed the top's M8 and M9 straps (1.6 um wide at a 34.56
+um pitch) from the bumps. The static IR
 limit of 3 % per rail is shared as 1.0 % inside a tile and 2.0 % in the top,
 with 5 mW counted for each SRAM, and holds only if your bumps are no farther
 apart than the sign-off analysis assumed.
