@@ -12,7 +12,7 @@
     "rtl/gpll_sequencer.sv",
     "rtl/gpll_packer.sv",
     "rtl/gpll_tile.sv",
-    "rtl/gpll_feeder_lane.sv",
+    "rtl/gpll_feeder_tile.sv",
     "rtl/gpll_feeder.sv",
     "rtl/gpll_collector_tile.sv",
     "rtl/gpll_collector.sv",

@@ -19,7 +19,7 @@
     "top": "gpll_engine_tb",
     "files": [
       "rtl/sram_2p_128x64.sv",
-      "rtl/gpll_feeder_lane.sv",
+      "rtl/gpll_feeder_tile.sv",
       "rtl/gpll_feeder.sv",
       "rtl/gpll_collector_tile.sv",
       "rtl/gpll_collector.sv",
