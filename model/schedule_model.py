@@ -31,11 +31,12 @@ TILE_RBFREE_TO_CHECK = 1    # rb_free_valid in cycle f frees the word for the is
 ROOM_REGISTER = 2           # eb_room is registered at the feeder, then selected into the decision stage
 REQUEST_REGISTER = 1        # a decision in cycle d drives seg_req in cycle d + 1
 WEST_REGISTER = 1           # an accepted beat reaches column 0 one cycle later, then one column a cycle
+WRITE_REGISTER = 1          # the staging register drives the edge buffer's write port through a register
 REQUEST_QUEUE = 2           # seg_req output register and its skid entry
 INFLIGHT_CLEAR = TILE_WRITE_TO_ROOM + ROOM_REGISTER + 1
 NOTICE_REGISTER = 1         # a beat notice enters the collector's queue before its reads start
 COLLECTOR_PINS = 8          # tail, then ring words 0 to 6, one read a cycle
-EAST_QUEUE = 3              # egress register and two skid entries
+EAST_QUEUE = 2              # egress register and one skid entry
 
 
 def close_phase(context):
@@ -76,7 +77,7 @@ def request_window(round_trip):
     earliest = 27 + TILE_FREE_TO_ROOM + ROOM_REGISTER
     # Data: word 0 of the requested beat must be usable by the close of the beat in use, at X + 144.
     worst_column = COLUMNS - 1
-    arrival = REQUEST_REGISTER + round_trip + WEST_REGISTER + worst_column
+    arrival = REQUEST_REGISTER + round_trip + WEST_REGISTER + worst_column + WRITE_REGISTER
     latest = ROUND - arrival - TILE_WORD_TO_ISSUE
     return earliest, latest
 
@@ -98,7 +99,7 @@ class Engine:
         self.request_queue = collections.deque()
         self.expected = collections.deque()
         self.source = collections.deque()
-        self.lane_accept = [-100] * (TILES * LANES)
+        self.tile_accept = [-100] * TILES
         self.edge_ready = False
         self.round = 0
 
@@ -123,16 +124,13 @@ class Engine:
 
         # Collector state per tile
         self.notices = [collections.deque() for _ in range(TILES)]
-        self.bank_state = [["empty", "empty"] for _ in range(TILES)]
-        self.bank_beat = [[None, None] for _ in range(TILES)]
-        self.fill_bank = [0] * TILES
-        self.send_bank = [0] * TILES
+        self.assembly = [None] * TILES
+        self.outgoing = [None] * TILES
         self.sequence_end = [-1] * TILES
 
         # Egress
         self.pipe = [None] * COLUMNS
         self.east = collections.deque()
-        self.advance_east = True
         self.advance = True
         self.slot = egress_phase
 
@@ -293,15 +291,14 @@ class Engine:
         head = None
         if self.expected:
             head = self.expected[0]
-        lane = None if head is None else head % 16
-        self.edge_ready = head is not None and cycle + 1 - self.lane_accept[lane] >= BEAT_WORDS
+        tile = None if head is None else head % TILES
+        self.edge_ready = head is not None and cycle + 1 - self.tile_accept[tile] >= BEAT_WORDS
         return accepted
 
     def accept(self, cycle, context):
-        lane = context % 16
         tile = context % 8
-        self.lane_accept[lane] = cycle
-        arrival = cycle + WEST_REGISTER + column_of(tile)
+        self.tile_accept[tile] = cycle
+        arrival = cycle + WEST_REGISTER + column_of(tile) + WRITE_REGISTER
         for word in range(BEAT_WORDS):
             notice = arrival + word
             self.at(notice + TILE_WORD_TO_ISSUE,
@@ -313,27 +310,28 @@ class Engine:
         self.at(arrival + BEAT_WORDS - 1 + INFLIGHT_CLEAR,
                 lambda c=context: self.inflight.__setitem__(c, False))
 
-    # Collector: reads, banks and egress windows
+    # Collector: reads into the assembly register, the outgoing register and the egress windows
     def collector_cycle(self, cycle):
         advance = self.advance
         for tile in range(TILES):
             column = column_of(tile)
-            sending = False
-            bank = self.send_bank[tile]
             label = (self.slot + 1 - column) % 8
-            if advance and label == tile and self.bank_state[tile][bank] == "full":
-                sending = True
-            start_bank = self.fill_bank[tile]
+            incoming_free = column == 0 or self.pipe[column - 1] is None
+            sending = advance and label == tile and self.outgoing[tile] is not None and incoming_free
+            outgoing_free = self.outgoing[tile] is None or sending
             if self.notices[tile] and self.notices[tile][0][4] <= cycle and self.sequence_end[tile] <= cycle:
-                state = self.bank_state[tile][start_bank]
-                if state == "empty" or (state == "full" and sending and start_bank == bank):
+                if outgoing_free:
                     self.start_reads(cycle, tile)
                 else:
                     self.collector_waits += 1
             if sending:
-                self.send(cycle, tile, bank)
+                self.pending_sends.append((tile, self.outgoing[tile]))
+                self.outgoing[tile] = None
+            if self.assembly[tile] is not None and outgoing_free:
+                self.outgoing[tile] = self.assembly[tile]
+                self.assembly[tile] = None
 
-        # Egress pipe and east queue
+        # Egress pipe and east queue; the slot counters run in every cycle
         if advance:
             if self.pipe[COLUMNS - 1] is not None:
                 self.east.append(self.pipe[COLUMNS - 1])
@@ -343,20 +341,16 @@ class Engine:
             for tile, beat in self.pending_sends:
                 assert self.pipe[column_of(tile)] is None, "egress slot taken"
                 self.pipe[column_of(tile)] = beat
-            self.slot = (self.slot + 1) % 8
         self.pending_sends = []
+        self.slot = (self.slot + 1) % 8
         assert len(self.east) <= EAST_QUEUE
         if self.east and not self.stall(cycle):
             self.east.popleft()
             self.results_at.append(cycle)
-        self.advance = self.advance_east
-        self.advance_east = len(self.east) <= EAST_QUEUE - 2
+        self.advance = len(self.east) <= EAST_QUEUE - 1
 
     def start_reads(self, cycle, tile):
         context, tail, segment, beat, _ = self.notices[tile].popleft()
-        bank = self.fill_bank[tile]
-        self.fill_bank[tile] ^= 1
-        self.bank_state[tile][bank] = "filling"
         self.sequence_end[tile] = cycle + COLLECTOR_PINS
         first_pin = cycle + 1
         self.at(first_pin + TILE_RBFREE_TO_CHECK,
@@ -365,20 +359,15 @@ class Engine:
             pin = first_pin + 1 + word
             self.at(pin + TILE_RBFREE_TO_CHECK, lambda c=context, w=word: self.free_ring(c, w))
         last_capture = first_pin + COLLECTOR_PINS
-        self.at(last_capture + 1, lambda t=tile, b=bank, v=(segment, beat): self.fill(t, b, v))
+        self.at(last_capture + 1, lambda t=tile, v=(segment, beat): self.fill(t, v))
 
     def free_ring(self, context, word):
         self.ring_busy[context][word] = False
         self.ring_freed_at[context][word] = self.now
 
-    def fill(self, tile, bank, beat):
-        self.bank_state[tile][bank] = "full"
-        self.bank_beat[tile][bank] = beat
-
-    def send(self, cycle, tile, bank):
-        self.pending_sends.append((tile, self.bank_beat[tile][bank]))
-        self.bank_state[tile][bank] = "empty"
-        self.send_bank[tile] ^= 1
+    def fill(self, tile, beat):
+        assert self.assembly[tile] is None, "assembly register overwritten"
+        self.assembly[tile] = beat
 
     def run(self, cycles):
         self.pending_sends = []
@@ -423,7 +412,8 @@ def main():
     parser.add_argument("--request-phase", type=int, default=None)
     parser.add_argument("--egress-phase", type=int, default=None)
     parser.add_argument("--stall", type=int, default=0, help="hold result_out_ready low this many cycles in every 97")
-    parser.add_argument("--edges", action="store_true", help="also run the request window's edges and one step outside")
+    parser.add_argument("--sweep", action="store_true",
+                        help="also run the request window's edges, one step outside them, and every egress phase")
     args = parser.parse_args()
 
     warmup = args.warmup
@@ -451,19 +441,19 @@ def main():
     request_phase = args.request_phase if args.request_phase is not None else (-middle) % ROUND
     print(f"model: request phase D_REQ = {request_phase} (decision {(-request_phase) % ROUND} cycles after the close)")
 
-    # Derive the egress phase so that the window of column 0 opens in the cycle in which a bank becomes full
-    ready_offset = TILE_CLOSE_TO_NOTICE + NOTICE_REGISTER + 1 + COLLECTOR_PINS + 1
+    # Derive the egress phase so that the window of column 0 opens in the cycle in which the outgoing register fills
+    ready_offset = TILE_CLOSE_TO_NOTICE + NOTICE_REGISTER + 1 + COLLECTOR_PINS + 2
     egress_phase = args.egress_phase if args.egress_phase is not None else (-ready_offset - 1) % 8
-    print(f"model: egress slot counter starts at {egress_phase}, a bank is full {ready_offset} cycles after its close")
+    print(f"model: egress slot counter starts at {egress_phase}, a beat is ready to send {ready_offset} cycles after its close")
 
     start = [start_round(c, warmup) for c in range(CONTEXTS)]
     print(f"model: start rounds 0 to {max(start)}, context 143 waits {start[-1] * ROUND} cycles")
 
-    def run(phase, label):
+    def run(phase, label, egress=egress_phase):
         period = beats_per_segment(1, warmup) * ROUND
         cycles = (args.segments // CONTEXTS + 3) * period + 20 * ROUND
         stall = (lambda cycle: cycle % 97 < args.stall) if args.stall else None
-        engine = Engine(warmup, args.segments, args.round_trip, phase, egress_phase, stall).run(cycles)
+        engine = Engine(warmup, args.segments, args.round_trip, phase, egress, stall).run(cycles)
         begin, end, periods, bubbles, rate = evaluate(engine, warmup, args.segments)
         print(f"model: {label}: D_REQ {phase}, steady cycles {begin} to {end} ({periods} segment periods), "
               f"bubbles {bubbles}, results per cycle {rate:.3f}, result-side blocks {engine.result_blocks}, "
@@ -487,7 +477,7 @@ def main():
     ramp = evaluate_ramp(engine)
     print(f"model: first result in cycle {ramp}")
 
-    if args.edges:
+    if args.sweep:
         for offset in (earliest - 1, earliest, latest, latest + 1):
             phase = (-offset) % ROUND
             _, _, bubbles, _ = run(phase, f"decision {offset} after close")
@@ -496,6 +486,10 @@ def main():
                 failures.append(f"bubbles inside the request window at {offset}")
             if not inside and not bubbles:
                 print(f"model: note: no bubbles at {offset}, outside the derived window")
+        for phase in range(8):
+            _, _, bubbles, _ = run(request_phase, f"egress phase {phase}", phase)
+            if bubbles:
+                failures.append(f"bubbles with egress phase {phase}")
 
     print(f"FIGURE model_results_per_cycle {rate:.3f}")
     for failure in failures:
