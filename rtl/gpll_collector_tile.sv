@@ -3,6 +3,7 @@
 module gpll_collector_tile (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         beat_valid,
   input  logic [4:0]   beat_entry,
@@ -14,6 +15,7 @@ module gpll_collector_tile (
   input  logic [63:0]  read_data,
 
   input  logic         window,
+  input  logic         incoming_free,
   output logic         send,
   output logic [511:0] send_data,
   output logic [22:0]  send_tag
@@ -64,27 +66,30 @@ module gpll_collector_tile (
     end
   end
 
-  // Two banks: one fills while the other waits for its egress window
-  logic [511:0] bank_data [2];
-  logic [22:0]  bank_tag  [2];
-  logic [1:0]   bank_full;
-  logic         fill_bank;
-  logic         send_bank;
+  // Assembly and outgoing registers. A beat moves to the outgoing register
+  // when its last word is in, and waits there for its egress window.
+  logic         assembly_full;
+  logic         outgoing_full;
+  logic [22:0]  assembly_tag;
+  logic [22:0]  sequence_tag;
+  logic         outgoing_free;
+  logic         move;
 
-  assign send = window && bank_full[send_bank];
-  assign send_data = bank_data[send_bank];
-  assign send_tag = bank_tag[send_bank];
+  assign send = window && incoming_free && outgoing_full;
+  assign outgoing_free = !outgoing_full || send;
+  assign move = assembly_full && outgoing_free;
 
-  // Start a read sequence when the last one has issued its final read and the next bank is free
+  // Start a read sequence when the last one has issued its final read and the
+  // outgoing register is free, so that the assembly register moves on before
+  // the new tail word lands
   logic [2:0] remaining;
 
-  assign start = queue_valid[0] && (remaining == 3'd0) && (!bank_full[fill_bank] || (send && (send_bank == fill_bank)));
+  assign start = queue_valid[0] && (remaining == 3'd0) && outgoing_free;
 
   // Read the tail word, then ring words 0 to 6, one a cycle
   logic [2:0] word;
   logic [6:0] entry_base;
   logic [2:0] read_position;
-  logic       read_bank;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -105,7 +110,6 @@ module gpll_collector_tile (
     if (start) begin
       read_address <= {6'b111111, queue_tail[0]};
       read_position <= 3'd7;
-      read_bank <= fill_bank;
       entry_base <= 7'(queue_entry[0]) * 7'd7;
       word <= '0;
     end else if (remaining != 3'd0) begin
@@ -113,12 +117,14 @@ module gpll_collector_tile (
       read_position <= word;
       word <= word + 3'd1;
     end
+    if (start) begin
+      sequence_tag <= queue_tag[0];
+    end
   end
 
-  // Capture the read data a cycle after each read
+  // Capture each word a cycle after its read, through a gate per word
   logic       capture_valid;
   logic [2:0] capture_position;
-  logic       capture_bank;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -130,39 +136,64 @@ module gpll_collector_tile (
 
   always_ff @(posedge clk) begin
     capture_position <= read_position;
-    capture_bank <= read_bank;
   end
 
+  // Take the tag with the tail word, which lands as the previous beat moves on
   always_ff @(posedge clk) begin
-    if (capture_valid) begin
-      bank_data[capture_bank][64*capture_position +: 64] <= read_data;
-    end
-    if (start) begin
-      bank_tag[fill_bank] <= queue_tag[0];
+    if (capture_valid && (capture_position == 3'd7)) begin
+      assembly_tag <= sequence_tag;
     end
   end
 
-  // Track full banks; word 6 is the last read of a sequence
+  logic [511:0] assembly;
+
+  for (genvar w = 0; w < 8; w++) begin : g_word
+    logic        word_clk;
+    logic [63:0] captured;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(capture_valid && (capture_position == 3'(w))),
+      .test_enable(scan_en),
+      .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      captured <= read_data;
+    end
+
+    assign assembly[64*w +: 64] = captured;
+  end
+
+  // Move a full beat to the outgoing register
+  logic outgoing_clk;
+
+  clock_gate u_outgoing_gate (
+    .clk(clk),
+    .enable(move),
+    .test_enable(scan_en),
+    .gated_clk(outgoing_clk)
+  );
+
+  always_ff @(posedge outgoing_clk) begin
+    send_data <= assembly;
+    send_tag <= assembly_tag;
+  end
+
+  // Track both registers; word 6 is the last read of a sequence
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bank_full <= '0;
-      fill_bank <= 1'b0;
-      send_bank <= 1'b0;
+      assembly_full <= 1'b0;
+      outgoing_full <= 1'b0;
     end else begin
-      if (capture_valid && (capture_position == 3'd6)) begin
-        bank_full[capture_bank] <= 1'b1;
-      end
-      if (send) begin
-        bank_full[send_bank] <= 1'b0;
-        send_bank <= !send_bank;
-      end
-      if (start) begin
-        fill_bank <= !fill_bank;
-      end
+      assembly_full <= (capture_valid && (capture_position == 3'd6)) || (assembly_full && !move);
+      outgoing_full <= move || (outgoing_full && !send);
     end
   end
 
-  // Check the notice queue
+  // Check the notice queue and the assembly register
   notice_room : assert property (@(posedge clk) disable iff (!rst_n) !(beat_valid && queue_valid[1] && !start));
+  assembly_room : assert property (@(posedge clk) disable iff (!rst_n)
+    !(capture_valid && (capture_position == 3'd7) && assembly_full && !move));
 
 endmodule

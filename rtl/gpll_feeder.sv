@@ -3,6 +3,7 @@
 module gpll_feeder (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            record_start,
   input  logic [4:0]      warmup,
   input  logic [17:0]     segments,
@@ -20,9 +21,9 @@ module gpll_feeder (
   input  logic [7:0]      edge_in_tag,
 
   output logic [15:0]     edge_write_enable,
-  output logic [111:0]    edge_write_address,
-  output logic [1023:0]   edge_write_data,
-  output logic [63:0]     edge_write_slot,
+  output logic [55:0]     edge_write_address,
+  output logic [511:0]    edge_write_data,
+  output logic [31:0]     edge_write_slot,
 
   output logic            ingress_beat,
   output logic            tag_error
@@ -31,7 +32,7 @@ module gpll_feeder (
   // Request phase from the schedule model: the decision in tile cycle t asks
   // for the context whose close phase is (t + REQUEST_PHASE) mod 144. The
   // tiles count cycle 0 two cycles after record_start.
-  localparam int REQUEST_PHASE = 105;
+  localparam int REQUEST_PHASE = 106;
   localparam int TILE_START = 2;
   localparam int ROUND = 144;
   localparam int FIRST_PHASE = (REQUEST_PHASE + 3 - TILE_START) % ROUND;
@@ -76,7 +77,8 @@ module gpll_feeder (
     end
   end
 
-  // Per-context progress, rotating once per round so that the head is always the decision's context
+  // Progress of every context (segments done, next beat). The array rotates
+  // once a round, so that its head always belongs to the decision's context.
   logic [16:0] progress [ROUND];
   logic [16:0] writeback;
 
@@ -93,18 +95,18 @@ module gpll_feeder (
     end
   end
 
-  // Stage 1: segment number of the candidate
+  // Stage 1: segment of the candidate
   logic        valid_2;
   logic [7:0]  context_2;
-  logic [10:0] round_2;
+  logic [10:0] lap_2;
   logic [5:0]  beat_2;
-  logic [17:0] segment_2;
+  logic [18:0] segment_2;
   logic [12:0] threshold_2;
   logic [7:0]  context_1;
-  logic [10:0] round_1;
+  logic [10:0] lap_1;
 
   assign context_1 = {slot_1, position_1 >= 5'd9, tile_1};
-  assign round_1 = progress[2][16:6];
+  assign lap_1 = progress[2][16:6];
 
   always_ff @(posedge clk) begin
     if (!rst_n || record_start) begin
@@ -116,9 +118,9 @@ module gpll_feeder (
 
   always_ff @(posedge clk) begin
     context_2 <= context_1;
-    round_2 <= round_1;
+    lap_2 <= lap_1;
     beat_2 <= progress[2][5:0];
-    segment_2 <= 18'(context_1) + {round_1, 7'd0} + {3'd0, round_1, 4'd0};
+    segment_2 <= 19'(context_1) + {1'b0, lap_1, 7'd0} + {4'd0, lap_1, 4'd0};
     threshold_2 <= threshold_1;
   end
 
@@ -139,15 +141,22 @@ module gpll_feeder (
   logic [16:0]  advanced_3;
   logic [7:0]   room_index_2;
 
-  assign first_segment_2 = (segment_2 == 18'd0);
+  assign first_segment_2 = (segment_2 == 19'd0);
   assign beats_2 = first_segment_2 ? 6'd32 : 6'd32 + 6'(warmup);
-  assign beat_index_2 = first_segment_2 ? 23'(beat_2) : {segment_2, 5'd0} + 23'(beat_2) - 23'(warmup);
+  assign beat_index_2 = first_segment_2 ? 23'(beat_2) : {segment_2[17:0], 5'd0} + 23'(beat_2) - 23'(warmup);
   assign start_2 = 13'(context_2) * 13'(6'd32 + 6'(warmup));
   assign room_index_2 = 8'(18 * context_2[2:0]) + 8'(9 * context_2[3]) + 8'(context_2[7:4]);
 
   always_ff @(posedge clk) begin
     room <= eb_room;
   end
+
+  // Widen both flag vectors to the index range, so that no select passes their end
+  logic [255:0] room_wide;
+  logic [255:0] inflight_wide;
+
+  assign room_wide = {112'd0, room};
+  assign inflight_wide = {112'd0, inflight};
 
   always_ff @(posedge clk) begin
     if (!rst_n || record_start) begin
@@ -158,16 +167,16 @@ module gpll_feeder (
   end
 
   always_ff @(posedge clk) begin
-    work_3 <= segment_2 < segments;
+    work_3 <= segment_2 < {1'b0, segments};
     started_3 <= start_2 <= threshold_2;
-    room_3 <= room[room_index_2];
-    inflight_3 <= inflight[context_2];
+    room_3 <= room_wide[room_index_2];
+    inflight_3 <= inflight_wide[context_2];
     context_3 <= context_2;
     edge_3 <= {beat_index_2, 4'd0};
     if (beat_2 == beats_2 - 6'd1) begin
-      advanced_3 <= {round_2 + 11'd1, 6'd0};
+      advanced_3 <= {lap_2 + 11'd1, 6'd0};
     end else begin
-      advanced_3 <= {round_2, beat_2 + 6'd1};
+      advanced_3 <= {lap_2, beat_2 + 6'd1};
     end
   end
 
@@ -185,15 +194,16 @@ module gpll_feeder (
   assign writeback = issue ? advanced_3 : progress[0];
 
   // Mark requested contexts until their beat is in the ring and counted by the room flag
-  logic [15:0] done_valid;
-  logic [63:0] done_slot;
+  logic [7:0]  done_valid;
+  logic [7:0]  done_lane;
+  logic [31:0] done_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n || record_start) begin
       inflight <= '0;
     end else begin
       for (int c = 0; c < ROUND; c++) begin
-        if (done_valid[c % 16] && (done_slot[4*(c % 16) +: 4] == 4'(c / 16))) begin
+        if (done_valid[c % 8] && (done_lane[c % 8] == 1'((c / 8) % 2)) && (done_slot[4*(c % 8) +: 4] == 4'(c / 16))) begin
           inflight[c] <= 1'b0;
         end
       end
@@ -236,99 +246,137 @@ module gpll_feeder (
     end
   end
 
-  // Contexts of transferred requests, oldest first
+  // Contexts of transferred requests, oldest first. The request register's
+  // context is written at the write pointer in every cycle, so that only the
+  // pointer depends on seg_req_ready.
   logic [7:0] expect_memory [EXPECT_DEPTH];
-  logic [6:0] expect_write;
-  logic [6:0] expect_read;
+  logic [7:0] expect_write;
+  logic [7:0] expect_read;
   logic [7:0] expect_head;
   logic [7:0] expect_second;
+  logic [6:0] expect_next;
   logic       accept;
 
   assign accept = edge_in_valid && edge_in_ready;
-  assign expect_head = expect_memory[expect_read];
-  assign expect_second = expect_memory[expect_read + 7'd1];
+  assign expect_count = expect_write - expect_read;
+  assign expect_next = expect_read[6:0] + 7'd1;
+  assign expect_head = expect_memory[expect_read[6:0]];
+  assign expect_second = expect_memory[expect_next];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       expect_write <= '0;
       expect_read <= '0;
-      expect_count <= '0;
     end else begin
       if (request_taken) begin
-        expect_write <= expect_write + 7'd1;
+        expect_write <= expect_write + 8'd1;
       end
       if (accept) begin
-        expect_read <= expect_read + 7'd1;
+        expect_read <= expect_read + 8'd1;
       end
-      expect_count <= expect_count + 8'(request_taken) - 8'(accept);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (request_taken) begin
-      expect_memory[expect_write] <= seg_req_context;
+    if (seg_req_valid) begin
+      expect_memory[expect_write[6:0]] <= seg_req_context;
     end
   end
 
-  // Hold ingress while the next beat's lane is still writing its staging register
-  logic [2:0] lane_busy [16];
-  logic [3:0] head_lane;
-  logic [3:0] second_lane;
+  // Hold ingress while the next beat's tile is still writing its staging register
+  logic [2:0] tile_busy [8];
+  logic [2:0] head_tile;
+  logic [2:0] second_tile;
   logic       ready_hold;
   logic       ready_pop;
 
-  assign head_lane = expect_head[3:0];
-  assign second_lane = expect_second[3:0];
-  assign ready_hold = (expect_count != 8'd0) && (lane_busy[head_lane] <= 3'd1);
-  assign ready_pop = (expect_count >= 8'd2) && (second_lane != head_lane) && (lane_busy[second_lane] <= 3'd1);
+  assign head_tile = expect_head[2:0];
+  assign second_tile = expect_second[2:0];
+  assign ready_hold = (expect_count != 8'd0) && (tile_busy[head_tile] <= 3'd1);
+  assign ready_pop = (expect_count >= 8'd2) && (second_tile != head_tile) && (tile_busy[second_tile] <= 3'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       edge_in_ready <= 1'b0;
-      for (int l = 0; l < 16; l++) begin
-        lane_busy[l] <= '0;
+      for (int t = 0; t < 8; t++) begin
+        tile_busy[t] <= '0;
       end
     end else begin
       edge_in_ready <= accept ? ready_pop : ready_hold;
-      for (int l = 0; l < 16; l++) begin
-        if (accept && (head_lane == 4'(l))) begin
-          lane_busy[l] <= 3'd7;
-        end else if (lane_busy[l] != 3'd0) begin
-          lane_busy[l] <= lane_busy[l] - 3'd1;
+      for (int t = 0; t < 8; t++) begin
+        if (accept && (head_tile == 3'(t))) begin
+          tile_busy[t] <= 3'd7;
+        end else if (tile_busy[t] != 3'd0) begin
+          tile_busy[t] <= tile_busy[t] - 3'd1;
         end
       end
     end
   end
 
-  // West input register, then one pipe register a column
-  logic         pipe_valid [COLUMNS];
+  // West input register, then one pipe register a column. Each register
+  // also carries which of its column's two tiles the beat is for.
+  logic         pipe_valid  [COLUMNS];
+  logic [1:0]   pipe_arrive [COLUMNS];
   logic [7:0]   pipe_context [COLUMNS];
   logic [511:0] pipe_data [COLUMNS];
   logic [7:0]   west_tag;
+  logic         pipe_clk [COLUMNS];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int j = 0; j < COLUMNS; j++) begin
         pipe_valid[j] <= 1'b0;
+        pipe_arrive[j] <= '0;
       end
     end else begin
       pipe_valid[0] <= accept;
+      pipe_arrive[0][0] <= accept && (expect_head[2:0] == 3'd0);
+      pipe_arrive[0][1] <= accept && (expect_head[2:0] == 3'd4);
       for (int j = 1; j < COLUMNS; j++) begin
         pipe_valid[j] <= pipe_valid[j-1];
+        pipe_arrive[j][0] <= pipe_valid[j-1] && (pipe_context[j-1][2:0] == 3'(j));
+        pipe_arrive[j][1] <= pipe_valid[j-1] && (pipe_context[j-1][2:0] == 3'(j + 4));
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    pipe_data[0] <= edge_in_data;
-    pipe_context[0] <= expect_head;
+  clock_gate u_west_gate (
+    .clk(clk),
+    .enable(accept),
+    .test_enable(scan_en),
+    .gated_clk(pipe_clk[0])
+  );
+
+  logic [511:0] west_data;
+  logic [7:0]   west_context;
+
+  always_ff @(posedge pipe_clk[0]) begin
+    west_data <= edge_in_data;
+    west_context <= expect_head;
     west_tag <= edge_in_tag;
-    for (int j = 1; j < COLUMNS; j++) begin
-      if (pipe_valid[j-1]) begin
-        pipe_data[j] <= pipe_data[j-1];
-        pipe_context[j] <= pipe_context[j-1];
-      end
+  end
+
+  assign pipe_data[0] = west_data;
+  assign pipe_context[0] = west_context;
+
+  for (genvar j = 1; j < COLUMNS; j++) begin : g_pipe
+    logic [511:0] stage_data;
+    logic [7:0]   stage_context;
+
+    clock_gate u_pipe_gate (
+      .clk(clk),
+      .enable(pipe_valid[j-1]),
+      .test_enable(scan_en),
+      .gated_clk(pipe_clk[j])
+    );
+
+    always_ff @(posedge pipe_clk[j]) begin
+      stage_data <= pipe_data[j-1];
+      stage_context <= pipe_context[j-1];
     end
+
+    assign pipe_data[j] = stage_data;
+    assign pipe_context[j] = stage_context;
   end
 
   // Check the tag and count the beat
@@ -342,23 +390,23 @@ module gpll_feeder (
     end
   end
 
-  // Staging register of every lane, at its tile's column
-  for (genvar lane = 0; lane < 16; lane++) begin : g_lane
-    gpll_feeder_lane #(
-      .LANE(lane)
-    ) u_lane (
+  // Staging register of every tile, at its column
+  for (genvar t = 0; t < 8; t++) begin : g_tile
+    gpll_feeder_tile u_stage (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .record_start(record_start),
-      .beat_valid(pipe_valid[lane % COLUMNS]),
-      .beat_context(pipe_context[lane % COLUMNS]),
-      .beat_data(pipe_data[lane % COLUMNS]),
-      .write_enable(edge_write_enable[lane]),
-      .write_address(edge_write_address[7*lane +: 7]),
-      .write_data(edge_write_data[64*lane +: 64]),
-      .write_slot(edge_write_slot[4*lane +: 4]),
-      .done_valid(done_valid[lane]),
-      .done_slot(done_slot[4*lane +: 4])
+      .arrive(pipe_arrive[t % COLUMNS][t / COLUMNS]),
+      .beat_context(pipe_context[t % COLUMNS]),
+      .beat_data(pipe_data[t % COLUMNS]),
+      .write_enable(edge_write_enable[2*t +: 2]),
+      .write_address(edge_write_address[7*t +: 7]),
+      .write_data(edge_write_data[64*t +: 64]),
+      .write_slot(edge_write_slot[4*t +: 4]),
+      .done_valid(done_valid[t]),
+      .done_lane(done_lane[t]),
+      .done_slot(done_slot[4*t +: 4])
     );
   end
 
