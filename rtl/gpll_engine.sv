@@ -181,16 +181,17 @@ module gpll_engine (
     .tile_dbg_rdata(tile_dbg_rdata)
   );
 
-  // Feeder. Its lanes are numbered 8 x lane + tile, as in the context number.
-  logic [143:0]  eb_room;
-  logic [15:0]   edge_write_enable;
-  logic [111:0]  edge_write_address;
-  logic [1023:0] edge_write_data;
-  logic [63:0]   edge_write_slot;
+  // Feeder
+  logic [143:0] eb_room;
+  logic [15:0]  edge_write_enable;
+  logic [55:0]  edge_write_address;
+  logic [511:0] edge_write_data;
+  logic [31:0]  edge_write_slot;
 
   gpll_feeder u_feeder (
     .clk(clk),
     .rst_n(reset_n),
+    .scan_en(scan_en),
     .record_start(record_start),
     .warmup(warmup),
     .segments(segments),
@@ -223,6 +224,7 @@ module gpll_engine (
   gpll_collector u_collector (
     .clk(clk),
     .rst_n(reset_n),
+    .scan_en(scan_en),
     .record_start(record_start),
     .beat_valid(beat_valid),
     .beat_entry(beat_entry),
@@ -249,20 +251,19 @@ module gpll_engine (
     logic [6:0]   rb_waddr;
     logic [63:0]  rb_wdata;
 
+    // Both lanes share the tile's staging register, so only their write enables differ
     for (genvar l = 0; l < 2; l++) begin : g_lane
-      localparam int FEED = 8 * l + t;
-
-      assign eb_word_valid[l] = edge_write_enable[FEED];
-      assign eb_word_slot[4*l +: 4] = edge_write_slot[4*FEED +: 4];
+      assign eb_word_valid[l] = edge_write_enable[2*t + l];
+      assign eb_word_slot[4*l +: 4] = edge_write_slot[4*t +: 4];
 
       sram_2p_128x64 u_edge_buffer (
         .clk(clk),
         .read_enable(eb_ren[l]),
         .read_address(eb_raddr[7*l +: 7]),
         .read_data(eb_rdata[64*l +: 64]),
-        .write_enable(edge_write_enable[FEED]),
-        .write_address(edge_write_address[7*FEED +: 7]),
-        .write_data(edge_write_data[64*FEED +: 64])
+        .write_enable(edge_write_enable[2*t + l]),
+        .write_address(edge_write_address[7*t +: 7]),
+        .write_data(edge_write_data[64*t +: 64])
       );
     end
 
