@@ -5,7 +5,9 @@ set kit_corner SS
 if {[info exists ::env(FLOW_CORNER)]} {
   set kit_corner $::env(FLOW_CORNER)
 }
-set_thread_count $::env(FLOW_THREADS)
+if {[info exists ::env(FLOW_THREADS)]} {
+  set_thread_count $::env(FLOW_THREADS)
+}
 
 # Read the abstracts
 proc kit_read_lefs {} {

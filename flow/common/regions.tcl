@@ -5,9 +5,9 @@
 proc region_members {prefixes} {
   set members {}
   foreach inst [[ord::get_db_block] getInsts] {
-    set inst_name [$inst getName]
+    set inst_name [string map {\\ ""} [$inst getName]]
     foreach prefix $prefixes {
-      if {[string match "$prefix.*" $inst_name] || [string match "$prefix/*" $inst_name]} {
+      if {[string first "$prefix." $inst_name] == 0 || [string first "$prefix/" $inst_name] == 0} {
         lappend members $inst
         break
       }

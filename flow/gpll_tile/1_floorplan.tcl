@@ -30,6 +30,8 @@ set core_height [expr {(-$width_excess + sqrt($width_excess * $width_excess + 4.
 set core_width [expr {$core_area / $core_height}]
 
 # Snap the core to whole sites and an even number of rows
+# The die's width is kept a multiple of the M5 track pitch and the site, so that the
+# top can step tiles along the spine with every pin on its tracks.
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite asap7sc7p5t]
   if {$site ne "NULL"} {
@@ -40,6 +42,9 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set rows [expr {2 * int(ceil($core_height / $row_height / 2.0))}]
 set sites [expr {int(ceil($core_width / $site_width))}]
+set die_step [expr {int(round($die_width_step / $site_width))}]
+set margin_sites [expr {int(round($core_margin / $site_width))}]
+set sites [expr {$die_step * int(ceil(double($sites + 2 * $margin_sites) / $die_step)) - 2 * $margin_sites}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
@@ -54,20 +59,30 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $kit_dir/openRoad/make_tracks.tcl
 
-# Fence the register file between the lanes
-# The fence stands on the middle of the core above a band along the pin edge, which is
-# left to the sequencer and packer. Its width follows from its members' area.
-set regfile_cells [region_members $regfile_prefixes]
-set regfile_area [region_area $regfile_cells]
-set band_top [expr {$core_margin + $spine_band_share * $core_height}]
-set fence_height [expr {$core_margin + $core_height - $band_top}]
-set fence_width [expr {$regfile_area / $regfile_density / $fence_height}]
-set fence_width [expr {$site_width * ceil($fence_width / $site_width)}]
-set fence_left [expr {$site_width * round(($die_width - $fence_width) / 2.0 / $site_width)}]
-set fence_bottom [expr {$row_height * round($band_top / $row_height)}]
-puts [format "flow: register file %.1f um2 in a fence of %.2f x %.2f um" $regfile_area $fence_width $fence_height]
-region_create regfile [list $fence_left $fence_bottom [expr {$fence_left + $fence_width}] \
-  [expr {$core_margin + $core_height}]] $regfile_cells
+# Fence lane 0, the register file and lane 1 from west to east
+# The fences stand side by side above a band along the pin edge, which is left to the
+# sequencer, the packer and the tile's own logic. Fence widths and the band's height are
+# shared out by cell area, so that every part starts at the same density.
+set fenced_area 0.0
+foreach {name prefixes} $fences {
+  set members($name) [region_members $prefixes]
+  set fence_area($name) [region_area $members($name)]
+  set fenced_area [expr {$fenced_area + $fence_area($name)}]
+}
+set total_area [expr {$netlist_area + $swap_growth}]
+set band_height [expr {$row_height * round($core_height * (1.0 - $fenced_area / $total_area) / $row_height)}]
+set fence_bottom [expr {$core_margin + $band_height}]
+set fence_top [expr {$core_margin + $core_height}]
+set fence_left $core_margin
+foreach {name prefixes} $fences {
+  set width [expr {$site_width * round($core_width * $fence_area($name) / $fenced_area / $site_width)}]
+  set fence_right [expr {min($fence_left + $width, $core_margin + $core_width)}]
+  region_create $name [list $fence_left $fence_bottom $fence_right $fence_top] $members($name)
+  puts [format "flow: %s %.1f um2 in %.2f x %.2f um" $name $fence_area($name) \
+    [expr {$fence_right - $fence_left}] [expr {$fence_top - $fence_bottom}]]
+  set fence_left $fence_right
+}
+puts [format "flow: band of %.2f um along the pin edge for %.1f um2" $band_height [expr {$total_area - $fenced_area}]]
 
 # Keep every pin on the south edge
 proc port_names {ports} {

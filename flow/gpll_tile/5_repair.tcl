@@ -5,9 +5,9 @@ source [file dirname [info script]]/settings.tcl
 flow_open_stage 4_global_place
 set block [ord::get_db_block]
 
-# Release the register file fence
-# The fence has shaped global placement. Repair and clock tree buffers join no group and
-# would be kept out of it, so it is dropped before they are added.
+# Release the fences
+# The fences have shaped global placement. Repair and clock tree buffers join no group and
+# would be kept out of them, so they are dropped before these are added.
 foreach group [$block getGroups] {
   odb::dbGroup_destroy $group
 }

@@ -7,6 +7,7 @@
 set core_utilization 0.72
 set placed_growth 1.056
 set core_margin 0.54
+set die_width_step 0.432
 
 # The top's outline is about 2:1 with a spine of spine_height between two rows of four
 # tiles and channels of channel_width, so a tile is wider than tall by
@@ -14,12 +15,17 @@ set core_margin 0.54
 set spine_height 55.0
 set channel_width 10.0
 
-# Register file fence
-# Lane 0 lies west and lane 1 east of it, drawn there by their edge-buffer pins. The band
-# under the fence, along the pin edge, holds the sequencer and packer.
+# Placement fences, west to east, by instance name prefix
+# Lane 0 lies west, lane 1 east, and the register file between them. The band under the
+# fences, along the pin edge, holds the sequencer and packer. The fences shape global
+# placement only, and repair releases them.
+set fences {
+  lane_0 {g_lane[0].u_lane}
+  regfile {u_regfile}
+  lane_1 {g_lane[1].u_lane}
+}
 set regfile_prefixes {u_regfile}
-set regfile_density 0.62
-set spine_band_share 0.15
+set lane_prefixes {g_lane[0].u_lane g_lane[1].u_lane}
 
 # Pins
 # Every pin lies on the south edge on M5. Each lane's edge-buffer pins stand under that
@@ -28,8 +34,8 @@ set spine_band_share 0.15
 # of these buses, given as name and bits a lane.
 set pin_layer M5
 set lane_buses {eb_ren 1 eb_raddr 7 eb_rdata 64 eb_word_valid 1 eb_word_slot 4 eb_room 9}
-set lane_pin_span(0) {0.05 0.25}
-set lane_pin_span(1) {0.75 0.95}
+set lane_pin_span(0) {0.10 0.28}
+set lane_pin_span(1) {0.72 0.90}
 set result_pins {rb_wen rb_waddr* rb_wdata* beat_* rb_free_*}
 set result_pin_span {0.42 0.58}
 
@@ -48,7 +54,7 @@ set grid_m6_pitch 8.64
 set scan_chains 8
 
 # Placement
-set place_density 0.66
+set place_density 0.72
 set min_route_layer M2
 set max_route_layer M6
 
