@@ -185,8 +185,10 @@ proc scan_link {chain in_port out_port flops segments} {
   }
   foreach segment $segments {
     lassign $segment entry exit
-    if {[$entry getNet] ne "NULL"} {
+    set old [$entry getNet]
+    if {$old ne "NULL"} {
       $entry disconnect
+      scan_drop_tie $old
     }
     $entry connect $previous
     set previous [scan_output_net [$exit getInst] [[$exit getMTerm] getName]]
@@ -239,4 +241,23 @@ proc scan_report {file chains} {
     puts $channel [join $chain " "]
   }
   close $channel
+}
+
+# Take the flop nearest a port's pin out of a list: returns the flop and the rest
+proc scan_take_nearest {flops port} {
+  set box [[[ord::get_db_block] findBTerm $port] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach flop $flops {
+    set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return [list [lindex $flops $best] [lreplace $flops $best $best]]
 }

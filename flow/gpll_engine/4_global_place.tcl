@@ -1,0 +1,51 @@
+# Top global placement and scan stitching
+
+source [file dirname [info script]]/../common/open.tcl
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../common/scan.tcl
+flow_open_stage 3_scan_swap
+
+# Place for wire length and timing
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
+global_placement -timing_driven -density $place_density
+
+# Stitch the chains by location
+# The top's flops are cut west to east into chains of equal length, four to a tile
+# column. Each chain then runs through four chains of one tile of that column, the north
+# tile's for the first two and the south tile's for the last two, so that every chain
+# holds the same count. The flops nearest each scan pin start and end the chains, so
+# that the port paths stay short.
+set block [ord::get_db_block]
+set band [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set per_column [expr {$scan_chains / [llength $tile_columns]}]
+set pool [scan_flops]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lassign [scan_take_nearest $pool "scan_in\[$chain\]"] head($chain) pool
+  lassign [scan_take_nearest $pool "scan_out\[$chain\]"] tail($chain) pool
+}
+set chains {}
+set chain 0
+foreach group [scan_partition $pool $scan_chains] {
+  set column [expr {$chain / $per_column}]
+  set tile_name [lindex $tile_columns $column [expr {($chain % $per_column) / 2}]]
+  set tile [$block findInst [string map {[ \\[ ] \\]} $tile_name]]
+  if {$tile eq "NULL"} {
+    set tile [$block findInst $tile_name]
+  }
+  set segments {}
+  set first [expr {($chain % 2) * $tile_scan_chains / 2}]
+  for {set inner $first} {$inner < $first + $tile_scan_chains / 2} {incr inner} {
+    lappend segments [list [$tile findITerm "scan_in\[$inner\]"] [$tile findITerm "scan_out\[$inner\]"]]
+  }
+  set ordered [concat [list $head($chain)] [scan_order $group $band]]
+  set last [lindex $tail($chain) 0]
+  lappend segments [list [$last findITerm SI] [$last findITerm QN]]
+  scan_link $chain "scan_in\[$chain\]" "scan_out\[$chain\]" $ordered $segments
+  set own [expr {[llength $ordered] + 1}]
+  lappend chains [list $chain $own $tile_name $first]
+  puts "flow: chain $chain holds $own own flops and chains $first to [expr {$first + 3}] of $tile_name"
+  incr chain
+}
+scan_report $results/scan_chains.txt $chains
+
+flow_save 4_global_place

@@ -1,0 +1,74 @@
+# Top flow settings
+
+# Outline
+# Two rows of four tiles face each other across the spine, the south row mirrored, with
+# plain channels between the tiles of a row. The spine's height follows from the area of
+# the top's own cells at spine_utilization, counted with the scan swap and placed_growth,
+# and the SRAMs. Margin and channel are multiples of 0.432 um (sites and M5 tracks), and
+# the margin of 0.27 um rows too, so that tiles and rows line up with the tracks.
+set tile_master gpll_tile
+set tile_channel 9.936
+set die_margin 2.16
+set spine_utilization 0.70
+set placed_growth 1.24
+
+# Tiles by column, west to east: north row first, then the mirrored south row
+set tile_columns {
+  {g_tile[0].u_tile g_tile[4].u_tile}
+  {g_tile[1].u_tile g_tile[5].u_tile}
+  {g_tile[2].u_tile g_tile[6].u_tile}
+  {g_tile[3].u_tile g_tile[7].u_tile}
+}
+
+# SRAM pairs of a column, each facing the tile pins that it serves
+# A pair stands under one of the tile's pin groups: edge buffers of lane 0, result
+# buffers, edge buffers of lane 1, found by the tile pins of a bus slice. The north
+# tile's buffer stands west (MY, pins east) and the south tile's east (R0, pins west), so
+# their pins face across the pair's channel. %t is the tile index.
+set sram_pairs {
+  lane_0 eb_rdata 0 63 {g_tile[%t].g_lane[0].u_edge_buffer.u_macro}
+  result rb_wdata 0 63 {g_tile[%t].u_result_buffer.u_macro}
+  lane_1 eb_rdata 64 127 {g_tile[%t].g_lane[1].u_edge_buffer.u_macro}
+}
+set pair_channel 10.8
+set macro_halo 1.0
+
+# Pins
+# West and east pins stand within the spine on M4 and M6, south pins in the middle fifth
+# of the south edge on M5 and M7, under the middle channel of the south row.
+set west_pins {clk rst_n axi_phase edge_in_* seg_req_*}
+set east_pins {result_out_*}
+set south_pins {s_axi_* scan_en scan_in* scan_out*}
+set south_pin_span {0.40 0.60}
+
+# Taps
+set tap_distance 25
+
+# Power grid
+# The spine has its own M1 to M6 grid. M7 straps run north to south over everything and
+# land on the tiles' M6 pins, M8 and M9 carry power across the die, and the SRAMs' M4
+# rails join the M5 straps over them.
+set grid_m5_width 0.12
+set grid_m5_pitch 8.64
+set grid_m6_width 0.288
+set grid_m6_pitch 17.28
+set grid_m7_width 0.544
+set grid_m7_pitch 17.28
+set grid_m8_width 1.6
+set grid_m8_pitch 34.56
+set grid_m9_width 1.6
+set grid_m9_pitch 34.56
+
+# Scan
+# Each top chain joins a share of the top's own flops with four tile chains in series.
+set scan_chains 16
+set tile_scan_chains 8
+
+# Placement
+set place_density 0.72
+set min_route_layer M2
+set max_route_layer M7
+
+# Repair
+set max_fanout 24
+set setup_margin 0.0
