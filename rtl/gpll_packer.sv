@@ -234,9 +234,18 @@ module gpll_packer #(
 
   assign word_free = ~word_busy | freed;
 
+  // Arm the checks once the reset has been seen, because a start state before it is arbitrary
+  logic armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b1;
+    end
+  end
+
   // Check the close schedule
-  single_close : assert property (@(posedge clk) disable iff (!rst_n) !(closes[0] && closes[1]));
-  close_match : assert property (@(posedge clk) disable iff (!rst_n) close_valid == (closes[0] || closes[1]));
-  skid_room : assert property (@(posedge clk) disable iff (!rst_n) !(skid_valid && complete[0] && complete[1]));
+  single_close : assert property (@(posedge clk) disable iff (!rst_n || !armed) !(closes[0] && closes[1]));
+  close_match : assert property (@(posedge clk) disable iff (!rst_n || !armed) close_valid == (closes[0] || closes[1]));
+  skid_room : assert property (@(posedge clk) disable iff (!rst_n || !armed) !(skid_valid && complete[0] && complete[1]));
 
 endmodule

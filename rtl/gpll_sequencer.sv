@@ -44,6 +44,15 @@ module gpll_sequencer #(
   localparam int CLOSE_DEPTH = 10;
   localparam int FLIGHT = 10;
 
+  // Arm the checks once the reset has been seen, because a start state before it is arbitrary
+  logic armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b1;
+    end
+  end
+
   // Cycle and slot counters
   logic [7:0] cycle;
   logic [3:0] slot;
@@ -221,7 +230,7 @@ module gpll_sequencer #(
     end
 
     // Check that the ring never overfills
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !armed)
       !(word_valid[l] && unfreed[l][word_slot[4*l +: 4]] == 4'd14));
   end
 
