@@ -219,15 +219,19 @@ module gpll_sequencer #(
     end
 
     // Report room for one more beat
+    logic [8:0] room;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        eb_room[9*l +: 9] <= '0;
+        room <= '0;
       end else begin
         for (int k = 0; k < 9; k++) begin
-          eb_room[9*l + k] <= record_start || (unfreed_next[k] <= 4'd6);
+          room[k] <= record_start || (unfreed_next[k] <= 4'd6);
         end
       end
     end
+
+    assign eb_room[9*l +: 9] = room;
 
     // Check that the ring never overfills
     assert property (@(posedge clk) disable iff (!rst_n || !armed)

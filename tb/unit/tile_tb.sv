@@ -145,6 +145,9 @@ module tile_tb #(
   localparam int unsigned BEAT_LATENCY = 13;
 
   int unsigned errors = 0;
+  int unsigned bubbles;
+  int unsigned visits;
+  bit          window;
   realtime     start_time;
   int unsigned late_beats;
   int unsigned cycle = 0;
@@ -399,10 +402,16 @@ module tile_tb #(
     end
   end
 
+  // Check that no control output is unknown once the reset has acted
+  bit outputs_checked = 0;
+
+  always @(posedge clk) begin
+    if (outputs_checked && $isunknown({eb_ren, eb_room, rb_wen, beat_valid, dbg_ack, scan_out})) begin
+      fail("a control output is unknown");
+    end
+  end
+
   // Count slot visits without an issue
-  int unsigned bubbles;
-  int unsigned visits;
-  bit          window;
 
   always @(posedge clk) begin
     cycle++;
@@ -631,6 +640,7 @@ module tile_tb #(
     pipe_valid[1] = 1'b0;
 
     repeat (16) @(negedge clk);
+    outputs_checked = 1'b1;
     rst_n = 1'b1;
     repeat (4) @(negedge clk);
 
