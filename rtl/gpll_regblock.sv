@@ -71,8 +71,6 @@ module gpll_regblock (
 
   localparam logic [31:0] ID_VALUE    = 32'h4750_4C4C;
   localparam logic [4:0]  WARMUP_MAX  = 5'd16;
-  localparam logic [1:0]  RESP_OKAY   = 2'b00;
-  localparam logic [1:0]  RESP_SLVERR = 2'b10;
 
   function automatic logic is_mapped(input logic [9:0] word);
     case (word)
@@ -99,11 +97,15 @@ module gpll_regblock (
     endcase
   endfunction
 
-  // Register the AXI reset at entry
+  // Register both resets at entry. The core reset comes from clk, and axi_clk
+  // passes every core edge while it is asserted. Taking it on axi_clk keeps
+  // the core clock's paths off the AXI outputs.
   logic aresetn_q;
+  logic core_rst_n;
 
   always_ff @(posedge axi_clk) begin
     aresetn_q <= s_axi_aresetn;
+    core_rst_n <= rst_n;
   end
 
   // Either reset clears the AXI side and the configuration. State that
@@ -112,7 +114,7 @@ module gpll_regblock (
   // through an AXI reset and would take a cleared toggle as a new command.
   logic axi_rst_n;
 
-  assign axi_rst_n = aresetn_q & rst_n;
+  assign axi_rst_n = aresetn_q & core_rst_n;
 
   // Write address and data channels
   logic       aw_held;
@@ -121,7 +123,7 @@ module gpll_regblock (
   logic [31:0] write_data;
   logic [3:0] write_strobe;
   logic       bvalid_q;
-  logic [1:0] bresp_q;
+  logic       bresp_error;
   logic       write_go;
 
   assign s_axi_awready = axi_rst_n & ~aw_held & ~bvalid_q;
@@ -161,21 +163,21 @@ module gpll_regblock (
     end
   end
 
-  // Write response
+  // Write response (OKAY, or SLVERR for an unmapped address)
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
       bvalid_q <= 1'b0;
-      bresp_q <= RESP_OKAY;
+      bresp_error <= 1'b0;
     end else if (write_go) begin
       bvalid_q <= 1'b1;
-      bresp_q <= is_mapped(write_word) ? RESP_OKAY : RESP_SLVERR;
+      bresp_error <= ~is_mapped(write_word);
     end else if (s_axi_bready) begin
       bvalid_q <= 1'b0;
     end
   end
 
   assign s_axi_bvalid = bvalid_q & axi_rst_n;
-  assign s_axi_bresp = bresp_q;
+  assign s_axi_bresp = {bresp_error, 1'b0};
 
   // Decode the write
   logic [31:0] write_mask;
@@ -301,7 +303,7 @@ module gpll_regblock (
   assign start_refused = start_request & engine_busy;
 
   always_ff @(posedge axi_clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       start_toggle <= 1'b0;
       start_pending <= 1'b0;
     end else if (start_request && !engine_busy) begin
@@ -321,7 +323,7 @@ module gpll_regblock (
   assign dbg_finish = dbg_busy & dbg_done_event;
 
   always_ff @(posedge axi_clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       dbg_toggle <= 1'b0;
       dbg_write <= 1'b0;
       dbg_busy <= 1'b0;
@@ -344,7 +346,7 @@ module gpll_regblock (
   assign dbg_snapshot = dbg_finish & ~dbg_write;
 
   always_ff @(posedge axi_clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       dbg_tile <= '0;
       dbg_entry <= '0;
     end else if (write_dbg_entry && write_strobe[0] && !dbg_busy) begin
@@ -354,7 +356,7 @@ module gpll_regblock (
   end
 
   always_ff @(posedge axi_clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       dbg_data0 <= '0;
     end else if (dbg_snapshot) begin
       dbg_data0 <= dbg_rdata[31:0];
@@ -364,7 +366,7 @@ module gpll_regblock (
   end
 
   always_ff @(posedge axi_clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       dbg_data1 <= '0;
     end else if (dbg_snapshot) begin
       dbg_data1 <= dbg_rdata[63:32];
@@ -374,7 +376,7 @@ module gpll_regblock (
   end
 
   always_ff @(posedge axi_clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       dbg_data2 <= '0;
     end else if (dbg_snapshot) begin
       dbg_data2 <= dbg_rdata[95:64];
@@ -431,7 +433,7 @@ module gpll_regblock (
   logic       ar_held;
   logic [9:0] read_word;
   logic       rvalid_q;
-  logic [1:0] rresp_q;
+  logic       rresp_error;
   logic [31:0] rdata_q;
 
   assign s_axi_arready = axi_rst_n & ~ar_held & ~rvalid_q;
@@ -483,10 +485,10 @@ module gpll_regblock (
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
       rvalid_q <= 1'b0;
-      rresp_q <= RESP_OKAY;
+      rresp_error <= 1'b0;
     end else if (ar_held) begin
       rvalid_q <= 1'b1;
-      rresp_q <= is_mapped(read_word) ? RESP_OKAY : RESP_SLVERR;
+      rresp_error <= ~is_mapped(read_word);
     end else if (s_axi_rready) begin
       rvalid_q <= 1'b0;
     end
@@ -501,7 +503,7 @@ module gpll_regblock (
   end
 
   assign s_axi_rvalid = rvalid_q & axi_rst_n;
-  assign s_axi_rresp = rresp_q;
+  assign s_axi_rresp = {rresp_error, 1'b0};
   assign s_axi_rdata = rdata_q;
 
 endmodule
