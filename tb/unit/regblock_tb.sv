@@ -352,6 +352,7 @@ module regblock_tb;
 
   // Check the AXI rules on every AXI edge
   logic aresetn_seen;
+  logic core_reset_seen;
   logic in_reset;
   logic last_bvalid = 1'b0;
   logic last_bready = 1'b0;
@@ -363,9 +364,10 @@ module regblock_tb;
 
   always @(posedge axi_clk) begin
     aresetn_seen <= s_axi_aresetn;
+    core_reset_seen <= core_rst_n;
   end
 
-  assign in_reset = !core_rst_n || !aresetn_seen;
+  assign in_reset = !core_reset_seen || !aresetn_seen;
 
   always @(posedge axi_clk) begin
     if (in_reset) begin
@@ -598,8 +600,10 @@ module regblock_tb;
     s_axi_rready = 1'b0;
   endtask
 
-  // Check an access in the first AXI cycle after a reset ends
-  task automatic first_access(input string which);
+  // Check an access in the first AXI cycle after a reset ends. The block
+  // takes the core reset on its own AXI edge, so after a core reset it is
+  // ready one AXI edge later than after an AXI reset.
+  task automatic first_access(input string which, input int ready_edge);
     int wait_edges;
     s_axi_araddr = ADDR_ID;
     s_axi_arvalid = 1'b1;
@@ -609,7 +613,7 @@ module regblock_tb;
       wait_edges++;
     end while (!arready_seen && wait_edges < 20);
     s_axi_arvalid = 1'b0;
-    check(wait_edges == 1, $sformatf("first read after %s accepted after %0d AXI edges", which, wait_edges));
+    check(wait_edges == ready_edge, $sformatf("first read after %s accepted after %0d AXI edges", which, wait_edges));
     s_axi_rready = 1'b1;
     do axi_edge(); while (!rvalid_seen);
     check(rdata_seen == ID_VALUE && rresp_seen == OKAY, {"first read after ", which, " returns ID"});
@@ -640,7 +644,7 @@ module regblock_tb;
     check(!$isunknown({cfg_warmup, cfg_kp, cfg_sp, cfg_ki, cfg_si, cfg_i0, cfg_segments}), "configuration known after reset");
     check(!$isunknown({start_toggle, dbg_toggle, dbg_write, dbg_tile, dbg_entry, dbg_wdata, s_axi_rdata}),
           "core commands and read data known after reset");
-    first_access("power-up reset");
+    first_access("power-up reset", 2);
     read_expect(ADDR_KP, 32'h0000_5A5A, OKAY);
   endtask
 
@@ -955,7 +959,7 @@ module regblock_tb;
       axi_edge();
       check(toggle_before == int'(start_toggle) + 2 * int'(dbg_toggle), "AXI reset leaves the core toggles");
       check(!bvalid_seen, "no write response after the AXI reset");
-      first_access($sformatf("AXI reset at offset %0d", offset));
+      first_access($sformatf("AXI reset at offset %0d", offset), 1);
       read_value(ADDR_DBG_DATA0, value);
       if (taken) begin
         check(value == data_a, "a write answered before the AXI reset is kept");
@@ -986,7 +990,7 @@ module regblock_tb;
       s_axi_aresetn = 1'b1;
       axi_edge();
       check(!rvalid_seen, "no read response after the AXI reset");
-      first_access($sformatf("AXI reset in a read at offset %0d", offset));
+      first_access($sformatf("AXI reset in a read at offset %0d", offset), 1);
       reset_model_configuration();
       model[1] = 32'h0000_5A5A;
     end
@@ -999,7 +1003,7 @@ module regblock_tb;
     write_expect(ADDR_CTRL, 32'h1, 4'h1, OKAY);
     write_expect(ADDR_DBG_CTRL, 32'h1, 4'h1, OKAY);
     axi_reset(AXI_RESET_CYCLES);
-    first_access("AXI reset during a record");
+    first_access("AXI reset during a record", 1);
     read_expect(ADDR_STATUS, 32'h5, OKAY);
     write_expect(ADDR_CTRL, 32'h1, 4'h1, OKAY);
     read_expect(ADDR_ERROR, 32'h4, OKAY);
@@ -1037,7 +1041,7 @@ module regblock_tb;
       check(!bvalid_seen, "no write response after the core reset");
       reset_model_configuration();
       reset_model_debug();
-      first_access($sformatf("core reset at offset %0d", offset));
+      first_access($sformatf("core reset at offset %0d", offset), 2);
       check_all_registers("after the core reset");
     end
   endtask
@@ -1062,7 +1066,7 @@ module regblock_tb;
       wait_core_out_of_reset();
       reset_model_configuration();
       reset_model_debug();
-      first_access($sformatf("both resets at offset %0d", offset));
+      first_access($sformatf("both resets at offset %0d", offset), 2);
       check_all_registers("after both resets");
     end
   endtask
