@@ -265,6 +265,16 @@ module engine_smoke_tb;
     end
   end
 
+  // Run a debug command and wait for DBG_BUSY to clear
+  task automatic debug_command(input logic [2:0] tile, input logic [4:0] entry, input logic write);
+    logic [31:0] value;
+    axi_write(12'h040, {24'd0, tile, entry});
+    axi_write(12'h044, write ? 32'd2 : 32'd1);
+    do begin
+      axi_read(12'h008, value);
+    end while (value[2]);
+  endtask
+
   // Count beats sent in a window of cycles
   function automatic longint beats_between(input longint begin_cycle, input longint end_cycle);
     longint count;
@@ -316,6 +326,15 @@ module engine_smoke_tb;
     axi_write(12'h004, 32'd1);
     $display("smoke: started in cycle %0d", start_cycle);
 
+    // Refuse a debug write while busy
+    debug_command(3'd0, 5'd0, 1'b1);
+    axi_read(12'h00C, value);
+    if (value != 32'd2) begin
+      $error("smoke: ERROR reads 0x%08x after a debug write while busy", value);
+      errors++;
+    end
+    axi_write(12'h00C, 32'd2);
+
     // Wait for the record
     fork
       begin
@@ -354,6 +373,38 @@ module engine_smoke_tb;
     for (int s = 0; s < segments && s < MAX_SEGMENTS; s++) begin
       if (next_beat[s] != 32) begin
         $error("smoke: segment %0d sent %0d beats", s, next_beat[s]);
+        errors++;
+      end
+    end
+
+    // Read the entry of context 143, which takes no segment in a short record, then write and read back an entry
+    if (segments <= 143) begin
+      debug_command(3'd7, 5'd17, 1'b0);
+      axi_read(12'h050, value);
+      $display("smoke: entry 17 of tile 7 reads tag %0d, count %0d", value[31:14], value[13:4]);
+      if (value[31:14] != 18'd143 || value[13:4] != 10'd0) begin
+        $error("smoke: the debug read of context 143 gives 0x%08x in its top word", value);
+        errors++;
+      end
+      axi_write(12'h048, 32'h1234_5678);
+      axi_write(12'h04C, 32'h9abc_def0);
+      axi_write(12'h050, 32'h0fed_cba9);
+      debug_command(3'd2, 5'd11, 1'b1);
+      axi_write(12'h048, 32'd0);
+      debug_command(3'd2, 5'd11, 1'b0);
+      axi_read(12'h048, value);
+      if (value != 32'h1234_5678) begin
+        $error("smoke: entry 11 of tile 2 reads back 0x%08x", value);
+        errors++;
+      end
+      axi_read(12'h050, value);
+      if (value != 32'h0fed_cba9) begin
+        $error("smoke: entry 11 of tile 2 reads back 0x%08x in its top word", value);
+        errors++;
+      end
+      axi_read(12'h00C, value);
+      if (value != 32'd0) begin
+        $error("smoke: ERROR reads 0x%08x after the debug commands", value);
         errors++;
       end
     end
