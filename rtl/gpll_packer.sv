@@ -63,6 +63,8 @@ module gpll_packer #(
       assign slot = res_slot[4*l +: 4];
       assign position = res_pos[4*l +: 4];
       assign word_entry[l] = 5'(9 * l) + 5'(slot);
+
+      // Select the held partner
       always_comb begin
         partner = '0;
         for (int k = 0; k < 9; k++) begin

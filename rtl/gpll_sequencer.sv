@@ -335,7 +335,6 @@ module gpll_sequencer #(
   assign close_tail = close_pipe_tail[CLOSE_DEPTH-1];
 
   // Seed every entry at record start
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seeding <= 1'b0;
@@ -394,7 +393,7 @@ module gpll_sequencer #(
     end
   end
 
-  assign busy = seeding || slots_busy || (|in_flight) || packer_pending;
+  assign busy = record_start || seeding || slots_busy || (|in_flight) || packer_pending;
 
   // Serve debug reads and writes. A write is refused while busy, and the reply then carries the entry unchanged.
   logic dbg_reply;

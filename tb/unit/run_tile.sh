@@ -61,6 +61,7 @@ run_case 2 tile3_w256   +tile=3 +warmup=16 +segments=2 +seed=3
 run_case 2 tile0_w0     +tile=0 +warmup=0 +segments=2 +seed=4
 run_case 2 tile6_stall  +tile=6 +warmup=8 +segments=3 +seed=5 +stall_at=2500 +stall_length=700
 run_case 2 tile1_jitter +tile=1 +warmup=8 +segments=2 +seed=6 +jitter=30
+run_case 2 tile7_twice  +tile=7 +warmup=4 +segments=2 +seed=9 +second_warmup=12
 
 build_bench 1
 run_case 1 tile2_w128   +tile=2 +warmup=8 +segments=2 +seed=7

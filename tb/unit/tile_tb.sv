@@ -132,6 +132,7 @@ module tile_tb #(
   int unsigned stall_at = 0;
   int unsigned stall_length = 0;
   int unsigned watchdog = 0;
+  int unsigned second_warmup = 99;
 
   // Record and expected results
   gpll_config_t config_now;
@@ -601,6 +602,7 @@ module tile_tb #(
     void'($value$plusargs("jitter=%d", jitter));
     void'($value$plusargs("stall_at=%d", stall_at));
     void'($value$plusargs("stall_length=%d", stall_length));
+    void'($value$plusargs("second_warmup=%d", second_warmup));
     if (segments > MAX_SEGMENTS) begin
       segments = MAX_SEGMENTS;
     end
@@ -645,6 +647,19 @@ module tile_tb #(
     repeat (4) @(negedge clk);
 
     run_record();
+
+    // Run a second record with another warm-up and gains
+    if (second_warmup <= 16) begin
+      warmup_beats = second_warmup;
+      seed = seed + 100;
+      stall_length = 0;
+      config_now.kp = 16'h5100;
+      config_now.sp = 5'd2;
+      config_now.ki = 16'h7f00;
+      config_now.si = 5'd9;
+      config_now.i0 = 28'hfff_fe00;
+      run_record();
+    end
 
     if (errors == 0) begin
       $display("BENCH PASS");
