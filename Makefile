@@ -113,15 +113,24 @@ $(LEVELS:%=signoff-early-%): signoff-early-%: build/%/synth/vt.checked
 	  echo "test: early sign-off of $* on $$input"; \
 	  $(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/$*.toml --early $$input --out build/signoff_early/$*
 
-signoff-early-gpll_tile: | place-tile
-signoff-early-gpll_engine: | place-engine
-
 BENCH_CHECKS = lock,design,bench
 
 # What CI runs
-test: $(LEVELS:%=signoff-bench-%) synth-tile synth-engine place-tile place-engine \
-      $(LEVELS:%=signoff-early-%) check-floorplan
-	@echo "test: done"
+# Each step runs even where an earlier one failed, so that every check
+# reports, and the target fails if any step did.
+TEST_STEPS = $(LEVELS:%=signoff-bench-%) synth-tile synth-engine place-tile place-engine \
+             $(LEVELS:%=signoff-early-%) check-floorplan check-floorplan-bad
+
+test:
+	@failed=""; \
+	  for step in $(TEST_STEPS); do \
+	    echo "test: $$step"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then result=pass; else result=FAIL; failed="$$failed $$step"; fi; \
+	    echo "test: $$step $$result after $$(( $$(date +%s) - start )) s"; \
+	  done; \
+	  if [ -n "$$failed" ]; then echo "test: failed:$$failed"; exit 1; fi; \
+	  echo "test: all steps passed"
 
 # Full sign-off of every level, tile first
 signoff: views
