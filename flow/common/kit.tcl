@@ -46,7 +46,8 @@ proc kit_set_rc {} {
 
 # Keep cells out of repair
 # The smallest drive strengths have poor pin access, scan flops and clock gates come only
-# from the netlist and the scan swap, and DFFHQx4 has no scan twin.
+# from the netlist and the scan swap, and DFFHQx4 has no scan twin. Repair adds no SLVT
+# cell, so that the SLVT share stays the one that synthesis holds to its limit.
 proc kit_set_dont_use {} {
-  set_dont_use {*x1p*_ASAP7* SDF* ICG* DFFHQx* *_ASAP7_75t_R}
+  set_dont_use {*x1p*_ASAP7* SDF* ICG* DFFHQx* *_ASAP7_75t_R *_ASAP7_75t_SL}
 }

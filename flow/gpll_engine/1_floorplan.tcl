@@ -145,7 +145,9 @@ foreach pair $tile_columns {
 
 # Put the pins on their edges
 # West and east pins stay within the spine but off the SRAM band, where the macros
-# close M1 to M4 next to the edge. South pins stand under the middle of the die.
+# close M1 to M4 next to the edge. South pins stand under the middle of the die. The
+# ingress and egress buses need every track of what is left of the spine's edges, so
+# pins may stand on neighbouring tracks.
 proc port_names {patterns} {
   set names {}
   foreach port [get_ports $patterns] {
@@ -161,7 +163,8 @@ lassign $south_pin_span low high
 set_io_pin_constraint -pin_names [port_names $south_pins] \
   -region [format "bottom:%.3f-%.3f" [expr {$low * $die_width}] [expr {$high * $die_width}]]
 set band [format "%.3f-%.3f" [expr {$sram_y - $macro_halo}] [expr {$sram_y + $sram_height + $macro_halo}]]
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -exclude top:* -exclude left:$band -exclude right:$band
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks \
+  -exclude top:* -exclude left:$band -exclude right:$band
 
 # Place the taps, keeping clear of the blocks
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \

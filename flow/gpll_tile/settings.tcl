@@ -5,15 +5,15 @@
 # repair buffers and the clock tree, taken from the last placed run, so that the placed
 # design lands on the utilization target.
 set core_utilization 0.72
-set placed_growth 1.056
+set placed_growth 1.045
 set core_margin 0.54
 set die_width_step 0.432
 
 # The top's outline is about 2:1 with a spine of spine_height between two rows of four
 # tiles and channels of channel_width, so a tile is wider than tall by
 # spine_height / 2 - 1.5 * channel_width / 2 (see the engine's floorplan settings).
-set spine_height 55.0
-set channel_width 10.0
+set spine_height 65.0
+set channel_width 9.936
 
 # Placement fences, west to east, by instance name prefix
 # Lane 0 lies west, lane 1 east, and the register file between them. The band under the
