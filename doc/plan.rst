@@ -562,44 +562,43 @@ it.
 Cell counts and areas
 ~~~~~~~~~~~~~~~~~~~~~
 
-All figures here are estimates until the first synthesis is recorded. The
-scan flop SDFHx1 is 1.35 x 0.27 um (0.3645 um2), and the average of the other
-cells is taken as 0.08 um2.
+The counts below are those of the synthesis run record (``runs/synthesis.rst``),
+taken before scan swap, the clock tree and timing repair. Areas derived from
+them are estimates until a placed run is recorded.
 
-=========================== ======= ======= ========= ==========
-Level                       Cells   Flops   Cell area At 72 %
-=========================== ======= ======= ========= ==========
-``gpll_tile``               38,000  7,600   5,200 um2 7,200 um2
-``gpll_engine`` own logic   35,000  23,400  9,500 um2 (spine)
-=========================== ======= ======= ========= ==========
+=========================== ======= ======= ========== ===============
+Level                       Cells   Flops   Cell area  Plan (cells)
+=========================== ======= ======= ========== ===============
+``gpll_tile``               25,687  7,318   3,849 um2  38,000
+``gpll_engine`` own logic   52,603  24,522  9,213 um2  28,000
+24 SRAMs                    24              6,742 um2
+=========================== ======= ======= ========== ===============
 
-The tile's flops are the register file (1,728), two lanes of about 2,000
-(pipeline registers and a 288-bit hold register each), the packer (about 800,
-with 18 x 32 holding registers) and the sequencer, configuration and debug
-registers (about 1,100). Its cell count is the plan's estimate.
+The tile's core is sized from its netlist. Its cell area grows by about 12 %
+through the scan swap, taps, repair and the clock tree, and at 72 % it needs
+3,849 x 1.12 / 0.72 = 5,990 um2. For a 2:1 outline with a spine of height S
+between the rows and channels of width c, a tile must be wider than tall by
+S / 2 - 3c / 4, which is 20 um for S = 55 um and c = 10 um, so the tile is
+about 88 x 68 um.
 
-The top's flops are the collector (8 x about 1,140, with its assembly and
-outgoing registers), the feeder staging and write registers (8 x about 530),
-the feeder's rotating progress table (144 x 17) and request queue (128 x 8),
-the ingress pipe (4 x 523), the egress pipe, register and skid (about 3,200)
-and the register block and control (about 900). About 12,000 other cells are
-mostly the multiplexers of the staging, pipe and skid registers. That is above
-the plan's 28,000 cells but within the specification's ceiling of 56,000.
+The spine is sized from its contents. The top's 9,213 um2 of cells, grown by
+5 % for the scan swap and placed at 70 %, take 13,820 um2, and the 24 SRAMs
+with a 1 um halo take 24 x 10.36 x 35.6 = 8,850 um2. The die is 4 x 88 + 3 x
+9.94 + 2 x 2.16 = 386 um wide, so the spine comes to 22,670 / 386 = 58.7 um,
+and the die is 2 x 68 + 58.7 + 4.3 = 199 um tall, an aspect ratio of 1.94.
 
-A tile of 7,200 um2 is about 95 x 76 um. Four tiles and three 10 um channels
-give a die width of 4 x 95 + 3 x 10 + 10 = 420 um, and two tile rows and a
-55 um spine give a height of 2 x 76 + 55 + 10 = 217 um, an aspect ratio of
-1.94. The spine is sized from its contents. The top's 9,500 um2 of cells,
-grown by 5 % for the scan swap and placed at 70 %, take 14,250 um2, and the 24
-SRAMs with a 1 um halo take 24 x 10.36 x 35.6 = 8,850 um2. Their 23,100 um2
-over the 420 um width give the 55 um spine.
+The top's own logic is 1.9 times the plan's estimate and 6 % under the
+specification's ceiling of 56,000 cells. Most of it is the collector's two
+512-bit registers per tile and the feeder's staging, progress table and
+request queue. Cells that timing repair adds at the top come out of that 6 %.
 
 SRAM area
 ~~~~~~~~~
 
 Each macro is 8.36 x 33.6 um = 280.9 um2, so the 24 macros take 6,742 um2.
-A tile column of 105 um holds three facing pairs of 2 x 8.36 um each, which
-leaves about 18 um for each pair's channel.
+A tile column of 88 + 9.94 = 98 um holds three facing pairs of 2 x 8.36 um
+each with 1 um halos (62.2 um), which leaves up to 12 um for each pair's
+channel of logic and routes. The floorplan uses 10.8 um.
 
 Pins against the tile edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -607,10 +606,9 @@ Pins against the tile edge
 With two lanes a tile has 580 signal pins: 172 for the edge buffers, 72 for
 the result-buffer write, 38 for beat and free notices, 200 for debug access,
 75 for configuration, 17 for scan and 6 for clock, reset, strap and start.
-Along a 95 um edge that is 6.1 pins per um. M5 (48 nm pitch) at every second
-track gives 10.4 pins per um and M3 (36 nm) at every third track 9.3, so one
-layer fills 59 % of the edge and two layers leave room to keep each group
-under its lane or the middle.
+Along an 88 um edge that is 6.6 pins per um. M5 (48 nm pitch) at every second
+track gives 10.4 pins per um, so the pins fill 63 % of the edge on M5 alone,
+which leaves room to keep each group under its lane or the middle.
 
 At the top, the west edge carries 562 pins (``clk``, ``rst_n``,
 ``axi_phase``, 522 of ingress and 37 of requests) within the spine's 55 um.
