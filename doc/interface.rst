@@ -189,7 +189,8 @@ low while the logic behind it is in reset.
 ================== =========== =============== ==============================
 Reset              Clock       Minimum length  Registered
 ================== =========== =============== ==============================
-``rst_n``          ``clk``     16 cycles       twice at the top, once in each tile
+``rst_n``          ``clk``     16 cycles       twice at the top, then once in each
+                                               tile and in the register block
 ``s_axi_aresetn``  ``axi_clk`` 4 cycles        once in the register block
 ================== =========== =============== ==============================
 
@@ -197,8 +198,8 @@ The engine's own registers clear in one cycle of either reset, because every
 valid, pointer, count and toggle register takes the reset directly and the
 AXI clock gate is open while ``rst_n`` is asserted. The registers without a
 reset (data paths, the register file and the SRAMs) are written before they
-are read again. ``rst_n`` reaches the register block and the tiles after its
-two and three registers, which delay it but keep its length. The minimum
+are read again. ``rst_n`` reaches the tiles and the register block after
+three registers, which delay it but keep its length. The minimum
 lengths leave the rest of the time to the AXI master and the edge source on
 the same resets: 16 core cycles are eight periods of the master's divided
 clock, and 4 ``axi_clk`` cycles cover a master that registers its own reset

@@ -405,7 +405,9 @@ Reset               Clock       Minimum length Clears
                                                configuration
 =================== =========== ============== ===========================================
 
-``rst_n`` is registered twice at the top and again in each tile. While it is
+``rst_n`` is registered twice at the top and again in each tile and, on
+``axi_clk``, in the register block, so that no ``clk`` path reaches the AXI
+outputs. While it is
 asserted every ready and valid output is low. ``s_axi_aresetn`` is registered
 where it enters the register block. The engine keeps running through it on
 the configuration that it captured at START. The interface document gives
