@@ -5,7 +5,7 @@
 
 FLOW_THREADS ?= $(or $(PNR_THREADS),4)
 FLOW_STAGES := 1_floorplan 2_power_grid 3_scan_swap 4_global_place 5_repair 6_detail_place
-FLOW_COMMON := $(wildcard flow/common/*.tcl)
+FLOW_COMMON := flow/common/kit.tcl flow/common/open.tcl flow/common/regions.tcl flow/common/scan.tcl
 
 gpll_tile_NETLIST ?= build/gpll_tile/synth/gpll_tile.v
 gpll_tile_SDC ?= constraints/gpll_tile.func.sdc
@@ -14,7 +14,8 @@ gpll_engine_SDC ?= constraints/gpll_engine.func.sdc
 
 # Tile views for the top (from the placed tile until the tile routes)
 TILE_VIEWS := build/gpll_tile/flow/views
-TILE_VIEW_FILES := $(TILE_VIEWS)/gpll_tile.lef $(TILE_VIEWS)/gpll_tile_SS.lib $(TILE_VIEWS)/gpll_tile_FF.lib
+TILE_VIEW_FILES := $(TILE_VIEWS)/gpll_tile.lef $(TILE_VIEWS)/gpll_tile_SS.lib $(TILE_VIEWS)/gpll_tile_FF.lib \
+  $(TILE_VIEWS)/gpll_tile_TT.lib
 gpll_engine_VIEWS := FLOW_BLOCK_LEF=$(TILE_VIEWS)/gpll_tile.lef \
   FLOW_BLOCK_LIB_SS=$(TILE_VIEWS)/gpll_tile_SS.lib FLOW_BLOCK_LIB_FF=$(TILE_VIEWS)/gpll_tile_FF.lib
 
@@ -54,9 +55,10 @@ build/$(1)/flow/6_detail_place.odb: build/$(1)/flow/5_repair.odb flow/$(1)/6_det
 build/$(1)/flow/figures.txt: build/$(1)/flow/6_detail_place.odb flow/common/report.tcl
 	$$(call flow_run,$(1),flow/common/report.tcl,report)
 
-build/$(1)/flow/$(1).png: build/$(1)/flow/6_detail_place.odb flow/common/picture.tcl
+build/$(1)/flow/$(1).png: build/$(1)/flow/6_detail_place.odb flow/common/picture.tcl flow/$(1)/settings.tcl
 	@echo "flow: $(1) picture"
-	@FLOW_RESULTS=build/$(1)/flow FLOW_DESIGN=$(1) FLOW_THREADS=$(FLOW_THREADS) $$($(1)_VIEWS) QT_QPA_PLATFORM=offscreen \
+	@FLOW_RESULTS=build/$(1)/flow FLOW_DESIGN=$(1) FLOW_THREADS=$(FLOW_THREADS) FLOW_SETTINGS=flow/$(1)/settings.tcl \
+	  $$($(1)_VIEWS) QT_QPA_PLATFORM=offscreen \
 	  $$(OPENROAD) -no_init -exit flow/common/picture.tcl > build/$(1)/flow/picture.log 2>&1 \
 	  || { tail -20 build/$(1)/flow/picture.log; exit 1; }
 
@@ -75,6 +77,9 @@ $(TILE_VIEWS)/gpll_tile_SS.lib: $(TILE_VIEWS)/gpll_tile.lef
 
 $(TILE_VIEWS)/gpll_tile_FF.lib: build/gpll_tile/flow/6_detail_place.odb flow/common/views.tcl
 	$(call flow_run,gpll_tile,flow/common/views.tcl,views_FF,FLOW_CORNER=FF)
+
+$(TILE_VIEWS)/gpll_tile_TT.lib: build/gpll_tile/flow/6_detail_place.odb flow/common/views.tcl
+	$(call flow_run,gpll_tile,flow/common/views.tcl,views_TT,FLOW_CORNER=TT)
 
 # Floorplan and scan targets on the placed layouts
 # The tile's check hands its chain lengths to the top's, which follows chains through

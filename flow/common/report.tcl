@@ -82,8 +82,24 @@ lappend figures wns_ps [slack_ps max] tns_ps [tns_ps] hold_ps [slack_ps min]
 worst_paths $results/placed_paths.txt 20
 
 # Estimate the congestion by a global route
+# The router writes its congestion report only where it finds congestion, so an old
+# report is removed first.
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
+file delete -force $results/congestion.rpt
 global_route -allow_congestion -congestion_report_file $results/congestion.rpt
+set overflow 0
+set edges 0
+if {[file exists $results/congestion.rpt]} {
+  set channel [open $results/congestion.rpt r]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
+      incr overflow [expr {$usage - $capacity}]
+      incr edges
+    }
+  }
+  close $channel
+}
+lappend figures overflow_tracks $overflow overflow_edges $edges
 estimate_parasitics -global_routing
 lappend figures routed_wns_ps [slack_ps max] routed_tns_ps [tns_ps]
 worst_paths $results/routed_paths.txt 20

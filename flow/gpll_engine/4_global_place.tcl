@@ -6,8 +6,25 @@ source [file dirname [info script]]/../common/scan.tcl
 flow_open_stage 3_scan_swap
 
 # Place for wire length and timing
+# The floorplan placed the pins by a trial placement. They are placed again on their
+# edges, off the SRAM band, once the cells stand, and the cells follow them.
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
 global_placement -timing_driven -density $place_density
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set band_low 1e9
+set band_high 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    set box [$inst getBBox]
+    set band_low [expr {min($band_low, [$box yMin] / double($dbu) - $macro_halo)}]
+    set band_high [expr {max($band_high, [$box yMax] / double($dbu) + $macro_halo)}]
+  }
+}
+set sram_band [format "%.3f-%.3f" $band_low $band_high]
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks \
+  -exclude top:* -exclude left:$sram_band -exclude right:$sram_band
+global_placement -incremental -timing_driven -density $place_density
 
 # Stitch the chains by location
 # The top's flops are cut west to east into chains of equal length, four to a tile
@@ -15,7 +32,6 @@ global_placement -timing_driven -density $place_density
 # tile's for the first two and the south tile's for the last two, so that every chain
 # holds the same count. The flops nearest each scan pin start and end the chains, so
 # that the port paths stay short.
-set block [ord::get_db_block]
 set band [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set per_column [expr {$scan_chains / [llength $tile_columns]}]
 set pool [scan_flops]

@@ -72,3 +72,6 @@ set max_route_layer M7
 # Repair
 set max_fanout 24
 set setup_margin 0.0
+
+# Reports
+set picture_width 800

@@ -6,8 +6,13 @@ source [file dirname [info script]]/../common/scan.tcl
 flow_open_stage 3_scan_swap
 
 # Place for wire length and timing
+# The floorplan placed the pins by a trial placement without the fences. They are
+# placed again within their groups once the cells stand in their fences, and the cells
+# follow them.
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
 global_placement -timing_driven -density $place_density
+place_pins -hor_layers M4 -ver_layers $pin_layer -exclude top:* -exclude left:* -exclude right:*
+global_placement -incremental -timing_driven -density $place_density
 
 # Stitch the chains by location
 # Chains are cut west to east with equal flop counts, and chain k takes scan_in[k] and

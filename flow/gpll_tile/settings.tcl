@@ -61,3 +61,6 @@ set max_route_layer M6
 # Repair
 set max_fanout 24
 set setup_margin 0.0
+
+# Reports
+set picture_width 560
