@@ -1,5 +1,10 @@
 # Tool commands
 
+comma := ,
+empty :=
+space := $(empty) $(empty)
+join_comma = $(subst $(space),$(comma)$(space),$(strip $(1)))
+
 # Synthesis
 SYNTH_THREADS = 4
 SYNTHESIZE = gatesyn
@@ -33,4 +38,39 @@ SIMULATE = poppy sim
 VERILATE = poppy verilate
 
 # Equivalence
-EQUIVALENCE = eqcheck --config
+EQUIVALENCE = eqcheck
+EQUIV_BUDGET_S = 1800
+
+# Prove a level's synthesized netlist equal to its RTL, from a held reset
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the build folder's real path with its inputs one folder below.
+build/%/equiv/verdict.txt: build/%/synth/netlist.v
+	@echo "equiv: $* netlist against its RTL"
+	@rm -rf build/$*/equiv
+	@mkdir -p build/$*/equiv/in
+	@$(SYNTHESIZE) ref --top $* $(addprefix --lib ,$(SS_LIBS) $($*_MACRO_LIBS)) $(addprefix --blackbox ,$($*_BLACKBOX)) \
+	  -o build/$*/equiv/in/ref.v --findings build/$*/equiv/in/ref.findings $($*_RTL) > build/$*/equiv/ref.log 2>&1 || \
+	  { tail -20 build/$*/equiv/ref.log; exit 1; }
+	@cp build/$*/synth/netlist.v build/$*/equiv/in/net.v
+	@cp -r build/$*/synth/stages build/$*/equiv/in/stages
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	   echo "verilog_design1_top: '$*'"; \
+	   echo "verilog_design2_top: '$*'"; \
+	   echo "liberty_files: [$(call join_comma,$(foreach lib,$(SS_LIBS) $($*_MACRO_LIBS),'$(lib)'))]"; \
+	   echo "mode: reset"; \
+	   echo "reset: {$(subst :,: ,$(call join_comma,$(foreach port,$($*_RESETS),$(port):0)))}"; \
+	   echo "reset_cycles: $($*_RESET_CYCLES)"; \
+	   echo "unset_registers: chosen_after_reset"; \
+	   echo "golden_x: free"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: ['clk']"; \
+	   echo "hints: ['in/stages']"; \
+	   echo "threads: $(SYNTH_THREADS)"; \
+	   echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
+	   echo "report_json: 'report.json'"; \
+	   echo "log_file: 'eqcheck.log'"; } > build/$*/equiv/job.yaml
+	@cd $$(realpath build/$*/equiv) && { $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep -h 'Verdict' eqcheck.log || tail -20 run.log; test $$status -eq 0; }
+	@grep -h 'Verdict' build/$*/equiv/eqcheck.log > $@
