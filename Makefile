@@ -39,6 +39,7 @@ gpll_tile_RTL := $(call design_files,gpll_tile)
 gpll_tile_SDC = constraints/gpll_tile.func.sdc
 gpll_tile_UNITS = gpll_lane gpll_regfile gpll_sequencer gpll_packer
 gpll_tile_RESETS = rst_n
+gpll_tile_RESET_CYCLES = 3
 gpll_tile_NETLIST = build/gpll_tile/synth/gpll_tile.v
 gpll_tile_PLACED_DEF = build/gpll_tile/flow/6_detail_place.def
 
@@ -48,6 +49,7 @@ gpll_engine_SDC = constraints/gpll_engine.func.sdc
 gpll_engine_UNITS = gpll_feeder gpll_collector gpll_regblock gpll_control
 gpll_engine_BLACKBOX = gpll_tile
 gpll_engine_RESETS = rst_n s_axi_aresetn
+gpll_engine_RESET_CYCLES = 8
 gpll_engine_MACRO_LIBS = $(SRAM_LIB)
 gpll_engine_MACRO_LEFS = $(SRAM_LEF)
 gpll_engine_NETLIST = build/gpll_engine/synth/gpll_engine.v
@@ -55,7 +57,7 @@ gpll_engine_PLACED_DEF = build/gpll_engine/flow/6_detail_place.def
 
 LEVELS = gpll_tile gpll_engine
 
-.PHONY: all synth-tile synth-engine place-tile place-engine views test signoff clean FORCE \
+.PHONY: all synth-tile synth-engine equiv-tile equiv-engine place-tile place-engine views test signoff clean FORCE \
         $(LEVELS:%=signoff-bench-%) $(LEVELS:%=signoff-early-%)
 all: synth-tile synth-engine
 
@@ -94,6 +96,10 @@ build/%/synth/vt.checked:
 synth-tile: build/gpll_tile/synth/vt.checked
 synth-engine: build/gpll_engine/synth/vt.checked
 
+# Equivalence of each synthesized netlist with its RTL
+equiv-tile: build/gpll_tile/equiv/verdict.txt
+equiv-engine: build/gpll_engine/equiv/verdict.txt
+
 # Placement, by the layout's rules
 place-tile: place-gpll_tile
 place-engine: place-gpll_engine
@@ -118,7 +124,7 @@ BENCH_CHECKS = lock,design,bench
 # What CI runs
 # Each step runs even where an earlier one failed, so that every check
 # reports, and the target fails if any step did.
-TEST_STEPS = $(LEVELS:%=signoff-bench-%) synth-tile synth-engine place-tile place-engine \
+TEST_STEPS = $(LEVELS:%=signoff-bench-%) synth-tile synth-engine equiv-tile equiv-engine place-tile place-engine \
              $(LEVELS:%=signoff-early-%) check-floorplan check-floorplan-bad
 
 test:
