@@ -564,30 +564,31 @@ it.
 Cell counts and areas
 ~~~~~~~~~~~~~~~~~~~~~
 
-The counts below are those of the synthesis run record (``runs/synthesis.rst``),
-taken before scan swap, the clock tree and timing repair. Areas derived from
-them are estimates until a placed run is recorded.
+The counts below are those of the synthesis run record (``runs/synthesis.rst``,
+RTL of commit ``786415f``), taken before scan swap, the clock tree and timing
+repair. Areas derived from them are estimates until a placed run is recorded.
 
 =========================== ======= ======= ========== ===============
 Level                       Cells   Flops   Cell area  Plan (cells)
 =========================== ======= ======= ========== ===============
-``gpll_tile``               25,687  7,318   3,849 um2  38,000
-``gpll_engine`` own logic   52,603  24,522  9,213 um2  28,000
+``gpll_tile``               25,896  7,318   3,866 um2  38,000
+``gpll_engine`` own logic   52,799  24,522  9,239 um2  28,000
 24 SRAMs                    24              6,742 um2
 =========================== ======= ======= ========== ===============
 
 The tile's core is sized from its netlist. Its cell area grows by about 12 %
 through the scan swap, taps, repair and the clock tree, and at 72 % it needs
-3,849 x 1.12 / 0.72 = 5,990 um2. For a 2:1 outline with a spine of height S
+3,866 x 1.12 / 0.72 = 6,014 um2. For a 2:1 outline with a spine of height S
 between the rows and channels of width c, a tile must be wider than tall by
-S / 2 - 3c / 4, which is 20 um for S = 55 um and c = 10 um, so the tile is
-about 88 x 68 um.
+S / 2 - 3c / 4. The floorplan gives the spine 65 um and the channels 9.94 um,
+so a tile is 25 um wider than tall, about 91 x 66 um.
 
-The spine is sized from its contents. The top's 9,213 um2 of cells, grown by
-5 % for the scan swap and placed at 70 %, take 13,820 um2, and the 24 SRAMs
-with a 1 um halo take 24 x 10.36 x 35.6 = 8,850 um2. The die is 4 x 88 + 3 x
-9.94 + 2 x 2.16 = 386 um wide, so the spine comes to 22,670 / 386 = 58.7 um,
-and the die is 2 x 68 + 58.7 + 4.3 = 199 um tall, an aspect ratio of 1.94.
+The die is then 4 x 91 + 3 x 9.94 + 2 x 2.16 = 398 um wide and 2 x 66 + 65 +
+4.3 = 201 um tall, an aspect ratio of 1.98. The spine's contents alone would
+fit in less. The top's 9,239 um2 of cells, grown by 5 % for the scan swap and
+placed at 70 %, take 13,860 um2, and the 24 SRAMs with a 1 um halo take 24 x
+10.36 x 35.6 = 8,850 um2, which over 398 um is a spine of 57 um. The 65 um
+spine leaves its cells at about 57 % of the room beside the SRAMs.
 
 The top's own logic is 1.9 times the plan's estimate and 6 % under the
 specification's ceiling of 56,000 cells. Most of it is the collector's two
@@ -598,8 +599,8 @@ SRAM area
 ~~~~~~~~~
 
 Each macro is 8.36 x 33.6 um = 280.9 um2, so the 24 macros take 6,742 um2.
-A tile column of 88 + 9.94 = 98 um holds three facing pairs of 2 x 8.36 um
-each with 1 um halos (62.2 um), which leaves up to 12 um for each pair's
+A tile column of 91 + 9.94 = 101 um holds three facing pairs of 2 x 8.36 um
+each with 1 um halos (62.2 um), which leaves up to 13 um for each pair's
 channel of logic and routes. The floorplan uses 10.8 um.
 
 Pins against the tile edge
@@ -608,14 +609,14 @@ Pins against the tile edge
 With two lanes a tile has 580 signal pins: 172 for the edge buffers, 72 for
 the result-buffer write, 38 for beat and free notices, 200 for debug access,
 75 for configuration, 17 for scan and 6 for clock, reset, strap and start.
-Along an 88 um edge that is 6.6 pins per um. M5 (48 nm pitch) at every second
-track gives 10.4 pins per um, so the pins fill 63 % of the edge on M5 alone,
+Along a 91 um edge that is 6.4 pins per um. M5 (48 nm pitch) at every second
+track gives 10.4 pins per um, so the pins fill 61 % of the edge on M5 alone,
 which leaves room to keep each group under its lane or the middle.
 
 At the top, the west edge carries 562 pins (``clk``, ``rst_n``,
-``axi_phase``, 522 of ingress and 37 of requests) within the spine's 55 um.
-M4 at every second track gives 573 places and M6 at every second track 430,
-so the pins fill 56 % of the two layers. The east edge carries 537 egress
+``axi_phase``, 522 of ingress and 37 of requests) within the spine's 65 um.
+M4 at every second track gives 677 places and M6 at every second track 508,
+so the pins fill 47 % of the two layers. The east edge carries 537 egress
 pins alike on M4 and M6, and the south edge's 140 AXI and scan pins stand on
 M5 and M7 in its middle fifth.
 
