@@ -35,22 +35,26 @@ proc region_area {members} {
   return $area
 }
 
-# Make a fence and put the instances into its group
+# Make a fence of one or more boxes and put the instances into its group
 # The placer keeps every other cell out of a region that holds cells, whatever its type,
-# so the box must hold the members alone and leave rows for the rest.
-proc region_create {name box members} {
+# so the boxes must hold the members alone and leave rows for the rest.
+proc region_create {name boxes members} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  lassign $box x1 y1 x2 y2
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  set area 0.0
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+      [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    set area [expr {$area + ($x2 - $x1) * ($y2 - $y1)}]
+  }
   set group [odb::dbGroup_create $region $name]
   foreach inst $members {
     $group addInst $inst
   }
-  puts [format "flow: region %s (%.2f %.2f %.2f %.2f) holds %d instances" \
-    $name $x1 $y1 $x2 $y2 [llength $members]]
-  return $group
+  puts [format "flow: region %s of %d boxes, %.1f um2, holds %d instances" \
+    $name [llength $boxes] $area [llength $members]]
+  return $area
 }

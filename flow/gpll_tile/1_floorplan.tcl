@@ -77,7 +77,7 @@ set fence_left $core_margin
 foreach {name prefixes} $fences {
   set width [expr {$site_width * round($core_width * $fence_area($name) / $fenced_area / $site_width)}]
   set fence_right [expr {min($fence_left + $width, $core_margin + $core_width)}]
-  region_create $name [list $fence_left $fence_bottom $fence_right $fence_top] $members($name)
+  region_create $name [list [list $fence_left $fence_bottom $fence_right $fence_top]] $members($name)
   puts [format "flow: %s %.1f um2 in %.2f x %.2f um" $name $fence_area($name) \
     [expr {$fence_right - $fence_left}] [expr {$fence_top - $fence_bottom}]]
   set fence_left $fence_right
