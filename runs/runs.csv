@@ -1,0 +1,17 @@
+run,level,netlist,stage,die_um,utilization_pct,cells,cell_area_um2,wns_ps,tns_ps,hold_ps,overflow_edges,routed_wns_ps,routed_tns_ps,drc,record
+tile-01,gpll_tile,first tile netlist (28353 cells),detailed placement,95.2 x 75.6,67.0,31278,4669.8,25.5,0.0,22.0,245,-235.1,-22936.6,not routed,place_tile_fences.rst
+tile-02,gpll_tile,first tile netlist (28353 cells),detailed placement,95.2 x 75.6,67.1,31329,,27.1,0.0,27.3,0,-179.3,-14656.2,not routed,place_tile_fences.rst
+tile-03,gpll_tile,first tile netlist (28353 cells),detailed placement,95.2 x 75.6,67.5,31812,,28.4,0.0,26.3,0,-120.5,-4907.3,not routed,place_tile_fences.rst
+tile-04,gpll_tile,first tile netlist (28353 cells),detailed placement,92.8 x 72.9,71.1,31238,,25.1,0.0,22.1,0,-144.1,-5620.6,not routed,place_tile_fences.rst
+tile-05,gpll_tile,first tile netlist (28353 cells),detailed placement,92.8 x 72.9,71.2,31111,4665.5,25.4,0.0,20.1,0,-80.5,-5232.1,not routed,place_tile_fences.rst
+tile-06,gpll_tile,tile netlist of 25687 cells,detailed placement,94.6 x 69.7,72.1,29285,4600.5,24.4,0.0,17.6,0,-113.5,-5977.7,not routed,place_tile_pins.rst
+tile-07,gpll_tile,tile netlist of 25687 cells,detailed placement,94.6 x 69.7,72.0,29067,4591.2,30.9,0.0,21.4,0,-295.5,-4344.3,not routed,place_tile_pins.rst
+engine-01,gpll_engine,engine netlist of 77788 cells,detailed placement,405.6 x 221.4,90.7,120720,,-128.8,-2518.2,13.6,41743,-280.6,-41178.4,not routed,place_engine_spine.rst
+engine-02,gpll_engine,engine netlist of 77788 cells,detailed placement,405.6 x 231.1,86.3,109859,,-168.4,-1479.6,13.0,22006,-174.6,-42476.5,not routed,place_engine_spine.rst
+engine-03,gpll_engine,engine netlist of 77788 cells,detailed placement,405.6 x 231.1,88.1,132566,,-136.3,-626.7,13.6,9258,-130.5,-1408.1,not routed,place_engine_spine.rst
+engine-04,gpll_engine,engine netlist of 52799 cells,detailed placement,412.6 x 208.2,89.1,92467,,-172.7,-965.7,9.4,13,-291.2,-4466.7,not routed,place_engine_vt.rst
+engine-05,gpll_engine,engine netlist of 52799 cells,detailed placement,412.6 x 208.2,88.5,89994,,-45.6,-56.5,19.2,7,-160.1,-20365.1,not routed,place_engine_vt.rst
+engine-06,gpll_engine,engine netlist of 52799 cells,detailed placement,412.6 x 208.2,88.5,90340,14013.9,-0.6,-0.6,13.6,7,-172.9,-22327.1,not routed,place_engine_pins.rst
+engine-07,gpll_engine,engine netlist of 52799 cells,detailed placement,412.6 x 208.2,88.8,93380,14265.1,5.8,0.0,9.1,10,-158.0,-9412.4,not routed,place_engine_pins.rst
+engine-08,gpll_engine,engine netlist of 52799 cells,detailed placement,412.6 x 208.2,89.9,104453,15115.4,-185.3,-1469.8,13.5,17133,-1013.4,-107716.9,not routed,place_engine_pins.rst
+engine-09,gpll_engine,engine netlist of 52799 cells,detailed placement,412.6 x 208.2,89.0,94764,,-258.2,-10268.1,9.3,16509,-529.8,-121927.2,not routed,place_engine_pins.rst
