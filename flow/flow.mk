@@ -88,26 +88,26 @@ CHECK_RUN = $(OPENROAD) -no_init -exit flow/check_floorplan.tcl
 
 .PHONY: check-floorplan check-floorplan-bad
 check-floorplan: build/gpll_tile/flow/6_detail_place.odb build/gpll_engine/flow/6_detail_place.odb
-	@CHECK_DESIGN=gpll_tile CHECK_DEF=build/gpll_tile/flow/6_detail_place.def \
+	@status=0; CHECK_DESIGN=gpll_tile CHECK_DEF=build/gpll_tile/flow/6_detail_place.def \
 	  CHECK_SETTINGS=flow/gpll_tile/settings.tcl CHECK_CHAINS_OUT=build/gpll_tile/flow/check_chains.txt \
-	  $(CHECK_RUN) > build/gpll_tile/flow/check_floorplan.log 2>&1; \
-	  status=$$?; grep '^check' build/gpll_tile/flow/check_floorplan.log || tail -20 build/gpll_tile/flow/check_floorplan.log; \
+	  $(CHECK_RUN) > build/gpll_tile/flow/check_floorplan.log 2>&1 || status=$$?; \
+	  grep '^check' build/gpll_tile/flow/check_floorplan.log || tail -20 build/gpll_tile/flow/check_floorplan.log; \
 	  test $$status -eq 0
-	@CHECK_DESIGN=gpll_engine CHECK_DEF=build/gpll_engine/flow/6_detail_place.def \
+	@status=0; CHECK_DESIGN=gpll_engine CHECK_DEF=build/gpll_engine/flow/6_detail_place.def \
 	  CHECK_SETTINGS=flow/gpll_engine/settings.tcl CHECK_BLOCK_LEF=$(TILE_VIEWS)/gpll_tile.lef \
 	  CHECK_BLOCK_CHAINS=build/gpll_tile/flow/check_chains.txt \
-	  $(CHECK_RUN) > build/gpll_engine/flow/check_floorplan.log 2>&1; \
-	  status=$$?; grep '^check' build/gpll_engine/flow/check_floorplan.log || tail -20 build/gpll_engine/flow/check_floorplan.log; \
+	  $(CHECK_RUN) > build/gpll_engine/flow/check_floorplan.log 2>&1 || status=$$?; \
+	  grep '^check' build/gpll_engine/flow/check_floorplan.log || tail -20 build/gpll_engine/flow/check_floorplan.log; \
 	  test $$status -eq 0
 
 # Show the check failing on a small bad layout: this target passes only if it fails there
 check-floorplan-bad:
 	@mkdir -p build/check_floorplan
 	@echo "check: floorplan check on tests/cases/check_floorplan, which must fail"
-	@CHECK_DESIGN=gpll_tile CHECK_DEF=tests/cases/check_floorplan/bad_tile.def \
+	@status=0; CHECK_DESIGN=gpll_tile CHECK_DEF=tests/cases/check_floorplan/bad_tile.def \
 	  CHECK_SETTINGS=tests/cases/check_floorplan/bad_tile_settings.tcl \
-	  $(CHECK_RUN) > build/check_floorplan/bad_tile.log 2>&1; \
-	  status=$$?; grep '^check' build/check_floorplan/bad_tile.log || tail -20 build/check_floorplan/bad_tile.log; \
+	  $(CHECK_RUN) > build/check_floorplan/bad_tile.log 2>&1 || status=$$?; \
+	  grep '^check' build/check_floorplan/bad_tile.log || tail -20 build/check_floorplan/bad_tile.log; \
 	  if [ $$status -eq 0 ]; then echo "check: the bad layout passed"; exit 1; fi; \
 	  grep -q '^check: gpll_tile FAILED' build/check_floorplan/bad_tile.log || { echo "check: the check did not run to its verdict"; exit 1; }
 	@echo "check: the bad layout failed as it must"
