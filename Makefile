@@ -1,7 +1,7 @@
 # Kobellite-GPLL engine build
 
 SHELL := /bin/bash
-.SHELLFLAGS := -o pipefail -ec
+.SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .NOTINTERMEDIATE:
 .SUFFIXES:
