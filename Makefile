@@ -138,10 +138,10 @@ test:
 	  if [ -n "$$failed" ]; then echo "test: failed:$$failed"; exit 1; fi; \
 	  echo "test: all steps passed"
 
-# Full sign-off of every level, tile first
-signoff: views
-	$(SIGNOFF) run signoff/gpll_tile.toml
-	$(SIGNOFF) run signoff/gpll_engine.toml
+# Full sign-off of every level, one run at a time, tile first
+signoff: views place-engine
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/gpll_tile.toml
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/gpll_engine.toml
 
 clean:
 	rm -rf $(LEVELS:%=build/%) build/signoff_bench build/signoff_early
