@@ -590,6 +590,25 @@ placed at 70 %, take 13,860 um2, and the 24 SRAMs with a 1 um halo take 24 x
 10.36 x 35.6 = 8,850 um2, which over 398 um is a spine of 57 um. The 65 um
 spine leaves its cells at about 57 % of the room beside the SRAMs.
 
+The placed runs of both levels (run records ``runs/place_tile_pins.rst`` and
+``runs/place_engine_pins.rst``) size the cores from the same netlists with the
+growth that they measure. Their figures rest on placement only, and the top's
+on the tile's placed views, so they stay estimates until both levels route.
+
+================================ ================== ===================================
+Item                             Derived above      Placed run
+================================ ================== ===================================
+tile outline                     91 x 66 um         94.6 x 69.7 um (tile-07)
+tile cell area after growth      4,330 um2 (12 %)   4,591 um2 (19 %), 72.0 % utilized
+die                              398 x 201 um       412.6 x 208.2 um, 1.98:1 (engine-07)
+spine height                     65 um              64.5 um
+spine rows filled                57 %               73 % (14,265 um2 in 19,600 um2)
+================================ ================== ===================================
+
+The top grows far more than the 5 % allowed above, because timing repair
+buffers its wide buses. The spine is therefore sized for 70 % of its free rows
+at the measured growth.
+
 The top's own logic is 1.9 times the plan's estimate and 6 % under the
 specification's ceiling of 56,000 cells. Most of it is the collector's two
 512-bit registers per tile and the feeder's staging, progress table and
