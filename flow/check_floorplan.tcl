@@ -223,6 +223,62 @@ proc check_chains {count block_chains} {
   return $lengths
 }
 
+# Follow scan_en through its buffer tree to every test enable
+# Every scan flop's SE, every clock gate's SE and every block's scan_en must hang on the
+# tree, behind an even number of inverters. The largest fanout in it is reported.
+proc check_scan_enable {} {
+  global block
+  set expected 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] || [string match ICG* $master]} {
+      incr expected
+    } elseif {[[$inst getMaster] isBlock] && [$inst findITerm scan_en] ne "NULL"} {
+      incr expected
+    }
+  }
+  set bterm [$block findBTerm scan_en]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    verdict 0 "scan_en drives the test enables"
+    return
+  }
+  set reached 0
+  set inverted 0
+  set widest 0
+  set frontier [list [list [$bterm getNet] 0]]
+  while {[llength $frontier] > 0} {
+    lassign [lindex $frontier 0] net parity
+    set frontier [lrange $frontier 1 end]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB|INV)} $master]} {
+        set next [expr {[string match INV* $master] ? 1 - $parity : $parity}]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend frontier [list [$output getNet] $next]
+          }
+        }
+      } elseif {$pin eq "SE" || $pin eq "scan_en"} {
+        if {$parity} {
+          incr inverted
+        } else {
+          incr reached
+        }
+      }
+    }
+    set widest [expr {max($widest, $loads)}]
+  }
+  verdict [expr {$expected > 0 && $reached == $expected && $inverted == 0}] \
+    "scan_en reaches $reached of $expected test enables through buffers and inverter pairs ($inverted inverted), fanout $widest at most"
+}
+
 # Find the centre of the cells under a name prefix
 proc centroid {prefix} {
   global block
@@ -326,6 +382,7 @@ proc check_tile {} {
 
   # Layers and chains
   check_layers M6 M6
+  check_scan_enable
   return [check_chains $scan_chains {}]
 }
 
@@ -433,6 +490,7 @@ proc check_engine {} {
 
   # Layers and chains through the tiles
   check_layers M7 M9
+  check_scan_enable
   set tile_chains {}
   if {[info exists ::env(CHECK_BLOCK_CHAINS)]} {
     set channel [open $::env(CHECK_BLOCK_CHAINS) r]
