@@ -46,7 +46,8 @@ serious means that the plan would have failed its function or a target.
      - serious
      - The macros stand unrotated (R0 or MY) in pairs whose pin edges face
        each other across a channel that holds their logic.
-     - the top's floorplan script and the floorplan check (macro orientation)
+     - the top's floorplan script and the floorplan check of the placed top
+       (macro orientation)
    * - R4
      - The drain read of beat 31 of a segment came after the segment's last
        write and returned the next segment's tag and count.
@@ -98,9 +99,12 @@ serious means that the plan would have failed its function or a target.
        register in one spine segment need 110 % of its area after halos,
        and 1,024 wires converge there.
      - serious
-     - Each tile's collector stage stands beside its result buffer, and
-       beats travel east on one 512-bit egress pipe.
-     - the placed top's utilization and congestion in its run record
+     - Each tile has its own collector stage, beats travel east on one
+       512-bit egress pipe, and the spine is sized from its contents. The
+       placer puts the stages where their buses pull them. Fencing them
+       beside their SRAMs overflowed the SRAM band and was dropped.
+     - placed runs engine-07 (spine rows 73 % full, 10 overflowed edges)
+       to engine-09 in the run table; the routed top
    * - R10
      - The ring reserve must also cover the feeder's own latency, so a source
        round trip of 100 cycles starves some contexts.
