@@ -1,9 +1,9 @@
 # Tile flow settings
 
 # Floorplan
-# The core is sized from the netlist's cell area. Growth covers the scan swap, taps,
-# repair buffers and the clock tree, taken from the last placed run, so that the placed
-# design lands on the utilization target.
+# The core is sized from the netlist's cell area. Growth covers taps and repair
+# buffers, taken from the last placed run (tile-07), so that the placed design lands on
+# the utilization target. The scan swap is counted apart.
 set core_utilization 0.72
 set placed_growth 1.045
 set core_margin 0.54
@@ -11,7 +11,8 @@ set die_width_step 0.432
 
 # The top's outline is about 2:1 with a spine of spine_height between two rows of four
 # tiles and channels of channel_width, so a tile is wider than tall by
-# spine_height / 2 - 1.5 * channel_width / 2 (see the engine's floorplan settings).
+# spine_height / 2 - 1.5 * channel_width / 2. The spine's height is the top's, from
+# its last placed run (64.53 um in engine-07).
 set spine_height 65.0
 set channel_width 9.936
 
