@@ -430,14 +430,17 @@ south, middle fifth       ``s_axi_*``, ``s_axi_aresetn``, ``scan_*``
 
 The spine runs west to east in the order of the data. Every SRAM signal pin is
 on M4 along one 33.6 um edge, and M1 to M4 are blocked over the macro, so the
-macros stand unrotated (R0 or MY) with the long side north to south. At each
-tile column the six SRAMs of the two tiles (four edge buffers and two result
-buffers) stand in three pairs whose pin edges face each other across a
-channel. The channel holds that pair's staging registers or collector stage
-and the routes to the tile pins. The ingress and egress pipes run over the
-macros on the upper layers, the egress register sits at the east end, and the
-register block in the middle, reached by the AXI wires through the middle
-channel of the south row.
+macros stand unrotated with the long side north to south. At each tile column
+the six SRAMs of the two tiles stand in three pairs, under the tiles' three
+pin groups: the lane 0 edge buffers, the result buffers and the lane 1 edge
+buffers. In each pair the north tile's macro stands west (MY, pins east) and
+the south tile's east (R0, pins west), so their pins face each other across a
+10.8 um channel that carries the routes to the tile pins. The staging
+registers and collector stages are placed where their buses pull them, along
+the ingress and egress pipes, since fencing them into the channels overflowed
+the SRAM band. The egress register sits at the east end and the register
+block in the middle, reached by the AXI wires through the middle channel of
+the south row.
 
 Inside a tile, lane 0 lies on the west half and lane 1 on the east half, with
 the register file between them. The sequencer and packer lie along the spine
