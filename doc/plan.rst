@@ -659,7 +659,13 @@ tail word freed by its read notice   a forecast of the read let a stalled tile
                                      phase at the boundary
 source drops requests on ``rst_n``   beats of the old record could answer the new
                                      record's requests; ERROR.TAG flags a stray beat
+one staging register per tile        the schedule brings a tile at most one beat in 8
+                                     cycles, so its lanes share one (8 x 448 flops in
+                                     place of 16 x 448)
+two 512-bit registers per collector  a beat is read while the one before it waits for
+stage                                its egress window, so reads never wait on it
 ==================================== ====================================================
 
-Each change has a row in the design review (Kobellite-GPLL Design Review) with
-the failing case that it prevents.
+Each of the first six changes has a row in the design review (Kobellite-GPLL
+Design Review) with the failing case that it prevents. The last two change
+only the cost of the plan's units.
