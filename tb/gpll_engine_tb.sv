@@ -136,6 +136,7 @@ module gpll_engine_tb;
   int unsigned latency_max = 40;
   int unsigned request_ready_percent = 100;
   int unsigned sink_ready_percent = 100;
+  int unsigned ready_hold_max = 11;
   int unsigned pause_per_mille = 0;
   int unsigned pause_min = 10;
   int unsigned pause_max = 40;
@@ -146,6 +147,8 @@ module gpll_engine_tb;
   longint unsigned source_random;
   longint unsigned sink_random;
   longint unsigned test_random;
+  longint unsigned axi_random;
+  bit axi_random_waits = 1'b0;
 
   // Bench state
   longint unsigned cycle = 0;
@@ -158,6 +161,7 @@ module gpll_engine_tb;
   int unsigned axi_reset_low = 0;
   int unsigned core_run_cycles = 0;
   longint unsigned last_progress = 0;
+  longint unsigned write_done_cycle = 0;
 
   // Record under test
   gpll_config_t config_now;
@@ -165,12 +169,13 @@ module gpll_engine_tb;
   logic [31:0] record_edges[];
   logic [31:0] expected_words[];
   bit segment_known[];
-  bit beat_seen[];
+  int unsigned next_beat[];
   int unsigned beats_seen = 0;
   int unsigned mismatches = 0;
   bit record_active = 1'b0;
   bit record_checking = 1'b0;
   longint unsigned record_start_cycle = 0;
+  longint unsigned start_write_cycle = 0;
   longint unsigned first_beat_cycle = 0;
   longint unsigned last_beat_cycle = 0;
   longint unsigned egress_cycles[$];
@@ -264,7 +269,7 @@ module gpll_engine_tb;
       return;
     end
     state = chance(stream, percent);
-    hold = pick(stream, 0, 11);
+    hold = pick(stream, 0, ready_hold_max);
   endfunction
 
   // Allow a source pause now
@@ -374,7 +379,6 @@ module gpll_engine_tb;
   function automatic void check_beat(logic [22:0] tag, logic [511:0] data);
     int unsigned segment;
     int unsigned beat;
-    int unsigned index;
     int unsigned wrong;
     logic [31:0] expected;
     segment = tag[22:5];
@@ -391,12 +395,13 @@ module gpll_engine_tb;
       fail($sformatf("egress beat tag 0x%06h names segment %0d of %0d", tag, segment, segments_now));
       return;
     end
-    index = segment * 32 + beat;
-    if (beat_seen[index]) begin
-      fail($sformatf("egress beat segment %0d beat %0d delivered twice", segment, beat));
-      return;
+    if (beat != next_beat[segment]) begin
+      fail($sformatf("egress beat segment %0d beat %0d arrived where beat %0d was due", segment, beat,
+                     next_beat[segment]));
+      if (beat < next_beat[segment])
+        return;
     end
-    beat_seen[index] = 1'b1;
+    next_beat[segment] = beat + 1;
     beats_seen++;
     if (beats_seen == 1)
       first_beat_cycle = cycle;
@@ -469,6 +474,12 @@ module gpll_engine_tb;
       result_held = 1'b0;
     end else begin
 
+      // Keep ingress ready low with no request outstanding, and at most one turn of requests open
+      if (edge_in_ready && source_queue.size() == 0 && core_run_cycles > 2)
+        fail("edge_in_ready high with no request outstanding");
+      if (source_queue.size() > CONTEXTS)
+        fail($sformatf("%0d segment requests outstanding", source_queue.size()));
+
       // Hold an unaccepted request and result stable
       if (request_held && (!seg_req_valid || {seg_req_context, seg_req_edge} !== request_last))
         fail("segment request changed before it was accepted");
@@ -525,103 +536,188 @@ module gpll_engine_tb;
     s_axi_rready = 1'b0;
   endfunction
 
+  // Draw the master's waits before each channel, when the run asks for them
+  function automatic int unsigned axi_wait(int unsigned longest);
+    return axi_random_waits ? pick(axi_random, 0, longest) : 0;
+  endfunction
+
+  // Requests to the AXI write and read channels, each served by one process
+  logic [11:0] write_address;
+  logic [31:0] write_data;
+  logic [3:0] write_strobe;
+  logic [1:0] write_response;
+  bit write_completed;
+  int unsigned write_requests = 0;
+  int unsigned write_served = 0;
+  logic [11:0] read_address;
+  logic [31:0] read_data;
+  logic [1:0] read_response;
+  bit read_completed;
+  int unsigned read_requests = 0;
+  int unsigned read_served = 0;
+
   // Write one register; a reset in between abandons the transfer
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                            output logic [1:0] response, output bit completed);
-    int unsigned generation;
-    bit address_open;
-    bit data_open;
-    int unsigned waited;
-    generation = reset_generation;
-    address_open = 1'b1;
-    data_open = 1'b1;
-    waited = 0;
-    response = RESP_NONE;
-    completed = 1'b0;
-    while (1) begin
-      axi_edge();
-      if (generation != reset_generation)
-        break;
-      s_axi_awaddr = address;
-      s_axi_awvalid = address_open;
-      s_axi_wdata = data;
-      s_axi_wstrb = strobe;
-      s_axi_wvalid = data_open;
-      s_axi_bready = 1'b1;
-      #(settle_ns);
-      if (generation != reset_generation)
-        break;
-      if (s_axi_bvalid) begin
-        if (address_open || data_open)
-          fail($sformatf("write response to 0x%03h before its address and data", address));
-        response = s_axi_bresp;
-        completed = 1'b1;
-        break;
-      end
-      if (address_open && s_axi_awready)
-        address_open = 1'b0;
-      if (data_open && s_axi_wready)
-        data_open = 1'b0;
-      waited++;
-      if (waited > AXI_TIMEOUT) begin
-        fail($sformatf("AXI write to 0x%03h got no response", address));
-        break;
-      end
-    end
-    if (completed)
-      axi_edge();
-    if (generation == reset_generation) begin
-      s_axi_awvalid = 1'b0;
-      s_axi_wvalid = 1'b0;
-      s_axi_bready = 1'b0;
-    end
+    write_address = address;
+    write_data = data;
+    write_strobe = strobe;
+    write_requests++;
+    wait (write_served == write_requests);
+    response = write_response;
+    completed = write_completed;
   endtask
 
   // Read one register; a reset in between abandons the transfer
   task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
                           output bit completed);
-    int unsigned generation;
-    bit address_open;
-    int unsigned waited;
-    generation = reset_generation;
-    address_open = 1'b1;
-    waited = 0;
-    data = '0;
-    response = RESP_NONE;
-    completed = 1'b0;
-    while (1) begin
-      axi_edge();
-      if (generation != reset_generation)
-        break;
-      s_axi_araddr = address;
-      s_axi_arvalid = address_open;
-      s_axi_rready = 1'b1;
-      #(settle_ns);
-      if (generation != reset_generation)
-        break;
-      if (s_axi_rvalid) begin
-        if (address_open)
-          fail($sformatf("read data from 0x%03h before its address", address));
-        data = s_axi_rdata;
-        response = s_axi_rresp;
-        completed = 1'b1;
-        break;
-      end
-      if (address_open && s_axi_arready)
-        address_open = 1'b0;
-      waited++;
-      if (waited > AXI_TIMEOUT) begin
-        fail($sformatf("AXI read of 0x%03h got no data", address));
-        break;
-      end
-    end
-    if (completed)
-      axi_edge();
-    if (generation == reset_generation) begin
-      s_axi_arvalid = 1'b0;
-      s_axi_rready = 1'b0;
-    end
+    read_address = address;
+    read_requests++;
+    wait (read_served == read_requests);
+    data = read_data;
+    response = read_response;
+    completed = read_completed;
   endtask
+
+  // Serve the write channel. The transfers run in these two processes alone, because the simulator
+  // would otherwise copy their bodies into every caller and the C++ grows past what compiles.
+  initial begin
+    forever begin
+      wait (write_served != write_requests);
+      begin
+        int unsigned generation;
+        bit address_open;
+        bit data_open;
+        bit request_open;
+        bit response_offered;
+        int unsigned waited;
+        int unsigned address_wait;
+        int unsigned data_wait;
+        int unsigned response_wait;
+        generation = reset_generation;
+        address_open = 1'b1;
+        data_open = 1'b1;
+        response_offered = 1'b0;
+        waited = 0;
+        address_wait = axi_wait(3);
+        data_wait = axi_wait(3);
+        response_wait = axi_wait(4);
+        write_response = RESP_NONE;
+        write_completed = 1'b0;
+        while (1) begin
+          axi_edge();
+          if (generation != reset_generation)
+            break;
+
+          // Drive the inverse of address and data while their valid is low
+          s_axi_awvalid = address_open && waited >= address_wait;
+          s_axi_awaddr = s_axi_awvalid ? write_address : ~write_address;
+          s_axi_wvalid = data_open && waited >= data_wait;
+          s_axi_wdata = s_axi_wvalid ? write_data : ~write_data;
+          s_axi_wstrb = s_axi_wvalid ? write_strobe : ~write_strobe;
+          s_axi_bready = waited >= response_wait;
+          #(settle_ns);
+          if (generation != reset_generation)
+            break;
+
+          if (response_offered && !s_axi_bvalid)
+            fail($sformatf("write response to 0x%03h withdrawn before it was taken", write_address));
+          if (s_axi_bvalid && (address_open || data_open))
+            fail($sformatf("write response to 0x%03h before its address and data", write_address));
+          response_offered = s_axi_bvalid;
+          if (s_axi_bvalid && s_axi_bready) begin
+            write_response = s_axi_bresp;
+            write_completed = 1'b1;
+            break;
+          end
+          request_open = address_open || data_open;
+          if (s_axi_awvalid && s_axi_awready)
+            address_open = 1'b0;
+          if (s_axi_wvalid && s_axi_wready)
+            data_open = 1'b0;
+          if (request_open && !address_open && !data_open)
+            write_done_cycle = cycle;
+          waited++;
+          if (waited > AXI_TIMEOUT) begin
+            fail($sformatf("AXI write to 0x%03h got no response", write_address));
+            break;
+          end
+        end
+        if (write_completed)
+          axi_edge();
+        if (generation == reset_generation) begin
+          s_axi_awvalid = 1'b0;
+          s_axi_wvalid = 1'b0;
+          s_axi_bready = 1'b0;
+        end
+      end
+      write_served++;
+    end
+  end
+
+  // Serve the read channel
+  initial begin
+    forever begin
+      wait (read_served != read_requests);
+      begin
+        int unsigned generation;
+        bit address_open;
+        bit data_offered;
+        int unsigned waited;
+        int unsigned address_wait;
+        int unsigned response_wait;
+        logic [33:0] data_last;
+        generation = reset_generation;
+        address_open = 1'b1;
+        data_offered = 1'b0;
+        waited = 0;
+        address_wait = axi_wait(3);
+        response_wait = axi_wait(4);
+        read_data = '0;
+        data_last = '0;
+        read_response = RESP_NONE;
+        read_completed = 1'b0;
+        while (1) begin
+          axi_edge();
+          if (generation != reset_generation)
+            break;
+          s_axi_arvalid = address_open && waited >= address_wait;
+          s_axi_araddr = s_axi_arvalid ? read_address : ~read_address;
+          s_axi_rready = waited >= response_wait;
+          #(settle_ns);
+          if (generation != reset_generation)
+            break;
+
+          if (data_offered && (!s_axi_rvalid || {s_axi_rresp, s_axi_rdata} !== data_last))
+            fail($sformatf("read data of 0x%03h changed before it was taken", read_address));
+          if (s_axi_rvalid && address_open)
+            fail($sformatf("read data from 0x%03h before its address", read_address));
+          data_offered = s_axi_rvalid;
+          data_last = {s_axi_rresp, s_axi_rdata};
+          if (s_axi_rvalid && s_axi_rready) begin
+            read_data = s_axi_rdata;
+            read_response = s_axi_rresp;
+            read_completed = 1'b1;
+            break;
+          end
+          if (s_axi_arvalid && s_axi_arready)
+            address_open = 1'b0;
+          waited++;
+          if (waited > AXI_TIMEOUT) begin
+            fail($sformatf("AXI read of 0x%03h got no data", read_address));
+            break;
+          end
+        end
+        if (read_completed)
+          axi_edge();
+        if (generation == reset_generation) begin
+          s_axi_arvalid = 1'b0;
+          s_axi_rready = 1'b0;
+        end
+      end
+      read_served++;
+    end
+  end
 
   // Write a register and expect OKAY
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
@@ -784,7 +880,7 @@ module gpll_engine_tb;
     make_record(plan.seed, plan.shape, record_edges);
     expected_words = new[plan.segments * SEGMENT_RESULTS];
     segment_known = new[plan.segments];
-    beat_seen = new[plan.segments * 32];
+    next_beat = new[plan.segments];
     beats_seen = 0;
     egress_cycles.delete();
     egress_segments.delete();
@@ -803,16 +899,18 @@ module gpll_engine_tb;
   endfunction
 
   // Configure and start a record
-  task automatic start_record(record_plan_t plan);
+  task automatic start_record(record_plan_t plan, bit write_config = 1'b1);
     logic [31:0] status;
     $display("[%0d] %s: record of %0d segments, W %0d, kp 0x%04h sp %0d ki 0x%04h si %0d I0 0x%07h, seed %0d",
              cycle, test_name, plan.segments, plan.config_set.warmup, plan.config_set.kp, plan.config_set.sp,
              plan.config_set.ki, plan.config_set.si, plan.config_set.i0, plan.seed);
-    program_config(plan);
+    if (write_config)
+      program_config(plan);
     arm_record(plan);
     record_start_cycle = cycle;
     last_progress = cycle;
     reg_write(REG_CTRL, 32'h1);
+    start_write_cycle = write_done_cycle;
     reg_read(REG_STATUS, status);
     if (!status[STATUS_BUSY] || status[STATUS_DONE])
       fail($sformatf("STATUS 0x%08h after START, expected BUSY without DONE", status));
@@ -842,6 +940,7 @@ module gpll_engine_tb;
     int unsigned polls;
     longint unsigned done_cycle;
     int unsigned edges_expected;
+    longint unsigned busy_span;
     wait_beats(segments_now * 32);
     polls = 0;
     do begin
@@ -859,11 +958,12 @@ module gpll_engine_tb;
       fail($sformatf("%0d ingress beats, expected %0d", ingress_beats, requests_expected));
     reg_expect(REG_RESULTS, segments_now * SEGMENT_RESULTS, "RESULTS");
     reg_read(REG_CYCLES, value);
-    if (value < last_beat_cycle - record_start_cycle - 64 || value > done_cycle - record_start_cycle)
-      fail($sformatf("CYCLES reads %0d, outside %0d to %0d", value, last_beat_cycle - record_start_cycle - 64,
-                     done_cycle - record_start_cycle));
-    $display("[%0d] %s: record done, %0d beats, %0d mismatches, CYCLES %0d", cycle, test_name, beats_seen,
-             mismatches, value);
+    busy_span = last_beat_cycle - start_write_cycle;
+    if (value + 8 < busy_span || value > busy_span + 8)
+      fail($sformatf("CYCLES reads %0d, while %0d cycles passed from the START write to the last beat", value,
+                     busy_span));
+    $display("[%0d] %s: record done, %0d beats, %0d mismatches, CYCLES %0d over %0d to the last beat", cycle,
+             test_name, beats_seen, mismatches, value, busy_span);
     engine_armed = 1'b0;
     record_active = 1'b0;
   endtask
@@ -884,32 +984,20 @@ module gpll_engine_tb;
   // Reset values
   // ---------------------------------------------------------------------------------------------
 
-  logic [31:0] reset_values[int];
-
-  // Learn the configuration's reset values once
-  task automatic learn_reset_values();
-    logic [11:0] registers[11] = '{REG_WARMUP, REG_KP, REG_SP, REG_KI, REG_SI, REG_I0, REG_SEGMENTS,
-                                 REG_DBG_ENTRY, REG_DBG_DATA0, REG_DBG_DATA1, REG_DBG_DATA2};
-    logic [31:0] value;
-    foreach (registers[k]) begin
-      reg_read(registers[k], value);
-      reset_values[int'(registers[k])] = value;
-    end
-  endtask
-
-  // Check identity, status, errors, counters and configuration after a reset
+  // Check identity, errors and configuration after a reset; a core reset also clears status, counters
+  // and the debug window
   task automatic check_after_reset(string what, bit core_too);
-    logic [31:0] value;
+    logic [11:0] configuration[7] = '{REG_WARMUP, REG_KP, REG_SP, REG_KI, REG_SI, REG_I0, REG_SEGMENTS};
+    logic [11:0] core_side[8] = '{REG_STATUS, REG_EDGES, REG_RESULTS, REG_CYCLES, REG_DBG_ENTRY, REG_DBG_DATA0,
+                                  REG_DBG_DATA1, REG_DBG_DATA2};
     reg_expect(REG_ID, ID_VALUE, what);
     reg_expect(REG_ERROR, 32'h0, what);
+    foreach (configuration[k])
+      reg_expect(configuration[k], 32'h0, $sformatf("%s, reset value", what));
     if (core_too) begin
-      reg_expect(REG_STATUS, 32'h0, what);
-      reg_expect(REG_EDGES, 32'h0, what);
-      reg_expect(REG_RESULTS, 32'h0, what);
-      reg_expect(REG_CYCLES, 32'h0, what);
+      foreach (core_side[k])
+        reg_expect(core_side[k], 32'h0, $sformatf("%s, reset value", what));
     end
-    foreach (reset_values[address])
-      reg_expect(12'(address), reset_values[address], $sformatf("%s, reset value", what));
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -974,6 +1062,30 @@ module gpll_engine_tb;
     run_record(plan_record(128, 200, seed));
   endtask
 
+  // Run 11: random configuration under random latency, pauses and stalls on every channel
+  task automatic run_mixed();
+    record_plan_t plan;
+    latency_min = 1;
+    latency_max = 90;
+    request_ready_percent = 85;
+    sink_ready_percent = 70;
+    pause_per_mille = 10;
+    pause_min = 5;
+    pause_max = 40;
+    plan = plan_record(16 * pick(test_random, 0, 16), 250, seed);
+    random_gains(plan);
+    run_record(plan);
+  endtask
+
+  // Run 12: a sink that takes one beat in five, in long stretches
+  task automatic run_slow_sink();
+    sink_ready_percent = 20;
+    ready_hold_max = 40;
+    latency_min = 30;
+    latency_max = 60;
+    run_record(plan_record(256, 150, seed));
+  endtask
+
   // Run 6: core reset alone in mid-traffic, then an access in the first cycle after
   task automatic run_core_reset();
     record_plan_t plan;
@@ -992,17 +1104,9 @@ module gpll_engine_tb;
     join
     if (!completed || response != RESP_OKAY || value != ID_VALUE)
       fail($sformatf("first read after the core reset: data 0x%08h response %b", value, response));
-    $display("[%0d] %s: stray ingress beat after the reset %s", cycle, test_name,
-             accepted ? "accepted" : "refused");
-    repeat (20)
-      @(negedge clk);
-    reg_read(REG_ERROR, value);
-    if (accepted && !value[ERROR_TAG])
-      fail("a stray ingress beat was accepted without ERROR.TAG");
-    if (!accepted && value != 0)
-      fail($sformatf("ERROR 0x%08h after the core reset", value));
-    clear_errors();
-    reg_expect(REG_STATUS, 32'h0, "STATUS after the core reset");
+    if (accepted)
+      fail("an ingress beat with no request outstanding was taken after the core reset");
+    check_after_reset("after the core reset", 1'b1);
     plan = plan_record(32, 160, seed + 1);
     plan.config_set.kp = 16'h5000;
     run_record(plan);
@@ -1016,6 +1120,10 @@ module gpll_engine_tb;
     bit completed;
     plan = plan_record(128, 200, seed);
     start_record(plan);
+    reg_write(REG_DBG_ENTRY, 32'h0000_00B1);
+    reg_write(REG_DBG_DATA0, 32'h1357_9BDF);
+    reg_write(REG_DBG_DATA1, 32'h2468_ACE0);
+    reg_write(REG_DBG_DATA2, 32'hFEDC_BA98);
     wait_beats(segments_now * 6);
     $display("[%0d] %s: AXI reset for %0d AXI cycles at %0d beats", cycle, test_name, AXI_RESET_CYCLES, beats_seen);
     axi_reset(AXI_RESET_CYCLES);
@@ -1023,6 +1131,10 @@ module gpll_engine_tb;
     if (!completed || response != RESP_OKAY || !value[STATUS_BUSY])
       fail($sformatf("first read after the AXI reset: STATUS 0x%08h response %b", value, response));
     check_after_reset("after the AXI reset", 1'b0);
+    reg_expect(REG_DBG_ENTRY, 32'h0000_00B1, "debug window kept over the AXI reset");
+    reg_expect(REG_DBG_DATA0, 32'h1357_9BDF, "debug window kept over the AXI reset");
+    reg_expect(REG_DBG_DATA1, 32'h2468_ACE0, "debug window kept over the AXI reset");
+    reg_expect(REG_DBG_DATA2, 32'hFEDC_BA98, "debug window kept over the AXI reset");
     finish_record();
   endtask
 
@@ -1050,7 +1162,7 @@ module gpll_engine_tb;
       end
     join
     axi_read(REG_KP, value, response, completed);
-    if (!completed || response != RESP_OKAY || value != reset_values[int'(REG_KP)])
+    if (!completed || response != RESP_OKAY || value != 0)
       fail($sformatf("first read after reset kind %0d at offset %0d: KP 0x%08h response %b", kind, offset, value,
                      response));
   endtask
@@ -1129,14 +1241,14 @@ module gpll_engine_tb;
   endtask
 
   // Write one context entry through the debug window
-  task automatic debug_write(int unsigned context_id, logic [95:0] entry);
+  task automatic debug_write(int unsigned context_id, logic [95:0] entry, logic [31:0] command = 32'h2);
     logic [31:0] status;
     int unsigned polls;
     reg_write(REG_DBG_ENTRY, {24'h0, 3'(context_id % 8), 5'(9 * ((context_id / 8) % 2) + context_id / 16)});
     reg_write(REG_DBG_DATA0, entry[31:0]);
     reg_write(REG_DBG_DATA1, entry[63:32]);
     reg_write(REG_DBG_DATA2, entry[95:64]);
-    reg_write(REG_DBG_CTRL, 32'h2);
+    reg_write(REG_DBG_CTRL, command);
     polls = 0;
     do begin
       reg_read(REG_STATUS, status);
@@ -1225,29 +1337,35 @@ module gpll_engine_tb;
       reg_expect(read_only[k], other, "read-only register after a write");
     end
 
+    // Read write-only registers as zero
+    reg_expect(REG_CTRL, 32'h0, "CTRL");
+    reg_write(REG_DBG_CTRL, 32'h0);
+    reg_expect(REG_DBG_CTRL, 32'h0, "DBG_CTRL");
+
     // Answer unmapped addresses with SLVERR
     foreach (unmapped[k]) begin
       axi_write(unmapped[k], 32'hFFFF_FFFF, 4'hF, response, completed);
       if (!completed || response != RESP_SLVERR)
         fail($sformatf("write to unmapped 0x%03h answered %b", unmapped[k], response));
       axi_read(unmapped[k], value, response, completed);
-      if (!completed || response != RESP_SLVERR)
-        fail($sformatf("read of unmapped 0x%03h answered %b", unmapped[k], response));
+      if (!completed || response != RESP_SLVERR || value != 0)
+        fail($sformatf("read of unmapped 0x%03h answered %b with 0x%08h", unmapped[k], response, value));
     end
     reg_expect(REG_DBG_DATA2, 32'h89AB_CDEF, "DBG_DATA2 after unmapped writes");
 
     // Read and write one register in the same cycle
     $display("[%0d] %s: read and write of one register at once", cycle, test_name);
     reg_write(REG_KI, 32'h0000_1111);
+    axi_random_waits = 1'b0;
     fork
       axi_write(REG_KI, 32'h0000_2222, 4'hF, response, completed);
       axi_read(REG_KI, value, other_response, other_completed);
     join
     if (!completed || !other_completed || response != RESP_OKAY || other_response != RESP_OKAY)
       fail("simultaneous read and write did not both complete with OKAY");
-    if (value != 32'h1111 && value != 32'h2222)
-      fail($sformatf("simultaneous read of KI gave 0x%08h, neither old nor new value", value));
-    $display("[%0d] %s: simultaneous read returned the %s value", cycle, test_name, (value == 32'h2222) ? "new" : "old");
+    if (value != 32'h1111)
+      fail($sformatf("simultaneous read of KI gave 0x%08h, expected the value before the write", value));
+    axi_random_waits = 1'b1;
     reg_expect(REG_KI, 32'h0000_2222, "KI after simultaneous read and write");
 
     // Run a record; start and debug-write while busy must be refused and flagged
@@ -1256,7 +1374,11 @@ module gpll_engine_tb;
     start_record(plan);
     wait_beats(200);
     reg_write(REG_CTRL, 32'h1);
-    debug_write(5, 96'h0);
+    pattern = {32'h0BAD_0002, 32'h0BAD_0001, 32'h0BAD_0000};
+    debug_write(5, pattern);
+    reg_expect(REG_DBG_DATA0, pattern[31:0], "DBG_DATA0 after a refused debug write");
+    reg_expect(REG_DBG_DATA1, pattern[63:32], "DBG_DATA1 after a refused debug write");
+    reg_expect(REG_DBG_DATA2, pattern[95:64], "DBG_DATA2 after a refused debug write");
     debug_read(5, entry);
     reg_write(REG_KP, 32'h0000_7777);
     reg_read(REG_ERROR, value);
@@ -1293,24 +1415,36 @@ module gpll_engine_tb;
     debug_read(78, entry);
     if (entry !== entry_after_record(78))
       fail("debug write reached another context");
+
+    // Treat both command bits as a write
+    pattern = {18'h1_5555, 10'h2AA, 28'h3F0_0F0F, 40'hED_CBA9_8765};
+    debug_write(140, pattern, 32'h3);
+    debug_read(140, entry);
+    if (entry !== pattern)
+      fail($sformatf("debug command 0x3 on context 140: 0x%024h, expected the written 0x%024h", entry, pattern));
     reg_expect(REG_ERROR, 32'h0, "ERROR after debug accesses while stopped");
 
-    // Flag a wrong ingress tag, then recover with a core reset
+    // Take a beat with a wrong tag for the expected context, and store a configuration for the next START
     $display("[%0d] %s: wrong ingress tag", cycle, test_name);
     plan = plan_record(16, 30, seed + 1);
     corrupt_tag_beat = 40;
     start_record(plan);
-    record_checking = 1'b0;
-    do begin
-      reg_read(REG_ERROR, value);
-    end while (!value[ERROR_TAG] && ingress_beats < 200 && cycle - last_progress < 2000);
-    if (value != 32'h1)
-      fail($sformatf("ERROR 0x%08h after a wrong ingress tag, expected 0x1", value));
+    plan = plan_record(128, 40, seed + 2);
+    plan.config_set.kp = 16'h6000;
+    plan.config_set.si = 5'd7;
+    reg_write(REG_WARMUP, 32'd8);
+    reg_write(REG_KP, 32'h6000);
+    reg_write(REG_SI, 32'd7);
+    reg_write(REG_SEGMENTS, 32'd40);
+    finish_record();
     corrupt_tag_beat = -1;
-    core_reset(CORE_RESET_CYCLES);
-    check_after_reset("after the core reset", 1'b1);
-    plan = plan_record(128, 30, seed + 2);
-    run_record(plan);
+    reg_expect(REG_ERROR, 32'h1, "ERROR after a wrong ingress tag");
+    clear_errors();
+
+    // Start the stored configuration without writing it again
+    $display("[%0d] %s: record on the configuration written while busy", cycle, test_name);
+    start_record(plan, 1'b0);
+    finish_record();
   endtask
 
   // Run 10: sustained workload for the throughput figure
@@ -1320,6 +1454,8 @@ module gpll_engine_tb;
     longint unsigned window_start;
     longint unsigned window_end;
     longint unsigned steady_cycle;
+    longint unsigned steady_end;
+    longint unsigned periods;
     int unsigned delivered;
     int unsigned expected_beats;
     latency_min = 90;
@@ -1327,28 +1463,34 @@ module gpll_engine_tb;
     plan = plan_record(128, 3 * CONTEXTS, seed);
     run_record(plan);
 
-    // Open the window at the first result of the last context's first segment
+    // Steady state runs from the first result of the last context's first segment to the end of the
+    // first context's last segment; count whole segment periods inside it
     period = (plan.config_set.warmup + SEGMENT_RESULTS) * 9;
     steady_cycle = 0;
+    steady_end = 0;
     foreach (egress_segments[k]) begin
-      if (egress_segments[k] == CONTEXTS - 1) begin
+      if (egress_segments[k] == CONTEXTS - 1 && steady_cycle == 0)
         steady_cycle = egress_cycles[k];
-        break;
-      end
+      if (egress_segments[k] == segments_now - CONTEXTS)
+        steady_end = egress_cycles[k];
+    end
+    periods = (steady_end > steady_cycle) ? (steady_end - steady_cycle) / period : 0;
+    if (steady_cycle == 0 || periods == 0) begin
+      fail("the workload record holds no whole segment period of steady state");
+      periods = 1;
     end
     window_start = steady_cycle;
-    window_end = window_start + 2 * period;
+    window_end = window_start + periods * period;
     delivered = 0;
     foreach (egress_cycles[k]) begin
       if (egress_cycles[k] >= window_start && egress_cycles[k] < window_end)
         delivered++;
     end
-    expected_beats = 2 * CONTEXTS * 32;
-    if (steady_cycle == 0 || window_end > last_beat_cycle)
-      fail("the workload record is too short for a steady window of two segment periods");
-    $display("[%0d] %s: steady window from cycle %0d to %0d, %0d beats delivered, %0d expected", cycle, test_name,
-             window_start - record_start_cycle, window_end - record_start_cycle, delivered, expected_beats);
-    $display("FIGURE results_per_cycle %0.4f", real'(delivered * BEAT) / real'(2 * period));
+    expected_beats = periods * CONTEXTS * 32;
+    $display("[%0d] %s: steady window of %0d segment periods from cycle %0d to %0d, %0d beats delivered, %0d expected",
+             cycle, test_name, periods, window_start - record_start_cycle, window_end - record_start_cycle, delivered,
+             expected_beats);
+    $display("FIGURE results_per_cycle %0.4f", real'(delivered * BEAT) / real'(periods * period));
     $display("FIGURE bubbles %0d", (delivered < expected_beats) ? expected_beats - delivered : 0);
     $display("FIGURE ramp_first_result_cycles %0d", first_beat_cycle - record_start_cycle);
     $display("FIGURE ramp_steady_cycles %0d", steady_cycle - record_start_cycle);
@@ -1381,10 +1523,11 @@ module gpll_engine_tb;
     source_random = seed_state(seed, 2);
     sink_random = seed_state(seed, 3);
     test_random = seed_state(seed, 4);
+    axi_random = seed_state(seed, 5);
+    axi_random_waits = test_name != "workload";
     case (test_name)
-      "workload": cycle_limit = 60000;
-      "registers", "both_resets", "gains": cycle_limit = 60000;
-      default: cycle_limit = 40000;
+      "slow_sink", "mixed": cycle_limit = 120000;
+      default: cycle_limit = 80000;
     endcase
     $display("[0] %s: seed %0d, clock period %0.4f ns", test_name, seed, period_ns);
 
@@ -1392,7 +1535,6 @@ module gpll_engine_tb;
     both_resets(2 * CORE_RESET_CYCLES, 2 * AXI_RESET_CYCLES);
     repeat (4)
       @(negedge clk);
-    learn_reset_values();
 
     case (test_name)
       "smoke": run_smoke();
@@ -1405,6 +1547,8 @@ module gpll_engine_tb;
       "both_resets": run_both_resets();
       "registers": run_registers();
       "workload": run_workload();
+      "mixed": run_mixed();
+      "slow_sink": run_slow_sink();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (50)

@@ -21,6 +21,8 @@ runs=(
   "+test=both_resets +seed=8 +verilator+rand+reset+2"
   "+test=registers +seed=9"
   "+test=workload +seed=10"
+  "+test=mixed +seed=11"
+  "+test=slow_sink +seed=12"
 )
 
 # Collect the design's files, packages first
@@ -43,7 +45,7 @@ echo "building in $build_dir (${#files[@]} files)"
 mkdir -p "$build_dir"
 start=$(date +%s.%N)
 verilator --binary --timing -j "$threads" --top-module gpll_engine_tb -Wno-fatal -Wno-lint -Wno-style \
-  --x-initial unique --timescale 1ns/1ps --Mdir "$build_dir/obj" -o gpll_engine_tb "${files[@]}" > "$build_dir/build.log" 2>&1 || {
+  --x-initial unique --x-assign unique --timescale 1ns/1ps --Mdir "$build_dir/obj" -o gpll_engine_tb "${files[@]}" > "$build_dir/build.log" 2>&1 || {
   tail -40 "$build_dir/build.log"
   echo "build failed"
   exit 1
