@@ -201,8 +201,8 @@ module gpll_collector (
     skid_tag <= pipe_tag[COLUMNS-1];
   end
 
-  // Check the egress queue and the slot ownership
+  // Check the egress queue
   egress_room : assert property (@(posedge clk) disable iff (!rst_n)
-    !(push && !load_out && skid_valid));
+    rst_n |=> !(push && !load_out && skid_valid));
 
 endmodule

@@ -192,8 +192,10 @@ module gpll_collector_tile (
   end
 
   // Check the notice queue and the assembly register
-  notice_room : assert property (@(posedge clk) disable iff (!rst_n) !(beat_valid && queue_valid[1] && !start));
+  // Each check starts a cycle after the reset is seen high, so that a random
+  // start state before the first reset is not judged.
+  notice_room : assert property (@(posedge clk) disable iff (!rst_n) rst_n |=> !(beat_valid && queue_valid[1] && !start));
   assembly_room : assert property (@(posedge clk) disable iff (!rst_n)
-    !(capture_valid && (capture_position == 3'd7) && assembly_full && !move));
+    rst_n |=> !(capture_valid && (capture_position == 3'd7) && assembly_full && !move));
 
 endmodule

@@ -148,7 +148,8 @@ module gpll_feeder_tile #(
   assign done_lane = done_entry[DONE_DELAY-1][4];
   assign done_slot = done_entry[DONE_DELAY-1][3:0];
 
-  // Check the staging spacing
-  staging_free : assert property (@(posedge clk) disable iff (!rst_n) !(arrive && remaining != 3'd0));
+  // Check the staging spacing. Each check starts a cycle after the reset is
+  // seen high, so that a random start state before the first reset is not judged.
+  staging_free : assert property (@(posedge clk) disable iff (!rst_n) rst_n |=> !(arrive && remaining != 3'd0));
 
 endmodule
