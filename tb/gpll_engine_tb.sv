@@ -1188,7 +1188,7 @@ module gpll_engine_tb;
     // Sweep the assertion cycle over a write and a read
     for (int unsigned kind = 0; kind < 3; kind++) begin
       for (int write = 1; write >= 0; write--) begin
-        for (int unsigned offset = 0; offset <= 10; offset++) begin
+        for (int unsigned offset = 0; offset <= 13; offset++) begin
           reset_in_transfer(kind, write[0], offset, completed);
         end
       end
@@ -1524,7 +1524,9 @@ module gpll_engine_tb;
     sink_random = seed_state(seed, 3);
     test_random = seed_state(seed, 4);
     axi_random = seed_state(seed, 5);
-    axi_random_waits = test_name != "workload";
+    // Let the master wait at random before each channel, except where an access must land in the
+    // first cycle after a reset
+    axi_random_waits = !(test_name inside {"workload", "core_reset", "axi_reset", "both_resets"});
     case (test_name)
       "slow_sink", "mixed": cycle_limit = 120000;
       default: cycle_limit = 80000;
