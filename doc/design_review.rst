@@ -10,7 +10,9 @@ with the failing case that it prevents, since a change of the architecture
 gets the same review.
 
 Bench runs are named by their ``+test`` argument, and each of them compares
-every egress beat (data and tag) with the reference model. A severity of
+every egress beat (data and tag) with the reference model. The sign-off
+bench runs ten of them, and the bench's own script adds ``test=mixed`` and
+``test=slow_sink``. A severity of
 serious means that the plan would have failed its function or a target.
 
 .. list-table::
@@ -140,7 +142,8 @@ serious means that the plan would have failed its function or a target.
      - The collector reads the tail word first and the tile counts it free
        only from that read's notice. The close schedule keeps a tile's
        closes 8 cycles apart (C3).
-     - ``test=stalls`` (sink ready 55 % of cycles)
+     - ``test=stalls`` (sink ready 55 % of cycles), ``test=slow_sink`` (one
+       beat in five, in long stretches) and ``test=mixed``
    * - L3
      - Two beats of one tile closing in the same cycle shared the single
        drain read, so the second got the next edge's tag (beat index + 1,
