@@ -253,9 +253,7 @@ module gpll_engine_tb;
       axi_reset_low <= s_axi_aresetn ? 0 : axi_reset_low + 1;
   end
 
-  // ---------------------------------------------------------------------------------------------
   // Source, sink and port monitors, evaluated at each falling edge
-  // ---------------------------------------------------------------------------------------------
 
   // Choose the next hold state of a randomly stalled ready
   function automatic void next_ready(inout int unsigned hold, inout bit state, input int unsigned percent,
@@ -516,9 +514,7 @@ module gpll_engine_tb;
     check_ports();
   end
 
-  // ---------------------------------------------------------------------------------------------
   // AXI4-Lite master on the divided clock
-  // ---------------------------------------------------------------------------------------------
 
   // Wait for the falling edge before the next master clock edge
   task automatic axi_edge();
@@ -745,9 +741,7 @@ module gpll_engine_tb;
       fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, address, data, expected));
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Resets
-  // ---------------------------------------------------------------------------------------------
 
   // Assert rst_n for a number of core cycles
   task automatic core_reset(int unsigned cycles);
@@ -793,9 +787,7 @@ module gpll_engine_tb;
     reset_acted = 1'b1;
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Records
-  // ---------------------------------------------------------------------------------------------
 
   typedef struct {
     gpll_config_t config_set;
@@ -980,10 +972,6 @@ module gpll_engine_tb;
     reg_expect(REG_ERROR, 32'h0, "ERROR after clearing");
   endtask
 
-  // ---------------------------------------------------------------------------------------------
-  // Reset values
-  // ---------------------------------------------------------------------------------------------
-
   // Check identity, errors and configuration after a reset; a core reset also clears status, counters
   // and the debug window
   task automatic check_after_reset(string what, bit core_too);
@@ -1000,9 +988,7 @@ module gpll_engine_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Runs
-  // ---------------------------------------------------------------------------------------------
 
   // Offer one unrequested ingress beat for a while, then withdraw it
   task automatic stray_beat(output bit accepted);
@@ -1496,10 +1482,7 @@ module gpll_engine_tb;
     $display("FIGURE ramp_steady_cycles %0d", steady_cycle - record_start_cycle);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Main sequence
-  // ---------------------------------------------------------------------------------------------
-
   initial begin
     rst_n = 1'b0;
     s_axi_aresetn = 1'b0;

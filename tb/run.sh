@@ -1,8 +1,5 @@
 #!/usr/bin/env bash
-# Engine testbench runner (Verilator)
-#
-# Usage: tb/run.sh [RUN_NAME ...]    runs every run, or those named (test=NAME)
-# DESIGN_FILES overrides the design's file list, BUILD_DIR the build folder.
+# Engine testbench runner
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -25,7 +22,7 @@ runs=(
   "+test=slow_sink +seed=12"
 )
 
-# Collect the design's files, packages first
+# Collect the design's files, packages first, unless DESIGN_FILES names others
 if [[ -n ${DESIGN_FILES:-} ]]; then
   read -r -a design <<< "$DESIGN_FILES"
 else
@@ -52,7 +49,7 @@ verilator --binary --timing -j "$threads" --top-module gpll_engine_tb -Wno-fatal
 }
 echo "built in $(echo "$(date +%s.%N) - $start" | bc) s"
 
-# Run the selected runs
+# Run every run, or only those named on the command line
 failed=0
 total_start=$(date +%s.%N)
 for run in "${runs[@]}"; do
