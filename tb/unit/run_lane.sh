@@ -2,12 +2,13 @@
 # Lane and register file unit run
 #
 # Usage: tb/unit/run_lane.sh [SEED ...]
-# CLOCK_GATE_MODEL may name another clock_gate model to use in place of the wrapper.
+# CLOCK_GATE_MODEL may name another clock_gate model to use in place of the wrapper,
+# and LANE_BUILD another build folder.
 
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="$root/build/unit_lane"
+build="${LANE_BUILD:-$root/build/unit_lane}"
 jobs=2
 seeds=("$@")
 if [ ${#seeds[@]} -eq 0 ]; then
