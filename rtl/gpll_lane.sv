@@ -29,11 +29,47 @@ module gpll_lane (
   localparam int SLOTS = 9;
   localparam logic [17:0] TAG_STEP = 18'd144;
 
+  // Configuration copies
+  // Each lane registers its own copy of the tile's configuration, and decodes it into a
+  // second register stage, to keep the tile-wide wires out of the datapath's cycles. The
+  // configuration is static during a record. The tile loads it one cycle after record start,
+  // and the sequencer then seeds all 18 entries before its first issue, which reaches S1 three
+  // cycles later, so both stages have settled at least 18 cycles before they are used.
+  logic [4:0]  warmup_copy;
+  logic [15:0] kp_copy;
+  logic [4:0]  sp_copy;
+  logic [15:0] ki_copy;
+  logic [4:0]  si_copy;
+  logic [27:0] i0_copy;
+
+  always_ff @(posedge clk) begin
+    warmup_copy <= cfg_warmup;
+    kp_copy <= cfg_kp;
+    sp_copy <= cfg_sp;
+    ki_copy <= cfg_ki;
+    si_copy <= cfg_si;
+    i0_copy <= cfg_i0;
+  end
+
+  // Decode the configuration
   logic [9:0]  warmup_edges;
   logic [9:0]  last_count;
+  logic [31:0] prop_shift_select;
+  logic [31:0] prop_below_shift;
+  logic [31:0] integ_shift_select;
+  logic [31:0] integ_below_shift;
 
-  assign warmup_edges = {1'b0, cfg_warmup, 4'b0000};
-  assign last_count = warmup_edges + 10'd511;
+  assign warmup_edges = {1'b0, warmup_copy, 4'b0000};
+
+  always_ff @(posedge clk) begin
+    last_count <= warmup_edges + 10'd511;
+    for (int j = 0; j < 32; j++) begin
+      prop_shift_select[j] <= sp_copy == 5'(j);
+      prop_below_shift[j] <= 5'(j) < sp_copy;
+      integ_shift_select[j] <= si_copy == 5'(j);
+      integ_below_shift[j] <= 5'(j) < si_copy;
+    end
+  end
 
   // S1 operand register
   logic        s1_valid;
@@ -129,7 +165,7 @@ module gpll_lane (
     s2_last <= s1_last;
     s2_edge <= s1_edge;
     s2_edge_next <= s1_edge_next;
-    s2_integ <= s1_seed ? cfg_i0 : s1_integ;
+    s2_integ <= s1_seed ? i0_copy : s1_integ;
     s2_diff <= s1_seed ? 40'd0 : s1_diff;
   end
 
@@ -149,14 +185,14 @@ module gpll_lane (
   gpll_lane_recode #(
     .WIDTH(16)
   ) u_prop_recode (
-    .multiplier(cfg_kp),
+    .multiplier(kp_copy),
     .code(prop_code)
   );
 
   gpll_lane_recode #(
     .WIDTH(16)
   ) u_integ_recode (
-    .multiplier(cfg_ki),
+    .multiplier(ki_copy),
     .code(integ_code)
   );
 
@@ -311,7 +347,9 @@ module gpll_lane (
   gpll_lane_round u_prop_round (
     .product_high(s4_prop_high),
     .product_sticky(s4_prop_sticky),
-    .shift(cfg_sp),
+    .shift(sp_copy),
+    .shift_select(prop_shift_select),
+    .below_shift(prop_below_shift),
     .quotient(prop_quotient),
     .increment(prop_increment)
   );
@@ -319,7 +357,9 @@ module gpll_lane (
   gpll_lane_round u_integ_round (
     .product_high(s4_integ_high),
     .product_sticky(s4_integ_sticky),
-    .shift(cfg_si),
+    .shift(si_copy),
+    .shift_select(integ_shift_select),
+    .below_shift(integ_below_shift),
     .quotient(integ_quotient),
     .increment(integ_increment)
   );
