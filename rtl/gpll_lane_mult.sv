@@ -4,10 +4,12 @@ module gpll_lane_mult #(
   parameter int DIGITS = 9,
   parameter int MULTIPLICAND_WIDTH = 28,
   parameter int PRODUCT_WIDTH = 44,
-  parameter int ADDENDS = 0
+  parameter int ADDENDS = 0,
+  parameter int CODE_COPIES = 1,
+  parameter int MULTIPLICAND_COPIES = 1
 ) (
-  input  logic [3*DIGITS-1:0]                             code,
-  input  logic [MULTIPLICAND_WIDTH-1:0]                   multiplicand,
+  input  logic [3*DIGITS*CODE_COPIES-1:0]                 code,
+  input  logic [MULTIPLICAND_WIDTH*MULTIPLICAND_COPIES-1:0] multiplicand,
   input  logic [PRODUCT_WIDTH*(ADDENDS > 0 ? ADDENDS : 1)-1:0] addend,
   output logic [PRODUCT_WIDTH-1:0]                        sum,
   output logic [PRODUCT_WIDTH-1:0]                        carry
@@ -15,7 +17,9 @@ module gpll_lane_mult #(
 
   // The multiplier comes as Booth digits of an unsigned number, whose top digit is never
   // negative, and the multiplicand is signed. The product plus the addends is returned in
-  // carry-save form, modulo 2^PRODUCT_WIDTH.
+  // carry-save form, modulo 2^PRODUCT_WIDTH. Equal copies of the code and the multiplicand
+  // may be given to share out their fanout: code copy c drives the c-th part of every row's
+  // bits, and multiplicand copy c the c-th part of the digits.
   localparam int ROW_WIDTH = MULTIPLICAND_WIDTH + 2;
   localparam int ROWS = DIGITS + ADDENDS;
   localparam int PLACED_WIDTH = PRODUCT_WIDTH + ROW_WIDTH + 2 * DIGITS;
@@ -46,27 +50,25 @@ module gpll_lane_mult #(
 
   // Build one partial product per radix-4 digit
   for (genvar j = 0; j < DIGITS; j++) begin : g_digit
-    logic                  negative;
-    logic                  single;
-    logic                  double;
-    logic [ROW_WIDTH-1:0]  magnitude;
+    localparam int SOURCE = j * MULTIPLICAND_COPIES / DIGITS;
+
+    logic [MULTIPLICAND_WIDTH-1:0] factor;
+    logic [ROW_WIDTH:0]    shifted;
     logic [ROW_WIDTH-1:0]  row;
     logic                  sign;
     logic [PLACED_WIDTH-1:0] placed;
 
-    assign negative = code[3*j];
-    assign single = code[3*j+1];
-    assign double = code[3*j+2];
+    assign factor = multiplicand[MULTIPLICAND_WIDTH*SOURCE +: MULTIPLICAND_WIDTH];
 
-    always_comb begin
-      magnitude = '0;
-      if (single)
-        magnitude = {{2{multiplicand[MULTIPLICAND_WIDTH-1]}}, multiplicand};
-      if (double)
-        magnitude = {multiplicand[MULTIPLICAND_WIDTH-1], multiplicand, 1'b0};
+    // Bit i of the single multiple is shifted[i+1], of the double multiple shifted[i]
+    assign shifted = {{2{factor[MULTIPLICAND_WIDTH-1]}}, factor, 1'b0};
+
+    for (genvar i = 0; i < ROW_WIDTH; i++) begin : g_bit
+      localparam int BASE = 3 * DIGITS * (i * CODE_COPIES / ROW_WIDTH) + 3 * j;
+
+      assign row[i] = ((code[BASE+1] & shifted[i+1]) | (code[BASE+2] & shifted[i])) ^ code[BASE];
     end
 
-    assign row = magnitude ^ {ROW_WIDTH{negative}};
     assign sign = row[ROW_WIDTH-1];
 
     // Replace the sign extension by the usual constant bits, and put the previous digit's
