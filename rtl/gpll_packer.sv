@@ -14,7 +14,7 @@ module gpll_packer #(
   input  logic [32*LANES-1:0]  res_word,
   input  logic                 close_valid,
   input  logic                 close_tail,
-  input  logic [95:0]          drain_data,
+  input  logic [27:0]          drain_data,
 
   input  logic                 free_valid,
   input  logic [6:0]           free_addr,
@@ -88,16 +88,18 @@ module gpll_packer #(
     end
   end
 
-  // Read the beat tag from the entry as it stood before the closing write
-  logic [17:0] close_segment;
+  // Register the beat tag from the drain read, one cycle ahead of the close
   logic [5:0]  close_beat;
   logic [4:0]  close_entry;
   logic [22:0] close_tag;
 
-  assign close_segment = drain_data[95:78];
-  assign close_beat = drain_data[77:72] - {1'b0, cfg_warmup};
+  assign close_beat = drain_data[9:4] - {1'b0, cfg_warmup};
+
+  always_ff @(posedge clk) begin
+    close_tag <= {drain_data[27:10], close_beat[4:0]};
+  end
+
   assign close_entry = closes[1] ? word_entry[1] : word_entry[0];
-  assign close_tag = {close_segment, close_beat[4:0]};
 
   // Write one word a cycle. A second word waits one cycle in the skid, and a closing word goes first so that its beat is not delayed.
   logic        skid_valid;

@@ -18,7 +18,7 @@ module gpll_regfile #(
   input  logic [95:0]           seed_data,
 
   input  logic [4:0]            drain_entry,
-  output logic [95:0]           drain_data,
+  output logic [27:0]           drain_data,
 
   input  logic [4:0]            dbg_entry,
   output logic [95:0]           dbg_data
@@ -84,23 +84,72 @@ module gpll_regfile #(
     end
   end
 
-  // Drain and debug reads
-  logic [ENTRIES-1:0] drain_select;
-  logic [ENTRIES-1:0] dbg_select;
+  // Drain read
+  // Only the tag and edge count are read. Each lane's nine entries feed their own tree and register,
+  // so that the trees stay within the lanes' halves of the file and the wire to the packer falls in
+  // the next cycle. Data follows its address by two cycles. The select is held twice, once for the
+  // count and once for the tag, to halve its fanout.
+  localparam int COUNT_LOW = 68;
+  localparam int TAG_LOW = 78;
+
+  logic [ENTRIES-1:0] count_select;
+  logic [ENTRIES-1:0] tag_select;
+  logic [27:0]        drain_part [LANES];
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < ENTRIES; n++) begin
-      drain_select[n] <= drain_entry == 5'(n);
-      dbg_select[n] <= dbg_entry == 5'(n);
+      count_select[n] <= drain_entry == 5'(n);
+      tag_select[n] <= drain_entry == 5'(n);
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_drain
+    logic [9:0]  count_read;
+    logic [17:0] tag_read;
+
+    always_comb begin
+      count_read = '0;
+      tag_read = '0;
+      for (int k = 0; k < SLOTS; k++) begin
+        count_read = count_read | ({10{count_select[SLOTS*l+k]}} & entry[SLOTS*l+k][COUNT_LOW +: 10]);
+        tag_read = tag_read | ({18{tag_select[SLOTS*l+k]}} & entry[SLOTS*l+k][TAG_LOW +: 18]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      drain_part[l] <= {tag_read, count_read};
     end
   end
 
   always_comb begin
     drain_data = '0;
+    for (int l = 0; l < LANES; l++) begin
+      drain_data = drain_data | drain_part[l];
+    end
+  end
+
+  // Debug read
+  // The select is held in four copies, each for a quarter of the word, to keep its fanout small.
+  localparam int DEBUG_COPIES = 4;
+  localparam int DEBUG_SHARE = 96 / DEBUG_COPIES;
+
+  logic [ENTRIES-1:0] dbg_select [DEBUG_COPIES];
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < DEBUG_COPIES; c++) begin
+      for (int n = 0; n < ENTRIES; n++) begin
+        dbg_select[c][n] <= dbg_entry == 5'(n);
+      end
+    end
+  end
+
+  always_comb begin
     dbg_data = '0;
-    for (int n = 0; n < ENTRIES; n++) begin
-      drain_data = drain_data | ({96{drain_select[n]}} & entry[n]);
-      dbg_data = dbg_data | ({96{dbg_select[n]}} & entry[n]);
+    for (int c = 0; c < DEBUG_COPIES; c++) begin
+      for (int n = 0; n < ENTRIES; n++) begin
+        dbg_data[DEBUG_SHARE*c +: DEBUG_SHARE] = dbg_data[DEBUG_SHARE*c +: DEBUG_SHARE]
+                                                 | ({DEBUG_SHARE{dbg_select[c][n]}} & entry[n][DEBUG_SHARE*c +: DEBUG_SHARE]);
+      end
     end
   end
 

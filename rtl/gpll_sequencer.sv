@@ -329,8 +329,13 @@ module gpll_sequencer #(
     close_pipe_tail <= {close_pipe_tail[CLOSE_DEPTH-2:0], tail_pick};
   end
 
-  // Read the entry in the closing edge's last stage, before its write lands. The slot counter is back at the close's slot.
-  assign drain_entry = close_pipe_lane[CLOSE_DEPTH-2] ? 5'(slot) + 5'd9 : 5'(slot);
+  // Address the drain read three cycles before the closing edge's write lands, so that its data can be registered in the
+  // file and again in the packer. The entry holds still from the closing edge's own read until that write lands.
+  // The slot counter has moved seven slots on since the close was issued.
+  logic [3:0] drain_slot;
+
+  assign drain_slot = (slot >= 4'd7) ? slot - 4'd7 : slot + 4'd2;
+  assign drain_entry = close_pipe_lane[CLOSE_DEPTH-4] ? 5'(drain_slot) + 5'd9 : 5'(drain_slot);
   assign close_valid = close_pipe_valid[CLOSE_DEPTH-1];
   assign close_tail = close_pipe_tail[CLOSE_DEPTH-1];
 

@@ -118,7 +118,7 @@ module gpll_tile #(
   logic [4:0]          seed_entry;
   logic [95:0]         seed_data;
   logic [4:0]          drain_entry;
-  logic [95:0]         drain_data;
+  logic [27:0]         drain_data;
   logic [4:0]          dbg_read_entry;
   logic [95:0]         dbg_read_data;
   logic [127:0]        word_free;
