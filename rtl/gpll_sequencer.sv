@@ -400,10 +400,22 @@ module gpll_sequencer #(
 
   assign busy = record_start || seeding || slots_busy || (|in_flight) || packer_pending;
 
+  // Register the busy flag, which reaches every entry's clock gate through the seed port. The tile leaves idle
+  // only at a record start, which is also checked directly.
+  logic busy_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy_q <= 1'b0;
+    end else begin
+      busy_q <= busy;
+    end
+  end
+
   // Serve debug reads and writes. A write is refused while busy, and the reply then carries the entry unchanged.
   logic dbg_reply;
 
-  assign dbg_accept = dbg_req && dbg_write && !busy && (dbg_entry < 5'(ENTRIES));
+  assign dbg_accept = dbg_req && dbg_write && !busy_q && !record_start && (dbg_entry < 5'(ENTRIES));
   assign dbg_read_entry = dbg_entry;
 
   always_ff @(posedge clk) begin
