@@ -4,6 +4,7 @@ module gpll_regfile #(
   parameter int LANES = 2
 ) (
   input  logic                  clk,
+  input  logic                  rst_n,
   input  logic                  scan_en,
 
   input  logic [4*LANES-1:0]    rd_slot,
@@ -29,6 +30,15 @@ module gpll_regfile #(
 
   logic [95:0] entry [ENTRIES];
 
+  // Arm the checks once the reset has been seen, because a start state before it is arbitrary
+  logic armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b1;
+    end
+  end
+
   // Writes
   logic [ENTRIES-1:0] lane_hit;
   logic [ENTRIES-1:0] seed_hit;
@@ -44,7 +54,8 @@ module gpll_regfile #(
 
     assign write_bus[l] = wr_en[l] ? wr_data[96*l +: 96] : seed_data;
 
-    seed_beside_lane_write : assert property (@(posedge clk) !(seed_en && wr_en[l] && int'(seed_entry) / SLOTS == l));
+    seed_beside_lane_write : assert property (@(posedge clk) disable iff (!rst_n || !armed)
+      !(seed_en && wr_en[l] && int'(seed_entry) / SLOTS == l));
   end
 
   for (genvar n = 0; n < ENTRIES; n++) begin : g_entry

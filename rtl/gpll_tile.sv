@@ -173,6 +173,7 @@ module gpll_tile #(
     .LANES(LANES)
   ) u_regfile (
     .clk(clk),
+    .rst_n(reset_n),
     .scan_en(scan_en),
     .rd_slot(rd_slot),
     .rd_data(rd_data),

@@ -133,6 +133,7 @@ module tile_tb #(
   int unsigned stall_length = 0;
   int unsigned watchdog = 0;
   int unsigned second_warmup = 99;
+  bit          collide = 1'b0;
 
   // Record and expected results
   gpll_config_t config_now;
@@ -154,6 +155,7 @@ module tile_tb #(
   int unsigned cycle = 0;
   int unsigned record_cycle = 0;
   bit          running = 0;
+  bit          outputs_checked = 0;
 
   function automatic int unsigned context_number(int unsigned entry);
     return context_of(tile_number, entry / 9, entry % 9);
@@ -361,8 +363,8 @@ module tile_tb #(
     pipe_beat[1] = pipe_beat[0];
     pipe_valid[0] = 1'b0;
 
-    // Queue the announced beats and check their phase
-    if (beat_valid) begin
+    // Queue the announced beats and check their phase. Notices before the reset has acted come from the start state.
+    if (beat_valid && outputs_checked) begin
       beat_t beat;
       int unsigned lag;
       lag = (int'($realtime - start_time) + 2 * 144 - close_phase(beat_entry) - BEAT_LATENCY) % 144;
@@ -404,8 +406,6 @@ module tile_tb #(
   end
 
   // Check that no control output is unknown once the reset has acted
-  bit outputs_checked = 0;
-
   always @(posedge clk) begin
     if (outputs_checked && $isunknown({eb_ren, eb_room, rb_wen, beat_valid, dbg_ack, scan_out})) begin
       fail("a control output is unknown");
@@ -449,6 +449,20 @@ module tile_tb #(
       end
     end
     reply = dbg_rdata;
+  endtask
+
+  // Force a seed write onto lane 0's entries beside one of its writes, which the register file must flag
+  task automatic force_collision();
+    @(negedge clk);
+    while (dut.wb_valid[0] !== 1'b1) begin
+      @(negedge clk);
+    end
+    $display("collide: forcing a seed write of entry 0 beside a lane 0 write at cycle %0d", cycle);
+    force dut.seed_en = 1'b1;
+    force dut.seed_entry = 5'd0;
+    @(negedge clk);
+    release dut.seed_en;
+    release dut.seed_entry;
   endtask
 
   // Run one record through the tile
@@ -500,6 +514,9 @@ module tile_tb #(
 
     // Refuse a debug write in mid-record
     repeat (3000) @(posedge clk);
+    if (collide) begin
+      force_collision();
+    end
     probe = {18'h3ffff, 10'h3ff, 68'h5a5a5a5a5a5a5a5a5};
     debug_access(1'b1, 2, probe, reply);
     if (reply === probe || reply[95:78] !== 18'(context_number(2))) begin
@@ -603,6 +620,7 @@ module tile_tb #(
     void'($value$plusargs("stall_at=%d", stall_at));
     void'($value$plusargs("stall_length=%d", stall_length));
     void'($value$plusargs("second_warmup=%d", second_warmup));
+    collide = $test$plusargs("collide");
     if (segments > MAX_SEGMENTS) begin
       segments = MAX_SEGMENTS;
     end
