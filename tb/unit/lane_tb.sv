@@ -87,7 +87,7 @@ module lane_tb;
   logic [4:0]           seed_entry = '0;
   logic [95:0]          seed_data = '0;
   logic [4:0]           drain_entry = '0;
-  logic [95:0]          drain_data;
+  logic [27:0]          drain_data;
   logic [4:0]           dbg_entry = '0;
   logic [95:0]          dbg_data;
 
@@ -103,6 +103,7 @@ module lane_tb;
     .LANES(LANES)
   ) u_regfile (
     .clk(clk),
+    .rst_n(rst_n),
     .scan_en(scan_en),
     .rd_slot(rd_slot),
     .rd_data(rd_data),
@@ -183,6 +184,8 @@ module lane_tb;
   int          rd_entry_prev [LANES];
   bit          rd_known_prev [LANES];
   int          drain_prev = 0;
+  logic [27:0] drain_expect = '0;
+  bit          drain_expect_known = 1'b0;
   int          dbg_prev = 0;
 
   // corner coverage
@@ -482,7 +485,19 @@ module lane_tb;
     for (int l = 0; l < LANES; l++)
       if (rd_known_prev[l])
         check_read("lane", rd_entry_prev[l], rd_data[96*l +: 96]);
-    check_read("drain", drain_prev, drain_data);
+
+    // The drain port returns tag and count two cycles after its address, from the entry as it
+    // stood one cycle after the address
+    if (drain_expect_known) begin
+      regfile_checks++;
+      if (drain_data !== drain_expect) begin
+        failed++;
+        if (failed <= 10)
+          $display("MISMATCH cycle %0d drain read: %h, expected %h", cycle, drain_data, drain_expect);
+      end
+    end
+    drain_expect_known = shadow_known[drain_prev];
+    drain_expect = {shadow[drain_prev][95:78], shadow[drain_prev][77:68]};
     check_read("debug", dbg_prev, dbg_data);
 
     // Note the writes that land at the next edge
