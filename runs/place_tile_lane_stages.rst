@@ -1,9 +1,10 @@
 Tile placement: lane stages rebalanced for routed wires
 =======================================================
 
-Run tile-08 placed the tile with the reworked loop lane (27,095 synthesized
+Run tile-09 placed the tile with the reworked loop lane (27,095 synthesized
 cells, 8,034 flip-flops) through detailed placement at the slow corner, with
-the flow, constraints and other units as in tile-07. Timing is on ideal
+the flow, constraints and other units as in tile-07 (so without the drain
+read rework of the register file and packer). Timing is on ideal
 clocks, and the routed figures time the same layout on global-route
 parasitics before any repair after routing.
 
@@ -58,10 +59,10 @@ Run            Cells     Die (um)  Placed WNS   Routed WNS    Lane worst      La
 ============== ========= ========= ============ ============= =============== ================
 tile-07        29,067    94.6x69.7 +30.9 ps     -295.5 ps     -113.8 ps (S3)  -2,282 ps
 copies only    30,024    not kept  +27.7 ps     -246.1 ps     -246.1 ps (S3)  -8,263 ps
-tile-08        30,627    97.2x72.4 +28.7 ps     -376.5 ps     -41.7 ps (S4)   -413 ps
+tile-09        30,627    97.2x72.4 +28.7 ps     -376.5 ps     -41.7 ps (S4)   -413 ps
 ============== ========= ========= ============ ============= =============== ================
 
-Worst routed slack by stage (endpoint register) in tile-08, lane 0 / lane 1,
+Worst routed slack by stage (endpoint register) in tile-09, lane 0 / lane 1,
 in ps: S1 -16.1/-1.3, S2 -25.3/-16.3, S3 +4.1/-1.5, S4 +5.1/+4.5,
 S5 -41.7/-30.8, S6 +11.3/+27.6, S7 +30.8/+14.6, S8 +3.1/+69.6.
 
@@ -75,7 +76,7 @@ What failed or was not checked
 
 - The synthesis target of 80 ps per stage was not reached. Synthesis maps
   every cone to just meet the clock by its own layout estimate (+0 ps in
-  tile-08, +6 ps in tile-07), so the lane's stages show -90 to +18 ps before
+  tile-09, +6 ps in tile-07), so the lane's stages show -90 to +18 ps before
   repair, and placement repair stops at about +25 ps. Routed margin needs a
   setup margin in repair or synthesis, which lies outside the lane.
 - Placement noise is large. Small RTL changes moved single lane paths by

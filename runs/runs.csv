@@ -15,5 +15,5 @@ engine-06,gpll_engine,engine netlist of 52799 cells,detailed placement,412.6 x 2
 engine-07,gpll_engine,engine netlist of 52799 cells,detailed placement,412.6 x 208.2,88.8,93380,14265.1,5.8,0.0,9.1,10,-158.0,-9412.4,not routed,place_engine_pins.rst
 engine-08,gpll_engine,engine netlist of 52799 cells,detailed placement,412.6 x 208.2,89.9,104453,15115.4,-185.3,-1469.8,13.5,17133,-1013.4,-107716.9,not routed,place_engine_pins.rst
 engine-09,gpll_engine,engine netlist of 52799 cells,detailed placement,412.6 x 208.2,89.0,94764,,-258.2,-10268.1,9.3,16509,-529.8,-121927.2,not routed,place_engine_pins.rst
-tile-08,gpll_tile,tile netlist of 27095 cells,detailed placement,97.2 x 72.4,71.8,30627,4894.9,28.7,0.0,18.7,0,-376.5,-11913.6,not routed,place_tile_lane_stages.rst
+tile-09,gpll_tile,tile netlist of 27095 cells,detailed placement,97.2 x 72.4,71.8,30627,4894.9,28.7,0.0,18.7,0,-376.5,-11913.6,not routed,place_tile_lane_stages.rst
 tile-08,gpll_tile,tile netlist of 25447 cells,detailed placement,95.0 x 70.2,71.8,28936,4636.5,25.2,0.0,19.6,0,-180.3,-25474.3,not routed,place_tile_drain.rst
