@@ -35,21 +35,21 @@ Results
 tile-08 runs the same flow on the new netlist. The figures are on ideal
 clocks, and the path slacks on global-route parasitics.
 
-============================================ ============ ============
-Figure                                       tile-07      tile-08
-============================================ ============ ============
-Cells after placement                        29,067       28,936
-Flip-flops                                   7,318        7,458
-Utilization                                  72.0 %       71.8 %
-Placed WNS / hold                            +30.9 / +21.4 +25.2 / +19.6
-Drain select to its register                 -295.5 ps    +116.9 ps
-Drain register to the packer                 (none)       +151.4 ps
-Packer beat tag to the notice                (none)       +405.1 ps
-Debug select to ``dbg_rdata`` register       -51.3 ps     -21.5 ps
-Debug register to the ``dbg_rdata`` port     -72.5 ps     -67.9 ps
-Clock-gate enables in the register file      +103.6 ps    +87.5 ps
-Routed WNS / TNS of the tile                 -295.5 / -4344 -180.3 / -25474
-============================================ ============ ============
+============================================ ================ ================
+Figure                                       tile-07          tile-08
+============================================ ================ ================
+Cells after placement                        29,067           28,936
+Flip-flops                                   7,318            7,458
+Utilization                                  72.0 %           71.8 %
+Placed WNS / hold                            +30.9 / +21.4    +25.2 / +19.6
+Drain select to its register                 -295.5 ps        +116.9 ps
+Drain register to the packer                 (none)           +151.4 ps
+Packer beat tag to the notice                (none)           +405.1 ps
+Debug select to ``dbg_rdata`` register       -51.3 ps         -21.5 ps
+Debug register to the ``dbg_rdata`` port     -72.5 ps         -67.9 ps
+Clock-gate enables in the register file      +103.6 ps        +87.5 ps
+Routed WNS / TNS of the tile                 -295.5 / -4344   -180.3 / -25474
+============================================ ================ ================
 
 The drain read no longer appears among the worst paths. The tile's worst
 path is now lane 1's S1 to S2 subtract::
