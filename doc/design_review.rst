@@ -54,8 +54,8 @@ serious means that the plan would have failed its function or a target.
      - The drain read of beat 31 of a segment came after the segment's last
        write and returned the next segment's tag and count.
      - serious
-     - The drain read is issued in S8 of the closing edge and returns the
-       entry before that edge's write.
+     - The drain read is addressed in S6 of the closing edge, three cycles
+       before that edge's write lands, and returns the entry before it.
      - every run's tag check; ``test=warmup_edges`` runs past one turn of
        the 144 contexts
    * - R5

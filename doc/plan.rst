@@ -164,25 +164,26 @@ issue   slot counter (cycle mod 9)         issue decision in the sequencer
 S-1     edge-buffer read address           the SRAM samples the address
 S0      register-file read address,        register-file read, SRAM read data
         valid and slot
-S1      operand register (entry, edge      t and t_next by parity, d, seed and last flags
-        word)
-S2      d, t, t_next, integrator           trees of kp * e and ki * e from the recoded
-                                           gains, the gap for m
-S3      carry-save products, m             final adds of both products, n, TIE and bit
-                                           count, recoding of m
-S4      products, sticky bits              shifts by sp and si with rounding, tree of
-                                           m * i + t * 2^8 - e
-S5      rounded P and dI, phase rows       integrator sum, P added as a carry-save row
-S6      sums                               p' sum, i' saturation
-S7      next state                         count, tag (+144 after the last edge), result place
-S8      result register                    write into the entry, result to the packer,
-                                           drain read of a closing edge
+S1      operand register (entry, edge      seed and last flags, t by parity, low bits of d
+        word, hold word)                   for both candidates of t, the gap for m for
+                                           both parities
+S2      e, d low bits, m candidates        trees of kp * e and ki * e, m, high bits of d
+S3      carry-save products, m             final adds of both products, recoding of m
+S4      products, sticky bits, -e          shifts by sp and si with rounding, tree of
+                                           m * i + t * 2^8 - e, next count and tag
+S5      rounded P and dI, phase rows       low halves of the integrator and phase sums,
+                                           tag +144 after the last edge
+S6      low sums and carries               high halves, i' saturation, n and bit count,
+                                           drain address of a closing edge
+S7      next state, n                      TIE
+S8      result register                    write into the entry, result to the packer
 ======= ================================== ==================================================
 
-The gains are static within a record, so their Booth digits are recoded once
-and held in registers. The tree of S4 uses ``t * 2^8 - e``, which equals
-``p + (n << 28)`` modulo 2^40, so the phase sum never waits for the rounding
-of the UI count.
+The gains are static within a record, so each lane keeps its own registered
+copy, with the Booth digits of kp and ki and the shift masks decoded ahead.
+The tree of S4 uses ``t * 2^8 - e``, which equals ``p + (n << 28)`` modulo
+2^40, so the phase sum never waits for the rounding of the UI count. The
+integrator and phase sums are cut at a register between S5 and S6.
 
 The sequencer issues a context in its issue cycle only when all of these
 hold:
@@ -215,14 +216,17 @@ lane write 0, 1  S8 result register to the entry,      its lane's 9
                  one cycle
 seed write       record-start seeding and debug        all 18
                  writes, only while the tile is idle
-drain read       packer, issued in S8 of a closing     all 18
-                 edge
+drain read       packer, addressed in S6 of a closing  all 18, tag and
+                 edge, data registered in the file     count only
+                 and again in the packer
 debug read       AXI debug window                      all 18
 ================ ===================================== ==============
 
-The drain read is issued in S8 of the closing edge, before that edge's write
-lands, so it returns the closing edge's own tag and count, also at a segment
-change. The beat schedule gives a tile at most one close per cycle, so the
+The drain read is addressed in S6 of the closing edge, three cycles before
+that edge's write lands. The entry holds still from the edge's own read until
+that write, so the drain read returns the closing edge's own tag and count,
+also at a segment change, and its data has two register stages to reach the
+packer. The beat schedule gives a tile at most one close per cycle, so the
 single drain port is never shared. Each lane has one write bus into its nine
 entries, which its lane port and the seed port share. Seed and debug writes
 are made only while the tile is idle, so they never meet a lane write. If they
