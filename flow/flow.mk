@@ -4,18 +4,20 @@
 # Tcl script) and OPENROAD (for the layout picture).
 
 FLOW_THREADS ?= $(or $(PNR_THREADS),4)
-FLOW_STAGES := 1_floorplan 2_power_grid 3_scan_swap 4_global_place 5_repair 6_detail_place
-FLOW_COMMON := flow/common/kit.tcl flow/common/open.tcl flow/common/regions.tcl flow/common/scan.tcl
+FLOW_LEVELS := gpll_tile gpll_engine
+FLOW_COMMON := flow/common/kit.tcl flow/common/open.tcl flow/common/regions.tcl flow/common/scan.tcl \
+  flow/common/clocks.tcl
 
 gpll_tile_NETLIST ?= build/gpll_tile/synth/gpll_tile.v
 gpll_tile_SDC ?= constraints/gpll_tile.func.sdc
 gpll_engine_NETLIST ?= build/gpll_engine/synth/gpll_engine.v
 gpll_engine_SDC ?= constraints/gpll_engine.func.sdc
 
-# Tile views for the top (from the placed tile until the tile routes)
+# Tile views for the top, written from the routed tile
 TILE_VIEWS := build/gpll_tile/flow/views
 TILE_VIEW_FILES := $(TILE_VIEWS)/gpll_tile.lef $(TILE_VIEWS)/gpll_tile_SS.lib $(TILE_VIEWS)/gpll_tile_FF.lib \
   $(TILE_VIEWS)/gpll_tile_TT.lib
+gpll_engine_VIEW_FILES := $(TILE_VIEW_FILES)
 gpll_engine_VIEWS := FLOW_BLOCK_LEF=$(TILE_VIEWS)/gpll_tile.lef \
   FLOW_BLOCK_LIB_SS=$(TILE_VIEWS)/gpll_tile_SS.lib FLOW_BLOCK_LIB_FF=$(TILE_VIEWS)/gpll_tile_FF.lib
 
@@ -26,59 +28,106 @@ define flow_run
 	@echo "flow: $(1) $(3)"
 	@FLOW_DESIGN=$(1) FLOW_RESULTS=build/$(1)/flow FLOW_THREADS=$(FLOW_THREADS) \
 	  FLOW_NETLIST=$($(1)_NETLIST) FLOW_SDC=$($(1)_SDC) \
-	  FLOW_SETTINGS=flow/$(1)/settings.tcl $($(1)_VIEWS) $(4) \
+	  FLOW_SETTINGS=flow/$(1)/settings.tcl FLOW_HOOKS=$(FLOW_HOOKS) $($(1)_VIEWS) $(4) \
 	  $(PNR) $(2) > build/$(1)/flow/$(3).log 2>&1 \
 	  || { tail -30 build/$(1)/flow/$(3).log; exit 1; }
+	@$(call pnr_check_log,build/$(1)/flow/$(3).log)
 	@grep '^flow:' build/$(1)/flow/$(3).log || true
 endef
 
-# Stage rules of one level
+# Hooks with the place-and-route tool's own options, sourced by the stages that have them
+FLOW_HOOKS ?= tools/hooks
+
+# Content stamp of one stage: its inputs' hashes and the settings that steer it
+# $(1) level, $(2) files the stage reads besides its level's scripts, $(3) its hook
+flow_stamp = $(call update_stamp,echo 'threads $(FLOW_THREADS) | $($(1)_VIEWS)'; \
+  sha256sum $(2) $($(1)_SDC) flow/$(1)/settings.tcl $(FLOW_COMMON) $(SIGNOFF_HOME)/sdc.tcl; \
+  cat /dev/null $(wildcard $(FLOW_HOOKS)/$(3).tcl))
+
+# One stage of a level, rerun when the content of its inputs changes
+# $(1) level, $(2) stage, $(3) the stage's input file
+define flow_stage
+build/$(1)/flow/$(2).sha: $(3) $($(1)_VIEW_FILES) FORCE
+	@mkdir -p $$(@D)
+	@$$(call flow_stamp,$(1),$(3) flow/$(1)/$(2).tcl $($(1)_VIEW_FILES),$(subst $(firstword $(subst _, ,$(2)))_,,$(2)))
+
+build/$(1)/flow/$(2).odb: build/$(1)/flow/$(2).sha
+	$$(call flow_run,$(1),flow/$(1)/$(2).tcl,$(2))
+endef
+
+# Stages in order, each with the stage whose database it opens
+FLOW_CHAIN := 2_power_grid:1_floorplan 3_scan_swap:2_power_grid 4_global_place:3_scan_swap \
+  5_repair:4_global_place 6_detail_place:5_repair 7_clock_tree:6_detail_place \
+  8_global_route:7_clock_tree 9_detail_route:8_global_route 10_finish:9_detail_route
+$(foreach level,$(FLOW_LEVELS), \
+  $(eval $(call flow_stage,$(level),1_floorplan,$($(level)_NETLIST))) \
+  $(foreach pair,$(FLOW_CHAIN),$(eval $(call flow_stage,$(level),$(word 1,$(subst :, ,$(pair))),\
+    build/$(level)/flow/$(word 2,$(subst :, ,$(pair))).odb))))
+
+# Reports, pictures and targets of one level
 define flow_level
-build/$(1)/flow/1_floorplan.odb: $$($(1)_NETLIST) $$($(1)_SDC) flow/$(1)/1_floorplan.tcl flow/$(1)/settings.tcl $$(FLOW_COMMON) $(2)
-	$$(call flow_run,$(1),flow/$(1)/1_floorplan.tcl,1_floorplan)
-
-build/$(1)/flow/2_power_grid.odb: build/$(1)/flow/1_floorplan.odb flow/$(1)/2_power_grid.tcl
-	$$(call flow_run,$(1),flow/$(1)/2_power_grid.tcl,2_power_grid)
-
-build/$(1)/flow/3_scan_swap.odb: build/$(1)/flow/2_power_grid.odb flow/$(1)/3_scan_swap.tcl
-	$$(call flow_run,$(1),flow/$(1)/3_scan_swap.tcl,3_scan_swap)
-
-build/$(1)/flow/4_global_place.odb: build/$(1)/flow/3_scan_swap.odb flow/$(1)/4_global_place.tcl
-	$$(call flow_run,$(1),flow/$(1)/4_global_place.tcl,4_global_place)
-
-build/$(1)/flow/5_repair.odb: build/$(1)/flow/4_global_place.odb flow/$(1)/5_repair.tcl
-	$$(call flow_run,$(1),flow/$(1)/5_repair.tcl,5_repair)
-
-build/$(1)/flow/6_detail_place.odb: build/$(1)/flow/5_repair.odb flow/$(1)/6_detail_place.tcl
-	$$(call flow_run,$(1),flow/$(1)/6_detail_place.tcl,6_detail_place)
+build/$(1)/flow/6_detail_place.v build/$(1)/flow/6_detail_place.def: build/$(1)/flow/6_detail_place.odb
+build/$(1)/flow/$(1).def build/$(1)/flow/$(1).v: build/$(1)/flow/10_finish.odb
 
 build/$(1)/flow/figures.txt: build/$(1)/flow/6_detail_place.odb flow/common/report.tcl
 	$$(call flow_run,$(1),flow/common/report.tcl,report)
 
-build/$(1)/flow/$(1).png: build/$(1)/flow/6_detail_place.odb flow/common/picture.tcl flow/$(1)/settings.tcl
-	@echo "flow: $(1) picture"
-	@FLOW_RESULTS=build/$(1)/flow FLOW_DESIGN=$(1) FLOW_THREADS=$(FLOW_THREADS) FLOW_SETTINGS=flow/$(1)/settings.tcl \
-	  $$($(1)_VIEWS) QT_QPA_PLATFORM=offscreen \
-	  $$(OPENROAD) -no_init -exit flow/common/picture.tcl > build/$(1)/flow/picture.log 2>&1 \
-	  || { tail -20 build/$(1)/flow/picture.log; exit 1; }
+build/$(1)/flow/$(1)_placed.png: build/$(1)/flow/6_detail_place.odb flow/common/picture.tcl flow/$(1)/settings.tcl
+	$$(call flow_picture,$(1),6_detail_place,$(1)_placed,placed)
 
-.PHONY: place-$(1)
-place-$(1): build/$(1)/flow/figures.txt build/$(1)/flow/$(1).png
+build/$(1)/flow/$(1)_routed.png: build/$(1)/flow/10_finish.odb flow/common/picture.tcl flow/$(1)/settings.tcl
+	$$(call flow_picture,$(1),$(1),$(1)_routed,routed)
+
+.PHONY: place-$(1) cts-$(1) route-$(1)
+place-$(1): build/$(1)/flow/figures.txt build/$(1)/flow/$(1)_placed.png build/$(1)/flow/6_detail_place.v
+cts-$(1): build/$(1)/flow/7_clock_tree.odb
+route-$(1): build/$(1)/flow/$(1).gds build/$(1)/flow/$(1)_routed.png
 endef
 
-$(eval $(call flow_level,gpll_tile,))
-$(eval $(call flow_level,gpll_engine,$(TILE_VIEW_FILES)))
+# Draw a layout from its DEF
+# $(1) level, $(2) DEF name, $(3) picture name, $(4) what it shows
+define flow_picture
+	@echo "flow: $(1) picture of the $(4) layout"
+	@FLOW_RESULTS=build/$(1)/flow FLOW_DESIGN=$(1) FLOW_THREADS=$(FLOW_THREADS) FLOW_SETTINGS=flow/$(1)/settings.tcl \
+	  FLOW_PICTURE_DEF=build/$(1)/flow/$(2).def FLOW_PICTURE=build/$(1)/flow/$(3).png FLOW_PICTURE_KIND=$(4) \
+	  $($(1)_VIEWS) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/common/picture.tcl > build/$(1)/flow/picture_$(4).log 2>&1 \
+	  || { tail -20 build/$(1)/flow/picture_$(4).log; exit 1; }
+endef
 
-# Tile views, one corner a session
-$(TILE_VIEWS)/gpll_tile.lef: build/gpll_tile/flow/6_detail_place.odb flow/common/views.tcl
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+
+# Merge the cells' layouts into the routed layout
+# The SRAM macro is a model with no layout of its own, so its cell may stay empty.
+KLAYOUT ?= klayout
+KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gpll_tile_GDS_INPUTS :=
+gpll_engine_GDS_INPUTS := build/gpll_tile/flow/gpll_tile.gds
+
+define flow_gds
+build/$(1)/flow/$(1).gds: build/$(1)/flow/$(1).def flow/common/merge_gds.py $($(1)_GDS_INPUTS)
+	@echo "flow: $(1) GDS"
+	@$(KLAYOUT) -zz -rd design=$(1) -rd def_file=build/$(1)/flow/$(1).def -rd out=$$@ \
+	  -rd tech_lef=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  -rd lefs="$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(if $($(1)_GDS_INPUTS),$(TILE_VIEWS)/gpll_tile.lef)" \
+	  -rd gds="$(KIT_GDS) $($(1)_GDS_INPUTS)" -rd empty_allowed="fakeregfile_128x64" \
+	  -rd layer_map=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -r flow/common/merge_gds.py > build/$(1)/flow/gds.log 2>&1 \
+	  || { tail -20 build/$(1)/flow/gds.log; exit 1; }
+	@grep '^flow:' build/$(1)/flow/gds.log
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_gds,$(level))))
+
+# Tile views from the routed tile, one corner a session
+$(TILE_VIEWS)/gpll_tile.lef: build/gpll_tile/flow/10_finish.odb flow/common/views.tcl
 	$(call flow_run,gpll_tile,flow/common/views.tcl,views_SS,FLOW_CORNER=SS)
 
 $(TILE_VIEWS)/gpll_tile_SS.lib: $(TILE_VIEWS)/gpll_tile.lef
 
-$(TILE_VIEWS)/gpll_tile_FF.lib: build/gpll_tile/flow/6_detail_place.odb flow/common/views.tcl
+$(TILE_VIEWS)/gpll_tile_FF.lib: build/gpll_tile/flow/10_finish.odb flow/common/views.tcl
 	$(call flow_run,gpll_tile,flow/common/views.tcl,views_FF,FLOW_CORNER=FF)
 
-$(TILE_VIEWS)/gpll_tile_TT.lib: build/gpll_tile/flow/6_detail_place.odb flow/common/views.tcl
+$(TILE_VIEWS)/gpll_tile_TT.lib: build/gpll_tile/flow/10_finish.odb flow/common/views.tcl
 	$(call flow_run,gpll_tile,flow/common/views.tcl,views_TT,FLOW_CORNER=TT)
 
 # Floorplan and scan targets on the placed layouts

@@ -19,18 +19,22 @@ proc kit_read_lefs {} {
   read_lef $kit_dir/lef/fakeregfile_128x64.lef
 }
 
-# Read the timing views of one corner
-proc kit_read_liberty {corner} {
+# Read the timing views of one corner, or of one of the session's corners
+proc kit_read_liberty {corner {scene ""}} {
   global kit_dir
   set lib_dir $kit_dir/lib/NLDM
+  set options {}
+  if {$scene ne ""} {
+    set options [list -corner $scene]
+  }
   foreach vt {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
       foreach file [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*] {
-        read_liberty $file
+        read_liberty {*}$options $file
       }
     }
   }
-  read_liberty $lib_dir/fakeregfile_128x64.lib
+  read_liberty {*}$options $lib_dir/fakeregfile_128x64.lib
 }
 
 # Set the wire parasitics
@@ -45,9 +49,10 @@ proc kit_set_rc {} {
 }
 
 # Keep cells out of repair
-# The smallest drive strengths have poor pin access, scan flops and clock gates come only
-# from the netlist and the scan swap, and DFFHQx4 has no scan twin. Repair adds no SLVT
-# cell, so that the SLVT share stays the one that synthesis holds to its limit.
+# The smallest drive strengths have poor pin access, and clock gates come only from the
+# netlist. Scan flops come from the scan swap, and repair may only size them within
+# SDFH, whose QN keeps each chain's polarity. DFFHQx4 has no scan twin. Repair adds no
+# SLVT cell, so that the SLVT share stays the one that synthesis holds to its limit.
 proc kit_set_dont_use {} {
-  set_dont_use {*x1p*_ASAP7* SDF* ICG* DFFHQx* *_ASAP7_75t_R *_ASAP7_75t_SL}
+  set_dont_use {*x1p*_ASAP7* SDFL* ICG* DFFH* DFFL* *_ASAP7_75t_R *_ASAP7_75t_SL}
 }

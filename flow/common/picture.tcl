@@ -5,14 +5,18 @@ set results $::env(FLOW_RESULTS)
 set design $::env(FLOW_DESIGN)
 source $::env(FLOW_SETTINGS)
 
-# Read the placed layout
+# Read the layout
 kit_read_lefs
 if {[info exists ::env(FLOW_BLOCK_LEF)]} {
   read_lef $::env(FLOW_BLOCK_LEF)
 }
-read_def $results/6_detail_place.def
+read_def $::env(FLOW_PICTURE_DEF)
 
-# Draw the cells, blocks and pins under the placement density, without the supply grid
-save_image -width $picture_width -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
-  -display_option {{Heat Maps/Placement Density} true} $results/$design.png
-puts "flow: picture $results/$design.png"
+# Draw a placed layout under its placement density, a routed one with its wires
+# The supply grid is left out in both, since it would hide everything under it.
+set options [list -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false}]
+if {$::env(FLOW_PICTURE_KIND) eq "placed"} {
+  lappend options -display_option {{Heat Maps/Placement Density} true}
+}
+save_image -width $picture_width {*}$options $::env(FLOW_PICTURE)
+puts "flow: picture $::env(FLOW_PICTURE)"

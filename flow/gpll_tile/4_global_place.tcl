@@ -10,9 +10,9 @@ flow_open_stage 3_scan_swap
 # placed again within their groups once the cells stand in their fences, and the cells
 # follow them.
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 place_pins -hor_layers M4 -ver_layers $pin_layer -exclude top:* -exclude left:* -exclude right:*
-global_placement -incremental -timing_driven -density $place_density
+global_placement -incremental -timing_driven -routability_driven -density $place_density
 
 # Stitch the chains by location
 # Chains are cut west to east with equal flop counts, and chain k takes scan_in[k] and

@@ -10,3 +10,4 @@ optimize_mirroring
 check_placement -verbose
 
 flow_save 6_detail_place
+flow_save_netlist 6_detail_place.v

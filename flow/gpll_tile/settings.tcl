@@ -63,5 +63,34 @@ set max_route_layer M6
 set max_fanout 24
 set setup_margin 0.0
 
+# Timing corners from the clock tree on
+set timing_corners {SS FF}
+
+# Clock tree
+# Clock wires are timed as M5, and the tree may use M4 to M6.
+set clock_min_layer M4
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_cluster_diameter 20
+
+# Repair after the tree
+# Setup keeps a margin for the routed wires. The hold margin covers the few picoseconds
+# by which the top's flat timing reads hold inside a tile worse than the tile alone.
+set clock_setup_margin 10.0
+set hold_margin 10.0
+
+# Routing
+# M1 carries only the cells' own pins. Signals and the tree route on M2 to M6, and
+# each layer keeps a quarter of its tracks back from the global route.
+set route_adjustment 0.0
+set route_setup_margin 5.0
+set route_iterations 64
+set route_seed 42
+
+# Fill
+set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+
 # Reports
 set picture_width 560

@@ -1,0 +1,78 @@
+# Clock arrival figures
+
+# List the registers that take a port's data or drive a port
+proc clock_port_registers {} {
+  set registers {}
+  foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
+    -group_path_count 100000 -endpoint_path_count 1] {
+    dict set registers [get_full_name [[$path_end pin] instance]] 1
+  }
+  foreach path_end [find_timing_paths -to [all_outputs] -path_delay max \
+    -group_path_count 100000 -endpoint_path_count 1] {
+    set start [$path_end startpoint]
+    if {[$start instance] ne ""} {
+      dict set registers [get_full_name [$start instance]] 1
+    }
+  }
+  return [dict keys $registers]
+}
+
+# Give each register clock pin's rising arrival, midway between early and late, by corner
+# Clock gates are left out, as they are no sinks of the tree.
+proc clock_arrivals {clock} {
+  set head "($clock ^) r "
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [[$pin instance] cell]
+    if {[string match ICG* [get_name $cell]]} {
+      continue
+    }
+    foreach scene [sta::scenes] {
+      set corner [$scene name]
+      sta::with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+      set at [string first $head $text]
+      if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+        dict set arrivals $corner [get_full_name $pin] [expr {($early + $late) / 2.0}]
+      }
+    }
+  }
+  return $arrivals
+}
+
+# Report latency, spread and the port registers' distance from the mean at each corner
+proc clock_report {clock file} {
+  set ports {}
+  foreach name [clock_port_registers] {
+    dict set ports $name 1
+  }
+  set channel [open $file w]
+  set figures {}
+  dict for {corner pins} [clock_arrivals $clock] {
+    set times [dict values $pins]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set worst 0.0
+    set worst_pin ""
+    set port_count 0
+    dict for {pin time} $pins {
+      set instance [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      if {![dict exists $ports $instance]} {
+        continue
+      }
+      incr port_count
+      if {abs($time - $mean) > $worst} {
+        set worst [expr {abs($time - $mean)}]
+        set worst_pin $pin
+      }
+    }
+    puts $channel [format "%s: %d registers, latency mean %.1f ps, min %.1f, max %.1f, spread %.1f" \
+      $corner [llength $times] $mean $low $high [expr {$high - $low}]]
+    puts $channel [format "%s: %d port registers, farthest from the mean %.1f ps (%s)" \
+      $corner $port_count $worst $worst_pin]
+    lappend figures latency_${corner}_ps [format %.1f $mean] spread_${corner}_ps [format %.1f [expr {$high - $low}]] \
+      port_offset_${corner}_ps [format %.1f $worst]
+  }
+  close $channel
+  return $figures
+}
