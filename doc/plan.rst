@@ -544,7 +544,8 @@ freed word to ``eb_room`` at the feeder          3          tile and feeder regi
 request register                                 1          feeder
 source round trip                                90 at most specification's bound
 west register and spine pipe to column 3         4          feeder
-word notice to the issue decision                2          tile registers
+edge-buffer write register                       1          feeder
+word notice to the issue decision                1          tile register
 margin                                           17
 ================================================ ========== ============
 
