@@ -207,3 +207,14 @@ serious means that the plan would have failed its function or a target.
      - Adopted. The master must drive ``axi_phase`` with its divided clock,
        as the integration notes state.
      - as L4
+
+What was run
+------------
+
+``tests/model/run_frequency.sh`` was run on the committed model and passes (2
+passed, 0 failed), and its settled check was seen to fail on the plan's rule.
+Bench runs that miss stand in the sign-off pending list, which at this
+revision holds ``test=both_resets`` from a random start state. Every run in
+the run table stops at detailed placement, so the rows covered by routed
+layouts, sign-off timing, flat timing and the floorplan check of a routed top
+(R1, R3, R9, R11 and the port timing of L4) have not been judged yet.
