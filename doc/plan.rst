@@ -8,7 +8,7 @@ The engine recovers the clock of a serial-data record from its edge
 timestamps, as a standard's reference receiver does, and reports the time
 interval error (TIE) of every edge against the recovered clock. For each edge
 a phase detector, a proportional path and a charge-pump integrator update a
-second-order loop. Every width and rounding is fixed below, so the engine and
+second-order loop. All widths and roundings are fixed below, so the engine and
 the reference model (``model/gpll_model_pkg.sv``) agree bit for bit.
 
 A record is cut into segments of 512 edges. Each segment starts from a loop
@@ -94,7 +94,7 @@ This differs from the architecture plan (section Loop arithmetic), which
 added the integrator once per edge. The loop then corrects a frequency offset
 per edge instead of per UI, and with data whose gaps vary (1 and 5 UI
 alternating at 5000 ppm) its TIE alternates by about 0.005 UI where it should
-settle to 0. m is known in the lane because every visit also reads the next
+settle to 0. m is known in the lane because each visit also reads the next
 timestamp (section Next-edge look-ahead).
 
 Segments and warm-up
@@ -114,7 +114,7 @@ s >= 1    512s - W to 512s + 511   0 to W + 511   counts W to W + 511 (512)
 
 Segment 0 has no warm-up. It starts with its edge count at W, so it still
 gives 512 results and 32 whole beats. Its seed edge is a result edge with TIE
-0, and so is the seed edge of every segment when W is 0.
+0, and so are the seed edges of all segments when W is 0.
 
 Contexts and numbering
 ----------------------
@@ -204,8 +204,8 @@ Register file
 
 The context register file has 18 entries of 96 bits built from scan flops,
 one clock gate per entry and no reset, placed as one region between the two
-lanes. Every read port has an address register and returns the entry
-combinationally from it, and every write lands at the next clock edge.
+lanes. Each read port has an address register and returns the entry
+combinationally from it, and a write lands at the next clock edge.
 
 ================ ===================================== ==============
 Port             User and timing                       Reaches
@@ -246,7 +246,7 @@ ring word ``j / 2``, with the even edge in the low half.
   from the low half of that word. A segment's last edge reads no next word,
   since its m is 0.
 
-Every visit reads one word, so the read port stays at the planned 100 %. A
+Each visit reads one word, so the read port stays at the planned 100 %. A
 word is freed after the even visit that reads it last. Each lane keeps a hold
 register of 9 x 32 bits. The cost against the architecture plan is this hold
 register and the earlier need for the next beat's first word (at the closing
@@ -255,7 +255,7 @@ edge instead of the next beat's first edge), which the ring reserve covers.
 Beat schedule
 -------------
 
-A cycle counter starts at record start in the same cycle in every tile. Lane
+A cycle counter starts at record start in the same cycle in all tiles. Lane
 slot k is visited in the cycles with ``cycle mod 9 = k``, in both lanes of all
 tiles. Each context has a close phase
 
@@ -285,14 +285,14 @@ The architecture plan spread segment starts by delaying each context's first
 request and expected the beat ends to fall apart. Under egress back-pressure
 or a source pause that spacing is lost, and two closes in one cycle then
 shared the drain read and gave the second beat the next edge's tag. The fixed
-close phases keep the spacing under every stall.
+close phases keep the spacing under any stall.
 
 Feeder
 ------
 
 The feeder requests one 16-edge beat per cycle on ``seg_req``. In cycle x it
 decides on the context with ``P = (x + D) mod 144``, where D = 106 is the
-request lead, so every context is considered once per 144 cycles, 38 cycles
+request lead, so each context is considered once per 144 cycles, 38 cycles
 after its close. The decision is skipped when the context has no more work in
 the record, has not reached its start round, still has a beat in flight, has
 fewer than 16 free edges in its ring, or when the request queue (the output
@@ -352,7 +352,7 @@ column, to the egress register and its one skid entry at the east edge. Each
 column has a slot counter, and tile T may put its beat into column T mod 4
 when that column's slot label is T, the pipe advances and no beat comes from
 the west. This gives each tile one window in 8 cycles, or up to 16 results per
-8 cycles, which is its peak output. The slot counters run in every cycle, so
+8 cycles, which is its peak output. The slot counters never stop, so
 the windows keep their place against the close schedule through any stall.
 The pipe stops while the egress register and its skid entry are both full.
 
@@ -376,7 +376,7 @@ result buffer  8     its tile        collector      18 rings of 7, 2 tails
 
 The kit's Verilog model of the macro has the wrong ports, so the project
 models the macro from its Liberty and LEF pins (``sim/fakeregfile_128x64.v``).
-Its Liberty is a single typical view, so sign-off derates it by 10 % and every
+Its Liberty is a single typical view, so sign-off derates it by 10 % and each
 figure that depends on it is an estimate. Each SRAM counts 5 mW in the IR
 analysis.
 
@@ -412,7 +412,7 @@ Reset               Clock       Minimum length Clears
 ``rst_n`` is registered twice at the top and again in each tile and, on
 ``axi_clk``, in the register block, so that no ``clk`` path reaches the AXI
 outputs. While it is
-asserted every ready and valid output is low. ``s_axi_aresetn`` is registered
+asserted all ready and valid outputs are low. ``s_axi_aresetn`` is registered
 where it enters the register block. The engine keeps running through it on
 the configuration that it captured at START. The interface document gives
 what each reset does alone and with the other.
@@ -421,8 +421,8 @@ Floorplan
 ---------
 
 The top is a rectangle of about 2:1. Tiles 0 to 3 form the north row and tiles
-4 to 7 the south row, mirrored about the x axis, so that every tile's pin edge
-faces the spine. Channels between tiles are 10 um at most.
+4 to 7 the south row, mirrored about the x axis, so that the pin edges of all tiles
+face the spine. Channels between tiles are 10 um at most.
 
 ========================= ========================================================
 Edge                      Pins
@@ -432,7 +432,7 @@ east, within the spine    ``result_out_*``
 south, middle fifth       ``s_axi_*``, ``s_axi_aresetn``, ``scan_*``
 ========================= ========================================================
 
-The spine runs west to east in the order of the data. Every SRAM signal pin is
+The spine runs west to east in the order of the data. All SRAM signal pins are
 on M4 along one 33.6 um edge, and M1 to M4 are blocked over the macro, so the
 macros stand unrotated with the long side north to south. At each tile column
 the six SRAMs of the two tiles stand in three pairs, under the tiles' three
@@ -478,12 +478,12 @@ M8, M9  top         1.6 um    34.56 um  die-wide power from the bumps
 Test and scan
 -------------
 
-Every flop is a scan flop. ASAP7's SDFH flops have only QN and no
-asynchronous reset, so the chains invert and every reset is synchronous. A
+All flops are scan flops. ASAP7's SDFH flops have only QN and no
+asynchronous reset, so the chains invert and all resets are synchronous. A
 tile has eight chains and the top sixteen, made of the top's own flops and the
 tile chains joined in series and balanced within 10 %. The scan ports stand
 in the RTL, tied off, and the chains are stitched by location after the first
-global placement. Every clock gate's test enable is ``scan_en``. A functional
+global placement. The test enable of all clock gates is ``scan_en``. A functional
 run after scan starts with ``rst_n``.
 
 Timing budgets
@@ -504,8 +504,8 @@ all              shift  1.0 ns      1.0 ns       ``clk`` at 5 ns
 ================ ====== =========== ============ ===========
 
 Budgets count from the mean clock arrival at the port registers, so insertion
-delay is not spent from them, and sign-off holds every port register within 30
-ps of that mean. Every port is driven by ``BUFx4_ASAP7_75t_L`` and loaded with
+delay is not spent from them, and sign-off holds each port register within 30
+ps of that mean. Each port is driven by ``BUFx4_ASAP7_75t_L`` and loaded with
 4 fF.
 
 Tile ports are registered at the tile edge. A register-to-register path
@@ -528,7 +528,7 @@ Sizes and margins
 Ring reserve
 ~~~~~~~~~~~~
 
-A context consumes one edge every 9 cycles. Its ring holds 28 edges (14
+A context consumes one edge in 9 cycles. Its ring holds 28 edges (14
 words), and a request needs 16 free edges (8 words), so the request for the
 next beat can be made once words 0 and 1 of the current beat are freed, at
 the visit of its edge 2. Edge 3 is then in the hold register, and the context
@@ -657,7 +657,7 @@ frequency term ``m * i``             the plan's per-edge term leaves a TIE that
                                      alternates by about 0.005 UI when gaps vary
 next-edge look-ahead                 gives m without a second read or a tenth stage
 fixed beat schedule (close phases)   keeps a tile's closes 8 cycles apart and the drain
-                                     read unshared under every stall
+                                     read unshared under any stall
 tail word freed by its read notice   a forecast of the read let a stalled tile
                                      overwrite an unread tail word
 ``axi_phase`` input                  the AXI port had neither its clock nor its
