@@ -41,7 +41,9 @@
       "+test=axi_reset +seed=7",
       "+test=both_resets +seed=8 +verilator+rand+reset+2",
       "+test=registers +seed=9",
-      "+test=workload +seed=10"
+      "+test=workload +seed=10",
+      "+test=mixed +seed=11",
+      "+test=slow_sink +seed=12"
     ]
   },
   "spec": "doc/interface.rst",
