@@ -184,9 +184,9 @@ module gpll_engine (
   // Feeder
   logic [143:0] eb_room;
   logic [15:0]  edge_write_enable;
-  logic [55:0]  edge_write_address;
-  logic [511:0] edge_write_data;
-  logic [31:0]  edge_write_slot;
+  logic [111:0]  edge_write_address;
+  logic [1023:0] edge_write_data;
+  logic [63:0]   edge_write_slot;
 
   gpll_feeder u_feeder (
     .clk(clk),
@@ -251,10 +251,10 @@ module gpll_engine (
     logic [6:0]   rb_waddr;
     logic [63:0]  rb_wdata;
 
-    // Both lanes share the tile's staging register, so only their write enables differ
+    // Each edge buffer has its own write register in the feeder
     for (genvar l = 0; l < 2; l++) begin : g_lane
       assign eb_word_valid[l] = edge_write_enable[2*t + l];
-      assign eb_word_slot[4*l +: 4] = edge_write_slot[4*t +: 4];
+      assign eb_word_slot[4*l +: 4] = edge_write_slot[4*(2*t + l) +: 4];
 
       sram_2p_128x64 u_edge_buffer (
         .clk(clk),
@@ -262,8 +262,8 @@ module gpll_engine (
         .read_address(eb_raddr[7*l +: 7]),
         .read_data(eb_rdata[64*l +: 64]),
         .write_enable(edge_write_enable[2*t + l]),
-        .write_address(edge_write_address[7*t +: 7]),
-        .write_data(edge_write_data[64*t +: 64])
+        .write_address(edge_write_address[7*(2*t + l) +: 7]),
+        .write_data(edge_write_data[64*(2*t + l) +: 64])
       );
     end
 

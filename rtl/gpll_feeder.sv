@@ -21,9 +21,9 @@ module gpll_feeder (
   input  logic [7:0]      edge_in_tag,
 
   output logic [15:0]     edge_write_enable,
-  output logic [55:0]     edge_write_address,
-  output logic [511:0]    edge_write_data,
-  output logic [31:0]     edge_write_slot,
+  output logic [111:0]    edge_write_address,
+  output logic [1023:0]   edge_write_data,
+  output logic [63:0]     edge_write_slot,
 
   output logic            ingress_beat,
   output logic            tag_error
@@ -38,6 +38,7 @@ module gpll_feeder (
   localparam int FIRST_PHASE = (REQUEST_PHASE + 3 - TILE_START) % ROUND;
   localparam int EXPECT_DEPTH = 128;
   localparam int COLUMNS = 4;
+  localparam int ARRIVE_COPIES = 7;
 
   // Run from record start on
   logic active;
@@ -314,9 +315,10 @@ module gpll_feeder (
   end
 
   // West input register, then one pipe register a column. Each register
-  // also carries which of its column's two tiles the beat is for.
+  // also carries which of its column's two tiles the beat is for, in one
+  // copy for each group of loads in the tile's staging.
   logic         pipe_valid  [COLUMNS];
-  logic [1:0]   pipe_arrive [COLUMNS];
+  logic [ARRIVE_COPIES-1:0] pipe_arrive [COLUMNS][2];
   logic [7:0]   pipe_context [COLUMNS];
   logic [511:0] pipe_data [COLUMNS];
   logic [7:0]   west_tag;
@@ -326,16 +328,17 @@ module gpll_feeder (
     if (!rst_n) begin
       for (int j = 0; j < COLUMNS; j++) begin
         pipe_valid[j] <= 1'b0;
-        pipe_arrive[j] <= '0;
+        pipe_arrive[j][0] <= '0;
+        pipe_arrive[j][1] <= '0;
       end
     end else begin
       pipe_valid[0] <= accept;
-      pipe_arrive[0][0] <= accept && (expect_head[2:0] == 3'd0);
-      pipe_arrive[0][1] <= accept && (expect_head[2:0] == 3'd4);
+      pipe_arrive[0][0] <= {ARRIVE_COPIES{accept && (expect_head[2:0] == 3'd0)}};
+      pipe_arrive[0][1] <= {ARRIVE_COPIES{accept && (expect_head[2:0] == 3'd4)}};
       for (int j = 1; j < COLUMNS; j++) begin
         pipe_valid[j] <= pipe_valid[j-1];
-        pipe_arrive[j][0] <= pipe_valid[j-1] && (pipe_context[j-1][2:0] == 3'(j));
-        pipe_arrive[j][1] <= pipe_valid[j-1] && (pipe_context[j-1][2:0] == 3'(j + 4));
+        pipe_arrive[j][0] <= {ARRIVE_COPIES{pipe_valid[j-1] && (pipe_context[j-1][2:0] == 3'(j))}};
+        pipe_arrive[j][1] <= {ARRIVE_COPIES{pipe_valid[j-1] && (pipe_context[j-1][2:0] == 3'(j + 4))}};
       end
     end
   end
@@ -392,7 +395,9 @@ module gpll_feeder (
 
   // Staging register of every tile, at its column
   for (genvar t = 0; t < 8; t++) begin : g_tile
-    gpll_feeder_tile u_stage (
+    gpll_feeder_tile #(
+      .ARRIVE_COPIES(ARRIVE_COPIES)
+    ) u_stage (
       .clk(clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
@@ -401,9 +406,9 @@ module gpll_feeder (
       .beat_context(pipe_context[t % COLUMNS]),
       .beat_data(pipe_data[t % COLUMNS]),
       .write_enable(edge_write_enable[2*t +: 2]),
-      .write_address(edge_write_address[7*t +: 7]),
-      .write_data(edge_write_data[64*t +: 64]),
-      .write_slot(edge_write_slot[4*t +: 4]),
+      .write_address(edge_write_address[14*t +: 14]),
+      .write_data(edge_write_data[128*t +: 128]),
+      .write_slot(edge_write_slot[8*t +: 8]),
       .done_valid(done_valid[t]),
       .done_lane(done_lane[t]),
       .done_slot(done_slot[4*t +: 4])
