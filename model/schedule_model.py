@@ -36,6 +36,7 @@ REQUEST_QUEUE = 2           # seg_req output register and its skid entry
 INFLIGHT_CLEAR = TILE_WRITE_TO_ROOM + ROOM_REGISTER + 1
 NOTICE_REGISTER = 1         # a beat notice enters the collector's queue before its reads start
 COLLECTOR_PINS = 8          # tail, then ring words 0 to 6, one read a cycle
+CAPTURE_REGISTER = 1        # read data is registered beside the result buffer before it joins the beat
 EAST_QUEUE = 2              # egress register and one skid entry
 
 
@@ -358,7 +359,7 @@ class Engine:
         for word in range(RESULT_RING_WORDS):
             pin = first_pin + 1 + word
             self.at(pin + TILE_RBFREE_TO_CHECK, lambda c=context, w=word: self.free_ring(c, w))
-        last_capture = first_pin + COLLECTOR_PINS
+        last_capture = first_pin + COLLECTOR_PINS + CAPTURE_REGISTER
         self.at(last_capture + 1, lambda t=tile, v=(segment, beat): self.fill(t, v))
 
     def free_ring(self, context, word):
@@ -442,7 +443,7 @@ def main():
     print(f"model: request phase D_REQ = {request_phase} (decision {(-request_phase) % ROUND} cycles after the close)")
 
     # Derive the egress phase so that the window of column 0 opens in the cycle in which the outgoing register fills
-    ready_offset = TILE_CLOSE_TO_NOTICE + NOTICE_REGISTER + 1 + COLLECTOR_PINS + 2
+    ready_offset = TILE_CLOSE_TO_NOTICE + NOTICE_REGISTER + 1 + COLLECTOR_PINS + CAPTURE_REGISTER + 2
     egress_phase = args.egress_phase if args.egress_phase is not None else (-ready_offset - 1) % 8
     print(f"model: egress slot counter starts at {egress_phase}, a beat is ready to send {ready_offset} cycles after its close")
 

@@ -26,7 +26,7 @@ module gpll_collector (
   // Egress slot phase from the schedule model: in tile cycle t the slot
   // counter holds (t + EGRESS_PHASE) mod 8. The tiles count cycle 0 two
   // cycles after record_start.
-  localparam int EGRESS_PHASE = 0;
+  localparam int EGRESS_PHASE = 7;
   localparam int TILE_START = 2;
   localparam int COLUMNS = 4;
   localparam logic [2:0] FIRST_SLOT = 3'((EGRESS_PHASE + 8 + 1 - TILE_START) % 8);

@@ -122,25 +122,45 @@ module gpll_collector_tile (
     end
   end
 
-  // Capture each word a cycle after its read, through a gate per word
-  logic       capture_valid;
-  logic [2:0] capture_position;
+  // Capture each word a cycle after its read in a register beside the result
+  // buffer, then place it in the beat a cycle later through a gate per word.
+  // The first register keeps the SRAM's read data off the long wires to the stage.
+  logic        capture_valid;
+  logic [2:0]  capture_position;
+  logic        capture_clk;
+  logic [63:0] captured_word;
+  logic        place_valid;
+  logic [2:0]  place_position;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       capture_valid <= 1'b0;
+      place_valid <= 1'b0;
     end else begin
       capture_valid <= read_enable;
+      place_valid <= capture_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     capture_position <= read_position;
+    place_position <= capture_position;
+  end
+
+  clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(capture_valid),
+    .test_enable(scan_en),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    captured_word <= read_data;
   end
 
   // Take the tag with the tail word, which lands as the previous beat moves on
   always_ff @(posedge clk) begin
-    if (capture_valid && (capture_position == 3'd7)) begin
+    if (place_valid && (place_position == 3'd7)) begin
       assembly_tag <= sequence_tag;
     end
   end
@@ -149,20 +169,20 @@ module gpll_collector_tile (
 
   for (genvar w = 0; w < 8; w++) begin : g_word
     logic        word_clk;
-    logic [63:0] captured;
+    logic [63:0] placed;
 
     clock_gate u_gate (
       .clk(clk),
-      .enable(capture_valid && (capture_position == 3'(w))),
+      .enable(place_valid && (place_position == 3'(w))),
       .test_enable(scan_en),
       .gated_clk(word_clk)
     );
 
     always_ff @(posedge word_clk) begin
-      captured <= read_data;
+      placed <= captured_word;
     end
 
-    assign assembly[64*w +: 64] = captured;
+    assign assembly[64*w +: 64] = placed;
   end
 
   // Move a full beat to the outgoing register
@@ -186,7 +206,7 @@ module gpll_collector_tile (
       assembly_full <= 1'b0;
       outgoing_full <= 1'b0;
     end else begin
-      assembly_full <= (capture_valid && (capture_position == 3'd6)) || (assembly_full && !move);
+      assembly_full <= (place_valid && (place_position == 3'd6)) || (assembly_full && !move);
       outgoing_full <= move || (outgoing_full && !send);
     end
   end
@@ -196,6 +216,6 @@ module gpll_collector_tile (
   // start state before the first reset is not judged.
   notice_room : assert property (@(posedge clk) disable iff (!rst_n) rst_n |=> !(beat_valid && queue_valid[1] && !start));
   assembly_room : assert property (@(posedge clk) disable iff (!rst_n)
-    rst_n |=> !(capture_valid && (capture_position == 3'd7) && assembly_full && !move));
+    rst_n |=> !(place_valid && (place_position == 3'd7) && assembly_full && !move));
 
 endmodule
