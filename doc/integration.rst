@@ -40,7 +40,7 @@ ports then have 66 ps where their budget assumes 733 ps.
 Edge source
 -----------
 
-The source answers every request on ``seg_req`` with one beat on ``edge_in``.
+The source answers each request on ``seg_req`` with one beat on ``edge_in``.
 It must keep these rules.
 
 * It returns the beats in the order of the requests, each tagged with its
@@ -51,7 +51,7 @@ It must keep these rules.
   the contexts then run out of edges.
 * It can take one request and deliver one beat per cycle, so that the engine
   reaches 16 edge updates per cycle.
-* It drops every outstanding request when ``rst_n`` is asserted, before
+* It drops all outstanding requests when ``rst_n`` is asserted, before
   ``rst_n`` is released.
 
 The last rule matters after a reset in the middle of a record. The engine
@@ -88,7 +88,7 @@ from an SDC without the driving-cell lines. With several corners loaded, the
 fast view takes the slow clock-to-output and hides hold misses at the top.
 The top's clock tree is balanced to the tile's internal insertion delay that
 the views give. The south row of tiles is placed mirrored about the x axis so
-that every tile's pin edge faces the spine.
+that the pin edges of all tiles face the spine.
 
 Port budgets
 ------------
@@ -108,9 +108,9 @@ to the SRAM
 ======================================= ============ ============ ==========
 
 At the top, the budgets of the specification hold against the mean clock
-arrival at the port registers, and sign-off keeps every port register within
-30 ps of that mean. Every top input is driven by ``BUFx4_ASAP7_75t_L`` and
-every output loaded with 4 fF in the constraints.
+arrival at the port registers, and sign-off keeps each port register within
+30 ps of that mean. In the constraints the top inputs are driven by
+``BUFx4_ASAP7_75t_L`` and the outputs loaded with 4 fF.
 
 Power hook-up
 -------------
@@ -129,8 +129,8 @@ Scan
 
 The top has 16 scan chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, made of
 its own flops and the tiles' chains (8 a tile) in series and balanced within
-10 %. Scan shift runs at 200 MHz with ``scan_en`` high, which also opens every
-clock gate. The chains are built of SDFH flops, which have only an inverted
+10 %. Scan shift runs at 200 MHz with ``scan_en`` high, which also opens all
+clock gates. The chains are built of SDFH flops, which have only an inverted
 output, so each flop inverts the data that passes it and your patterns must
 count the inversions along each chain. In the RTL the scan outputs are tied
 low, and the chains are stitched in the layout. After scan you must assert

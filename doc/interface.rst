@@ -4,7 +4,7 @@ Kobellite-GPLL Engine Interface
 The engine (``gpll_engine``) takes edge timestamps on a 512-bit ingress
 channel, asks for them on a segment request channel, and sends the results on
 a 512-bit egress channel. You configure and start it through an AXI4-Lite
-register block. Every channel except AXI4-Lite runs on ``clk``. The AXI4-Lite
+register block. All channels except AXI4-Lite run on ``clk``. The AXI4-Lite
 port runs on ``axi_clk``, which the engine makes from ``clk`` in phase with
 ``axi_phase``. The loop arithmetic, the numbering of segments and contexts
 and the schedules that the protocols below refer to are in the specification
@@ -59,7 +59,7 @@ Normal operation
 
 You write the configuration registers, then START. The engine seeds its 144
 contexts, asks for edges on ``seg_req``, takes them on ``edge_in`` and sends
-every result beat on ``result_out``. STATUS.DONE is set when the record's last
+each result beat on ``result_out``. STATUS.DONE is set when the record's last
 result beat has left the egress. EDGES, RESULTS and CYCLES then hold the
 record's counts. A record of L segments takes ``512L + W(L - 1)`` edges in
 ``(L + (L - 1) W / 512) x 32`` ingress beats and gives ``512L`` results in
@@ -80,7 +80,7 @@ You must return the beats on ``edge_in`` in request order, each with
 ``edge_in_tag`` equal to its request's context, and each no later than 90
 cycles after its request's transfer for full throughput. A later beat is
 still taken, but the context may then stall. When ``rst_n`` is asserted you
-must drop every outstanding request before ``rst_n`` is released.
+must drop all outstanding requests before ``rst_n`` is released.
 
 Edge ingress
 ------------
@@ -183,7 +183,7 @@ DONE, with no request.
 Resets
 ------
 
-Both resets are synchronous and active low. Every ready and valid output is
+Both resets are synchronous and active low. All ready and valid outputs are
 low while the logic behind it is in reset.
 
 ================== =========== =============== ==============================
@@ -264,7 +264,7 @@ Tile ports
 ----------
 
 ``gpll_tile`` has the parameter LANES (2, or 1). Vectors carry lane l at
-``[w*l +: w]``. Every output is driven by a register and every input goes to a
+``[w*l +: w]``. All outputs are driven by registers and all inputs go to a
 register first, except ``eb_rdata``, which goes to the lane's operand register.
 The widths below are for two lanes.
 
@@ -310,7 +310,7 @@ Port                 Dir   Width Function
 Tile protocols
 --------------
 
-``record_start`` is a one-cycle pulse in the same cycle at every tile, and
+``record_start`` is a one-cycle pulse in the same cycle at all tiles, and
 ``cfg_*`` must hold their values in that cycle and the next. The tile
 registers the pulse, captures ``cfg_*`` one cycle later, restarts its cycle
 counter, clears its rings and result bookkeeping, and seeds its 18 entries in
@@ -326,10 +326,10 @@ it made the request.
 
 The tile writes the result buffer through ``rb_*``, at most one word a
 cycle. ``beat_valid`` is high in the same cycle as ``rb_wen`` for the beat's
-last word, so a read from the next cycle on finds every word of the beat.
+last word, so a read from the next cycle on finds all words of the beat.
 Words 0 to 6 of the beat are at ``7 x beat_entry + w`` and word 7 at
 ``126 + beat_tail``. The collector must read the tail word first and report
-every word on ``rb_free_*`` in the cycle of its read. A word is free for the
+each word on ``rb_free_*`` in the cycle of its read. A word is free for the
 tile from that notice on.
 
 A debug command is a one-cycle ``dbg_req`` with its operands. The tile
