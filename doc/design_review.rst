@@ -1,9 +1,9 @@
 Kobellite-GPLL Design Review
 ============================
 
-The architecture plan was reviewed before design work began, by reviewers who
-had only the requirements and the plan and who worked concrete cases through
-it. Rows R1 to R11 are their findings. Rows L1 to L5 are failing cases found
+The architecture plan was reviewed before design work began, against the
+requirements and the plan alone, by working concrete cases through it. Rows
+R1 to R11 are the findings of that review. Rows L1 to L5 are failing cases found
 later, each of which held for the plan and is fixed in the specification.
 Rows C1 to C4 record the changes of the specification against the plan, each
 with the failing case that it prevents, since a change of the architecture

@@ -292,7 +292,7 @@ Feeder
 
 The feeder requests one 16-edge beat per cycle on ``seg_req``. In cycle x it
 decides on the context with ``P = (x + D) mod 144``, where D = 106 is the
-request lead, so each context is considered once per 144 cycles, 38 cycles
+request offset, so each context is considered once per 144 cycles, 38 cycles
 after its close. The decision is skipped when the context has no more work in
 the record, has not reached its start round, still has a beat in flight, has
 fewer than 16 free edges in its ring, or when the request queue (the output
@@ -550,7 +550,7 @@ margin                                           17
 ================================================ ========== ============
 
 The feeder therefore decides on a context's request in a window of 30 to 47
-cycles after that context's close, and the request lead D = 106 puts the
+cycles after that context's close, and the request offset D = 106 puts the
 decision 38 cycles after the close, near the middle of the window. The cycle
 model of the schedule (``model/schedule_model.py``) runs this arrangement at
 W = 128 with a 90-cycle round trip and shows no bubble and 12.8 results per
