@@ -181,6 +181,51 @@ module gpll_engine (
     .tile_dbg_rdata(tile_dbg_rdata)
   );
 
+  // Stage the start pulse and the configuration toward the tile columns. The
+  // configuration is taken in the record_start cycle and then held, and every
+  // consumer of the start pulse sees it one cycle later, so the feeder, the
+  // collector and all eight tiles keep starting in one cycle.
+  localparam int COLUMNS = 4;
+
+  logic               staged_start;
+  logic [COLUMNS-1:0] column_start;
+  logic [4:0]         column_warmup [COLUMNS];
+  logic [15:0]        column_kp [COLUMNS];
+  logic [4:0]         column_sp [COLUMNS];
+  logic [15:0]        column_ki [COLUMNS];
+  logic [4:0]         column_si [COLUMNS];
+  logic [27:0]        column_i0 [COLUMNS];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      staged_start <= 1'b0;
+      column_start <= '0;
+    end else begin
+      staged_start <= record_start;
+      column_start <= {COLUMNS{record_start}};
+    end
+  end
+
+  for (genvar j = 0; j < COLUMNS; j++) begin : g_column
+    logic config_clk;
+
+    clock_gate u_config_gate (
+      .clk(clk),
+      .enable(record_start),
+      .test_enable(scan_en),
+      .gated_clk(config_clk)
+    );
+
+    always_ff @(posedge config_clk) begin
+      column_warmup[j] <= cfg_warmup;
+      column_kp[j] <= cfg_kp;
+      column_sp[j] <= cfg_sp;
+      column_ki[j] <= cfg_ki;
+      column_si[j] <= cfg_si;
+      column_i0[j] <= cfg_i0;
+    end
+  end
+
   // Feeder
   logic [143:0] eb_room;
   logic [15:0]  edge_write_enable;
@@ -192,7 +237,7 @@ module gpll_engine (
     .clk(clk),
     .rst_n(reset_n),
     .scan_en(scan_en),
-    .record_start(record_start),
+    .record_start(staged_start),
     .warmup(warmup),
     .segments(segments),
     .eb_room(eb_room),
@@ -225,7 +270,7 @@ module gpll_engine (
     .clk(clk),
     .rst_n(reset_n),
     .scan_en(scan_en),
-    .record_start(record_start),
+    .record_start(staged_start),
     .beat_valid(beat_valid),
     .beat_entry(beat_entry),
     .beat_tail(beat_tail),
@@ -281,13 +326,13 @@ module gpll_engine (
       .clk(clk),
       .rst_n(reset_n),
       .tile_id(3'(t)),
-      .record_start(record_start),
-      .cfg_warmup(cfg_warmup),
-      .cfg_kp(cfg_kp),
-      .cfg_sp(cfg_sp),
-      .cfg_ki(cfg_ki),
-      .cfg_si(cfg_si),
-      .cfg_i0(cfg_i0),
+      .record_start(column_start[t % COLUMNS]),
+      .cfg_warmup(column_warmup[t % COLUMNS]),
+      .cfg_kp(column_kp[t % COLUMNS]),
+      .cfg_sp(column_sp[t % COLUMNS]),
+      .cfg_ki(column_ki[t % COLUMNS]),
+      .cfg_si(column_si[t % COLUMNS]),
+      .cfg_i0(column_i0[t % COLUMNS]),
       .eb_ren(eb_ren),
       .eb_raddr(eb_raddr),
       .eb_rdata(eb_rdata),
