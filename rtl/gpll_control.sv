@@ -120,12 +120,24 @@ module gpll_control (
     end
   end
 
-  // Flip the tag error toggle on every mismatch
+  // Flip the tag error toggle at most every second cycle, holding a mismatch
+  // until it can flip. Two flips within one axi_clk period would cancel in the
+  // register block, so a mismatch one cycle after a flip waits for the next.
+  logic tag_pending;
+  logic tag_flip;
+  logic tag_flipped;
+
+  assign tag_flip = (tag_pending || tag_error) && !tag_flipped;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       err_tag_toggle <= 1'b0;
-    end else if (tag_error) begin
-      err_tag_toggle <= !err_tag_toggle;
+      tag_pending <= 1'b0;
+      tag_flipped <= 1'b0;
+    end else begin
+      err_tag_toggle <= err_tag_toggle ^ tag_flip;
+      tag_pending <= (tag_pending || tag_error) && !tag_flip;
+      tag_flipped <= tag_flip;
     end
   end
 
