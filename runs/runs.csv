@@ -17,3 +17,4 @@ engine-08,gpll_engine,engine netlist of 52799 cells,detailed placement,412.6 x 2
 engine-09,gpll_engine,engine netlist of 52799 cells,detailed placement,412.6 x 208.2,89.0,94764,,-258.2,-10268.1,9.3,16509,-529.8,-121927.2,not routed,place_engine_pins.rst
 tile-09,gpll_tile,tile netlist of 27095 cells,detailed placement,97.2 x 72.4,71.8,30627,4894.9,28.7,0.0,18.7,0,-376.5,-11913.6,not routed,place_tile_lane_stages.rst
 tile-08,gpll_tile,tile netlist of 25447 cells,detailed placement,95.0 x 70.2,71.8,28936,4636.5,25.2,0.0,19.6,0,-180.3,-25474.3,not routed,place_tile_drain.rst
+engine-10,gpll_engine,engine netlist of 56481 cells,synthesis,,,56481,,1.0,,,,,,not placed,place_engine_paths.rst
