@@ -110,7 +110,7 @@ views: $(TILE_VIEW_FILES)
 # Sign-off checks that need only the sources
 $(LEVELS:%=signoff-bench-%): signoff-bench-%:
 	@echo "test: sign-off bench checks of $*"
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/$*.toml --only $(BENCH_CHECKS) --out build/signoff_bench/$*
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/$*.toml --only $(BENCH_CHECKS_$*) --out build/signoff_bench/$*
 
 # Constraints and taps on a level's placed DEF, else on its netlist
 $(LEVELS:%=signoff-early-%): signoff-early-%: build/%/synth/vt.checked
@@ -119,7 +119,10 @@ $(LEVELS:%=signoff-early-%): signoff-early-%: build/%/synth/vt.checked
 	  echo "test: early sign-off of $* on $$input"; \
 	  $(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/$*.toml --early $$input --out build/signoff_early/$*
 
-BENCH_CHECKS = lock,design,bench
+# The mutant draw runs once, at the top, whose RTL holds the tile's. It took
+# 20 minutes on four cores, and the tile's own draw would double that.
+BENCH_CHECKS_gpll_tile = lock,design,bench
+BENCH_CHECKS_gpll_engine = lock,design,bench,mutants
 
 # What CI runs
 # Each step runs even where an earlier one failed, so that every check
@@ -135,8 +138,9 @@ test:
 	    if $(MAKE) --no-print-directory $$step; then result=pass; else result=FAIL; failed="$$failed $$step"; fi; \
 	    echo "test: $$step $$result after $$(( $$(date +%s) - start )) s"; \
 	  done; \
-	  if [ -n "$$failed" ]; then echo "test: failed:$$failed"; exit 1; fi; \
-	  echo "test: all steps passed"
+	  total=$$(echo $(TEST_STEPS) | wc -w); bad=$$(echo $$failed | wc -w); \
+	  echo "test: $$((total - bad)) passed, $$bad failed"; \
+	  if [ -n "$$failed" ]; then echo "test: failed:$$failed"; exit 1; fi
 
 # Full sign-off of every level, one run at a time, tile first
 signoff: views place-engine
