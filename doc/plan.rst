@@ -399,6 +399,17 @@ reset. Two such dividers can differ by a core cycle, which leaves 66 ps of
 the 733 ps that sign-off assumes for the AXI ports. With ``axi_phase`` the
 boundary carries the master's own phase.
 
+Events between the two clocks cross as toggles, because a one-cycle ``clk``
+pulse can fall between two ``axi_clk`` edges. A START write flips a toggle in
+the register block. The record control on ``clk`` detects the flip, starts the
+record unless one is running, and takes W and L. In the same cycle each tile
+column takes the configuration into its own held register set, and the tiles,
+the feeder and the collector receive the start pulse one cycle later, so that
+the configuration reaches the eastern tiles within a tile's input budget. The
+tag error toggle flips at most every second core cycle and holds a further
+mismatch until it can flip, so that two mismatches within one ``axi_clk``
+period still set ERROR.TAG.
+
 Both resets are synchronous and active low.
 
 =================== =========== ============== ===========================================
