@@ -118,8 +118,8 @@ build/$(1)/flow/$(1).gds: build/$(1)/flow/$(1).def flow/common/merge_gds.py $($(
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_gds,$(level))))
 
-# Tile views from the routed tile, one corner a session
-$(TILE_VIEWS)/gpll_tile.lef: build/gpll_tile/flow/10_finish.odb flow/common/views.tcl
+# Tile views from the placed tile, one corner a session, until the routed tile is in the flow
+$(TILE_VIEWS)/gpll_tile.lef: build/gpll_tile/flow/6_detail_place.odb flow/common/views.tcl
 	$(call flow_run,gpll_tile,flow/common/views.tcl,views_SS,FLOW_CORNER=SS)
 
 $(TILE_VIEWS)/gpll_tile_SS.lib: $(TILE_VIEWS)/gpll_tile.lef
