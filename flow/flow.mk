@@ -124,10 +124,10 @@ $(TILE_VIEWS)/gpll_tile.lef: build/gpll_tile/flow/6_detail_place.odb flow/common
 
 $(TILE_VIEWS)/gpll_tile_SS.lib: $(TILE_VIEWS)/gpll_tile.lef
 
-$(TILE_VIEWS)/gpll_tile_FF.lib: build/gpll_tile/flow/10_finish.odb flow/common/views.tcl
+$(TILE_VIEWS)/gpll_tile_FF.lib: build/gpll_tile/flow/6_detail_place.odb flow/common/views.tcl
 	$(call flow_run,gpll_tile,flow/common/views.tcl,views_FF,FLOW_CORNER=FF)
 
-$(TILE_VIEWS)/gpll_tile_TT.lib: build/gpll_tile/flow/10_finish.odb flow/common/views.tcl
+$(TILE_VIEWS)/gpll_tile_TT.lib: build/gpll_tile/flow/6_detail_place.odb flow/common/views.tcl
 	$(call flow_run,gpll_tile,flow/common/views.tcl,views_TT,FLOW_CORNER=TT)
 
 # Floorplan and scan targets on the placed layouts
