@@ -110,3 +110,50 @@ proc flow_save_netlist {file} {
   write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $results/$file
   puts "flow: wrote $results/$file"
 }
+
+# Count cells, flops, SLVT share, cell area and utilization, without taps, fill and decap
+proc flow_cell_figures {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set flops 0
+  set slvt 0
+  set area 0.0
+  set fixed_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    set cell_area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock] || [string match TAPCELL* $name]} {
+      set fixed_area [expr {$fixed_area + $cell_area}]
+      continue
+    }
+    if {[string match FILLER* $name] || [string match DECAP* $name]} {
+      continue
+    }
+    incr cells
+    set area [expr {$area + $cell_area}]
+    if {[string match SDF* $name] || [string match DFF* $name]} {
+      incr flops
+    }
+    if {[string match *_ASAP7_75t_SL $name]} {
+      incr slvt
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+  return [list cells $cells flops $flops slvt_pct [format %.1f [expr {100.0 * $slvt / $cells}]] \
+    cell_area_um2 [format %.1f $area] core_area_um2 [format %.1f $core_area] \
+    utilization_pct [format %.1f [expr {100.0 * ($area + $fixed_area) / $core_area}]]]
+}
+
+# Print figures and write them to a stage's figures file
+proc flow_write_figures {file figures} {
+  global results
+  set channel [open $results/$file w]
+  foreach {key value} $figures {
+    puts $channel "$key $value"
+    puts "flow: $key $value"
+  }
+  close $channel
+}
