@@ -11,8 +11,7 @@ gets the same review.
 
 Bench runs are named by their ``+test`` argument, and each of them compares
 every egress beat (data and tag) with the reference model. The sign-off
-bench runs ten of them, and the bench's own script adds ``test=mixed`` and
-``test=slow_sink``. A severity of
+bench runs all twelve, ``test=mixed`` and ``test=slow_sink`` included. A severity of
 serious means that the plan would have failed its function or a target.
 
 .. list-table::

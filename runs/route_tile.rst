@@ -29,7 +29,7 @@ Routed (extracted)          SS        115.1 ps  21.6 ps   9.5 ps
 Routed (extracted)          FF        67.0 ps   11.1 ps   5.1 ps
 =========================== ========= ========= ========= ==========
 
-The first tree (tile-08) read 6,858 failing ends right after it was built.
+The first tree (route-08) read 6,858 failing ends right after it was built.
 Nearly all of them were ``scan_en`` reaching the SE pins at 1.5 GHz once the
 flow freed it. ``scan_en`` is static in both sign-off modes, so the flow now
 sets a false path from it and keeps the shift paths timed. Scan flops may also
@@ -48,15 +48,15 @@ and M5. Detailed routing then stalled:
 ======== ==================================================== ============== ==========
 Run      Change                                               Die (um)       Violations
 ======== ==================================================== ============== ==========
-tile-08  72 %, fences by cell area                            94.6 x 69.7    23,333
-tile-09  72 %, routability-driven global placement            94.6 x 69.7    9,331
-tile-10  62 %, routability-driven, fences by cell area        100.7 x 75.6   3,248
-tile-11  67 %, routability-driven, register file fence 1.5x   97.6 x 72.4    0
+route-08  72 %, fences by cell area                            94.6 x 69.7    23,333
+route-09  72 %, routability-driven global placement            94.6 x 69.7    9,331
+route-10  62 %, routability-driven, fences by cell area        100.7 x 75.6   3,248
+route-11  67 %, routability-driven, register file fence 1.5x   97.6 x 72.4    0
 ======== ==================================================== ============== ==========
 
 At 62 % the lanes routed clean and every remaining violation lay over the
 register file fence, so the register file needs more tracks for each cell
-than the multipliers. tile-11 widens that fence by a weight of 1.5 on its
+than the multipliers. route-11 widens that fence by a weight of 1.5 on its
 cell area and routes with no violation. Because the clock tree, hold buffers
 and routed repair add about 5 % of cell area after placement, the routed tile
 stands at 70.1 % (cells, taps and fill excluded), short of the
@@ -69,7 +69,7 @@ nothing, and no antenna repair was made.
 Routed timing
 -------------
 
-On extracted wires after fill, tile-11 meets setup at SS with +22.1 ps and
+On extracted wires after fill, route-11 meets setup at SS with +22.1 ps and
 no failing end. Hold at FF fails by up to 22.9 ps, all at the SRAM outputs:
 
 ========= ==========================================================
@@ -111,7 +111,7 @@ Picture
 
 .. image:: gpll_tile_routed.png
 
-The picture shows tile-11's routed layout without the supply grid. It is a
+The picture shows route-11's routed layout without the supply grid. It is a
 copy of ``build/gpll_tile/flow/gpll_tile_routed.png``.
 
 What failed or was not run
@@ -129,3 +129,8 @@ What failed or was not run
   tree builder may spend skew on timing.
 * The routed figures are from a private copy with the committed scripts, in
   which the floorplan comment differed.
+
+These runs used routing stages that are not in the landed flow yet: the top
+is still built on views of the placed tile, because the routed tile is wider
+(97.6 x 72.4 um) and the top's floorplan has not been rebuilt on it. The
+stages stand in the history of the flow and come back with that rebuild.

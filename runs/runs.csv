@@ -18,7 +18,7 @@ engine-09,gpll_engine,engine netlist of 52799 cells,detailed placement,412.6 x 2
 tile-09,gpll_tile,tile netlist of 27095 cells,detailed placement,97.2 x 72.4,71.8,30627,4894.9,28.7,0.0,18.7,0,-376.5,-11913.6,not routed,place_tile_lane_stages.rst
 tile-08,gpll_tile,tile netlist of 25447 cells,detailed placement,95.0 x 70.2,71.8,28936,4636.5,25.2,0.0,19.6,0,-180.3,-25474.3,not routed,place_tile_drain.rst
 engine-10,gpll_engine,engine netlist of 56481 cells,synthesis,,,56481,,1.0,,,,,,not placed,place_engine_paths.rst
-tile-08,gpll_tile,tile netlist of 25687 cells,detailed route (stopped),94.6 x 69.7,,,,-36.5,-102.0,8.6,0,,,23333,route_tile.rst
-tile-09,gpll_tile,tile netlist of 25687 cells,detailed route (stopped),94.6 x 69.7,,,,-13.5,-128.9,1.3,0,,,9331,route_tile.rst
-tile-10,gpll_tile,tile netlist of 25687 cells,detailed route (stopped),100.7 x 75.6,,,,-19.2,-146.3,0.8,0,,,3248,route_tile.rst
-tile-11,gpll_tile,tile netlist of 25687 cells,routed and filled,97.6 x 72.4,70.1,30944,4799.0,-25.2,-774.9,1.3,0,22.1,0.0,0,route_tile.rst
+route-08,gpll_tile,tile netlist of 25687 cells,detailed route (stopped),94.6 x 69.7,,,,-36.5,-102.0,8.6,0,,,23333,route_tile.rst
+route-09,gpll_tile,tile netlist of 25687 cells,detailed route (stopped),94.6 x 69.7,,,,-13.5,-128.9,1.3,0,,,9331,route_tile.rst
+route-10,gpll_tile,tile netlist of 25687 cells,detailed route (stopped),100.7 x 75.6,,,,-19.2,-146.3,0.8,0,,,3248,route_tile.rst
+route-11,gpll_tile,tile netlist of 25687 cells,routed and filled,97.6 x 72.4,70.1,30944,4799.0,-25.2,-774.9,1.3,0,22.1,0.0,0,route_tile.rst

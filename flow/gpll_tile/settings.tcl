@@ -1,12 +1,10 @@
 # Tile flow settings
 
 # Floorplan
-# The core is sized from the netlist's cell area and the scan swap's growth at
-# core_utilization, times placed_growth for taps and placement repair. The clock tree,
-# hold and routed repair add about 5 % more, so the routed tile lands near 70 %. A core
-# sized for 72 % at the routed stage left thousands of router violations (tile-08 and
-# tile-09).
-set core_utilization 0.67
+# The core is sized from the netlist's cell area. Growth covers taps and repair
+# buffers, taken from the last placed run (tile-07), so that the placed design lands on
+# the utilization target. The scan swap is counted apart.
+set core_utilization 0.72
 set placed_growth 1.045
 set core_margin 0.54
 set die_width_step 0.432
@@ -28,11 +26,6 @@ set fences {
   lane_1 {g_lane[1].u_lane}
 }
 set regfile_prefixes {u_regfile}
-
-# Fence widths go by cell area times these weights
-# The register file's read and write buses need more tracks a cell than the lanes, so
-# its fence is given more room for the same cell area.
-set fence_weights {lane_0 1.0 regfile 1.5 lane_1 1.0}
 set lane_prefixes {g_lane[0].u_lane g_lane[1].u_lane}
 
 # Pins
@@ -62,7 +55,7 @@ set grid_m6_pitch 8.64
 set scan_chains 8
 
 # Placement
-set place_density 0.67
+set place_density 0.72
 set min_route_layer M2
 set max_route_layer M6
 
@@ -92,19 +85,12 @@ set hold_margin 10.0
 # each layer keeps a quarter of its tracks back from the global route.
 set route_adjustment 0.0
 set route_setup_margin 5.0
-set routed_hold_margin 5.0
 set route_iterations 64
 set route_seed 42
 
 # Fill
-# Each threshold voltage has its own implant, so the gaps beside LVT and SLVT cells
-# take fillers of their own kind.
-set filler_cells {}
-foreach vt {L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend filler_cells ${cell}_ASAP7_75t_$vt
-  }
-}
+set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
 
 # Reports
 set picture_width 560
