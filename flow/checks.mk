@@ -76,9 +76,11 @@ $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call ch
 CHECK_SESSIONS = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS_DIR)/timing/$(mode)_$(corner)))
 
 # Judge the flat sessions' slack and clock trees
+CHECK_SRAM_NOTE = The SRAM macro has a typical view only, which is timed at both corners with the \
+  constraints' 10 % derate, so its paths are estimates.
 flat-timing: $(CHECK_SESSIONS:%=%/timing.txt)
 	@$(PYTHON) flow/checks/timing_verdict.py timing --title "Flat timing of gpll_engine with 8 tiles" \
-	  --out $(CHECKS_DIR)/flat_timing.rst $(CHECK_SESSIONS)
+	  --note "$(CHECK_SRAM_NOTE)" --out $(CHECKS_DIR)/flat_timing.rst $(CHECK_SESSIONS)
 
 check-clocks: $(CHECK_SESSIONS:%=%/timing.txt)
 	@$(PYTHON) flow/checks/timing_verdict.py clocks --title "Clock trees of gpll_engine with 8 tiles" \

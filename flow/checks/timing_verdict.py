@@ -81,6 +81,7 @@ def main():
     parser.add_argument("check", choices=["timing", "clocks"])
     parser.add_argument("--title", required=True)
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--note", default="", help="a sentence on what the figures rest on")
     parser.add_argument("folders", type=Path, nargs="+")
     args = parser.parse_args()
 
@@ -92,7 +93,8 @@ def main():
         return 1
 
     verdict = "FAILED" if failures else "passed"
-    text = [args.title, "", *lines, ""] + [f"FAIL {failure}" for failure in failures] + [f"{args.title} {verdict}"]
+    notes = [args.note, ""] if args.note else []
+    text = [args.title, "", *lines, "", *notes] + [f"FAIL {failure}" for failure in failures] + [f"{args.title} {verdict}"]
     args.out.write_text("\n".join(text) + "\n")
     for line in text:
         print(f"check: {line}" if line else "check:")
