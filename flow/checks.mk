@@ -29,6 +29,7 @@ $(foreach corner,$(CHECK_CORNERS), \
 CHECK_LIBS_SS = $(SS_LIBS) $(SRAM_LIB)
 CHECK_LIBS_FF = $(subst _SS_,_FF_,$(SS_LIBS)) $(SRAM_LIB)
 CHECK_IR_LIBERTY = $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz
+CHECK_POWER_RAILS = VDD
 
 # Targets of the specification
 CHECK_UTILIZATION_PCT = 72
@@ -109,7 +110,7 @@ check-ir:
 	@mkdir -p $(CHECKS_DIR)
 	@$(PYTHON) flow/checks/ir_drop.py --tile-ir $(CHECK_TILE_IR) --top-ir $(CHECK_TOP_IR) \
 	  --tile-instances 'g_tile\[\d+\]\.u_tile' --tile-count $(CHECK_TILE_COUNT) --liberty $(CHECK_IR_LIBERTY) \
-	  --limit-pct $(CHECK_IR_DROP_PCT) --out $(CHECKS_DIR)/ir_drop.rst
+	  --power $(CHECK_POWER_RAILS) --limit-pct $(CHECK_IR_DROP_PCT) --out $(CHECKS_DIR)/ir_drop.rst
 
 # Run every check, each even where an earlier one failed
 CHECK_STEPS = flat-timing check-clocks check-layout check-vt check-ir
@@ -169,6 +170,6 @@ check-ir-bad:
 	@echo "check: IR drop on $(BAD_CASES)/check_ir, which must fail"
 	@$(call check_must_fail,$(PYTHON) flow/checks/ir_drop.py --tile-ir $(BAD_CASES)/check_ir/tile \
 	  --top-ir $(BAD_CASES)/check_ir/top --tile-instances 'g_tile\[\d+\]\.u_tile' --tile-count $(CHECK_TILE_COUNT) \
-	  --liberty $(CHECK_IR_LIBERTY) --limit-pct $(CHECK_IR_DROP_PCT) --out $(CHECKS_DIR)/bad/ir_drop.rst,$(CHECKS_DIR)/bad/ir_drop.log,IR drop FAILED)
+	  --liberty $(CHECK_IR_LIBERTY) --power $(CHECK_POWER_RAILS) --limit-pct $(CHECK_IR_DROP_PCT) --out $(CHECKS_DIR)/bad/ir_drop.rst,$(CHECKS_DIR)/bad/ir_drop.log,IR drop FAILED)
 
 checks-bad: flat-timing-bad check-clocks-bad check-layout-bad check-vt-bad check-ir-bad

@@ -35,10 +35,8 @@ def read_voltages(path):
     return voltages
 
 
-def drops(voltages, supply):
+def drops(voltages, ideal):
     """Each instance's drop in volts, measured from the rail's ideal level."""
-    values = [value for rows in voltages.values() for value in rows]
-    ideal = supply if sorted(values)[len(values) // 2] > supply / 2 else 0.0
     return {name: max(abs(value - ideal) for value in rows) for name, rows in voltages.items()}
 
 
@@ -49,6 +47,7 @@ def main():
     parser.add_argument("--tile-instances", required=True, help="regular expression for the tile instances in the top")
     parser.add_argument("--tile-count", type=int, required=True)
     parser.add_argument("--liberty", type=Path, required=True, help="a Liberty file of the corner of the analysis")
+    parser.add_argument("--power", nargs="+", required=True, help="the power rails; the others are ground")
     parser.add_argument("--limit-pct", type=float, required=True)
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
@@ -65,8 +64,9 @@ def main():
             rail = tile_file.name.removesuffix(".voltage.csv")
             if tile_file.name not in top_files:
                 raise ValueError(f"the top has no voltage file for {rail} in {args.top_ir}")
-            tile = drops(read_voltages(tile_file), supply)
-            top = drops(read_voltages(top_files[tile_file.name]), supply)
+            ideal = supply if rail in args.power else 0.0
+            tile = drops(read_voltages(tile_file), ideal)
+            top = drops(read_voltages(top_files[tile_file.name]), ideal)
             tile_worst = max(tile.values())
             tile_where = max(tile, key=tile.get)
             at_tiles = {name: drop for name, drop in top.items() if re.fullmatch(args.tile_instances, name)}
