@@ -38,7 +38,7 @@ module gpll_feeder (
   localparam int FIRST_PHASE = (REQUEST_PHASE + 3 - TILE_START) % ROUND;
   localparam int EXPECT_DEPTH = 128;
   localparam int COLUMNS = 4;
-  localparam int ARRIVE_COPIES = 7;
+  localparam int ARRIVE_COPIES = 2;
 
   // Run from record start on
   logic active;
@@ -278,10 +278,24 @@ module gpll_feeder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (seg_req_valid) begin
-      expect_memory[expect_write[6:0]] <= seg_req_context;
+  // Write each entry through a clock gate of its own, in place of a hold mux
+  // on every bit
+  for (genvar e = 0; e < EXPECT_DEPTH; e++) begin : g_expect
+    logic       entry_clk;
+    logic [7:0] entry;
+
+    clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(seg_req_valid && (expect_write[6:0] == 7'(e))),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= seg_req_context;
     end
+
+    assign expect_memory[e] = entry;
   end
 
   // Hold ingress while the next beat's tile is still writing its staging register

@@ -2,7 +2,7 @@
 
 module gpll_feeder_tile #(
   parameter int DONE_DELAY = 4,
-  parameter int ARRIVE_COPIES = 7
+  parameter int ARRIVE_COPIES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -25,17 +25,14 @@ module gpll_feeder_tile #(
 
   localparam int RING = 14;
 
-  // Split the arrive flag by destination. Copy 0 steers the pointers and the
-  // word count, copies 1 to 4 each a quarter of the staging register, and
-  // copies 5 and 6 the write registers of lanes 0 and 1, so that no copy
-  // drives more than about 120 loads.
-  localparam int STAGING_PARTS = 4;
-  localparam int PART_BITS = 448 / STAGING_PARTS;
-  localparam int WRITE_COPY = 1 + STAGING_PARTS;
-
+  // Split the arrive flag by destination. Copy 0 steers the pointers, the
+  // word sequence and the write addresses, and copy 1 the staging gate and
+  // the first word's select, so that neither drives more than about 70 loads.
   logic arrive_control;
+  logic arrive_data;
 
   assign arrive_control = arrive[0];
+  assign arrive_data = arrive[1];
 
   // Ring write pointers, one per lane and slot
   logic [3:0] pointer [2][9];
@@ -74,62 +71,66 @@ module gpll_feeder_tile #(
     end
   end
 
-  // Count the held words
-  logic [2:0] remaining;
-  logic       busy;
+  // Step through the held words, one bit per word 1 to 7
+  logic [6:0] held;
+  logic       holding;
 
-  assign busy = arrive_control || (remaining != 3'd0);
+  assign holding = held != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n || record_start) begin
-      remaining <= '0;
+      held <= '0;
     end else if (arrive_control) begin
-      remaining <= 3'd7;
-    end else if (remaining != 3'd0) begin
-      remaining <= remaining - 3'd1;
+      held <= 7'd1;
+    end else begin
+      held <= {held[5:0], 1'b0};
     end
   end
 
-  // Gate the staging register while no beat is staged
-  logic staging_clk;
+  // Take words 1 to 7 of the beat, and the beat's lane and slot, once on
+  // arrival. The words are then selected in place rather than shifted, so
+  // the staging register needs no load mux.
+  logic         staging_clk;
+  logic [447:0] staging;
+  logic         lane;
+  logic [3:0]   slot;
 
   clock_gate u_staging_gate (
     .clk(clk),
-    .enable(busy),
+    .enable(arrive_data),
     .test_enable(scan_en),
     .gated_clk(staging_clk)
   );
 
-  // Hold words 1 to 7 of the beat
-  logic [447:0] staging;
-  logic [447:0] shifted;
-  logic         lane;
-  logic [3:0]   slot;
-  logic [3:0]   word_pointer;
-  logic [3:0]   first_next;
-  logic [3:0]   word_next;
+  always_ff @(posedge staging_clk) begin
+    staging <= beat_data[511:64];
+    lane <= arrive_lane;
+    slot <= arrive_slot;
+  end
+
+  // Follow the ring position of the next held word
+  logic [3:0] word_pointer;
+  logic [3:0] first_next;
+  logic [3:0] word_next;
 
   assign first_next = (start_pointer == 4'(RING - 1)) ? 4'd0 : start_pointer + 4'd1;
   assign word_next = (word_pointer == 4'(RING - 1)) ? 4'd0 : word_pointer + 4'd1;
-  assign shifted = {64'd0, staging[447:64]};
 
-  for (genvar q = 0; q < STAGING_PARTS; q++) begin : g_part
-    always_ff @(posedge staging_clk) begin
-      if (arrive[1 + q]) begin
-        staging[PART_BITS*q +: PART_BITS] <= beat_data[64 + PART_BITS*q +: PART_BITS];
-      end else begin
-        staging[PART_BITS*q +: PART_BITS] <= shifted[PART_BITS*q +: PART_BITS];
-      end
-    end
-  end
-
-  always_ff @(posedge staging_clk) begin
+  always_ff @(posedge clk) begin
     if (arrive_control) begin
-      lane <= arrive_lane;
-      slot <= arrive_slot;
       word_pointer <= first_next;
     end else begin
       word_pointer <= word_next;
+    end
+  end
+
+  // Select the word to write: word 0 from the beat itself, else the held word
+  logic [63:0] next_word;
+
+  always_comb begin
+    next_word = {64{arrive_data}} & beat_data[63:0];
+    for (int w = 1; w < 8; w++) begin
+      next_word = next_word | ({64{held[w-1]}} & staging[64*(w-1) +: 64]);
     end
   end
 
@@ -139,8 +140,8 @@ module gpll_feeder_tile #(
   logic [6:0] first_address;
   logic [6:0] held_address;
 
-  assign write_next[0] = arrive_control ? !arrive_lane : (remaining != 3'd0) && !lane;
-  assign write_next[1] = arrive_control ? arrive_lane : (remaining != 3'd0) && lane;
+  assign write_next[0] = arrive_control ? !arrive_lane : holding && !lane;
+  assign write_next[1] = arrive_control ? arrive_lane : holding && lane;
   assign first_address = 7'(arrive_slot) * 7'(RING) + 7'(start_pointer);
   assign held_address = 7'(slot) * 7'(RING) + 7'(word_pointer);
 
@@ -163,12 +164,11 @@ module gpll_feeder_tile #(
     );
 
     always_ff @(posedge write_clk) begin
-      if (arrive[WRITE_COPY + l]) begin
-        write_data[64*l +: 64] <= beat_data[63:0];
+      write_data[64*l +: 64] <= next_word;
+      if (arrive_control) begin
         write_address[7*l +: 7] <= first_address;
         write_slot[4*l +: 4] <= arrive_slot;
       end else begin
-        write_data[64*l +: 64] <= staging[63:0];
         write_address[7*l +: 7] <= held_address;
         write_slot[4*l +: 4] <= slot;
       end
@@ -183,7 +183,7 @@ module gpll_feeder_tile #(
     if (!rst_n || record_start) begin
       done_pipe <= '0;
     end else begin
-      done_pipe <= {done_pipe[DONE_DELAY-2:0], remaining == 3'd1};
+      done_pipe <= {done_pipe[DONE_DELAY-2:0], held[6]};
     end
   end
 
@@ -200,7 +200,7 @@ module gpll_feeder_tile #(
 
   // Check the staging spacing. Each check starts a cycle after the reset is
   // seen high, so that a random start state before the first reset is not judged.
-  staging_free : assert property (@(posedge clk) disable iff (!rst_n) rst_n |=> !(arrive_control && remaining != 3'd0));
+  staging_free : assert property (@(posedge clk) disable iff (!rst_n) rst_n |=> !(arrive_control && holding));
   arrive_copies : assert property (@(posedge clk) disable iff (!rst_n) rst_n |=> (arrive == '0) || (arrive == '1));
 
 endmodule
