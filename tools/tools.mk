@@ -1,5 +1,8 @@
 # Tool commands
 
+# Commands that the build runs
+DESIGN_TOOLS = gatesyn laypnr poppy eqcheck
+
 comma := ,
 empty :=
 space := $(empty) $(empty)
