@@ -57,12 +57,18 @@ gpll_engine_PLACED_DEF = build/gpll_engine/flow/6_detail_place.def
 
 LEVELS = gpll_tile gpll_engine
 
-.PHONY: all synth-tile synth-engine equiv-tile equiv-engine place-tile place-engine views test signoff clean FORCE \
+.PHONY: all synth-tile synth-engine equiv-tile equiv-engine place-tile place-engine route-tile route-engine views test \
+        signoff clean FORCE \
         $(LEVELS:%=signoff-bench-%) $(LEVELS:%=signoff-early-%)
 all: synth-tile synth-engine
 
 include tools/tools.mk
+include tools/sim.mk
+include tools/checks.mk
+include tools/equiv.mk
 -include flow/flow.mk
+-include flow/checks.mk
+-include tests/checks_sim.mk
 
 # Stage stamps
 # Each stamp holds a hash of its stage's inputs and is rewritten only when
@@ -100,9 +106,11 @@ synth-engine: build/gpll_engine/synth/vt.checked
 equiv-tile: build/gpll_tile/equiv/verdict.txt
 equiv-engine: build/gpll_engine/equiv/verdict.txt
 
-# Placement, by the layout's rules
+# Placement and routing, by the layout's rules
 place-tile: place-gpll_tile
 place-engine: place-gpll_engine
+route-tile: route-gpll_tile
+route-engine: route-gpll_engine
 
 # Views of the tile for the top
 views: $(TILE_VIEW_FILES)
@@ -120,15 +128,26 @@ $(LEVELS:%=signoff-early-%): signoff-early-%: build/%/synth/vt.checked
 	  $(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/$*.toml --early $$input --out build/signoff_early/$*
 
 # The mutant draw runs once, at the top, whose RTL holds the tile's. It took
-# 20 minutes on four cores, and the tile's own draw would double that.
-BENCH_CHECKS_gpll_tile = lock,design,bench
-BENCH_CHECKS_gpll_engine = lock,design,bench,mutants
+# 20 minutes on four cores, and the tile's own draw would double that. Coverage
+# runs from the RTL freeze on.
+BENCH_CHECKS_gpll_tile = lock,design,bench,coverage
+BENCH_CHECKS_gpll_engine = lock,design,bench,mutants,coverage
+
+# Fail early where a tool that the build runs is missing
+OPEN_TOOLS = openroad verilator klayout
+.PHONY: check-tools
+check-tools:
+	@for tool in $(DESIGN_TOOLS) $(OPEN_TOOLS) $(SIGNOFF); do \
+	  command -v $$tool > /dev/null || { echo "test: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "test: every tool is installed"
 
 # What CI runs
 # Each step runs even where an earlier one failed, so that every check
 # reports, and the target fails if any step did.
-TEST_STEPS = $(LEVELS:%=signoff-bench-%) synth-tile synth-engine equiv-tile equiv-engine place-tile place-engine \
-             $(LEVELS:%=signoff-early-%) check-floorplan check-floorplan-bad
+TEST_STEPS = $(LEVELS:%=signoff-bench-%) synth-tile synth-engine equiv-tile equiv-engine place-tile route-tile \
+             views place-engine $(LEVELS:%=signoff-early-%) check-floorplan check-floorplan-bad route-engine \
+             check-routed check-routed-bad equiv-routed-tile equiv-routed-engine equiv-routed-bad
 
 test:
 	@failed=""; \
@@ -142,10 +161,26 @@ test:
 	  echo "test: $$((total - bad)) passed, $$bad failed"; \
 	  if [ -n "$$failed" ]; then echo "test: failed:$$failed"; exit 1; fi
 
-# Full sign-off of every level, one run at a time, tile first
-signoff: views place-engine
+# Full sign-off of every level, one run at a time, tile first, then the own checks
+# Each step runs even where an earlier one failed, so that every miss reports.
+SIGNOFF_STEPS = signoff-gpll_tile signoff-gpll_engine signoff-checks check-scan check-xprop
+
+.PHONY: signoff-gpll_tile signoff-gpll_engine
+signoff-gpll_tile: route-gpll_tile views
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/gpll_tile.toml
+
+signoff-gpll_engine: route-gpll_engine
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/gpll_engine.toml
+
+signoff:
+	@failed=""; \
+	  for step in $(SIGNOFF_STEPS); do \
+	    echo "signoff: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then result=pass; else result=FAIL; failed="$$failed $$step"; fi; \
+	    echo "signoff: $$step $$result"; \
+	  done; \
+	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	  echo "signoff: every step passed"
 
 clean:
 	rm -rf $(LEVELS:%=build/%) build/signoff_bench build/signoff_early

@@ -26,10 +26,13 @@ set_timing_derate -late 1.05
 #
 # The edge and result buffers are fakeregfile_128x64 macros with a typical
 # view only (218 ps clock to read data, 50 ps setup and hold), taken 10 %
-# slower: 240 ps and 55 ps. Their time comes off the cycle first, and the
-# rest is split 40 to 60 as above.
+# slower: 240 ps and 55 ps. Their time comes off the cycle first. The read
+# data's rest is split 40 to 60 as above. An address or write output reaches
+# its macro by a wire across the pair channel, with no register in the spine,
+# so the spine keeps 245 ps of it and the tile gets the rest, which its hold
+# padding at FF needs at SS.
 #   read data in:   666.7 - 240 = 426.7, tile 170.7, spine 256, input 240 + 256 = 496 ps
-#   address out:    666.7 -  55 = 611.7, tile 244.7, spine 367, output 367 + 55 = 422 ps
+#   address out:    spine 245, output 245 + 55 = 300 ps, tile 366.7 ps
 #   hold at macro:  output -min -55 ps, read data input -min 218 x 0.9 = 196 ps
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
@@ -45,7 +48,7 @@ set_input_delay {*}$core -max 400 $config_inputs
 set_input_delay {*}$core -min 0 $config_inputs
 
 # Edge buffer read port
-set_output_delay {*}$core -max 422 [get_ports {eb_ren* eb_raddr*}]
+set_output_delay {*}$core -max 300 [get_ports {eb_ren* eb_raddr*}]
 set_output_delay {*}$core -min -55 [get_ports {eb_ren* eb_raddr*}]
 set_input_delay {*}$core -max 496 [get_ports eb_rdata*]
 set_input_delay {*}$core -min 196 [get_ports eb_rdata*]
@@ -57,7 +60,7 @@ set_output_delay {*}$core -max 400 [get_ports eb_room*]
 set_output_delay {*}$core -min 0 [get_ports eb_room*]
 
 # Result buffer write port
-set_output_delay {*}$core -max 422 [get_ports {rb_wen rb_waddr* rb_wdata*}]
+set_output_delay {*}$core -max 300 [get_ports {rb_wen rb_waddr* rb_wdata*}]
 set_output_delay {*}$core -min -55 [get_ports {rb_wen rb_waddr* rb_wdata*}]
 
 # Beat notices and freed words

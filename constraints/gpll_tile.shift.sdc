@@ -21,5 +21,9 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set_input_delay {*}$core -max 1000 [all_inputs -no_clocks]
 set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
+
+# The edge buffers' read data changes no earlier than the macro's clock to output, 218 ps
+# less 10 %, in this mode too.
+set_input_delay {*}$core -min 196 [get_ports eb_rdata*]
 set_output_delay {*}$core -max 1000 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]

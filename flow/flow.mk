@@ -58,7 +58,8 @@ endef
 # Stages in order, each with the stage whose database it opens
 FLOW_CHAIN := 2_power_grid:1_floorplan 3_scan_swap:2_power_grid 4_global_place:3_scan_swap \
   5_repair:4_global_place 6_detail_place:5_repair 7_clock_tree:6_detail_place \
-  8_global_route:7_clock_tree 9_detail_route:8_global_route 10_finish:9_detail_route
+  8_global_route:7_clock_tree 9_detail_route:8_global_route 10_route_repair:9_detail_route \
+  11_finish:10_route_repair
 $(foreach level,$(FLOW_LEVELS), \
   $(eval $(call flow_stage,$(level),1_floorplan,$($(level)_NETLIST))) \
   $(foreach pair,$(FLOW_CHAIN),$(eval $(call flow_stage,$(level),$(word 1,$(subst :, ,$(pair))),\
@@ -67,7 +68,7 @@ $(foreach level,$(FLOW_LEVELS), \
 # Reports, pictures and targets of one level
 define flow_level
 build/$(1)/flow/6_detail_place.v build/$(1)/flow/6_detail_place.def: build/$(1)/flow/6_detail_place.odb
-build/$(1)/flow/$(1).def build/$(1)/flow/$(1).v: build/$(1)/flow/10_finish.odb
+build/$(1)/flow/$(1).def build/$(1)/flow/$(1).v: build/$(1)/flow/11_finish.odb
 
 build/$(1)/flow/figures.txt: build/$(1)/flow/6_detail_place.odb flow/common/report.tcl
 	$$(call flow_run,$(1),flow/common/report.tcl,report)
@@ -75,7 +76,7 @@ build/$(1)/flow/figures.txt: build/$(1)/flow/6_detail_place.odb flow/common/repo
 build/$(1)/flow/$(1)_placed.png: build/$(1)/flow/6_detail_place.odb flow/common/picture.tcl flow/$(1)/settings.tcl
 	$$(call flow_picture,$(1),6_detail_place,$(1)_placed,placed)
 
-build/$(1)/flow/$(1)_routed.png: build/$(1)/flow/10_finish.odb flow/common/picture.tcl flow/$(1)/settings.tcl
+build/$(1)/flow/$(1)_routed.png: build/$(1)/flow/11_finish.odb flow/common/picture.tcl flow/$(1)/settings.tcl
 	$$(call flow_picture,$(1),$(1),$(1)_routed,routed)
 
 .PHONY: place-$(1) cts-$(1) route-$(1)
@@ -105,7 +106,7 @@ gpll_tile_GDS_INPUTS :=
 gpll_engine_GDS_INPUTS := build/gpll_tile/flow/gpll_tile.gds
 
 define flow_gds
-build/$(1)/flow/$(1).gds: build/$(1)/flow/$(1).def flow/common/merge_gds.py $($(1)_GDS_INPUTS)
+build/$(1)/flow/$(1).gds: build/$(1)/flow/$(1).def build/$(1)/flow/11_finish.odb flow/common/merge_gds.py $($(1)_GDS_INPUTS)
 	@echo "flow: $(1) GDS"
 	@$(KLAYOUT) -zz -rd design=$(1) -rd def_file=build/$(1)/flow/$(1).def -rd out=$$@ \
 	  -rd tech_lef=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -118,16 +119,16 @@ build/$(1)/flow/$(1).gds: build/$(1)/flow/$(1).def flow/common/merge_gds.py $($(
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_gds,$(level))))
 
-# Tile views from the placed tile, one corner a session, until the routed tile is in the flow
-$(TILE_VIEWS)/gpll_tile.lef: build/gpll_tile/flow/6_detail_place.odb flow/common/views.tcl
+# Tile views from the routed tile, one corner a session
+$(TILE_VIEWS)/gpll_tile.lef: build/gpll_tile/flow/11_finish.odb flow/common/views.tcl
 	$(call flow_run,gpll_tile,flow/common/views.tcl,views_SS,FLOW_CORNER=SS)
 
 $(TILE_VIEWS)/gpll_tile_SS.lib: $(TILE_VIEWS)/gpll_tile.lef
 
-$(TILE_VIEWS)/gpll_tile_FF.lib: build/gpll_tile/flow/6_detail_place.odb flow/common/views.tcl
+$(TILE_VIEWS)/gpll_tile_FF.lib: build/gpll_tile/flow/11_finish.odb flow/common/views.tcl
 	$(call flow_run,gpll_tile,flow/common/views.tcl,views_FF,FLOW_CORNER=FF)
 
-$(TILE_VIEWS)/gpll_tile_TT.lib: build/gpll_tile/flow/6_detail_place.odb flow/common/views.tcl
+$(TILE_VIEWS)/gpll_tile_TT.lib: build/gpll_tile/flow/11_finish.odb flow/common/views.tcl
 	$(call flow_run,gpll_tile,flow/common/views.tcl,views_TT,FLOW_CORNER=TT)
 
 # Floorplan and scan targets on the placed layouts
@@ -160,3 +161,19 @@ check-floorplan-bad:
 	  if [ $$status -eq 0 ]; then echo "check: the bad layout passed"; exit 1; fi; \
 	  grep -q '^check: gpll_tile FAILED' build/check_floorplan/bad_tile.log || { echo "check: the check did not run to its verdict"; exit 1; }
 	@echo "check: the bad layout failed as it must"
+
+# Routed check: router violations and routed slack, failing unless signoff/pending lists them
+CHECK_ROUTED = $(PYTHON) flow/check_routed.py --pending signoff/pending
+
+.PHONY: check-routed check-routed-bad
+check-routed: build/gpll_tile/flow/gpll_tile.def build/gpll_engine/flow/gpll_engine.def
+	@status=0; for level in $(FLOW_LEVELS); do \
+	  $(CHECK_ROUTED) --level $$level --figures build/$$level/flow/routed_figures.txt || status=1; \
+	done; test $$status -eq 0
+
+# Show the check failing on figures with router violations and a hold miss
+check-routed-bad:
+	@echo "check: routed check on tests/cases/check_routed, which must fail"
+	@if $(CHECK_ROUTED) --level gpll_tile --figures tests/cases/check_routed/routed_figures.txt; then \
+	  echo "check: the bad figures passed"; exit 1; fi
+	@echo "check: the bad figures failed as they must"

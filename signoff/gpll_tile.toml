@@ -31,7 +31,7 @@ load_ff = 4.0
 name = ["eb_ren", "eb_raddr", "rb_wen", "rb_waddr", "rb_wdata"]
 modes = ["func"]
 input_ns = [0.0, 0.400]
-output_ns = [-0.055, 0.422]
+output_ns = [-0.055, 0.300]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
@@ -40,6 +40,15 @@ name = ["*"]
 modes = ["func"]
 input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# In shift mode the read data still comes from the SRAM's clock to output
+[[timing.port]]
+name = ["eb_rdata"]
+modes = ["shift"]
+input_ns = [0.196, 1.0]
+output_ns = [0.0, 1.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
@@ -62,3 +71,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
+
+# Registers whose next state sign-off's comparison cannot follow
+# Synthesis re-encodes the sequencer's open flags from what reset makes of them, and
+# sign-off's comparison starts them from states that reset never reaches. The
+# project's equivalence check, from reset, proves the routed netlist equal to the RTL
+# (make equiv-routed-tile).
+[[retimed]]
+registers = ["u_sequencer.open*"]
+reason = "synthesis re-encodes the sequencer's open flags from their reset states; the routed netlist is proved equal to the RTL from reset by the project's equivalence check"

@@ -76,3 +76,51 @@ proc clock_report {clock file} {
   close $channel
   return $figures
 }
+
+# Give a block's insertion delay from its timing view, in ps
+proc clock_view_insertion {lib} {
+  set channel [open $lib r]
+  set text [read $channel]
+  close $channel
+  if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+    error "clock_view_insertion: $lib is not in ps"
+  }
+  # The table's first entry is at the sharpest clock edge
+  if {![regexp {timing_type\s*:\s*max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("\s*([-0-9.eE]+)} $text -> delay]} {
+    error "clock_view_insertion: $lib has no max_clock_tree_path"
+  }
+  return $delay
+}
+
+# List every register clock pin but the clock gates'
+proc clock_register_pins {} {
+  set pins {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![string match ICG* [get_name [[$pin instance] cell]]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Give the mean rising arrival of clk at some pins at one corner, in ps
+# A sample of at most 400 pins, evenly drawn, stands for a long list. The pins are
+# objects, since bus indices in names read as patterns.
+proc clock_mean_arrival {corner pins} {
+  set head "(clk ^) r "
+  set step [expr {max(1, [llength $pins] / 400)}]
+  set sum 0.0
+  set count 0
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    sta::with_output_to_variable text [list report_arrival -scene $corner -digits 3 [lindex $pins $index]]
+    set at [string first $head $text]
+    if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+      set sum [expr {$sum + ($early + $late) / 2.0}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "clock_mean_arrival: no arrival of clk at [llength $pins] pins"
+  }
+  return [expr {$sum / $count}]
+}

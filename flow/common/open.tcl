@@ -69,6 +69,21 @@ proc flow_read_constraints {} {
   read_sdc $::env(FLOW_SDC)
   unset_case_analysis [get_ports scan_en]
   set_false_path -from [get_ports scan_en]
+
+  # Time the shift paths for hold alone
+  # A scan input is read only while scan_en is high, and sign-off times its setup in
+  # the shift mode at 5 ns, so the flow spends no repair on it at the functional clock.
+  set scan_inputs [get_pins -quiet -hierarchical */SI]
+  if {[llength $scan_inputs]} {
+    set_false_path -setup -to $scan_inputs
+  }
+
+  # Ask more hold at the ports that face an SRAM
+  # The routed tree reaches the output registers up to 20 ps earlier, against the
+  # ports' reference register, than its estimate, so repair aims past sign-off's hold.
+  if {[info exists ::macro_hold_ports] && [llength [get_ports -quiet $::macro_hold_ports]]} {
+    set_output_delay {*}[at_mean_arrival clk] -min -$::macro_hold_ps [get_ports $::macro_hold_ports]
+  }
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
@@ -109,4 +124,68 @@ proc flow_save_netlist {file} {
   global results
   write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $results/$file
   puts "flow: wrote $results/$file"
+}
+
+# Count cells, flops, SLVT share, cell area and utilization, without taps, fill and decap
+proc flow_cell_figures {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set flops 0
+  set slvt 0
+  set area 0.0
+  set fixed_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    set cell_area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock] || [string match TAPCELL* $name]} {
+      set fixed_area [expr {$fixed_area + $cell_area}]
+      continue
+    }
+    if {[string match FILLER* $name] || [string match DECAP* $name]} {
+      continue
+    }
+    incr cells
+    set area [expr {$area + $cell_area}]
+    if {[string match SDF* $name] || [string match DFF* $name]} {
+      incr flops
+    }
+    if {[string match *_ASAP7_75t_SL $name]} {
+      incr slvt
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+  return [list cells $cells flops $flops slvt_pct [format %.1f [expr {100.0 * $slvt / $cells}]] \
+    cell_area_um2 [format %.1f $area] core_area_um2 [format %.1f $core_area] \
+    utilization_pct [format %.1f [expr {100.0 * ($area + $fixed_area) / $core_area}]]]
+}
+
+# Print figures and write them to a stage's figures file
+proc flow_write_figures {file figures} {
+  global results
+  set channel [open $results/$file w]
+  foreach {key value} $figures {
+    puts $channel "$key $value"
+    puts "flow: $key $value"
+  }
+  close $channel
+}
+
+# Count the violations in a router's report
+proc flow_router_violations {file} {
+  set channel [open $file r]
+  set violations [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $violations
+}
+
+# Extract the routed wires and hand them to the timer
+# Extraction alone leaves the timer on wire-free nets, so the result goes through a SPEF.
+proc flow_extract {file} {
+  global kit_dir
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $file
+  read_spef $file
 }

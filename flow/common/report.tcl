@@ -37,40 +37,7 @@ proc worst_paths {file count} {
 }
 
 # Count the cells
-set cells 0
-set flops 0
-set slvt 0
-set area 0.0
-set dbu [$block getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set name [$master getName]
-  if {[$master isBlock] || [string match TAPCELL* $name]} {
-    continue
-  }
-  incr cells
-  set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  if {[string match SDF* $name] || [string match DFF* $name]} {
-    incr flops
-  }
-  if {[string match *_ASAP7_75t_SL $name]} {
-    incr slvt
-  }
-}
-set core [$block getCoreArea]
-set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
-    set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  }
-}
-lappend figures cells $cells flops $flops
-lappend figures slvt_pct [format %.1f [expr {100.0 * $slvt / $cells}]]
-lappend figures cell_area_um2 [format %.1f $area]
-lappend figures core_area_um2 [format %.1f $core_area]
-lappend figures utilization_pct [format %.1f [expr {100.0 * ($area + $macro_area) / $core_area}]]
+set figures [flow_cell_figures]
 
 # Report timing on placement parasitics
 estimate_parasitics -placement

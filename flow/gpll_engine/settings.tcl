@@ -9,7 +9,9 @@
 set tile_master gpll_tile
 set tile_channel 9.936
 set die_margin 2.16
-set spine_utilization 0.70
+# At 0.70 (a 61 um spine) global routing overflowed in the spine's east half, where
+# the collector's buses and the egress run east along it on M2, M4 and M6 alone.
+set spine_utilization 0.60
 set placed_growth 1.24
 
 # Tiles by column, west to east: north row first, then the mirrored south row
@@ -75,3 +77,44 @@ set setup_margin 0.0
 
 # Reports
 set picture_width 800
+
+# Timing corners from the clock tree on
+set timing_corners {SS FF}
+
+# Clock tree
+# A trunk of root buffers runs from the clock pin along the spine's centre line to its
+# middle, trunk_step apart, and the tree is built from its end. The tiles' clock pins are
+# balanced by the insertion delay in their timing views.
+set trunk_step 60.0
+set clock_min_layer M4
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_cluster_diameter 20
+
+# Repair after the tree
+set clock_setup_margin 10.0
+set hold_margin 10.0
+
+# Routing
+set route_adjustment 0.0
+set route_setup_margin 5.0
+set routed_hold_margin 5.0
+# The top's detailed route does not converge yet (runs engine-13 to engine-15 kept
+# 380,000 to 430,000 violations after four passes at every spine height tried), so it
+# is bounded to six passes and the flow goes on to fill, GDS and sign-off.
+set route_iterations 6
+set route_seed 42
+
+# Fill
+set filler_cells {}
+foreach vt {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
+# Balance of the tile tree against the register tree
+set balance_buffer BUFx4_ASAP7_75t_L
+set balance_step 10.0
+set balance_rounds 12

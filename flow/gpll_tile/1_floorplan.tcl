@@ -61,13 +61,15 @@ source $kit_dir/openRoad/make_tracks.tcl
 
 # Fence lane 0, the register file and lane 1 from west to east
 # The fences stand side by side above a band along the pin edge, which is left to the
-# sequencer, the packer and the tile's own logic. Fence widths and the band's height are
-# shared out by cell area, so that every part starts at the same density.
+# sequencer, the packer and the tile's own logic. The band's height is shared out by
+# cell area, and the fence widths by cell area times each fence's weight.
 set fenced_area 0.0
+set weighted_area 0.0
 foreach {name prefixes} $fences {
   set members($name) [region_members $prefixes]
   set fence_area($name) [region_area $members($name)]
   set fenced_area [expr {$fenced_area + $fence_area($name)}]
+  set weighted_area [expr {$weighted_area + $fence_area($name) * [dict get $fence_weights $name]}]
 }
 set total_area [expr {$netlist_area + $swap_growth}]
 set band_height [expr {$row_height * round($core_height * (1.0 - $fenced_area / $total_area) / $row_height)}]
@@ -75,7 +77,8 @@ set fence_bottom [expr {$core_margin + $band_height}]
 set fence_top [expr {$core_margin + $core_height}]
 set fence_left $core_margin
 foreach {name prefixes} $fences {
-  set width [expr {$site_width * round($core_width * $fence_area($name) / $fenced_area / $site_width)}]
+  set share [expr {$fence_area($name) * [dict get $fence_weights $name] / $weighted_area}]
+  set width [expr {$site_width * round($core_width * $share / $site_width)}]
   set fence_right [expr {min($fence_left + $width, $core_margin + $core_width)}]
   region_create $name [list [list $fence_left $fence_bottom $fence_right $fence_top]] $members($name)
   puts [format "flow: %s %.1f um2 in %.2f x %.2f um" $name $fence_area($name) \
@@ -83,6 +86,17 @@ foreach {name prefixes} $fences {
   set fence_left $fence_right
 }
 puts [format "flow: band of %.2f um along the pin edge for %.1f um2" $band_height [expr {$total_area - $fenced_area}]]
+
+# Fence units within the band, each over a span of the core's width
+foreach {name prefixes span} $band_fences {
+  lassign $span low high
+  set members($name) [region_members $prefixes]
+  set left [expr {$core_margin + $site_width * round($low * $core_width / $site_width)}]
+  set right [expr {$core_margin + $site_width * round($high * $core_width / $site_width)}]
+  region_create $name [list [list $left $core_margin $right $fence_bottom]] $members($name)
+  puts [format "flow: %s %.1f um2 in %.2f x %.2f um of the band" $name [region_area $members($name)] \
+    [expr {$right - $left}] $band_height]
+}
 
 # Keep every pin on the south edge
 proc port_names {ports} {

@@ -40,9 +40,9 @@ estimate_parasitics -placement
 report_clock_skew > $results/clock_skew.rpt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -digits 1 > $results/clock_tree_setup.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > $results/clock_tree_hold.rpt
-foreach {key value} [clock_report clk $results/clock_arrival.rpt] {
-  puts "flow: $key $value"
-}
-puts "flow: setup [flow_slack max] ps, TNS [flow_tns] ps, hold [flow_slack min] ps"
+set figures [flow_cell_figures]
+lappend figures wns_ps [flow_slack max] tns_ps [flow_tns] hold_ps [flow_slack min]
+lappend figures {*}[clock_report clk $results/clock_arrival.rpt]
+flow_write_figures clock_tree_figures.txt $figures
 
 flow_save 7_clock_tree

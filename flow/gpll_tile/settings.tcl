@@ -1,10 +1,12 @@
 # Tile flow settings
 
 # Floorplan
-# The core is sized from the netlist's cell area. Growth covers taps and repair
-# buffers, taken from the last placed run (tile-07), so that the placed design lands on
-# the utilization target. The scan swap is counted apart.
-set core_utilization 0.72
+# The core is sized from the netlist's cell area and the scan swap's growth at
+# core_utilization, times placed_growth for taps and placement repair. The clock tree,
+# hold and routed repair add about 5 % more, so the routed tile lands near 67 %. Cores
+# sized for 66 % and 67 % left thousands of router violations (route-12 and route-19),
+# and 63 % routed only on some placements.
+set core_utilization 0.62
 set placed_growth 1.045
 set core_margin 0.54
 set die_width_step 0.432
@@ -26,6 +28,18 @@ set fences {
   lane_1 {g_lane[1].u_lane}
 }
 set regfile_prefixes {u_regfile}
+
+# Fences within the band, by share of the core's width
+# The packer gathers both lanes' results for the result pins in the middle of the
+# edge. Left free, it settled under lane 0, and its wires to lane 1 crowded lane 0.
+set band_fences {
+  packer {u_packer} {0.25 0.75}
+}
+
+# Fence widths go by cell area times these weights
+# The register file's read and write buses need more tracks a cell than the lanes, so
+# its fence is given more room for the same cell area.
+set fence_weights {lane_0 1.0 regfile 1.5 lane_1 1.0}
 set lane_prefixes {g_lane[0].u_lane g_lane[1].u_lane}
 
 # Pins
@@ -55,7 +69,7 @@ set grid_m6_pitch 8.64
 set scan_chains 8
 
 # Placement
-set place_density 0.72
+set place_density 0.67
 set min_route_layer M2
 set max_route_layer M6
 
@@ -80,17 +94,33 @@ set clock_cluster_diameter 20
 set clock_setup_margin 10.0
 set hold_margin 10.0
 
+# Hold at the SRAM-facing outputs
+# Sign-off asks 55 ps after the mean clock at FF, and the window at SS is narrow. The
+# tree's estimate misplaces these registers by up to 20 ps, so the tree stage repairs
+# them to less than sign-off and the routed repair, on real clocks and wires, to a
+# little more.
+set macro_hold_ports {rb_wen rb_waddr* rb_wdata* eb_ren* eb_raddr*}
+set macro_hold_ps 50
+set routed_macro_hold_ps 65
+
 # Routing
 # M1 carries only the cells' own pins. Signals and the tree route on M2 to M6, and
 # each layer keeps a quarter of its tracks back from the global route.
-set route_adjustment 0.0
+set route_adjustment 0.25
 set route_setup_margin 5.0
+set routed_hold_margin 5.0
 set route_iterations 64
 set route_seed 42
 
 # Fill
-set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# Each threshold voltage has its own implant, so the gaps beside LVT and SLVT cells
+# take fillers of their own kind.
+set filler_cells {}
+foreach vt {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${cell}_ASAP7_75t_$vt
+  }
+}
 
 # Reports
 set picture_width 560

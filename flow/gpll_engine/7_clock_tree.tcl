@@ -1,0 +1,248 @@
+# Top clock tree
+
+source [file dirname [info script]]/../common/open.tcl
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../common/clocks.tcl
+flow_open_stage 6_detail_place $timing_corners
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Take the SRAM clock pins off the clock
+# The tree builder would put the macros on a tree of their own, clocked well before the
+# tiles' registers. They join the register tree once it stands.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+    continue
+  }
+  foreach pin {rclk wclk} {
+    set iterm [$inst findITerm $pin]
+    lappend sram_pins $iterm
+    $iterm disconnect
+  }
+}
+puts "flow: [llength $sram_pins] SRAM clock pins held off the tree"
+
+# Take the tiles' clock pins off the clock
+# The tiles are driven by a balanced tree of their own, so that the builder does not
+# cluster them with the spine's registers.
+# The settings name the tiles as the netlist does, without the database's escapes.
+set tile_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tile_master} {
+    set iterm [$inst findITerm clk]
+    lappend tile_pins [string map {\\ {}} [$inst getName]] $iterm
+    $iterm disconnect
+  }
+}
+puts "flow: [expr {[llength $tile_pins] / 2}] tile clock pins held off the tree"
+
+# Place one clock buffer
+proc clock_buffer {name master input_net x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {round($x) - [[$buffer getMaster] getWidth] / 2}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+# Build the register tree from the clock pin
+# The builder balances the clock gates' branches against the free registers only
+# when it starts from the clock's source, so the spine's registers get the stock tree.
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_min_layer-$max_route_layer
+estimate_parasitics -placement
+set clock_tree_options {}
+flow_hook clock_tree
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  {*}$clock_tree_options
+
+# Buffer a trunk for the tiles from the clock pin along the spine to its middle
+set clock_bterm [$block findBTerm clk]
+set clock_net [$clock_bterm getNet]
+set pin_box [[lindex [$clock_bterm getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set trunk_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set trunk_start [expr {max([$pin_box xMax], [$core xMin])}]
+set trunk_end [expr {[$core xMin] + [$core dx] / 2}]
+set steps [expr {int(ceil(($trunk_end - $trunk_start) / double($trunk_step * $dbu)))}]
+set driver_net $clock_net
+for {set step 1} {$step <= $steps} {incr step} {
+  set x [expr {$trunk_start + ($trunk_end - $trunk_start) * $step / double($steps)}]
+  set driver_net [clock_buffer clock_trunk_$step $clock_root_buffer $driver_net $x $trunk_y]
+}
+puts "flow: clock trunk of $steps buffers to x [format %.1f [expr {$trunk_end / double($dbu)}]] um"
+set tile_root [clock_buffer clock_tiles $clock_root_buffer $driver_net $trunk_end $trunk_y]
+
+# Build the tile tree as an H along the spine
+# Each column's buffer stands between its two tiles' pins, each pair of columns has a
+# buffer midway between them, and the trunk's end between the pairs.
+# The H runs along the middle between the two rows' clock pins, so that a column's
+# buffer is as far from its north tile as from its south one.
+set column_xs {}
+set pin_ys {}
+foreach pair $tile_columns {
+  set xs {}
+  foreach name $pair {
+    lassign [[dict get $tile_pins $name] getAvgXY] found x y
+    lappend xs $x
+    lappend pin_ys $y
+  }
+  lappend column_xs [expr {([lindex $xs 0] + [lindex $xs 1]) / 2.0}]
+}
+set tree_y [expr {([tcl::mathfunc::min {*}$pin_ys] + [tcl::mathfunc::max {*}$pin_ys]) / 2.0}]
+set half_xs [list [expr {([lindex $column_xs 0] + [lindex $column_xs 1]) / 2.0}] \
+  [expr {([lindex $column_xs 2] + [lindex $column_xs 3]) / 2.0}]]
+set half_nets {}
+foreach half {0 1} {
+  lappend half_nets [clock_buffer clock_tiles_half_$half $clock_root_buffer $tile_root [lindex $half_xs $half] $tree_y]
+}
+set column 0
+foreach pair $tile_columns x $column_xs {
+  set net [clock_buffer clock_tiles_column_$column $clock_root_buffer [lindex $half_nets [expr {$column / 2}]] $x $tree_y]
+  foreach name $pair {
+    [dict get $tile_pins $name] connect $net
+  }
+  incr column
+}
+global_connect
+detailed_placement
+
+# Tell whether a clock net is reached from the clock pin without a clock gate
+proc clock_ungated {net} {
+  set seen 0
+  while {$net ne "NULL" && [incr seen] < 64} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
+# Give each SRAM clock pin a buffer beside the nearest leaf buffer of the register tree
+# A macro clock pin loads like fifty flops, so it gets a buffer of its own, fed where
+# the leaf buffer is fed, and arrives with the registers around it. Only leaves of the
+# free-running tree serve, never one behind a clock gate.
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} {
+    continue
+  }
+  if {![clock_ungated $net]} {
+    continue
+  }
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$registers == 0 || $driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  lappend leaves [list [$driver getInst] $x $y]
+}
+set index 0
+foreach iterm $sram_pins {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf inst leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  set feed [[$best findITerm A] getNet]
+  set net [clock_buffer clock_sram_$index [[$best getMaster] getName] $feed $x $y]
+  $iterm connect $net
+  incr index
+}
+detailed_placement
+puts "flow: $index SRAM clock pins on buffers beside [llength $leaves] register leaves"
+
+# Find the net after the register tree's root buffer
+proc clock_register_root {} {
+  set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+  foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [$inst getName] ne "clock_trunk_1"} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  error "the clock pin drives no register tree"
+}
+
+# Balance the tiles' registers with the spine's
+# A tile's registers arrive the insertion delay of its timing view after its pin. Delay
+# buffers go after the root of whichever tree is early, until the two means lie within
+# balance_step of each other at the slow corner.
+set ::clock_tree_built 1
+flow_read_constraints
+estimate_parasitics -placement
+set tile_insertion [clock_view_insertion $::env(FLOW_BLOCK_LIB_SS)]
+for {set round 0} {$round < $balance_rounds} {incr round} {
+  set register_mean [clock_mean_arrival SS [clock_register_pins]]
+  set tile_mean [expr {[clock_mean_arrival SS [lmap {name iterm} $tile_pins {get_pins [string map {[ \\[ ] \\]} $name]/clk}]] + $tile_insertion}]
+  set offset [expr {$tile_mean - $register_mean}]
+  puts "flow: tile registers at [format %.1f $tile_mean] ps, spine registers at [format %.1f $register_mean] ps"
+  if {abs($offset) <= $balance_step} {
+    break
+  }
+  if {$offset < 0} {
+    set root_net [[[$block findInst clock_tiles] findITerm Y] getNet]
+    set delay_name clock_tiles_delay
+  } else {
+    set root_net [clock_register_root]
+    set delay_name clock_registers_delay
+  }
+  insert_buffer -net [$root_net getName] -buffer_cell $balance_buffer -buffer_name $delay_name -net_name $delay_name
+  estimate_parasitics -placement
+}
+detailed_placement
+
+# Time the built tree
+estimate_parasitics -placement
+puts "flow: after the tree setup [flow_slack max] ps, TNS [flow_tns] ps, hold [flow_slack min] ps"
+
+# Repair setup and hold at both corners
+# The second setup pass can undo a few hold repairs, so hold has the last pass.
+repair_design
+repair_timing -setup -setup_margin $clock_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $clock_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Legalize the new cells
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report the tree and the repaired timing
+report_clock_skew > $results/clock_skew.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -digits 1 > $results/clock_tree_setup.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > $results/clock_tree_hold.rpt
+set figures [flow_cell_figures]
+lappend figures wns_ps [flow_slack max] tns_ps [flow_tns] hold_ps [flow_slack min]
+lappend figures {*}[clock_report clk $results/clock_arrival.rpt]
+flow_write_figures clock_tree_figures.txt $figures
+
+flow_save 7_clock_tree

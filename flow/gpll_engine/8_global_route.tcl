@@ -1,0 +1,52 @@
+# Top global route
+
+source [file dirname [info script]]/../common/open.tcl
+source [file dirname [info script]]/settings.tcl
+set ::clock_tree_built 1
+flow_open_stage 7_clock_tree $timing_corners
+
+# Route on the grid of gcells
+# The spine's east half, where the collector's buses and the egress run east on the
+# three horizontal signal layers, leaves a few gcell edges over their capacity. The
+# route goes on with them, and the detailed router has to clear them.
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_min_layer-$max_route_layer
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
+global_route -allow_congestion -congestion_report_file $results/congestion_route.rpt
+set over 0
+if {[file exists $results/congestion_route.rpt]} {
+  set over [flow_router_violations $results/congestion_route.rpt]
+}
+puts "flow: $over gcell edges over capacity"
+estimate_parasitics -global_routing
+puts "flow: on global routes setup [flow_slack max] ps, TNS [flow_tns] ps, hold [flow_slack min] ps"
+
+# Repair hold on the routed wires and route the changes
+# Setup is not repaired here. On the first global route the clock tree arrives 150 to
+# 250 ps later than its estimate, and setup repair on those wires ran for 19 minutes
+# and left the worst slack at -2.1 ns after its first pass (run engine-12).
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $results/congestion_route.rpt
+estimate_parasitics -global_routing
+
+# Check the antenna rules
+# The kit's technology has no antenna rules, so the check is run to show that it
+# finds nothing rather than to repair.
+set rule_layers 0
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[$layer hasDefaultAntennaRule]} {
+    incr rule_layers
+  }
+}
+puts "flow: antenna rules on $rule_layers layers, [check_antennas] violations"
+
+# Report the repaired timing
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -digits 1 > $results/global_route_setup.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > $results/global_route_hold.rpt
+set figures [flow_cell_figures]
+lappend figures wns_ps [flow_slack max] tns_ps [flow_tns] hold_ps [flow_slack min]
+flow_write_figures global_route_figures.txt $figures
+
+write_guides $results/8_global_route.guide
+flow_save 8_global_route
