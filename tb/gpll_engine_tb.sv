@@ -142,6 +142,7 @@ module gpll_engine_tb;
   int unsigned pause_max = 40;
   bit pause_near_end = 1'b0;
   int corrupt_tag_beat = -1;
+  bit rounding_cases = 1'b0;
 
   // Random streams, one per user so that each repeats alone
   longint unsigned source_random;
@@ -865,11 +866,40 @@ module gpll_engine_tb;
     reg_expect(REG_SEGMENTS, plan.segments, "configuration");
   endtask
 
+  // Rewrite the first edges of every segment so that the proportional product lands just above a rounding
+  // tie at the configured shift. With kp = 2^k, no integrator and no warm-up, the first update's product
+  // is 35 * 2^(sp + 14): the quotient is 8 and the round bit and the sticky bit just under it are set, so
+  // the update rounds up to 9. The second edge then leaves an error of 247, whose TIE of 15 becomes 16
+  // when the update is one short. The rest of the segment is moved along with the second edge.
+  function automatic void place_rounding_cases(record_plan_t plan);
+    int unsigned shift;
+    int unsigned first;
+    logic [31:0] offset;
+    logic [31:0] gap_fraction;
+    shift = plan.config_set.sp;
+    if (plan.config_set.warmup != 0 || plan.config_set.ki != 0 || plan.config_set.i0 != 0 || shift > 22 ||
+        plan.config_set.kp != 16'(1 << ((shift > 7) ? shift - 7 : 0))) begin
+      fail($sformatf("rounding cases need W 0, ki 0, I0 0, sp up to 22 and kp 2^max(0, sp - 7), not sp %0d kp 0x%04h",
+                     shift, plan.config_set.kp));
+      return;
+    end
+    gap_fraction = 32'(35) << (shift + 6 - ((shift > 7) ? shift - 7 : 0));
+    for (int unsigned s = 0; s < plan.segments; s++) begin
+      first = s * SEGMENT_RESULTS;
+      record_edges[first + 1] = record_edges[first] + 32'h0020_0000 + gap_fraction;
+      offset = record_edges[first] + 32'h0030_0001 - record_edges[first + 2];
+      for (int unsigned j = first + 2; j < first + SEGMENT_RESULTS; j++)
+        record_edges[j] += offset;
+    end
+  endfunction
+
   // Prepare the scoreboard and the source for a record
   function automatic void arm_record(record_plan_t plan);
     config_now = plan.config_set;
     segments_now = plan.segments;
     make_record(plan.seed, plan.shape, record_edges);
+    if (rounding_cases)
+      place_rounding_cases(plan);
     expected_words = new[plan.segments * SEGMENT_RESULTS];
     segment_known = new[plan.segments];
     next_beat = new[plan.segments];
@@ -1021,6 +1051,20 @@ module gpll_engine_tb;
       plan.shape.long_run_max = (k == 3) ? 400 : 40;
       run_record(plan);
     end
+
+    // Sweep the proportional shift over rounding cases, one short record per shift
+    $display("[%0d] %s: proportional rounding at shifts 0 to 15", cycle, test_name);
+    rounding_cases = 1'b1;
+    for (int unsigned shift = 0; shift <= 15; shift++) begin
+      plan = plan_record(0, 16, seed * 64 + shift);
+      plan.config_set.kp = 16'(1 << ((shift > 7) ? shift - 7 : 0));
+      plan.config_set.sp = 5'(shift);
+      plan.config_set.ki = 16'h0;
+      plan.config_set.si = 5'(shift);
+      plan.config_set.i0 = 28'h0;
+      run_record(plan);
+    end
+    rounding_cases = 1'b0;
   endtask
 
   // Run 3: no warm-up and the longest warm-up, past one turn of the contexts
@@ -1512,6 +1556,7 @@ module gpll_engine_tb;
     axi_random_waits = !(test_name inside {"workload", "core_reset", "axi_reset", "both_resets"});
     case (test_name)
       "slow_sink", "mixed": cycle_limit = 120000;
+      "gains": cycle_limit = 160000;
       default: cycle_limit = 80000;
     endcase
     $display("[0] %s: seed %0d, clock period %0.4f ns", test_name, seed, period_ns);
