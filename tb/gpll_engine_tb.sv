@@ -1436,6 +1436,19 @@ module gpll_engine_tb;
                        entry_after_record(context_id)));
     end
 
+    // Read every entry of one tile, so that each entry select is seen on its own
+    for (int unsigned lane = 0; lane < 2; lane++) begin
+      for (int unsigned slot = 0; slot < 9; slot++) begin
+        int unsigned context_id;
+        context_id = context_of(0, lane, slot);
+        debug_read(context_id, entry);
+        if (entry !== entry_after_record(context_id))
+          fail($sformatf("debug read of tile 0 lane %0d slot %0d (context %0d): 0x%024h, expected 0x%024h", lane,
+                         slot, context_id, entry, entry_after_record(context_id)));
+      end
+    end
+    $display("[%0d] %s: every entry of tile 0 read back", cycle, test_name);
+
     // Write an entry while stopped and read it back
     pattern = {18'h2_AAAA, 10'h155, 28'hC0F_FEE5, 40'h12_3456_789A};
     debug_write(77, pattern);
