@@ -96,14 +96,16 @@ Port budgets
 The tile's ports are registered at its edge. A register-to-register path from
 tile to spine or back gives the tile 40 % of the 666.7 ps period and the spine
 60 %. Paths to and from the SRAMs first take the macro's derated 240 ps read
-and 55 ps setup off the cycle.
+and 55 ps setup off the cycle. An address or write output reaches its SRAM
+by a wire across the pair channel, so the spine keeps 245 ps of that path and
+the tile the rest.
 
 ======================================= ============ ============ ==========
 Tile path                               Outside, max Outside, min Inside
 ======================================= ============ ============ ==========
 register inputs and outputs             400 ps       0 ps         266.7 ps
 ``eb_rdata`` from the SRAM              496 ps       196 ps       170.7 ps
-``eb_ren``, ``eb_raddr``, ``rb_w*``     422 ps       -55 ps       244.7 ps
+``eb_ren``, ``eb_raddr``, ``rb_w*``     300 ps       -55 ps       366.7 ps
 to the SRAM
 ======================================= ============ ============ ==========
 

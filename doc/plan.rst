@@ -458,9 +458,18 @@ block in the middle, reached by the AXI wires through the middle channel of
 the south row.
 
 Inside a tile, lane 0 lies on the west half and lane 1 on the east half, with
-the register file between them. The sequencer and packer lie along the spine
-edge in the middle. The edge-buffer pins of each lane lie under that lane and
-the result-buffer pins under the middle.
+the register file between them. A band along the spine edge holds the
+sequencer and the packer. The packer is fenced in the middle half of the band,
+under the result-buffer pins, because left free it settled under one lane and
+its wires to the other lane crowded that lane's routes. The edge-buffer pins
+of each lane lie under that lane and the result-buffer pins under the middle.
+
+The tile routes with no violation when its core is sized for 62 % before the
+scan swap's growth, and it lands at 66 % once the clock tree and the timing
+repairs are in. Cores sized for 66 % and 67 % left thousands of router
+violations in the lanes, so the tile misses the 72 % of the requirements by
+6 points. Closing that gap needs fewer wires in the lanes or the register
+file, which is an RTL change.
 
 Power grid and IR budget
 ------------------------
@@ -485,6 +494,36 @@ M6      both        0.288 um  4.32 um   tile straps east to west, the tile's sup
 M7      top         0.544 um  17.28 um  straps north to south onto the tiles' M6 pins
 M8, M9  top         1.6 um    34.56 um  die-wide power from the bumps
 ======= =========== ========= ========= ==============================================
+
+Clock trees
+-----------
+
+Each tile builds its own tree from its clock pin in the middle of the spine
+edge. The tree builder balances the register file's 18 gated entries against
+the free flops, and the tile's timing views carry the resulting insertion
+delay (about 187 ps at SS and 109 ps at FF) as the clock pin's
+``max_clock_tree_path``.
+
+At the top the tree builder makes the register tree from the ``clk`` pin, so
+that the 247 clock-gate branches, the AXI gate's among them, are balanced
+against the free registers. The tiles and the SRAMs are taken off the clock
+before it runs, because the builder would give them a macro tree of their own
+that arrives well before the registers around them.
+
+The tiles hang on a tree of their own. A trunk of ``BUFx12f`` buffers, one
+every 60 um, runs from the ``clk`` pin along the spine to the middle of the
+die. From there an H of three levels reaches the tile pins: one buffer for
+each half, midway between its two columns, and one for each column, halfway
+between the north and the south tile's pin, so that all eight pins are the
+same distance from the trunk's end. The flow then compares the mean arrival at
+the spine's registers with the tile pins' arrival plus the tiles' insertion
+delay at SS, and puts ``BUFx4`` delay stages after the root of whichever tree
+is early until the two lie within 10 ps.
+
+Each SRAM clock pin loads like fifty flops, so it gets a buffer of its own,
+fed where the nearest leaf buffer of the register tree is fed. The macro is
+then clocked with the spine registers that read and write it, which are
+balanced with the tiles.
 
 Test and scan
 -------------
@@ -522,15 +561,18 @@ ps of that mean. Each port is driven by ``BUFx4_ASAP7_75t_L`` and loaded with
 Tile ports are registered at the tile edge. A register-to-register path
 across the edge gives the tile 40 % of the period and the spine 60 %, so a
 register port has 400 ps outside and 266.7 ps inside. On the SRAM paths the
-macro's derated 240 ps read and 55 ps setup come off the cycle first and the
-rest is split the same way.
+macro's derated 240 ps read and 55 ps setup come off the cycle first. The
+read data's rest is split the same way. An address or write output crosses
+the spine only as a wire to its macro, so the spine keeps 245 ps of it and
+the tile gets 366.7 ps, which leaves room at SS for the hold padding that the
+macro's 55 ps hold needs at FF.
 
 ================================== ============== ===========
 Tile path                          Outside delay  Inside time
 ================================== ============== ===========
 register input or output           400 ps         266.7 ps
 ``eb_rdata`` (SRAM read data)      496 ps         170.7 ps
-``eb_raddr``, ``rb_w*`` to SRAM    422 ps         244.7 ps
+``eb_raddr``, ``rb_w*`` to SRAM    300 ps         366.7 ps
 ================================== ============== ===========
 
 Sizes and margins
@@ -685,3 +727,12 @@ stage                                its egress window, so reads never wait on i
 Each of the first six changes has a row in the design review (Kobellite-GPLL
 Design Review) with the failing case that it prevents. The last two change
 only the cost of the plan's units.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``1538f4d``, the last change to ``rtl/``, which
+took the feeder's load muxes out. Every RTL change after it needs a reason
+from a report, a review or a failing test, written in its commit message.
+Layout fixes after the freeze are made in the flow's scripts or as scripted
+ECO stages on the routed database.

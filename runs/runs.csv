@@ -22,3 +22,20 @@ route-08,gpll_tile,tile netlist of 25687 cells,detailed route (stopped),94.6 x 6
 route-09,gpll_tile,tile netlist of 25687 cells,detailed route (stopped),94.6 x 69.7,,,,-13.5,-128.9,1.3,0,,,9331,route_tile.rst
 route-10,gpll_tile,tile netlist of 25687 cells,detailed route (stopped),100.7 x 75.6,,,,-19.2,-146.3,0.8,0,,,3248,route_tile.rst
 route-11,gpll_tile,tile netlist of 25687 cells,routed and filled,97.6 x 72.4,70.1,30944,4799.0,-25.2,-774.9,1.3,0,22.1,0.0,0,route_tile.rst
+route-12,gpll_tile,tile netlist of 27333 cells,detailed route (stopped),100.7 x 75.6,,,,-25.2,-1569.7,-8.5,0,,,14203,route_tile_fence.rst
+route-13,gpll_tile,tile netlist of 27333 cells,detailed route (stopped),103.2 x 78.3,,,,,,,0,,,62,route_tile_fence.rst
+route-14,gpll_tile,tile netlist of 27333 cells,detailed route (stopped),105.4 x 80.5,,,,,,,0,,,2622,route_tile_fence.rst
+route-16,gpll_tile,tile netlist of 27333 cells,detailed route,103.2 x 78.3,,,,,,,0,,,0,route_tile_fence.rst
+route-17,gpll_tile,tile netlist of 27333 cells,routed and filled,103.2 x 78.3,66.4,33452,5204.4,-63.5,-2396.5,-23.4,0,-55.8,-3956.0,0,route_tile_fence.rst
+route-19,gpll_tile,tile netlist of 27333 cells,detailed route (stopped),,,,,,,,0,,,2640,route_tile_fence.rst
+route-20,gpll_tile,tile netlist of 27333 cells,routed and filled,103.2 x 78.3,68.0,34673,5327.9,,,,0,-24.4,-719.4,0,route_tile_fence.rst
+route-21,gpll_tile,tile netlist of 27333 cells,routed and filled,103.2 x 78.3,67.6,34323,5297.0,,,,0,-23.4,-185.9,0,route_tile_fence.rst
+route-22,gpll_tile,tile netlist of 27333 cells,routed and filled,103.2 x 78.3,67.4,33882,5280.8,,,,0,-1.1,-2.1,0,route_tile_fence.rst
+route-23,gpll_tile,tile netlist of 27333 cells,routed and filled,103.2 x 78.3,67.3,33897,5275.4,,,,0,-1.3,-2.6,0,route_tile_fence.rst
+route-24,gpll_tile,tile netlist of 27333 cells,routed and filled,104.1 x 78.8,66.0,33668,5252.5,5.4,0.0,10.1,0,3.3,0.0,0,route_tile_fence.rst
+route-25,gpll_tile,tile netlist of 27333 cells,detailed route,104.1 x 78.8,,,,,,,0,,,9458,route_tile_fence.rst
+engine-11,gpll_engine,engine netlist of 53545 cells,global route (stopped),447.1 x 222.2,,,,,,,785,,,not routed,route_engine.rst
+engine-12,gpll_engine,engine netlist of 53545 cells,global route repair (stopped),450.6 x 230.3,,,,-203.0,-101974.1,-95.3,2,,,not routed,route_engine.rst
+engine-13,gpll_engine,engine netlist of 53545 cells,detailed route (stopped),450.6 x 230.3,,,,,,,2,,,384171,route_engine.rst
+engine-14,gpll_engine,engine netlist of 53545 cells,detailed route (stopped),450.6 x 257.0,,,,,,,,,,434869,route_engine.rst
+engine-15,gpll_engine,engine netlist of 53545 cells,detailed route (stopped),450.6 x 273.8,,,,,,,,,,416055,route_engine.rst

@@ -1,0 +1,58 @@
+Tile sign-off, first whole run
+==============================
+
+The whole sign-off ran on the routed tile of route-24 (RTL freeze commit
+``1538f4d``, layout of the flow as committed with it), in both modes, with
+``--record``. It took 30 minutes on four jobs. Twenty-three checks pass, and
+three fail:
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed
+         fail drop/VDD: 1.2989 % (at most 1), 9.09 mV at clkbuf_leaf_44_clk (1.701, 1.89)
+   FAIL  drc          3 of 4 items passed
+         fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along the
+         direction perpendicular to the M1 length' at (42.31, 9.05) in gpll_tile
+   FAIL  mutants      1 of 2 items passed
+         fail all: 76.667 % (at least 85), 23 of 30 caught
+   SIGNOFF FAIL gpll_tile (not signed off): 23 passed; failed: mutants, ir, drc
+
+Timing passes in every mode at SS, TT and FF: setup slack is +24.2 ps and
+hold slack +9.2 ps. The main figures are recorded in ``runs/signoff.csv``:
+
+========================= ============
+Figure                    Value
+========================= ============
+setup slack               +24.2 ps
+hold slack                +9.2 ps
+power (workload)          28.0 mW
+cells (synthesis)         27,254
+cell area                 5,252.5 um2
+core area                 8,011.8 um2
+wire length               372,384 um
+results per cycle         12.8
+========================= ============
+
+What failed and why
+-------------------
+
+* The static drop on VDD is 1.30 % against the tile's 1 % share of the 3 %
+  budget. The grid feeds the rails from M5 and M6 straps 8.64 um apart, and the
+  worst point is a clock buffer in the south-west corner. Straps at 4.32 um did
+  not route (route-25).
+* One via at (42.31, 9.05) um breaks a rule that stock blocks do not break.
+  It was not repaired.
+* The tile's own mutant draw leaves seven survivors, in the packer's word
+  reservation, the proportional shift select, the sequencer's in-flight and
+  busy flags, the debug entry select and the lanes' reset. The engine's draw,
+  which runs in CI, passes. Better tests for these survivors are open.
+
+Earlier runs on the same tile found the faults that the flow now avoids: two
+drivers on each scan output, a scan input at 334 ps of slew against 320 ps, and
+hold misses of 17 ps in shift mode from the read data, whose shift-mode budget
+now takes the macro's clock to output, as the functional one does. The
+comparison of the final netlist with the RTL could not follow the sequencer's
+re-encoded open flags, which are listed under ``[[retimed]]`` and proved by the
+project's own equivalence check of the routed netlist.
+
+Every failing check stands in ``signoff/pending``.
