@@ -871,19 +871,26 @@ module gpll_engine_tb;
   // is 35 * 2^(sp + 14): the quotient is 8 and the round bit and the sticky bit just under it are set, so
   // the update rounds up to 9. The second edge then leaves an error of 247, whose TIE of 15 becomes 16
   // when the update is one short. The rest of the segment is moved along with the second edge.
+  // Above a shift of 22 the positive product is too small, so shift 23 takes kp = 33 * 2^10 and an error
+  // of -0.5 UI instead: the update is -8.25 and rounds to -8, and one short it leaves a TIE of 17, not 16.
   function automatic void place_rounding_cases(record_plan_t plan);
     int unsigned shift;
     int unsigned first;
     logic [31:0] offset;
     logic [31:0] gap_fraction;
+    logic [15:0] gain;
     shift = plan.config_set.sp;
-    if (plan.config_set.warmup != 0 || plan.config_set.ki != 0 || plan.config_set.i0 != 0 || shift > 22 ||
-        plan.config_set.kp != 16'(1 << ((shift > 7) ? shift - 7 : 0))) begin
-      fail($sformatf("rounding cases need W 0, ki 0, I0 0, sp up to 22 and kp 2^max(0, sp - 7), not sp %0d kp 0x%04h",
+    gain = (shift == 23) ? 16'h8400 : 16'(1 << ((shift > 7) ? shift - 7 : 0));
+    if (plan.config_set.warmup != 0 || plan.config_set.ki != 0 || plan.config_set.i0 != 0 || shift > 23 ||
+        plan.config_set.kp != gain) begin
+      fail($sformatf("rounding cases need W 0, ki 0, I0 0, sp up to 23 and kp 0x%04h, not sp %0d kp 0x%04h", gain,
                      shift, plan.config_set.kp));
       return;
     end
-    gap_fraction = 32'(35) << (shift + 6 - ((shift > 7) ? shift - 7 : 0));
+    if (shift == 23)
+      gap_fraction = 32'hFFF8_0000;
+    else
+      gap_fraction = 32'(35) << (shift + 6 - ((shift > 7) ? shift - 7 : 0));
     for (int unsigned s = 0; s < plan.segments; s++) begin
       first = s * SEGMENT_RESULTS;
       record_edges[first + 1] = record_edges[first] + 32'h0020_0000 + gap_fraction;
@@ -1053,11 +1060,13 @@ module gpll_engine_tb;
     end
 
     // Sweep the proportional shift over rounding cases, one short record per shift
-    $display("[%0d] %s: proportional rounding at shifts 0 to 15", cycle, test_name);
+    $display("[%0d] %s: proportional rounding at shifts 0 to 15 and 23", cycle, test_name);
     rounding_cases = 1'b1;
-    for (int unsigned shift = 0; shift <= 15; shift++) begin
+    for (int unsigned step = 0; step <= 16; step++) begin
+      int unsigned shift;
+      shift = (step == 16) ? 23 : step;
       plan = plan_record(0, 16, seed * 64 + shift);
-      plan.config_set.kp = 16'(1 << ((shift > 7) ? shift - 7 : 0));
+      plan.config_set.kp = (shift == 23) ? 16'h8400 : 16'(1 << ((shift > 7) ? shift - 7 : 0));
       plan.config_set.sp = 5'(shift);
       plan.config_set.ki = 16'h0;
       plan.config_set.si = 5'(shift);
