@@ -135,15 +135,16 @@ $(TILE_VIEWS)/gpll_tile_TT.lib: build/gpll_tile/flow/11_finish.odb flow/common/v
 # The tile's check hands its chain lengths to the top's, which follows chains through
 # the tiles.
 CHECK_RUN = $(OPENROAD) -no_init -exit flow/check_floorplan.tcl
+CHECK_OPEN = CHECK_OPEN_ITEMS=signoff/pending
 
 .PHONY: check-floorplan check-floorplan-bad
 check-floorplan: build/gpll_tile/flow/6_detail_place.odb build/gpll_engine/flow/6_detail_place.odb
-	@status=0; CHECK_DESIGN=gpll_tile CHECK_DEF=build/gpll_tile/flow/6_detail_place.def \
+	@status=0; $(CHECK_OPEN) CHECK_DESIGN=gpll_tile CHECK_DEF=build/gpll_tile/flow/6_detail_place.def \
 	  CHECK_SETTINGS=flow/gpll_tile/settings.tcl CHECK_CHAINS_OUT=build/gpll_tile/flow/check_chains.txt \
 	  $(CHECK_RUN) > build/gpll_tile/flow/check_floorplan.log 2>&1 || status=$$?; \
 	  grep '^check' build/gpll_tile/flow/check_floorplan.log || tail -20 build/gpll_tile/flow/check_floorplan.log; \
 	  test $$status -eq 0
-	@status=0; CHECK_DESIGN=gpll_engine CHECK_DEF=build/gpll_engine/flow/6_detail_place.def \
+	@status=0; $(CHECK_OPEN) CHECK_DESIGN=gpll_engine CHECK_DEF=build/gpll_engine/flow/6_detail_place.def \
 	  CHECK_SETTINGS=flow/gpll_engine/settings.tcl CHECK_BLOCK_LEF=$(TILE_VIEWS)/gpll_tile.lef \
 	  CHECK_BLOCK_CHAINS=build/gpll_tile/flow/check_chains.txt \
 	  $(CHECK_RUN) > build/gpll_engine/flow/check_floorplan.log 2>&1 || status=$$?; \

@@ -10,7 +10,20 @@ technology = pya.Technology()
 technology.load(layer_map)
 options = technology.load_layout_options
 config = options.lefdef_config
-config.lef_files = [tech_lef] + lefs.split()
+# A block's abstract has no ORIGIN line, without which the reader places a mirrored
+# block about its corner instead of within its outline, so a copy gets one.
+lef_files = []
+for path in lefs.split():
+    with open(path) as handle:
+        text = handle.read()
+    if "CLASS BLOCK" in text and not re.search(r"^\s*ORIGIN ", text, re.M):
+        text = re.sub(r"^(MACRO \S+\n)", r"\1  ORIGIN 0 0 ;\n", text, flags=re.M)
+        path = out + "." + path.split("/")[-1]
+        with open(path, "w") as handle:
+            handle.write(text)
+        print(f"flow: gave {path} an origin")
+    lef_files.append(path)
+config.lef_files = [tech_lef] + lef_files
 config.macro_resolution_mode = 2
 layout = pya.Layout()
 layout.read(def_file, options)

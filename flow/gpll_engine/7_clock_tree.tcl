@@ -42,7 +42,7 @@ puts "flow: [expr {[llength $tile_pins] / 2}] tile clock pins held off the tree"
 proc clock_buffer {name master input_net x y} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $input_net
   [$buffer findITerm Y] connect $net
@@ -214,7 +214,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     set root_net [clock_register_root]
     set delay_name clock_registers_delay
   }
-  insert_buffer -net [$root_net getName] -buffer_cell $balance_buffer -buffer_name $delay_name -net_name $delay_name
+  insert_buffer -net [$root_net getName] -buffer_cell $balance_buffer -buffer_name $delay_name -net_name ${delay_name}_out
   estimate_parasitics -placement
 }
 detailed_placement
