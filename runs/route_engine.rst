@@ -62,3 +62,31 @@ cause is not the spine's density alone. The violations are net against net
 most in the east half of the spine. The flow keeps the 68 um spine, which holds
 the outline near 2:1, bounds the route to six passes and goes on to fill, GDS
 and sign-off, so that the whole sign-off can run on the first dirty layout.
+
+Final run
+---------
+
+engine-16 keeps the 68 um spine and bounds the route to six passes. Its first
+sign-off run could not read the top's netlist, because each hand-built clock
+buffer and its output net had one name, and found the four mirrored south tiles
+outside their outlines in the GDS, because the merge read the tile's abstract
+without an origin. Both are fixed in the flow, and the SRAMs' clock buffers now
+hang only on leaves of the free-running tree: one had been hung behind a clock
+gate, which the project's equivalence check of the routed top found at an
+SRAM's read clock.
+
+=============================== ===============
+Figure                          engine-16
+=============================== ===============
+cells (with tiles as blocks)    102,658
+router violations               360,040
+setup, SS, extracted wires      -84.9 ps
+hold, FF, extracted wires       -18.8 ps
+clock latency, SS (spread)      531.1 ps (203.7)
+port registers from the mean    26.7 ps at SS
+=============================== ===============
+
+The extraction of this route keeps its result despite 54,923 connection
+faults, so its figures are estimates. No timing repair was made on it.
+
+.. image:: gpll_engine_routed.png

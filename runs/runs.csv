@@ -39,3 +39,4 @@ engine-12,gpll_engine,engine netlist of 53545 cells,global route repair (stopped
 engine-13,gpll_engine,engine netlist of 53545 cells,detailed route (stopped),450.6 x 230.3,,,,,,,2,,,384171,route_engine.rst
 engine-14,gpll_engine,engine netlist of 53545 cells,detailed route (stopped),450.6 x 257.0,,,,,,,,,,434869,route_engine.rst
 engine-15,gpll_engine,engine netlist of 53545 cells,detailed route (stopped),450.6 x 273.8,,,,,,,,,,416055,route_engine.rst
+engine-16,gpll_engine,engine netlist of 53545 cells,routed (violations) and filled,450.6 x 230.3,87.4,102658,15528.9,-126.6,,-27.3,0,-84.9,-6535.0,360040,route_engine.rst
