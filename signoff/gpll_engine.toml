@@ -30,9 +30,9 @@ model = ["sim/fakeregfile_128x64.v"]
 # Scan is stitched after placement
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "g_tile*/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement, through the tiles' scan inputs, which the RTL ties low"
 
 # AXI4-Lite ports that the register map leaves constant or unread
 [[allow]]
