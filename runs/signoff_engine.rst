@@ -10,14 +10,17 @@ modes, at SS, TT and FF.
 Second run
 ----------
 
-Checks that had finished when this record was written (the run's first 24
-minutes; DRC, the gate-level runs, the routing check and the project checks
-were still running and are not recorded here):
+Checks that had finished when this record was written, after 58 minutes of
+the run. DRC, the mutant draw and the checks that follow them (levels, goals,
+faults, record) were still running, and their results are not recorded here:
 
 .. code-block:: text
 
    PASS  lock, placement, size, design, grid, crossings, corners, macros,
-         bench, parasitics, coverage, power
+         bench, parasitics, coverage, power, exceptions, clocks, constrained,
+         sdc, gatesim (24 of 24 runs on the synthesized and final netlists)
+   FAIL  routing      4 of 49 items passed: rule violations on every layer,
+                      for example Corner_Spacing on M2 at 998 places
    FAIL  structure    fail constant_output: s_axi_bresp[0], s_axi_rresp[0]
                       fail unread_input: s_axi_araddr[1:0], s_axi_awaddr[1:0]
    FAIL  equiv        fail macros: 64 of 6216 macro inputs differ from the
