@@ -189,12 +189,16 @@ module gpll_engine (
 
   logic               staged_start;
   logic [COLUMNS-1:0] column_start;
-  logic [4:0]         column_warmup [COLUMNS];
-  logic [15:0]        column_kp [COLUMNS];
-  logic [4:0]         column_sp [COLUMNS];
-  logic [15:0]        column_ki [COLUMNS];
-  logic [4:0]         column_si [COLUMNS];
-  logic [27:0]        column_i0 [COLUMNS];
+
+  // Hold each column's copy in its own registers. As one unpacked array written
+  // under four gated clocks it reads as a memory with mixed write clocks, which a
+  // memory mapper leaves unmapped.
+  logic [COLUMNS-1:0][4:0]  column_warmup;
+  logic [COLUMNS-1:0][15:0] column_kp;
+  logic [COLUMNS-1:0][4:0]  column_sp;
+  logic [COLUMNS-1:0][15:0] column_ki;
+  logic [COLUMNS-1:0][4:0]  column_si;
+  logic [COLUMNS-1:0][27:0] column_i0;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -207,7 +211,13 @@ module gpll_engine (
   end
 
   for (genvar j = 0; j < COLUMNS; j++) begin : g_column
-    logic config_clk;
+    logic        config_clk;
+    logic [4:0]  held_warmup;
+    logic [15:0] held_kp;
+    logic [4:0]  held_sp;
+    logic [15:0] held_ki;
+    logic [4:0]  held_si;
+    logic [27:0] held_i0;
 
     clock_gate u_config_gate (
       .clk(clk),
@@ -217,13 +227,20 @@ module gpll_engine (
     );
 
     always_ff @(posedge config_clk) begin
-      column_warmup[j] <= cfg_warmup;
-      column_kp[j] <= cfg_kp;
-      column_sp[j] <= cfg_sp;
-      column_ki[j] <= cfg_ki;
-      column_si[j] <= cfg_si;
-      column_i0[j] <= cfg_i0;
+      held_warmup <= cfg_warmup;
+      held_kp <= cfg_kp;
+      held_sp <= cfg_sp;
+      held_ki <= cfg_ki;
+      held_si <= cfg_si;
+      held_i0 <= cfg_i0;
     end
+
+    assign column_warmup[j] = held_warmup;
+    assign column_kp[j] = held_kp;
+    assign column_sp[j] = held_sp;
+    assign column_ki[j] = held_ki;
+    assign column_si[j] = held_si;
+    assign column_i0[j] = held_i0;
   end
 
   // Feeder
