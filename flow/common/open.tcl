@@ -64,19 +64,12 @@ proc flow_open_stage {stage {corners {}}} {
 # The SDC holds scan_en at 0 for sign-off's functional mode. The flow lets it switch,
 # so that the shift paths from each flop to the next get their hold repair here, and
 # sign-off's shift mode holds it at 1. scan_en itself is static in both modes, so its
-# own paths are not timed at the functional clock.
+# own paths are not timed at the functional clock. Sign-off times every scan input's
+# setup at the functional clock too, so the flow repairs those paths like any other.
 proc flow_read_constraints {} {
   read_sdc $::env(FLOW_SDC)
   unset_case_analysis [get_ports scan_en]
   set_false_path -from [get_ports scan_en]
-
-  # Time the shift paths for hold alone
-  # A scan input is read only while scan_en is high, and sign-off times its setup in
-  # the shift mode at 5 ns, so the flow spends no repair on it at the functional clock.
-  set scan_inputs [get_pins -quiet -hierarchical */SI]
-  if {[llength $scan_inputs]} {
-    set_false_path -setup -to $scan_inputs
-  }
 
   # Ask more hold at the ports that face an SRAM
   # The routed tree reaches the output registers up to 20 ps earlier, against the
