@@ -17,6 +17,16 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $grid_m5_width -pitch $grid_m5_pitch -offset [expr {$grid_m5_pitch / 4}]
 add_pdn_stripe -grid core -layer M6 -width $grid_m6_width -pitch $grid_m6_pitch -offset [expr {$grid_m6_pitch / 4}]
+
+# Add a strap at each edge that the regular straps leave one-sided
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core_width [expr {double([[[ord::get_db_block] getCoreArea] dx]) / $dbu}]
+add_pdn_stripe -grid core -layer M5 -width $grid_m5_width -nets VDD -offset $grid_edge_inset \
+  -number_of_straps 1 -pitch $grid_m5_pitch
+add_pdn_stripe -grid core -layer M5 -width $grid_m5_width -nets VSS \
+  -offset [expr {$core_width - $grid_edge_inset - $grid_m5_width}] -number_of_straps 1 -pitch $grid_m5_pitch
+add_pdn_stripe -grid core -layer M6 -width $grid_m6_width -nets VDD -offset $grid_edge_inset \
+  -number_of_straps 1 -pitch $grid_m6_pitch
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -65,6 +65,14 @@ set grid_m5_pitch 8.64
 set grid_m6_width 0.288
 set grid_m6_pitch 8.64
 
+# Edge straps
+# The core is not a whole number of pitches wide or tall, so the regular straps leave
+# the rails at the west edge 6.5 um from their first VDD strap, those at the east edge
+# 5.8 um from their last VSS strap, and the band along the pin edge, which draws the
+# most, 6.5 um below its first VDD M6 strap. One strap of that net stands
+# grid_edge_inset inside each of these edges, on an M5 track.
+set grid_edge_inset 0.24
+
 # Scan
 set scan_chains 8
 
