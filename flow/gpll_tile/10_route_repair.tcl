@@ -24,6 +24,87 @@ global_route -end_incremental
 detailed_route -output_drc $results/route_repair_drc.rpt -bottom_routing_layer M1 -top_routing_layer $max_route_layer \
   -droute_end_iter $route_iterations -or_seed $route_seed -verbose 1
 
+# List the nets whose own M1 wires run across one of their M1 pin bars
+proc crosses_bar {wire bar} {
+  lassign $wire wire_x0 wire_y0 wire_x1 wire_y1
+  lassign $bar bar_x0 bar_y0 bar_x1 bar_y1
+  if {$wire_x1 <= $bar_x0 || $wire_x0 >= $bar_x1 || $wire_y1 <= $bar_y0 || $wire_y0 >= $bar_y1} {
+    return 0
+  }
+  if {$bar_x1 - $bar_x0 > $bar_y1 - $bar_y0} {
+    return [expr {$wire_y0 < $bar_y0 && $wire_y1 > $bar_y1}]
+  }
+  return [expr {$wire_x0 < $bar_x0 && $wire_x1 > $bar_x1}]
+}
+proc crossed_pin_nets {block} {
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  set crossed {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    set wires {}
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M1"} {
+        lappend wires [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+    if {[llength $wires] == 0} {
+      continue
+    }
+    set bars {}
+    foreach iterm [$net getITerms] {
+      set transform [[$iterm getInst] getTransform]
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+          set layer [$box getTechLayer]
+          if {$layer ne "NULL" && [$layer getName] eq "M1"} {
+            set rect [$box getBox]
+            $transform apply $rect
+            lappend bars [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+          }
+        }
+      }
+    }
+    foreach wire $wires {
+      foreach bar $bars {
+        if {[crosses_bar $wire $bar]} {
+          lappend crossed $net
+          break
+        }
+      }
+      if {[lindex $crossed end] eq $net} {
+        break
+      }
+    }
+  }
+  return $crossed
+}
+
+# Route again the nets that cross a pin bar on M1
+# A wire across a cell's M1 pin bar widens the bar where it crosses. Where the cell has
+# a V0 under that spot, the V0 no longer matches the M1 width (rule V0.M1.AUX.3), and
+# the router does not see the V0s. Each round rips up those nets and routes them
+# again. The second round keeps them off M1, because a few nets return to the same
+# crossing while M1 is open to them.
+set block [ord::get_db_block]
+foreach bottom_layer {M1 M2} {
+  set crossed [crossed_pin_nets $block]
+  puts "flow: [llength $crossed] nets cross a pin bar on M1"
+  if {[llength $crossed] == 0} {
+    break
+  }
+  foreach net $crossed {
+    odb::dbWire_destroy [$net getWire]
+  }
+  detailed_route -output_drc $results/route_repair_drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $max_route_layer -droute_end_iter $route_iterations -or_seed $route_seed -verbose 1
+}
+puts "flow: [llength [crossed_pin_nets $block]] nets cross a pin bar on M1 after rerouting"
+
 flow_save 10_route_repair
 
 # Count the violations that the router left
