@@ -137,11 +137,24 @@ foreach pair $tile_columns {
     }
     set pair_right [expr {$east_x + $sram_width}]
     place_block [find_inst [string map [list %t $north_index] $pattern]] $west_x $sram_y MY
-    place_block [find_inst [string map [list %t $south_index] $pattern]] $east_x $sram_y R0
+    place_block [find_inst [string map [list %t $south_index] $pattern]] $east_x [expr {$sram_y + $pair_pin_offset}] R0
+    lappend pair_spans [list $west_x [expr {$east_x + $sram_width}]]
     puts [format "flow: column %d %s pair at x %.2f, channel %.2f um" $column $name $center $pair_channel]
   }
   incr column
 }
+
+# Find the band's gaps between the pairs
+set band_low [expr {$sram_y - $macro_halo}]
+set band_high [expr {$sram_y + $pair_pin_offset + $sram_height + $macro_halo}]
+set band_gaps {}
+set gap_left $core_left
+foreach span [lsort -real -index 0 $pair_spans] {
+  lassign $span pair_left pair_right
+  lappend band_gaps [list $gap_left [expr {$pair_left - $macro_halo}]]
+  set gap_left [expr {$pair_right + $macro_halo}]
+}
+lappend band_gaps [list $gap_left $core_right]
 
 # Put the pins on their edges
 # West and east pins stay within the spine but off the SRAM band, where the macros
@@ -162,12 +175,54 @@ set_io_pin_constraint -pin_names [port_names $east_pins] \
 lassign $south_pin_span low high
 set_io_pin_constraint -pin_names [port_names $south_pins] \
   -region [format "bottom:%.3f-%.3f" [expr {$low * $die_width}] [expr {$high * $die_width}]]
-set band [format "%.3f-%.3f" [expr {$sram_y - $macro_halo}] [expr {$sram_y + $sram_height + $macro_halo}]]
+set band [format "%.3f-%.3f" $band_low $band_high]
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks \
   -exclude top:* -exclude left:$band -exclude right:$band
 
 # Place the taps, keeping clear of the blocks
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Take the rows out of the band's gaps
+# Between two pairs the macros turn their backs to each other and close M1 to M4 on
+# both sides, so a cell there reaches out on M5 and M6 alone. The router found more
+# nets than tracks in these gaps (engine-20), so they carry wires only. Their rows go,
+# with the taps that stand on them.
+set taps {}
+foreach inst [$block getInsts] {
+  if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+    lappend taps $inst
+  }
+}
+set removed_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_low [expr {[$box yMin] / double($dbu)}]
+  set row_high [expr {[$box yMax] / double($dbu)}]
+  if {$row_low < $band_low - 0.01 || $row_high > $band_high + 0.01} {
+    continue
+  }
+  set row_left [expr {[$box xMin] / double($dbu)}]
+  set row_right [expr {[$box xMax] / double($dbu)}]
+  foreach gap $band_gaps {
+    lassign $gap gap_left gap_right
+    if {$row_left >= $gap_left - 0.5 && $row_right <= $gap_right + 0.5} {
+      set kept {}
+      foreach inst $taps {
+        set cell [$inst getBBox]
+        if {[$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax] && [$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax]} {
+          odb::dbInst_destroy $inst
+        } else {
+          lappend kept $inst
+        }
+      }
+      set taps $kept
+      odb::dbRow_destroy $row
+      incr removed_rows
+      break
+    }
+  }
+}
+puts "flow: $removed_rows rows taken out of the band's gaps"
 
 flow_save 1_floorplan

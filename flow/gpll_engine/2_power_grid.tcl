@@ -21,6 +21,15 @@ add_pdn_stripe -grid core -layer M6 -width $grid_m6_width -pitch $grid_m6_pitch 
 add_pdn_stripe -grid core -layer M7 -width $grid_m7_width -pitch $grid_m7_pitch -offset [expr {$grid_m7_pitch / 4}]
 add_pdn_stripe -grid core -layer M8 -width $grid_m8_width -pitch $grid_m8_pitch -offset [expr {$grid_m8_pitch / 4}]
 add_pdn_stripe -grid core -layer M9 -width $grid_m9_width -pitch $grid_m9_pitch -offset [expr {$grid_m9_pitch / 4}]
+
+# Add a VDD strap near each end of the spine
+# The M5 pattern begins and ends with VSS, so the VDD rails at both ends of the spine ran
+# 6.5 to 7.8 um to their first strap.
+set core [[ord::get_db_block] getCoreArea]
+set core_width [expr {[$core dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+add_pdn_stripe -grid core -layer M5 -width $grid_m5_width -nets VDD -number_of_straps 2 \
+  -offset $grid_end_inset -pitch [expr {$core_width - 2 * $grid_end_inset}]
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -28,16 +37,29 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Join the SRAMs' M4 rails through their own M5 straps
+# Join the SRAMs' M4 rails to M8 through their own M5 and M7 straps
+# Each SRAM draws about 19 mA. Its M7 straps take that current from M8 straight down to
+# the spine's M6 straps over it, which the spine's M7 pitch would leave to M6 alone.
 define_pdn_grid -name sram -macro -cells fakeregfile_128x64 -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid sram -layer M5 -width $grid_m5_width -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid sram -layer M5 -width $sram_m5_width -pitch $sram_strap_pitch -offset [expr {$sram_strap_pitch / 2}]
+add_pdn_stripe -grid sram -layer M7 -width $sram_m7_width -pitch $sram_m7_pitch -offset [expr {$sram_m7_pitch / 2}]
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M7 M8}
 
 # Land the M7 straps on the tiles' M6 pins
 define_pdn_grid -name tile -macro -cells $tile_master -voltage_domains CORE
+add_pdn_stripe -grid tile -layer M7 -width $tile_m7_width -pitch $tile_m7_pitch -offset [expr {$tile_m7_pitch / 4}]
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
-pdngen
+add_pdn_connect -grid tile -layers {M7 M8}
+
+# Build the grid
+# The place-and-route tool's hook can add options, such as short straps at the ends of
+# rails that run on past their last strap in the SRAM channels.
+set grid_options {}
+flow_hook power_grid
+pdngen {*}$grid_options
 
 flow_save 2_power_grid

@@ -9,7 +9,8 @@ flow_open_stage 3_scan_swap
 # The floorplan placed the pins by a trial placement. They are placed again on their
 # edges, off the SRAM band, once the cells stand, and the cells follow them.
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
-global_placement -timing_driven -density $place_density
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
+global_placement -timing_driven -routability_driven -density $place_density
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band_low 1e9
@@ -24,15 +25,36 @@ foreach inst [$block getInsts] {
 set sram_band [format "%.3f-%.3f" $band_low $band_high]
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks \
   -exclude top:* -exclude left:$sram_band -exclude right:$sram_band
-global_placement -incremental -timing_driven -density $place_density
+global_placement -incremental -timing_driven -routability_driven -density $place_density
 
 # Stitch the chains by location
 # The top's flops are cut west to east into chains of equal length, four to a tile
-# column. Each chain then runs through four chains of one tile of that column, the north
+# column. Each chain also runs through four chains of one tile of that column, the north
 # tile's for the first two and the south tile's for the last two, so that every chain
 # holds the same count. The flops nearest each scan pin start and end the chains, so
 # that the port paths stay short.
 set band [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+
+# Gather ordered flops into runs that share a clock net, in the order first met
+# Links between flops behind different clock gates cross the skew between their
+# branches, which needed thousands of hold buffers on the collector's shift paths
+# (engine-16 to engine-18), so each gate's flops follow each other.
+proc clock_domains {flops} {
+  set order {}
+  foreach flop $flops {
+    set net [[[lindex $flop 0] findITerm CLK] getNet]
+    set key [expr {$net eq "NULL" ? "" : [$net getName]}]
+    if {![info exists members($key)]} {
+      lappend order $key
+    }
+    lappend members($key) $flop
+  }
+  set domains {}
+  foreach key $order {
+    lappend domains $members($key)
+  }
+  return $domains
+}
 set per_column [expr {$scan_chains / [llength $tile_columns]}]
 set pool [scan_flops]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -53,11 +75,39 @@ foreach group [scan_partition $pool $scan_chains] {
   for {set inner $first} {$inner < $first + $tile_scan_chains / 2} {incr inner} {
     lappend segments [list [$tile findITerm "scan_in\[$inner\]"] [$tile findITerm "scan_out\[$inner\]"]]
   }
-  set ordered [concat [list $head($chain)] [scan_order $group $band]]
-  set last [lindex $tail($chain) 0]
-  lappend segments [list [$last findITerm SI] [$last findITerm QN]]
-  scan_link $chain "scan_in\[$chain\]" "scan_out\[$chain\]" $ordered $segments
-  set own [expr {[llength $ordered] + 1}]
+  set ordered {}
+  foreach domain [clock_domains [scan_order $group $band]] {
+    lappend ordered {*}$domain
+  }
+
+  # Open the chain next to the tile's scan pins
+  # The tile's chains go in where the ordered flops pass closest to the tile's first
+  # scan input and last scan output, so that the paths into and out of the tile stay
+  # short. Sign-off times them at the functional clock.
+  set entry [[lindex $segments 0 0] getBBox]
+  set exit [[lindex $segments end 1] getBBox]
+  set entry_x [expr {([$entry xMin] + [$entry xMax]) / 2}]
+  set entry_y [expr {([$entry yMin] + [$entry yMax]) / 2}]
+  set exit_x [expr {([$exit xMin] + [$exit xMax]) / 2}]
+  set exit_y [expr {([$exit yMin] + [$exit yMax]) / 2}]
+  set split 0
+  set best_distance -1
+  for {set index 0} {$index < [llength $ordered] - 1} {incr index} {
+    lassign [lindex $ordered $index] inst x y
+    lassign [lindex $ordered [expr {$index + 1}]] next_inst next_x next_y
+    set distance [expr {abs($x - $entry_x) + abs($y - $entry_y) + abs($next_x - $exit_x) + abs($next_y - $exit_y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set split $index
+      set best_distance $distance
+    }
+  }
+  set leading [concat [list $head($chain)] [lrange $ordered 0 $split]]
+  foreach flop [concat [lrange $ordered [expr {$split + 1}] end] [list $tail($chain)]] {
+    set inst [lindex $flop 0]
+    lappend segments [list [$inst findITerm SI] [$inst findITerm QN]]
+  }
+  scan_link $chain "scan_in\[$chain\]" "scan_out\[$chain\]" $leading $segments
+  set own [expr {[llength $ordered] + 2}]
   lappend chains [list $chain $own $tile_name $first]
   puts "flow: chain $chain holds $own own flops and chains $first to [expr {$first + 3}] of $tile_name"
   incr chain

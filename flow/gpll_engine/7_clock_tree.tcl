@@ -56,11 +56,14 @@ proc clock_buffer {name master input_net x y} {
 # when it starts from the clock's source, so the spine's registers get the stock tree.
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_min_layer-$max_route_layer
 estimate_parasitics -placement
+# The tree's nets keep the default width and spacing. With double spacing on the upper
+# levels, global routing led them round the crowded spine, and single nets behind
+# one clock gate came out 240 to 480 ps slow (engine-23).
 set clock_tree_options {}
 flow_hook clock_tree
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  {*}$clock_tree_options
+  -apply_ndr none {*}$clock_tree_options
 
 # Buffer a trunk for the tiles from the clock pin along the spine to its middle
 set clock_bterm [$block findBTerm clk]
@@ -133,10 +136,25 @@ proc clock_ungated {net} {
   return 0
 }
 
+# Find the net a given number of tree buffers above a clock net
+proc clock_feed_above {net levels} {
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
 # Give each SRAM clock pin a buffer beside the nearest leaf buffer of the register tree
 # A macro clock pin loads like fifty flops, so it gets a buffer of its own, fed where
 # the leaf buffer is fed, and arrives with the registers around it. Only leaves of the
-# free-running tree serve, never one behind a clock gate.
+# free-running tree serve, never one behind a clock gate. The write clock is fed
+# sram_write_lead levels further up, because the macro asks 50 ps of hold on its write
+# inputs at every corner and 50 ps of setup, and an early write clock moves that hold
+# from buffers in the crowded channels between the macros into setup slack.
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} {
@@ -172,6 +190,9 @@ foreach iterm $sram_pins {
     }
   }
   set feed [[$best findITerm A] getNet]
+  if {[[$iterm getMTerm] getName] eq "wclk"} {
+    set feed [clock_feed_above $feed $sram_write_lead]
+  }
   set net [clock_buffer clock_sram_$index [[$best getMaster] getName] $feed $x $y]
   $iterm connect $net
   incr index

@@ -10,8 +10,11 @@ set tile_master gpll_tile
 set tile_channel 9.936
 set die_margin 2.16
 # At 0.70 (a 61 um spine) global routing overflowed in the spine's east half, where
-# the collector's buses and the egress run east along it on M2, M4 and M6 alone.
-set spine_utilization 0.60
+# the collector's buses and the egress run east along it on M2, M4 and M6 alone. At
+# 0.60 (68 um) the detailed route kept 270,000 violations with more nets than tracks
+# above and below the SRAM band there (engine-19), since the band leaves only M6 to
+# horizontal wires over half the spine's height.
+set spine_utilization 0.45
 set placed_growth 1.24
 
 # Tiles by column, west to east: north row first, then the mirrored south row
@@ -26,13 +29,18 @@ set tile_columns {
 # A pair stands under one of the tile's pin groups: edge buffers of lane 0, result
 # buffers, edge buffers of lane 1, found by the tile pins of a bus slice. The north
 # tile's buffer stands west (MY, pins east) and the south tile's east (R0, pins west), so
-# their pins face across the pair's channel. %t is the tile index.
+# their pins face across the pair's channel. %t is the tile index. At 10.8 um the
+# channels held more nets than tracks where their wires leave the band (engine-17).
 set sram_pairs {
   lane_0 eb_rdata 0 63 {g_tile[%t].g_lane[0].u_edge_buffer.u_macro}
   result rb_wdata 0 63 {g_tile[%t].u_result_buffer.u_macro}
   lane_1 eb_rdata 64 127 {g_tile[%t].g_lane[1].u_edge_buffer.u_macro}
 }
-set pair_channel 10.8
+set pair_channel 12.96
+# The east macro of a pair stands one M4 track higher. The pins of both stand three
+# tracks apart, so their wires then take alternate tracks across the channel instead of
+# meeting head on, where the router left most of its last violations (engine-22).
+set pair_pin_offset 0.048
 set macro_halo 1.0
 
 # Pins
@@ -49,17 +57,30 @@ set tap_distance 25
 # Power grid
 # The spine has its own M1 to M6 grid. M7 straps run north to south over everything and
 # land on the tiles' M6 pins, M8 and M9 carry power across the die, and the SRAMs' M4
-# rails join the M5 straps over them.
+# rails join M5 and M7 straps over them. M6 and M7 keep about the track share of a
+# 0.288 and 0.544 um strap at 17.28 um, at half the pitch, so that no cell row lies more
+# than about 6.5 um from an M6 strap of either net and both nets reach the spine's ends.
+# M8 and M9 carry no signal and are nearly half metal. Each of the 24 SRAMs counts
+# 13.3 mW (19 mA) in the drop analysis, more than half of the top's 606 mW.
 set grid_m5_width 0.12
 set grid_m5_pitch 8.64
-set grid_m6_width 0.288
-set grid_m6_pitch 17.28
-set grid_m7_width 0.544
-set grid_m7_pitch 17.28
-set grid_m8_width 1.6
-set grid_m8_pitch 34.56
-set grid_m9_width 1.6
-set grid_m9_pitch 34.56
+set grid_m6_width 0.16
+set grid_m6_pitch 8.64
+set grid_m7_width 0.288
+set grid_m7_pitch 8.64
+set grid_m8_width 2.0
+set grid_m8_pitch 8.64
+set grid_m9_width 2.0
+set grid_m9_pitch 8.64
+set grid_end_inset 0.96
+set sram_strap_pitch 2.16
+set sram_m5_width 0.216
+# The SRAMs' M7 straps stand at twice the M5 pitch. At 2.16 um they took a fifth of M7
+# over the band, where the spine's vertical wires cross it, for 0.6 % less drop.
+set sram_m7_width 0.288
+set sram_m7_pitch 4.32
+set tile_m7_width 0.544
+set tile_m7_pitch 4.32
 
 # Scan
 # Each top chain joins a share of the top's own flops with four tile chains in series.
@@ -67,7 +88,10 @@ set scan_chains 16
 set tile_scan_chains 8
 
 # Placement
-set place_density 0.72
+# At a target of 0.72 the placer packed the collector's east half to 75 % and more,
+# and with its hold buffers the spine there took more wire than the router could lay
+# (engine-16). The placer now spreads for routes too, to a lower target.
+set place_density 0.55
 set min_route_layer M2
 set max_route_layer M7
 
@@ -91,19 +115,25 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 24
 set clock_cluster_diameter 20
+set sram_write_lead 2
 
 # Repair after the tree
+# Hold repair at a 10 ps margin put in 26,000 buffers (engine-16), most of them on
+# ends that the tree's routed wires later moved anyway, so the margin is halved.
 set clock_setup_margin 10.0
-set hold_margin 10.0
+set hold_margin 5.0
 
 # Routing
-set route_adjustment 0.0
+# Global routing keeps a tenth of each layer's tracks free for pin access and vias. At
+# no reserve it saw two edges over capacity where the detailed router left 360,000
+# violations (engine-16).
+set route_adjustment 0.10
 set route_setup_margin 5.0
 set routed_hold_margin 5.0
-# The top's detailed route does not converge yet (runs engine-13 to engine-15 kept
-# 380,000 to 430,000 violations after four passes at every spine height tried), so it
-# is bounded to six passes and the flow goes on to fill, GDS and sign-off.
-set route_iterations 6
+# The top's detailed route does not converge yet. It still gained about a tenth a
+# pass after six passes (engine-20), so it is bounded to twelve, and the flow goes on
+# to fill, GDS and sign-off with what is left.
+set route_iterations 12
 set route_seed 42
 
 # Fill
