@@ -63,8 +63,8 @@ most in the east half of the spine. The flow keeps the 68 um spine, which holds
 the outline near 2:1, bounds the route to six passes and goes on to fill, GDS
 and sign-off, so that the whole sign-off can run on the first dirty layout.
 
-Final run
----------
+First dirty layout
+------------------
 
 engine-16 keeps the 68 um spine and bounds the route to six passes. Its first
 sign-off run could not read the top's netlist, because each hand-built clock
@@ -88,5 +88,86 @@ port registers from the mean    26.7 ps at SS
 
 The extraction of this route keeps its result despite 54,923 connection
 faults, so its figures are estimates. No timing repair was made on it.
+
+Convergence
+-----------
+
+The route of engine-16 was read again with the tools' own hints. Global routing
+had warned that 18 % of the die asked for more than detailed routing could fill,
+while it counted only two gcell edges over capacity, because it routed with no
+reserve on any layer. Behind the crowding stood 26,624 hold buffers, half as
+many cells again as the netlist, most of them in the collector's east third.
+Three causes produced them:
+
+* The scan chains went from one clock gate's flops to another's every few
+  links, and each such link crossed the skew between two gated branches. In
+  the collector, whose gates each clock a few dozen flops, 2,400 shift paths
+  failed hold after the tree and 6,300 on global routes.
+* Each SRAM asks 50 ps of hold on its write inputs at every corner. Its write
+  pins took two to four buffers each, all in the channels where the macros'
+  pins face each other.
+* Global routing led the tree's double-spaced upper nets round the crowded
+  spine. Single nets behind one clock gate came out 240 to 480 ps slow
+  (engine-23), and hold repair then padded every path out of their branches.
+
+The detailed router named its worst places itself ("more nets than tracks"):
+first the gaps in the SRAM band between two pairs, where the macros turn their
+backs to each other and a cell can reach out only on M5 and M6, then the M4
+pins of the macros in each channel. The runs changed one or two things at a
+time:
+
+========= ===================================================== ========== =========== ============
+Run       Change                                                Hold on GR Crowded die Violations
+========= ===================================================== ========== =========== ============
+engine-16 as above                                              9,881      18 %        360,040
+engine-17 routing reserve 0.10, placement for routes at 0.60,   5,504      19 %        323,851
+          hold margin 5 ps, tile chains entered near their pins
+engine-19 SRAM write clocks two levels early, 12.96 um          7,481      15 %        269,703
+          channels, chain flops gathered by clock gate
+engine-20 spine sized for 45 % (86.1 um), placement at 0.55     14,362     12 %        52,557
+engine-21 collector fenced by column around its result buffers  not routed 35 %        not routed
+engine-22 engine-20 with no rows in the band between pairs      12,881     11 %        3,817
+engine-23 new power grid, east macro of a pair one M4 track     14,251     13 %        4,931
+          higher, twelve passes
+engine-24 tree nets without the double-spacing rule             7,531      13 %        2,211
+========= ===================================================== ========== =========== ============
+
+"Hold on GR" counts the hold buffers added on global routes, "crowded die" is
+the share of the die where global routing asked for more than detailed routing
+can fill, and the violations are those left when the router stopped. The
+router ends a call early where further passes gain nothing. engine-18 was
+stopped before its detailed route, and engine-24b, which kept the old power
+grid, ended with 2,203 violations, so the new grid costs the route nothing.
+
+Fencing the collector by column (engine-21) placed the stages and pipe
+registers where the collector's design has them, but it pushed the feeder over
+the whole spine, and global routing overflowed 111,210 gcell edges. The fences
+were dropped.
+
+Final run
+---------
+
+engine-24 is the flow as committed. The router stops with 2,211 violations
+after four passes. 1,767 of them are on M4, most at the SRAMs' pins, where the
+router's wires reach into the 0.1 um strip that the macro leaves free on M4
+beside its supply rails. The rest lie in the channels and at the band's edges. Extraction keeps its result over the
+remaining faults, so the timing figures are estimates.
+
+=============================== ================= =================
+Figure                          engine-16         engine-24
+=============================== ================= =================
+outline                         450.6 x 230.3     450.6 x 248.1
+cells (with tiles as blocks)    102,658           92,942
+hold buffers                    26,624            12,615
+router violations               360,040           2,211
+setup, SS, extracted wires      -84.9 ps          -77.2 ps
+hold, FF, extracted wires       -18.8 ps          +3.6 ps
+clock latency, SS (spread)      531.1 ps (203.7)  550.7 ps (293.6)
+port registers from the mean    26.7 ps at SS     60.8 ps at SS
+=============================== ================= =================
+
+The port register farthest from the mean is the collector's ``advance``
+register, whose clock arrives 61 ps from the mean at SS against the 30 ps
+that the specification allows. It is listed as open.
 
 .. image:: gpll_engine_routed.png

@@ -40,3 +40,10 @@ engine-13,gpll_engine,engine netlist of 53545 cells,detailed route (stopped),450
 engine-14,gpll_engine,engine netlist of 53545 cells,detailed route (stopped),450.6 x 257.0,,,,,,,,,,434869,route_engine.rst
 engine-15,gpll_engine,engine netlist of 53545 cells,detailed route (stopped),450.6 x 273.8,,,,,,,,,,416055,route_engine.rst
 engine-16,gpll_engine,engine netlist of 53545 cells,routed (violations) and filled,450.6 x 230.3,87.4,102658,15528.9,-126.6,,-27.3,0,-84.9,-6535.0,360040,route_engine.rst
+engine-17,gpll_engine,engine netlist of 53545 cells,detailed route (stopped),450.6 x 230.3,,97509,,-140.4,,0.2,1,,,323851,route_engine.rst
+engine-19,gpll_engine,engine netlist of 53545 cells,detailed route (stopped),450.6 x 230.3,,88566,,-150.0,-46874.4,0.4,,,,269703,route_engine.rst
+engine-20,gpll_engine,engine netlist of 53545 cells,detailed route (stopped),450.6 x 248.1,80.8,97054,15269.9,-301.3,-32553.7,-245.1,2,,,52557,route_engine.rst
+engine-21,gpll_engine,engine netlist of 53545 cells,global route (stopped),450.6 x 248.1,,,,,,,111210,,,not routed,route_engine.rst
+engine-22,gpll_engine,engine netlist of 53545 cells,detailed route (stopped),450.6 x 248.1,,,,,,,,,,3817,route_engine.rst
+engine-23,gpll_engine,engine netlist of 53545 cells,detailed route (stopped),450.6 x 248.1,,99694,,-483.5,,-286.7,3,,,4931,route_engine.rst
+engine-24,gpll_engine,engine netlist of 53545 cells,routed (violations) and filled,450.6 x 248.1,80.3,92942,14841.8,-95.7,-3063.6,7.6,,-77.2,-873.6,2211,route_engine.rst
