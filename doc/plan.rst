@@ -450,10 +450,15 @@ the six SRAMs of the two tiles stand in three pairs, under the tiles' three
 pin groups: the lane 0 edge buffers, the result buffers and the lane 1 edge
 buffers. In each pair the north tile's macro stands west (MY, pins east) and
 the south tile's east (R0, pins west), so their pins face each other across a
-10.8 um channel that carries the routes to the tile pins. The staging
-registers and collector stages are placed where their buses pull them, along
-the ingress and egress pipes, since fencing them into the channels overflowed
-the SRAM band. The egress register sits at the east end and the register
+12.96 um channel that carries the routes to the tile pins. The east macro
+stands one M4 track (48 nm) higher than the west one, so that the facing pins,
+three tracks apart on each macro, take alternate tracks across the channel.
+Between two pairs the macros turn their backs to each other and close M1 to M4
+on both sides, so those gaps in the band have no rows and carry wires only.
+The staging registers and collector stages are placed where their buses pull
+them, along the ingress and egress pipes, since fencing them into the channels
+overflowed the SRAM band, and fencing them by column around the result
+buffers overflowed the spine (run engine-21). The egress register sits at the east end and the register
 block in the middle, reached by the AXI wires through the middle channel of
 the south row.
 
@@ -479,21 +484,33 @@ routes on M1 to M7 and carries power on M8 and M9, with via stacks through M7
 to the tile pins and to the spine's own M1 to M6 grid. The static IR limit of
 3 % per rail is shared out as 1.0 % for the tile and 2.0 % for the top,
 because their drops add. The top takes the larger share because its current
-comes from the bumps across the whole die and includes the 120 mW of the 24
-SRAMs in the spine. A tile draws only its own current from M6 pins that lie
+comes from the bumps across the whole die and includes the SRAMs in the spine. A tile draws only its own current from M6 pins that lie
 under the top's straps. The project's own check adds the two measured drops.
 
-======= =========== ========= ========= ==============================================
-Layer   Level       Width     Pitch     Use
-======= =========== ========= ========= ==============================================
-M1, M2  both                            cell rails
-M5      both        0.12 um   4.32 um   tile straps north to south (8.64 um in the
-                                        spine), over the SRAMs' M4 rails
-M6      both        0.288 um  4.32 um   tile straps east to west, the tile's supply
-                                        pins (8.64 um in the spine)
-M7      top         0.544 um  17.28 um  straps north to south onto the tiles' M6 pins
-M8, M9  top         1.6 um    34.56 um  die-wide power from the bumps
-======= =========== ========= ========= ==============================================
+=========== ========== ========= ========= ==========================================
+Layer       Level      Width     Pitch     Use
+=========== ========== ========= ========= ==========================================
+M1, M2      both                           cell rails
+M5          tile       0.12 um   8.64 um   straps north to south, and one more of the
+                                           net that the pattern leaves one-sided at
+                                           the west and east edges
+M6          tile       0.288 um  8.64 um   straps east to west, the tile's supply
+                                           pins, and one VDD strap along the pin edge
+M5          top        0.12 um   8.64 um   spine straps, and a VDD strap 0.96 um
+                                           inside each end of the spine
+M5          top SRAM   0.216 um  2.16 um   over each SRAM's M4 rails
+M6          top        0.16 um   8.64 um   spine straps east to west
+M7          top        0.288 um  8.64 um   spine straps north to south
+M7          top SRAM   0.288 um  4.32 um   from M8 down to M6 over each SRAM
+M7          top tile   0.544 um  4.32 um   from M8 onto each tile's M6 pins
+M8, M9      top        2.0 um    8.64 um   die-wide power from the bumps
+=========== ========== ========= ========= ==========================================
+
+Sign-off counts each SRAM at 13.3 mW (its Liberty's power at the workload plus
+the 5 mW of the limits), so the 24 SRAMs drew about 320 mW of the top's 606 mW
+in the sign-off of run engine-16 (19 mA each). The top's grid is built to carry that current from M8 straight
+down over each macro, and the runs behind it are in ``runs/power_engine.rst``.
+The tile's edge straps are recorded in ``runs/power_tile.rst``.
 
 Clock trees
 -----------
@@ -521,9 +538,19 @@ delay at SS, and puts ``BUFx4`` delay stages after the root of whichever tree
 is early until the two lie within 10 ps.
 
 Each SRAM clock pin loads like fifty flops, so it gets a buffer of its own,
-fed where the nearest leaf buffer of the register tree is fed. The macro is
-then clocked with the spine registers that read and write it, which are
-balanced with the tiles.
+fed where the nearest leaf buffer of the register tree is fed. The read clock
+is then clocked with the spine registers that read the macro, which are
+balanced with the tiles. The write clock is fed two tree levels further up,
+so that it arrives early. The macro asks 50 ps of hold on its write inputs at
+every corner, and the early write clock meets it with skew where hold buffers
+in the channels would otherwise take the room that the pins' routes need.
+
+The top's tree nets keep the default width and spacing. With the builder's
+double spacing on its upper levels, global routing led them round the crowded
+spine, and single nets came out 240 to 480 ps slow (run engine-23).
+
+The scan chains link the flops of each clock gate in a row, so that few shift
+paths cross from one gated branch to another.
 
 Test and scan
 -------------
@@ -667,8 +694,11 @@ spine rows filled                57 %               73 % (14,265 um2 in 19,600 u
 ================================ ================== ===================================
 
 The top grows far more than the 5 % allowed above, because timing repair
-buffers its wide buses. The spine is therefore sized for 70 % of its free rows
-at the measured growth.
+buffers its wide buses and hold repair pads its shift paths and the SRAMs'
+write inputs. At 60 % of its free rows (68 um) the spine's detailed route did
+not converge, so it is sized for 45 % at the measured growth, which makes it
+86.1 um tall and the outline 450.6 x 248.1 um, an aspect ratio of 1.82. The
+route record ``runs/route_engine.rst`` gives the runs behind this.
 
 The top's own logic is 1.9 times the plan's estimate and 6 % under the
 specification's ceiling of 56,000 cells. Most of it is the collector's two
@@ -681,7 +711,9 @@ SRAM area
 Each macro is 8.36 x 33.6 um = 280.9 um2, so the 24 macros take 6,742 um2.
 A tile column of 91 + 9.94 = 101 um holds three facing pairs of 2 x 8.36 um
 each with 1 um halos (62.2 um), which leaves up to 13 um for each pair's
-channel of logic and routes. The floorplan uses 10.8 um.
+channel of logic and routes. The floorplan uses 12.96 um, because at 10.8 um
+the router found more nets than tracks where the channels' wires leave the
+band (run engine-19).
 
 Pins against the tile edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
