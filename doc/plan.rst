@@ -768,3 +768,15 @@ took the feeder's load muxes out. Every RTL change after it needs a reason
 from a report, a review or a failing test, written in its commit message.
 Layout fixes after the freeze are made in the flow's scripts or as scripted
 ECO stages on the routed database.
+
+=========== ============================================= ============================
+Commit      Change                                        Reason
+=========== ============================================= ============================
+``3eaff0c`` the top's per-column copies of the record     sign-off's RTL comparison
+            configuration held in registers of their own  read the arrays as one
+            generate block, joined by assignments         memory with mixed write
+                                                          clocks and stopped
+=========== ============================================= ============================
+
+The change keeps the function and the register count. The synthesized top is
+proved equal to the new RTL.
