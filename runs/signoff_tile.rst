@@ -56,3 +56,44 @@ re-encoded open flags, which are listed under ``[[retimed]]`` and proved by the
 project's own equivalence check of the routed netlist.
 
 Every failing check stands in ``signoff/pending``.
+
+Second whole run: SIGNOFF PASS
+------------------------------
+
+The second whole run took the tile of commit ``2fde6ca``, whose grid adds one
+strap at each edge that the regular straps fed from one side, and whose routed
+repair reroutes nets whose M1 wires cross one of their own M1 pin bars
+(``runs/power_tile.rst``). It ran in both modes on four jobs in 29 minutes,
+without ``--record``, so ``runs/signoff.csv`` still holds the first run's
+figures. The layout that the top's final run was built on has the same DEF,
+netlist and LEF, and its GDS differs from this run's only in the structures'
+dates.
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+         note: the deck ran on 36 of the die's 88 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS gpll_tile: 26 passed; not applicable: lock, frozen, macros,
+   antenna, rebuilt, levels, goals, faults
+
+========================= ============ ============
+Figure                    First run    Second run
+========================= ============ ============
+setup slack               +24.2 ps     +23.3 ps
+hold slack                +9.2 ps      +10.0 ps
+static drop, VDD          1.30 %       0.76 %
+static drop, VSS          0.93 %       0.81 %
+DRC markers judged        1            0
+power (workload)          28.0 mW      28.2 mW
+cell area                 5,252.5 um2  5,263 um2
+========================= ============ ============
+
+The DRC deck ran on a draw of 36 of the tile's 88 windows, so a marker of the
+fixed kind outside them would not be seen. The mutant draw leaves five
+survivors (the packer's word reservation, the sequencer's in-flight and busy
+flags, its start flag in the debug accept, and the lanes' reset stage), and
+catches enough to pass. Better tests for them are still open.
