@@ -147,27 +147,33 @@ were dropped.
 Final run
 ---------
 
-engine-24 is the flow as committed. The router stops with 2,211 violations
-after four passes. 1,767 of them are on M4, most at the SRAMs' pins, where the
-router's wires reach into the 0.1 um strip that the macro leaves free on M4
-beside its supply rails. The rest lie in the channels and at the band's edges. Extraction keeps its result over the
-remaining faults, so the timing figures are estimates.
+engine-24 ran on the tile of route-24. The final run, engine-25, is the same
+flow on the tile that passes its own sign-off (commit ``2fde6ca``), whose grid
+adds an M6 VDD strap along its pin edge. Its detailed route started far lower
+(19,330 violations after the first pass against 79,712) but stopped after
+three passes with 4,922, because the router judged the rest to lie at fixed
+shapes. 3,831 of them are on M4 and nearly all lie in the band, most at the
+SRAMs' pins, where the router's wires reach into the 0.1 um strip that the
+macro leaves free on M4 beside its supply rails. The two runs show how far the
+count moves on a small change, so it is taken as the flow's present state,
+not as a trend. Extraction keeps its result over the remaining faults, so the
+timing figures are estimates.
 
-=============================== ================= =================
-Figure                          engine-16         engine-24
-=============================== ================= =================
-outline                         450.6 x 230.3     450.6 x 248.1
-cells (with tiles as blocks)    102,658           92,942
-hold buffers                    26,624            12,615
-router violations               360,040           2,211
-setup, SS, extracted wires      -84.9 ps          -77.2 ps
-hold, FF, extracted wires       -18.8 ps          +3.6 ps
-clock latency, SS (spread)      531.1 ps (203.7)  550.7 ps (293.6)
-port registers from the mean    26.7 ps at SS     60.8 ps at SS
-=============================== ================= =================
+=============================== ================= ================= =================
+Figure                          engine-16         engine-24         engine-25
+=============================== ================= ================= =================
+outline                         450.6 x 230.3     450.6 x 248.1     450.6 x 248.1
+cells (with tiles as blocks)    102,658           92,942            93,535
+hold buffers                    26,624            12,615            14,499
+router violations               360,040           2,211             4,922
+setup, SS, extracted wires      -84.9 ps          -77.2 ps          -49.4 ps
+hold, FF, extracted wires       -18.8 ps          +3.6 ps           +3.2 ps
+clock latency, SS (spread)      531.1 ps (203.7)  550.7 ps (293.6)  479.5 ps (300.2)
+port registers from the mean    26.7 ps at SS     60.8 ps at SS     57.2 ps at SS
+=============================== ================= ================= =================
 
 The port register farthest from the mean is the collector's ``advance``
-register, whose clock arrives 61 ps from the mean at SS against the 30 ps
+register, whose clock arrives 57 ps from the mean at SS against the 30 ps
 that the specification allows. It is listed as open.
 
 .. image:: gpll_engine_routed.png

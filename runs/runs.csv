@@ -47,3 +47,4 @@ engine-21,gpll_engine,engine netlist of 53545 cells,global route (stopped),450.6
 engine-22,gpll_engine,engine netlist of 53545 cells,detailed route (stopped),450.6 x 248.1,,,,,,,,,,3817,route_engine.rst
 engine-23,gpll_engine,engine netlist of 53545 cells,detailed route (stopped),450.6 x 248.1,,99694,,-483.5,,-286.7,3,,,4931,route_engine.rst
 engine-24,gpll_engine,engine netlist of 53545 cells,routed (violations) and filled,450.6 x 248.1,80.3,92942,14841.8,-95.7,-3063.6,7.6,,-77.2,-873.6,2211,route_engine.rst
+engine-25,gpll_engine,engine netlist of 53545 cells,routed (violations) and filled,450.6 x 248.1,80.3,93535,14791.8,-106.8,-6465.1,5.7,,-49.4,-452.8,4922,route_engine.rst
