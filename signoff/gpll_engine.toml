@@ -29,10 +29,10 @@ model = ["sim/fakeregfile_128x64.v"]
 
 # Scan is stitched after placement
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "g_tile*/scan_in*"]
+hold = { scan_en = 0, "gpll_tile/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement, through the tiles' scan inputs, which the RTL ties low"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement, through the tiles' scan inputs, which the RTL ties low and which a tile reads only while scan_en is high"
 
 # AXI4-Lite ports that the register map leaves constant or unread
 [[allow]]
