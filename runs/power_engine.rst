@@ -163,3 +163,15 @@ The grid builder warns once that the V6 cut pitch of 0.078 um is too small for
 further apart than the rule asks but was not checked by DRC. The SRAMs' own
 power is Liberty's figure plus the limits' 5 mW, and whether the model's
 8.3 mW is realistic was not judged.
+
+Sign-off of the routed top
+--------------------------
+
+The top's third whole sign-off, on run engine-25 with this grid and the
+SRAMs' M7 straps at 4.32 um, measured 1.85 % on VDD (12.9 mV at
+``g_tile[7].g_lane[1].u_edge_buffer.u_macro``) and 1.58 % on VSS (11.1 mV at
+``g_tile[3].g_lane[1].u_edge_buffer.u_macro``), within the top's 2 % share
+(``runs/signoff_engine.rst``). With each tile's own drop added, the project's
+combined check reads 1.95 % on VDD and 2.02 % on VSS against 3 %
+(``runs/own_checks.rst``).
+

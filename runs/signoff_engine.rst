@@ -1,14 +1,91 @@
-Top sign-off, first whole runs
-==============================
+Top sign-off
+============
 
-Two whole sign-off runs were made on the routed top of this flow, both on the
-tile of route-24 and with the top's route left at 360,040 router violations
-(engine-16). The first read a netlist that the checks could not parse and a GDS
-with the south tiles misplaced. The second ran on the fixed flow, in both
-modes, at SS, TT and FF.
+Third whole run
+---------------
 
-Second run
-----------
+The third whole run took the final top of run engine-25 (``runs/route_engine.rst``),
+built on the tile that passes its own sign-off, with the configuration of
+commit ``a034af7``, in both modes at SS, TT and FF, with ``--record``. The
+tile's passing run of commit ``2fde6ca`` stood under ``build/signoff`` on the
+same GDS and RTL. The run took 103 minutes on four jobs, most of them in
+DRC and the mutant draw.
+
+.. code-block:: text
+
+   PASS  lock, placement, size, structure, design, equiv, grid, crossings,
+         bench, coverage, power, macros, corners, exceptions, constrained,
+         sdc, rtl, gatesim
+   FAIL  ir           nothing fails under the pending row gpll_engine:ir
+   FAIL  parasitics   1 of 97700 loaded nets have no or partial parasitics
+                      (unrouted or open?): net47683
+   FAIL  clocks       port_skew/func/SS/clk: 0.053977 ns (at most 0.033333),
+                      u_collector.advance$_SDFF_PP1_/CLK at 0.5247, mean 0.4707
+   OPEN  lvs          125 shorts; 1 of 97706 nets open: net47683
+   OPEN  electrical   1 ports meet logic with no buffer or pad between:
+                      seg_req_ready
+   OPEN  slack        setup/func/SS: -0.036983 ns, result_out_ready to
+                      u_collector.u_skid_gate.u_icg/ENA; 18 of 56861 endpoints
+                      hold/func/FF: -0.001897 ns, scan_in[1] to
+                      u_collector.g_tile[7].u_stage.g_word[4].placed[26]$_DFF_P_/SI
+   OPEN  routing      3 of 40 items passed: 1 open, rule violations on M1 to M7
+   FAIL  drc          3 of 11 items passed: M1.W.1 (2), M4.S.2 (30),
+                      M5.S.2 (42), M6.S.2 (22), V0.M1.AUX.3 (2), V1.M2.EN.2 (1),
+                      V5.S.1-2-3 (40), V6.S.1-2-3 (4); stock blocks have none
+         note: the deck ran on 230 of the die's 1150 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed
+   PASS  levels       1 of 1 items passed
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL gpll_engine (not signed off): 21 passed; failed: ir, drc,
+   parasitics, clocks; open: routing, lvs, slack, electrical
+
+========================= ================ ================
+Figure                    Second run       Third run
+========================= ================ ================
+router violations         360,040          4,922
+setup slack, SS           -322.6 ps        -37.0 ps
+hold slack                -18.3 ps (TT)    -2.1 ps (FF)
+static drop, VDD / VSS    20.2 % / 18.9 %  1.85 % / 1.58 %
+LVS shorts                832              125
+slew over the limit       7 pins           none
+power (workload)                           604.2 mW
+wire length                                1.60 x 10^6 um
+========================= ================ ================
+
+The static drop now passes at 1.85 % on VDD and 1.58 % on VSS (worst at the
+SRAMs of the spine's east end), against the top's 2 % share, so the run
+failed the ``ir`` check only because the open item for it still stood. The
+row is gone. The comparison with the RTL now reads the top and passes, one
+compare point resting on random cycles (``u_feeder.started_3``).
+
+What failed and why
+-------------------
+
+* Routing, LVS and parasitics: the route's last 4,922 violations leave 125
+  shorts and one open net (``net47683``, a feeder input whose driver's wire
+  stops short of it), so that net has no full parasitics.
+* Slack: 18 ends miss setup at SS by 37 ps at most, all from the input
+  ``result_out_ready`` to the enables of the collector's skid and egress
+  clock gates, which are clocked at the head of their gated branch. One
+  shift path from ``scan_in[1]`` misses hold at FF by 2 ps.
+* Clocks: the collector's ``advance`` register, a port register, is clocked
+  54 ps after the mean of the top's registers at SS, where sign-off allows
+  33.3 ps. Four more port registers are over at SS, two at TT.
+* Electrical: the input ``seg_req_ready`` meets logic with no buffer.
+* DRC: 143 markers in eight rules that stock blocks do not break, on the 230
+  windows that the deck drew out of 1,150. They lie in the band and the
+  channels, where the route's last violations are (spacing on M4 to M6 and
+  V5), with two V0.M1.AUX.3 markers of the kind that the tile's flow now
+  reroutes, and four on V6, which the checker ties to the grid's via arrays.
+  The windows it did not draw were not checked.
+
+Every miss stands in ``signoff/pending``.
+
+Second run (engine-16)
+----------------------
+
+The first two runs took the routed top of engine-16 on the tile of route-24,
+with the top's route at 360,040 router violations.
 
 Checks that had finished when this record was written, after 58 minutes of
 the run. DRC, the mutant draw and the checks that follow them (levels, goals,
@@ -59,8 +136,8 @@ What failed and why
 
 Every miss stands in ``signoff/pending``.
 
-First run
----------
+First run (engine-16)
+---------------------
 
 The first run stopped the netlist checks at once (``Cannot add cell
 \clock_sram_0 because a signal with the same name was already created``):
