@@ -79,6 +79,11 @@ What failed and why
   reroutes, and four on V6, which the checker ties to the grid's via arrays.
   The windows it did not draw were not checked.
 
+The top's mutant draw passes with four survivors: a collector stage's read
+enable held at 1 during reset, one inverted term in a lane multiplier's
+reduction tree, a sequencer slot compare and a lane's odd-stage hold. Better
+tests for them are open.
+
 Every miss stands in ``signoff/pending``.
 
 Second run (engine-16)
