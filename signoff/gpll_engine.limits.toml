@@ -105,3 +105,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_results_per_cycle"
 min = 12.8
+
+# Outline at freeze: eight tiles of 7,500 um2 at 72 % utilization, the channels and
+# margins, and the spine of 38,400 um2 as frozen (about 105,800 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 106000

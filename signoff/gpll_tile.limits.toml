@@ -27,3 +27,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.020]
+
+# Outline at freeze: the frozen tile's 5,253 um2 of cells at 72 % utilization of its
+# core (7,295 um2), with the core's margin to the die (2.5 %)
+[[goal]]
+figure = "die_area_um2"
+max = 7500
