@@ -137,24 +137,24 @@ module gpll_collector (
     assign pipe_tag[j] = tag;
   end
 
-  // Egress register and one skid entry. Only the gate enables see
-  // result_out_ready, and the pipe stops one cycle after the skid fills.
+  // Egress register and one skid entry
+  // result_out_ready reaches only the egress register's load enable, a data-path
+  // enable on flops of the leaf clock. Behind a clock gate it had to arrive before the
+  // gate's own clock, which leads the leaves by the gate's whole subtree. The skid
+  // entry loads on every push, because its contents count only while skid_valid is set.
   logic         push;
   logic         pop;
   logic         load_out;
-  logic         push_to_skid;
   logic         skid_valid;
   logic [511:0] skid_data;
   logic [22:0]  skid_tag;
   logic         out_next;
   logic         skid_next;
-  logic         out_clk;
   logic         skid_clk;
 
   assign push = advance && pipe_valid[COLUMNS-1];
   assign pop = result_out_valid && result_out_ready;
   assign load_out = pop || !result_out_valid;
-  assign push_to_skid = push && !(load_out && !skid_valid);
   assign out_next = load_out ? (skid_valid || push) : 1'b1;
   assign skid_next = load_out ? (skid_valid && push) : (skid_valid || push);
 
@@ -172,26 +172,21 @@ module gpll_collector (
     end
   end
 
-  clock_gate u_out_gate (
-    .clk(clk),
-    .enable(load_out),
-    .test_enable(scan_en),
-    .gated_clk(out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    if (skid_valid) begin
-      result_out_data <= skid_data;
-      result_out_tag <= skid_tag;
-    end else begin
-      result_out_data <= pipe_data[COLUMNS-1];
-      result_out_tag <= pipe_tag[COLUMNS-1];
+  always_ff @(posedge clk) begin
+    if (load_out) begin
+      if (skid_valid) begin
+        result_out_data <= skid_data;
+        result_out_tag <= skid_tag;
+      end else begin
+        result_out_data <= pipe_data[COLUMNS-1];
+        result_out_tag <= pipe_tag[COLUMNS-1];
+      end
     end
   end
 
   clock_gate u_skid_gate (
     .clk(clk),
-    .enable(push_to_skid),
+    .enable(push),
     .test_enable(scan_en),
     .gated_clk(skid_clk)
   );
