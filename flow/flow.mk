@@ -13,12 +13,18 @@ gpll_tile_SDC ?= constraints/gpll_tile.func.sdc
 gpll_engine_NETLIST ?= build/gpll_engine/synth/gpll_engine.v
 gpll_engine_SDC ?= constraints/gpll_engine.func.sdc
 
+# SRAM abstract for the layout, with its supply rails clear of its pins
+SRAM_ABSTRACT := build/kit/fakeregfile_128x64.lef
+$(SRAM_ABSTRACT): flow/sram_abstract.py $(SRAM_LEF)
+	@mkdir -p $(@D)
+	@$(PYTHON) flow/sram_abstract.py $(SRAM_LEF) $@
+
 # Tile views for the top, written from the routed tile
 TILE_VIEWS := build/gpll_tile/flow/views
 TILE_VIEW_FILES := $(TILE_VIEWS)/gpll_tile.lef $(TILE_VIEWS)/gpll_tile_SS.lib $(TILE_VIEWS)/gpll_tile_FF.lib \
   $(TILE_VIEWS)/gpll_tile_TT.lib
-gpll_engine_VIEW_FILES := $(TILE_VIEW_FILES)
-gpll_engine_VIEWS := FLOW_BLOCK_LEF=$(TILE_VIEWS)/gpll_tile.lef \
+gpll_engine_VIEW_FILES := $(TILE_VIEW_FILES) $(SRAM_ABSTRACT)
+gpll_engine_VIEWS := FLOW_SRAM_LEF=$(SRAM_ABSTRACT) FLOW_BLOCK_LEF=$(TILE_VIEWS)/gpll_tile.lef \
   FLOW_BLOCK_LIB_SS=$(TILE_VIEWS)/gpll_tile_SS.lib FLOW_BLOCK_LIB_FF=$(TILE_VIEWS)/gpll_tile_FF.lib
 
 # Run one flow script with its level's settings, logging beside the results
@@ -106,11 +112,11 @@ gpll_tile_GDS_INPUTS :=
 gpll_engine_GDS_INPUTS := build/gpll_tile/flow/gpll_tile.gds
 
 define flow_gds
-build/$(1)/flow/$(1).gds: build/$(1)/flow/$(1).def build/$(1)/flow/11_finish.odb flow/common/merge_gds.py $($(1)_GDS_INPUTS)
+build/$(1)/flow/$(1).gds: build/$(1)/flow/$(1).def build/$(1)/flow/11_finish.odb flow/common/merge_gds.py $($(1)_GDS_INPUTS) $(SRAM_ABSTRACT)
 	@echo "flow: $(1) GDS"
 	@$(KLAYOUT) -zz -rd design=$(1) -rd def_file=build/$(1)/flow/$(1).def -rd out=$$@ \
 	  -rd tech_lef=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	  -rd lefs="$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(if $($(1)_GDS_INPUTS),$(TILE_VIEWS)/gpll_tile.lef)" \
+	  -rd lefs="$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SRAM_ABSTRACT) $(if $($(1)_GDS_INPUTS),$(TILE_VIEWS)/gpll_tile.lef)" \
 	  -rd gds="$(KIT_GDS) $($(1)_GDS_INPUTS)" -rd empty_allowed="fakeregfile_128x64" \
 	  -rd layer_map=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -r flow/common/merge_gds.py > build/$(1)/flow/gds.log 2>&1 \

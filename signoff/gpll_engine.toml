@@ -25,6 +25,7 @@ lib = { slow = "build/gpll_tile/flow/views/gpll_tile_SS.lib", typical = "build/g
 # Edge and result buffers
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "build/kit/fakeregfile_128x64.lef"
 model = ["sim/fakeregfile_128x64.v"]
 
 # Scan is stitched after placement

@@ -16,7 +16,11 @@ proc kit_read_lefs {} {
   foreach vt {L R SL} {
     read_lef $kit_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
-  read_lef $kit_dir/lef/fakeregfile_128x64.lef
+  if {[info exists ::env(FLOW_SRAM_LEF)]} {
+    read_lef $::env(FLOW_SRAM_LEF)
+  } else {
+    read_lef $kit_dir/lef/fakeregfile_128x64.lef
+  }
 }
 
 # Read the timing views of one corner, or of one of the session's corners
