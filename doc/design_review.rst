@@ -5,7 +5,7 @@ The architecture plan was reviewed before design work began, against the
 requirements and the plan alone, by working concrete cases through it. Rows
 R1 to R11 are the findings of that review. Rows L1 to L5 are failing cases found
 later, each of which held for the plan and is fixed in the specification.
-Rows C1 to C4 record the changes of the specification against the plan, each
+Rows C1 to C5 record the changes of the specification against the plan, each
 with the failing case that it prevents, since a change of the architecture
 gets the same review.
 
@@ -45,8 +45,9 @@ serious means that the plan would have failed its function or a target.
        blocks M1 to M4. Six macros rotated to face a tile need 201.6 um of a
        95 um column.
      - serious
-     - The macros stand unrotated (R0 or MY) in pairs whose pin edges face
-       each other across a channel that holds their logic.
+     - Each tile's three macros stand on their sides in a row along its edge
+       of the spine, pins towards the tile (C5). The upright pairs that
+       answered this first are replaced.
      - the top's floorplan script and the floorplan check of the placed top
        (macro orientation)
    * - R4
@@ -206,6 +207,26 @@ serious means that the plan would have failed its function or a target.
      - Adopted. The master must drive ``axi_phase`` with its divided clock,
        as the integration notes state.
      - as L4
+   * - C5
+     - SRAMs on their sides in two rows along the tile edges, in place of
+       upright pairs across the middle of the spine (R3). In a pair, 146
+       signal pins at a 0.144 um pitch fan out into a 13 um channel, and the
+       band of macros leaves only M5 to M7 to the spine's horizontal wires
+       over 35 um of its height. The router left 4,922 violations, 3,831 of
+       them on M4 at the pins (run engine-25). Each tile's three macros
+       need 100.8 um of its 104 um width, so they fit one row per tile
+       where R3's six macros of a column did not.
+     - serious
+     - Adopted. A south macro stands MXR90 and a north one R270, with bit 0
+       to the west as on the tiles, under the tile pins that it serves and
+       3.24 um from the tile. Every pin lies on an M5 track and takes a via
+       straight up. Wires to the spine cross the macro on M5 and M7, and
+       the spine's logic keeps all horizontal layers between the two rows.
+       The kit's abstract starts its M4 supply rails 0.024 um from the
+       pins, closer than the 0.072 um that wide M4 needs, so the layout
+       uses a copy whose rails start level with the macro's obstruction.
+     - the floorplan check (macro orientation); the top's detailed route
+       and sign-off's routing check
 
 What was run
 ------------

@@ -444,21 +444,33 @@ south, middle fifth       ``s_axi_*``, ``s_axi_aresetn``, ``scan_*``
 ========================= ========================================================
 
 The spine runs west to east in the order of the data. All SRAM signal pins are
-on M4 along one 33.6 um edge, and M1 to M4 are blocked over the macro, so the
-macros stand unrotated with the long side north to south. At each tile column
-the six SRAMs of the two tiles stand in three pairs, under the tiles' three
-pin groups: the lane 0 edge buffers, the result buffers and the lane 1 edge
-buffers. In each pair the north tile's macro stands west (MY, pins east) and
-the south tile's east (R0, pins west), so their pins face each other across a
-12.96 um channel that carries the routes to the tile pins. The east macro
-stands one M4 track (48 nm) higher than the west one, so that the facing pins,
-three tracks apart on each macro, take alternate tracks across the channel.
-Between two pairs the macros turn their backs to each other and close M1 to M4
-on both sides, so those gaps in the band have no rows and carry wires only.
+on M4 along one 33.6 um edge at a 0.144 um pitch, and M1 to M4 are blocked over
+the macro. Each tile's three SRAMs stand on their sides in a row along that
+tile's edge of the spine, 3.24 um from it, with their pins towards the tile:
+the south row turned MXR90, the north row R270, both with bit 0 to the west as
+on the tiles. Each macro is centred under the tile pins that it serves (the lane
+0 edge buffer, the result buffer, the lane 1 edge buffer) and pushed aside to
+keep 1 um between macros, which 100.8 um of macros in a 104 um tile allows. A
+macro's west edge lies on the 48 nm grid, so that every pin stands on an M5
+track and takes a via straight up. Wires to the tile turn on M4 and M6 in the
+gap, and wires to the spine cross the macro on M5 and M7. The SRAM rows and
+their gaps have no cell rows. The spine's logic lies between the two rows with
+every horizontal layer free, and its height follows from the top's own cells
+at 52 % after the placement growth. Upright pairs of macros facing each other
+across 13 um channels in the middle of the spine, the layout before, left
+3,831 router violations at the pins (Kobellite-GPLL Design Review, row C5).
+
+The kit's abstract of the SRAM starts its M4 supply rails 0.024 um from its
+signal pins, where the technology asks 0.072 um between wide M4 and any other
+M4, so every connection to a pin would break that rule. The layout and
+sign-off use a copy of the abstract, written by ``flow/sram_abstract.py``, whose
+rails start 0.100 um in, level with the macro's obstruction. An SRAM that
+replaces the model must keep its supply that far from its pins.
+
 The staging registers and collector stages are placed where their buses pull
 them, along the ingress and egress pipes, since fencing them into the channels
-overflowed the SRAM band, and fencing them by column around the result
-buffers overflowed the spine (run engine-21). The egress register sits at the east end and the register
+overflowed the band of macros that stood across the spine then, and fencing
+them by column around the result buffers overflowed the spine (run engine-21). The egress register sits at the east end and the register
 block in the middle, reached by the AXI wires through the middle channel of
 the south row.
 
@@ -498,7 +510,7 @@ M6          tile       0.288 um  8.64 um   straps east to west, the tile's suppl
                                            pins, and one VDD strap along the pin edge
 M5          top        0.12 um   8.64 um   spine straps, and a VDD strap 0.96 um
                                            inside each end of the spine
-M5          top SRAM   0.216 um  2.16 um   over each SRAM's M4 rails
+M6          top SRAM   0.16 um   2.16 um   across each SRAM's M4 rails, by via stacks
 M6          top        0.16 um   8.64 um   spine straps east to west
 M7          top        0.288 um  8.64 um   spine straps north to south
 M7          top SRAM   0.288 um  4.32 um   from M8 down to M6 over each SRAM

@@ -414,7 +414,8 @@ proc check_engine {} {
   verdict [expr {abs($aspect - 2.0) <= 0.2}] [format "outline %.1f x %.1f um, aspect %.2f (about 2:1, within 0.2)" \
     $die_width $die_height $aspect]
 
-  # Macro orientation: SRAMs unrotated, north tiles upright, south tiles mirrored
+  # Macro orientation: SRAMs on their sides with pins towards their tiles, north tiles
+  # upright, south tiles mirrored
   set wrong {}
   set srams 0
   set tiles {}
@@ -434,13 +435,15 @@ proc check_engine {} {
       lappend tiles $inst
     } else {
       incr srams
-      if {$orient ni {R0 MY}} {
+      set box [$inst getBBox]
+      set north [expr {([$box yMin] + [$box yMax]) / 2 > $die_middle}]
+      if {($north && $orient ne "R270") || (!$north && $orient ne "MXR90")} {
         lappend wrong [$inst getName]
       }
     }
   }
   verdict [expr {[llength $wrong] == 0 && $srams == 24 && [llength $tiles] == 8}] \
-    "24 SRAMs in R0 or MY, 8 tiles in R0 north and MX south[expr {[llength $wrong] ? ", not [lrange $wrong 0 3]" : ""}]"
+    "24 SRAMs in R270 north and MXR90 south, 8 tiles in R0 north and MX south[expr {[llength $wrong] ? ", not [lrange $wrong 0 3]" : ""}]"
 
   # Channels between the tiles of a row, 10 um at most
   set widest 0.0

@@ -124,3 +124,74 @@ proc clock_mean_arrival {corner pins} {
   }
   return [expr {$sum / $count}]
 }
+
+# Give the rising arrival of clk at one pin at one corner, in ps, or nothing for a pin
+# of another clock
+proc clock_pin_arrival {corner pin} {
+  set head "(clk ^) r "
+  sta::with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Bring the port registers within target ps of the registers' mean arrival at one corner
+# A late register moves to the net that feeds its leaf buffer, where the clock comes one
+# buffer earlier, if that lies nearer the mean. The early registers of one leaf net share
+# a delay buffer on their clock pins. Registers behind a clock gate stay. Returns the
+# number of registers moved.
+proc clock_balance_ports {corner target delay_cells} {
+  set block [ord::get_db_block]
+  set mean [clock_mean_arrival $corner [clock_register_pins]]
+  set moved 0
+  set early {}
+  foreach name [clock_port_registers] {
+    set escaped [string map {[ \\[ ] \\]} $name]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst $escaped]
+    }
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm CLK]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins $escaped/CLK]
+    set arrival [clock_pin_arrival $corner $pin]
+    if {$arrival eq ""} {
+      continue
+    }
+    set offset [expr {$arrival - $mean}]
+    if {abs($offset) <= $target} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    if {$offset < 0} {
+      dict lappend early [[$iterm getNet] getName] $pin
+      continue
+    }
+    set feed [[$driver getInst] findITerm A]
+    set feed_pin [get_pins [string map {[ \\[ ] \\]} [[$driver getInst] getName]]/A]
+    set earlier [clock_pin_arrival $corner $feed_pin]
+    if {$earlier eq "" || abs($earlier - $mean) >= abs($offset)} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [$feed getNet]
+    puts [format "flow: port register %s at %+.1f ps from the mean at %s, fed one level up" $name $offset $corner]
+    incr moved
+  }
+  dict for {net pins} $early {
+    set index [incr ::clock_port_delays]
+    set cell [lindex $delay_cells [expr {[llength $pins] > 8}]]
+    insert_buffer -load_pins $pins -buffer_cell $cell \
+      -buffer_name clock_port_delay_$index -net_name clock_port_delay_${index}_net
+    puts [format "flow: %d early port registers of %s behind a delay buffer" [llength $pins] $net]
+    incr moved [llength $pins]
+  }
+  return $moved
+}

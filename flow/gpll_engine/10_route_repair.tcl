@@ -1,20 +1,146 @@
-# Top timing on extracted wires
+# Top repair on extracted wires
 
 source [file dirname [info script]]/../common/open.tcl
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../common/clocks.tcl
 set ::clock_tree_built 1
 flow_open_stage 9_detail_route $timing_corners
+read_guides $results/8_global_route.guide
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_min_layer-$max_route_layer
 
-# Extract the routed wires, faults and all
-# The top's route still has violations, shorts among them, so the extraction keeps
-# what it finds rather than stopping, and no repair is made on these wires.
+# Time the routed top on extracted wires
+# Extraction keeps its result over any fault that the route left, so that the repair
+# still sees the other nets' wires.
 set extract_options {}
 flow_hook extract
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules {*}$extract_options
 write_spef $results/routed.spef
 read_spef $results/routed.spef
-puts "flow: routed setup [flow_slack max] ps, TNS [flow_tns] ps, hold [flow_slack min] ps"
+puts "flow: routed before repair setup [flow_slack max] ps, TNS [flow_tns] ps, hold [flow_slack min] ps"
+
+# Bring the port registers near the mean on the routed tree, repair slews and loads,
+# hold, then setup, and route the changed nets
+global_route -start_incremental
+clock_balance_ports SS $port_skew_target $port_delay_buffers
+repair_design
+repair_timing -hold -hold_margin $routed_hold_margin
+repair_timing -setup -setup_margin 0.0
+
+# Give every input port a buffer again
+# Setup repair may take out the buffer that stood after a port (seg_req_ready in
+# engine-25), and sign-off asks one at each port.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set name port_buffer_[string map {[ _ ] _} [$bterm getName]]
+    insert_buffer -net [string map {[ \\[ ] \\]} [$net getName]] -buffer_cell BUFx2_ASAP7_75t_L \
+      -buffer_name $name -net_name ${name}_net
+    puts "flow: port [$bterm getName] buffered again"
+  }
+}
+detailed_placement
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $results/route_repair_drc.rpt -bottom_routing_layer M1 -top_routing_layer $max_route_layer \
+  -droute_end_iter $route_iterations -or_seed $route_seed -verbose 1
+
+# List the nets whose own M1 wires run across one of their M1 pin bars
+proc crosses_bar {wire bar} {
+  lassign $wire wire_x0 wire_y0 wire_x1 wire_y1
+  lassign $bar bar_x0 bar_y0 bar_x1 bar_y1
+  if {$wire_x1 <= $bar_x0 || $wire_x0 >= $bar_x1 || $wire_y1 <= $bar_y0 || $wire_y0 >= $bar_y1} {
+    return 0
+  }
+  if {$bar_x1 - $bar_x0 > $bar_y1 - $bar_y0} {
+    return [expr {$wire_y0 < $bar_y0 && $wire_y1 > $bar_y1}]
+  }
+  return [expr {$wire_x0 < $bar_x0 && $wire_x1 > $bar_x1}]
+}
+proc crossed_pin_nets {block} {
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  set crossed {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    set wires {}
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M1"} {
+        lappend wires [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+    if {[llength $wires] == 0} {
+      continue
+    }
+    set bars {}
+    foreach iterm [$net getITerms] {
+      set transform [[$iterm getInst] getTransform]
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+          set layer [$box getTechLayer]
+          if {$layer ne "NULL" && [$layer getName] eq "M1"} {
+            set rect [$box getBox]
+            $transform apply $rect
+            lappend bars [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+          }
+        }
+      }
+    }
+    foreach wire $wires {
+      foreach bar $bars {
+        if {[crosses_bar $wire $bar]} {
+          lappend crossed $net
+          break
+        }
+      }
+      if {[lindex $crossed end] eq $net} {
+        break
+      }
+    }
+  }
+  return $crossed
+}
+
+# Route again the nets that cross a pin bar on M1
+# A wire across a cell's M1 pin bar widens the bar where it crosses. Where the cell has
+# a V0 under that spot, the V0 no longer matches the M1 width (rule V0.M1.AUX.3), and
+# the router does not see the V0s. Each round rips up those nets and routes them
+# again. The second round keeps them off M1, because a few nets return to the same
+# crossing while M1 is open to them.
+set block [ord::get_db_block]
+foreach bottom_layer {M1 M2} {
+  set crossed [crossed_pin_nets $block]
+  puts "flow: [llength $crossed] nets cross a pin bar on M1"
+  if {[llength $crossed] == 0} {
+    break
+  }
+  foreach net $crossed {
+    odb::dbWire_destroy [$net getWire]
+  }
+  detailed_route -output_drc $results/route_repair_drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $max_route_layer -droute_end_iter $route_iterations -or_seed $route_seed -verbose 1
+}
+puts "flow: [llength [crossed_pin_nets $block]] nets cross a pin bar on M1 after rerouting"
+
+# Time the repaired top
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules {*}$extract_options
+write_spef $results/routed.spef
+read_spef $results/routed.spef
+puts "flow: routed after repair setup [flow_slack max] ps, TNS [flow_tns] ps, hold [flow_slack min] ps"
 
 flow_save 10_route_repair
-file copy -force $results/route_drc.rpt $results/route_repair_drc.rpt
+
+# Count the violations that the router left
 puts "flow: router violations [flow_router_violations $results/route_repair_drc.rpt]"

@@ -42,19 +42,26 @@ foreach inst [$block getInsts] {
 }
 
 # Derive the outline
+# The spine holds a row of SRAMs on their sides along each tile edge, sram_gap from it,
+# and the logic between the rows, sized from the top's own cells at spine_utilization.
 set tile [$db findMaster $tile_master]
 set tile_width [expr {[$tile getWidth] / double($dbu)}]
 set tile_height [expr {[$tile getHeight] / double($dbu)}]
+set sram [$db findMaster fakeregfile_128x64]
+set sram_length [expr {[$sram getHeight] / double($dbu)}]
+set sram_depth [expr {[$sram getWidth] / double($dbu)}]
 set core_width [expr {4 * $tile_width + 3 * $tile_channel}]
-set spine_area [expr {$cell_area * $placed_growth / $spine_utilization + $macro_area}]
 set row_height 0.27
-set spine_height [expr {$row_height * ceil($spine_area / $core_width / $row_height)}]
+set strip [expr {$row_height * ceil(($sram_gap + $sram_depth + $macro_halo) / $row_height)}]
+set logic_area [expr {$cell_area * $placed_growth / $spine_utilization}]
+set logic_height [expr {$row_height * ceil($logic_area / $core_width / $row_height)}]
+set spine_height [expr {$logic_height + 2 * $strip}]
 set die_width [expr {$core_width + 2 * $die_margin}]
 set die_height [expr {2 * $tile_height + $spine_height + 2 * $die_margin}]
 puts [format "flow: top cells %.1f um2 with scan, SRAMs %.1f um2, tile %.3f x %.3f um" \
   $cell_area $macro_area $tile_width $tile_height]
-puts [format "flow: spine %.2f um, die %.3f x %.3f um, aspect %.2f" \
-  $spine_height $die_width $die_height [expr {$die_width / $die_height}]]
+puts [format "flow: spine %.2f um with SRAM rows of %.2f um, die %.3f x %.3f um, aspect %.2f" \
+  $spine_height $strip $die_width $die_height [expr {$die_width / $die_height}]]
 
 # Make the die, rows and tracks
 initialize_floorplan -site asap7sc7p5t \
@@ -85,14 +92,14 @@ foreach pair $tile_columns {
   incr column
 }
 
-# Keep rows in the spine only
+# Keep rows in the spine's logic only
 # Rows beside the tiles would lie in the channels and margins, too short for taps, and
-# these carry only wires.
-set spine_low [expr {round($spine_bottom * $dbu)}]
-set spine_high [expr {round($spine_top * $dbu)}]
+# these carry only wires. The SRAM rows and their gaps to the tiles carry wires only too.
+set logic_low [expr {$spine_bottom + $strip}]
+set logic_high [expr {$spine_top - $strip}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] < $spine_low || [$box yMax] > $spine_high} {
+  if {[$box yMin] < round($logic_low * $dbu) || [$box yMax] > round($logic_high * $dbu)} {
     odb::dbRow_destroy $row
   }
 }
@@ -112,52 +119,62 @@ proc pin_group_x {bus first last} {
   return [expr {$sum / ($last - $first + 1) / $dbu}]
 }
 
-# Place the SRAM pairs under their tile pin groups
-# A pair that would leave the core is moved in along the spine. Macros stand unrotated with the long side north to south, in the middle of the spine.
-# Their bottom sits on the M4 track pitch, so that the pins land on tracks.
-set sram [$db findMaster fakeregfile_128x64]
-set sram_width [expr {[$sram getWidth] / double($dbu)}]
-set sram_height [expr {[$sram getHeight] / double($dbu)}]
-set sram_y [expr {0.048 * round(($spine_bottom + ($spine_height - $sram_height) / 2.0) / 0.048)}]
+# Place each tile's SRAMs under their tile pin groups
+# Each SRAM is centred under its group, then pushed apart to sram_spacing and kept
+# within the tile's width and half of each channel beside it. South SRAMs are turned
+# with their pins down (MXR90) and north SRAMs with their pins up (R270), both with bit
+# 0 to the west, as on the tiles. Their pins then stand at x = 0.060 + 0.144 k from the
+# macro's west edge, so that a west edge on the 0.048 um grid puts every pin on an M5
+# track, and their y on the M4 tracks.
 set core_left $die_margin
 set core_right [expr {$die_width - $die_margin}]
+set south_sram_y [expr {0.048 * ceil(($spine_bottom + $sram_gap) / 0.048)}]
+set north_sram_y [expr {0.048 * floor(($spine_top - $sram_gap - $sram_depth - 0.016) / 0.048) + 0.016}]
 set column 0
 foreach pair $tile_columns {
-  lassign $pair north south
-  regexp {g_tile\[(\d+)\]} $north -> north_index
-  regexp {g_tile\[(\d+)\]} $south -> south_index
-  foreach {name bus first last pattern} $sram_pairs {
-    set center [expr {$x($column) + [pin_group_x $bus $first $last]}]
-    set center [expr {max($center, $core_left + $sram_width + $pair_channel / 2.0)}]
-    set center [expr {min($center, $core_right - $sram_width - $pair_channel / 2.0)}]
-    set west_x [expr {0.054 * ceil(($center - $pair_channel / 2.0 - $sram_width) / 0.054)}]
-    set east_x [expr {0.054 * floor(($center + $pair_channel / 2.0) / 0.054)}]
-    if {[info exists pair_right] && $west_x < $pair_right} {
-      error [format "the %s pair of column %d overlaps its west neighbour" $name $column]
+  set low [expr {max($core_left, $x($column) - $tile_channel / 2.0 + $sram_spacing / 2.0)}]
+  set high [expr {min($core_right, $x($column) + $tile_width + $tile_channel / 2.0 - $sram_spacing / 2.0)}]
+  foreach name $pair side {north south} {
+    regexp {g_tile\[(\d+)\]} $name -> index
+    set wests {}
+    foreach {buffer bus first last pattern} $sram_buffers {
+      set center [expr {$x($column) + [pin_group_x $bus $first $last]}]
+      lappend wests [list [expr {$center - $sram_length / 2.0}] $pattern]
     }
-    set pair_right [expr {$east_x + $sram_width}]
-    place_block [find_inst [string map [list %t $north_index] $pattern]] $west_x $sram_y MY
-    place_block [find_inst [string map [list %t $south_index] $pattern]] $east_x [expr {$sram_y + $pair_pin_offset}] R0
-    lappend pair_spans [list $west_x [expr {$east_x + $sram_width}]]
-    puts [format "flow: column %d %s pair at x %.2f, channel %.2f um" $column $name $center $pair_channel]
+    set wests [lsort -real -index 0 $wests]
+    set previous -1e9
+    set pushed {}
+    foreach entry $wests {
+      lassign $entry west pattern
+      set west [expr {max($west, $previous + $sram_length + $sram_spacing, $low)}]
+      lappend pushed [list $west $pattern]
+      set previous $west
+    }
+    set next 1e9
+    set placed {}
+    foreach entry [lreverse $pushed] {
+      lassign $entry west pattern
+      set west [expr {min($west, $next - $sram_length - $sram_spacing, $high - $sram_length)}]
+      if {$west < $low} {
+        error [format "the SRAMs of %s do not fit under it" $name]
+      }
+      set west [expr {0.048 * floor($west / 0.048)}]
+      set inst [find_inst [string map [list %t $index] $pattern]]
+      if {$side eq "south"} {
+        place_block $inst $west $south_sram_y MXR90
+      } else {
+        place_block $inst $west $north_sram_y R270
+      }
+      lappend placed [format "%.2f" $west]
+      set next $west
+    }
+    puts [format "flow: %s SRAMs at x %s" $name [join [lreverse $placed] ", "]]
   }
   incr column
 }
 
-# Find the band's gaps between the pairs
-set band_low [expr {$sram_y - $macro_halo}]
-set band_high [expr {$sram_y + $pair_pin_offset + $sram_height + $macro_halo}]
-set band_gaps {}
-set gap_left $core_left
-foreach span [lsort -real -index 0 $pair_spans] {
-  lassign $span pair_left pair_right
-  lappend band_gaps [list $gap_left [expr {$pair_left - $macro_halo}]]
-  set gap_left [expr {$pair_right + $macro_halo}]
-}
-lappend band_gaps [list $gap_left $core_right]
-
 # Put the pins on their edges
-# West and east pins stay within the spine but off the SRAM band, where the macros
+# West and east pins stay within the spine's logic, off the SRAM rows, where the macros
 # close M1 to M4 next to the edge. South pins stand under the middle of the die. The
 # ingress and egress buses need every track of what is left of the spine's edges, so
 # pins may stand on neighbouring tracks.
@@ -169,60 +186,17 @@ proc port_names {patterns} {
   return $names
 }
 set_io_pin_constraint -pin_names [port_names $west_pins] \
-  -region [format "left:%.3f-%.3f" $spine_bottom $spine_top]
+  -region [format "left:%.3f-%.3f" $logic_low $logic_high]
 set_io_pin_constraint -pin_names [port_names $east_pins] \
-  -region [format "right:%.3f-%.3f" $spine_bottom $spine_top]
+  -region [format "right:%.3f-%.3f" $logic_low $logic_high]
 lassign $south_pin_span low high
 set_io_pin_constraint -pin_names [port_names $south_pins] \
   -region [format "bottom:%.3f-%.3f" [expr {$low * $die_width}] [expr {$high * $die_width}]]
-set band [format "%.3f-%.3f" $band_low $band_high]
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks \
-  -exclude top:* -exclude left:$band -exclude right:$band
+  -exclude top:*
 
 # Place the taps, keeping clear of the blocks
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
-
-# Take the rows out of the band's gaps
-# Between two pairs the macros turn their backs to each other and close M1 to M4 on
-# both sides, so a cell there reaches out on M5 and M6 alone. The router found more
-# nets than tracks in these gaps (engine-20), so they carry wires only. Their rows go,
-# with the taps that stand on them.
-set taps {}
-foreach inst [$block getInsts] {
-  if {[string match TAPCELL* [[$inst getMaster] getName]]} {
-    lappend taps $inst
-  }
-}
-set removed_rows 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set row_low [expr {[$box yMin] / double($dbu)}]
-  set row_high [expr {[$box yMax] / double($dbu)}]
-  if {$row_low < $band_low - 0.01 || $row_high > $band_high + 0.01} {
-    continue
-  }
-  set row_left [expr {[$box xMin] / double($dbu)}]
-  set row_right [expr {[$box xMax] / double($dbu)}]
-  foreach gap $band_gaps {
-    lassign $gap gap_left gap_right
-    if {$row_left >= $gap_left - 0.5 && $row_right <= $gap_right + 0.5} {
-      set kept {}
-      foreach inst $taps {
-        set cell [$inst getBBox]
-        if {[$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax] && [$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax]} {
-          odb::dbInst_destroy $inst
-        } else {
-          lappend kept $inst
-        }
-      }
-      set taps $kept
-      odb::dbRow_destroy $row
-      incr removed_rows
-      break
-    }
-  }
-}
-puts "flow: $removed_rows rows taken out of the band's gaps"
 
 flow_save 1_floorplan

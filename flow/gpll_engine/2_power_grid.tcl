@@ -37,15 +37,13 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Join the SRAMs' M4 rails to M8 through their own M5 and M7 straps
-# Each SRAM draws about 19 mA. Its M7 straps take that current from M8 straight down to
-# the spine's M6 straps over it, which the spine's M7 pitch would leave to M6 alone.
+# Join the SRAMs' M4 rails to M8 through their own M6 and M7 straps
+# Each SRAM draws about 19 mA.
 define_pdn_grid -name sram -macro -cells fakeregfile_128x64 -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid sram -layer M5 -width $sram_m5_width -pitch $sram_strap_pitch -offset [expr {$sram_strap_pitch / 2}]
+add_pdn_stripe -grid sram -layer M6 -width $sram_m6_width -pitch $sram_m6_pitch -offset [expr {$sram_m6_pitch / 2}]
 add_pdn_stripe -grid sram -layer M7 -width $sram_m7_width -pitch $sram_m7_pitch -offset [expr {$sram_m7_pitch / 2}]
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M4 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid sram -layers {M7 M8}
 

@@ -7,24 +7,24 @@ flow_open_stage 3_scan_swap
 
 # Place for wire length and timing
 # The floorplan placed the pins by a trial placement. They are placed again on their
-# edges, off the SRAM band, once the cells stand, and the cells follow them.
+# edges, beside the spine's logic, once the cells stand, and the cells follow them.
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
 global_placement -timing_driven -routability_driven -density $place_density
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set band_low 1e9
-set band_high 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
-    set box [$inst getBBox]
-    set band_low [expr {min($band_low, [$box yMin] / double($dbu) - $macro_halo)}]
-    set band_high [expr {max($band_high, [$box yMax] / double($dbu) + $macro_halo)}]
-  }
+set logic_low 1e9
+set logic_high 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set logic_low [expr {min($logic_low, [$box yMin] / double($dbu))}]
+  set logic_high [expr {max($logic_high, [$box yMax] / double($dbu))}]
 }
-set sram_band [format "%.3f-%.3f" $band_low $band_high]
+set die_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set below [format "0-%.3f" $logic_low]
+set above [format "%.3f-%.3f" $logic_high $die_top]
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks \
-  -exclude top:* -exclude left:$sram_band -exclude right:$sram_band
+  -exclude top:* -exclude left:$below -exclude left:$above -exclude right:$below -exclude right:$above
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 
 # Stitch the chains by location

@@ -20,11 +20,12 @@ puts "flow: $over gcell edges over capacity"
 estimate_parasitics -global_routing
 puts "flow: on global routes setup [flow_slack max] ps, TNS [flow_tns] ps, hold [flow_slack min] ps"
 
-# Repair hold on the routed wires and route the changes
-# Setup is not repaired here. On the first global route the clock tree arrives 150 to
-# 250 ps later than its estimate, and setup repair on those wires ran for 19 minutes
-# and left the worst slack at -2.1 ns after its first pass (run engine-12).
+# Repair setup and hold on the global routes and route the changes
+# The tree now arrives near its estimate, so setup repair on these wires is short (on
+# the first global routes, engine-12, the tree came out 150 to 250 ps late, and setup
+# repair ran for 19 minutes). Hold has the last pass.
 global_route -start_incremental
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $results/congestion_route.rpt

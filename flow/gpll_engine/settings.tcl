@@ -14,7 +14,7 @@ set die_margin 2.16
 # 0.60 (68 um) the detailed route kept 270,000 violations with more nets than tracks
 # above and below the SRAM band there (engine-19), since the band leaves only M6 to
 # horizontal wires over half the spine's height.
-set spine_utilization 0.45
+set spine_utilization 0.52
 set placed_growth 1.24
 
 # Tiles by column, west to east: north row first, then the mirrored south row
@@ -25,22 +25,20 @@ set tile_columns {
   {g_tile[3].u_tile g_tile[7].u_tile}
 }
 
-# SRAM pairs of a column, each facing the tile pins that it serves
-# A pair stands under one of the tile's pin groups: edge buffers of lane 0, result
-# buffers, edge buffers of lane 1, found by the tile pins of a bus slice. The north
-# tile's buffer stands west (MY, pins east) and the south tile's east (R0, pins west), so
-# their pins face across the pair's channel. %t is the tile index. At 10.8 um the
-# channels held more nets than tracks where their wires leave the band (engine-17).
-set sram_pairs {
+# SRAMs of a tile, each under the tile pins that it serves
+# The SRAMs stand on their sides in a row along each tile edge of the spine, pins towards
+# the tile, so that every pin takes a via straight up to M5 on its own track. Standing
+# upright in pairs across the middle of the spine (engine-25), their M4 pins at 0.144 um
+# had to fan out into 13 um channels, and the router left 3,800 violations there. A
+# buffer is named by the tile pins of a bus slice; %t is the tile index.
+set sram_buffers {
   lane_0 eb_rdata 0 63 {g_tile[%t].g_lane[0].u_edge_buffer.u_macro}
   result rb_wdata 0 63 {g_tile[%t].u_result_buffer.u_macro}
   lane_1 eb_rdata 64 127 {g_tile[%t].g_lane[1].u_edge_buffer.u_macro}
 }
-set pair_channel 12.96
-# The east macro of a pair stands one M4 track higher. The pins of both stand three
-# tracks apart, so their wires then take alternate tracks across the channel instead of
-# meeting head on, where the router left most of its last violations (engine-22).
-set pair_pin_offset 0.048
+# Wires between the SRAM pins and the tile pins turn on M4 and M6 in the gap
+set sram_gap 3.24
+set sram_spacing 1.0
 set macro_halo 1.0
 
 # Pins
@@ -73,10 +71,10 @@ set grid_m8_pitch 8.64
 set grid_m9_width 2.0
 set grid_m9_pitch 8.64
 set grid_end_inset 0.96
-set sram_strap_pitch 2.16
-set sram_m5_width 0.216
-# The SRAMs' M7 straps stand at twice the M5 pitch. At 2.16 um they took a fifth of M7
-# over the band, where the spine's vertical wires cross it, for 0.6 % less drop.
+# An SRAM on its side has its M4 rails north to south, so M6 straps cross them. The M7
+# straps take the current from M8 down to those.
+set sram_m6_width 0.16
+set sram_m6_pitch 2.16
 set sram_m7_width 0.288
 set sram_m7_pitch 4.32
 set tile_m7_width 0.544
@@ -130,10 +128,9 @@ set hold_margin 5.0
 set route_adjustment 0.10
 set route_setup_margin 5.0
 set routed_hold_margin 5.0
-# The top's detailed route does not converge yet. It still gained about a tenth a
-# pass after six passes (engine-20), so it is bounded to twelve, and the flow goes on
-# to fill, GDS and sign-off with what is left.
-set route_iterations 12
+# The router's eighth pass reopens the route it has nearly closed (42 violations to
+# 2,733 in engine-27) before it converges again, so it gets as many passes as the tile.
+set route_iterations 64
 set route_seed 42
 
 # Fill
@@ -148,3 +145,8 @@ foreach vt {L SL} {
 set balance_buffer BUFx4_ASAP7_75t_L
 set balance_step 10.0
 set balance_rounds 12
+
+# Port registers within port_skew_target of the mean at SS, below the specification's
+# 30 ps, since routing moves the tree's arrivals by up to 15 ps
+set port_skew_target 15.0
+set port_delay_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
