@@ -79,10 +79,14 @@ build/$(1)/flow/$(1)_placed.png: build/$(1)/flow/6_detail_place.odb flow/common/
 build/$(1)/flow/$(1)_routed.png: build/$(1)/flow/11_finish.odb flow/common/picture.tcl flow/$(1)/settings.tcl
 	$$(call flow_picture,$(1),$(1),$(1)_routed,routed)
 
+build/$(1)/flow/$(1)_placed_units.png: build/$(1)/flow/6_detail_place.def flow/common/picture_units.tcl \
+  flow/common/png_palette.py flow/$(1)/settings.tcl
+	$$(call flow_gui_picture,$(1),6_detail_place,$(1)_placed_units,units)
+
 .PHONY: place-$(1) cts-$(1) route-$(1)
 place-$(1): build/$(1)/flow/figures.txt build/$(1)/flow/$(1)_placed.png build/$(1)/flow/6_detail_place.v
 cts-$(1): build/$(1)/flow/7_clock_tree.odb
-route-$(1): build/$(1)/flow/$(1).gds build/$(1)/flow/$(1)_routed.png
+route-$(1): build/$(1)/flow/$(1).gds build/$(1)/flow/$(1)_routed.png build/$(1)/flow/$(1)_placed_units.png
 endef
 
 # Draw a layout from its DEF
@@ -94,6 +98,21 @@ define flow_picture
 	  $($(1)_VIEWS) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit flow/common/picture.tcl > build/$(1)/flow/picture_$(4).log 2>&1 \
 	  || { tail -20 build/$(1)/flow/picture_$(4).log; exit 1; }
+endef
+
+# Draw a layout with the GUI's highlights and labels, which need -gui
+# The GUI writes every picture in full colour, so each is cut to a palette of 256
+# colours, which takes a quarter of the room.
+# $(1) level, $(2) DEF name, $(3) picture name, $(4) script picture_$(4).tcl
+define flow_gui_picture
+	@echo "flow: $(1) picture $(3)"
+	@FLOW_RESULTS=build/$(1)/flow FLOW_DESIGN=$(1) FLOW_THREADS=$(FLOW_THREADS) FLOW_SETTINGS=flow/$(1)/settings.tcl \
+	  FLOW_PICTURE_DEF=build/$(1)/flow/$(2).def FLOW_PICTURE=build/$(1)/flow/$(3).png \
+	  $($(1)_VIEWS) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -gui -exit flow/common/picture_$(4).tcl > build/$(1)/flow/picture_$(4).log 2>&1 \
+	  || { tail -20 build/$(1)/flow/picture_$(4).log; exit 1; }
+	@grep '^flow:' build/$(1)/flow/picture_$(4).log
+	@$(PYTHON) flow/common/png_palette.py build/$(1)/flow/$(3).png
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
