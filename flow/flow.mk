@@ -68,6 +68,7 @@ $(foreach level,$(FLOW_LEVELS), \
 # Reports, pictures and targets of one level
 define flow_level
 build/$(1)/flow/6_detail_place.v build/$(1)/flow/6_detail_place.def: build/$(1)/flow/6_detail_place.odb
+build/$(1)/flow/8_global_route.def: build/$(1)/flow/8_global_route.odb
 build/$(1)/flow/$(1).def build/$(1)/flow/$(1).v: build/$(1)/flow/11_finish.odb
 
 build/$(1)/flow/figures.txt: build/$(1)/flow/6_detail_place.odb flow/common/report.tcl
@@ -83,10 +84,18 @@ build/$(1)/flow/$(1)_placed_units.png: build/$(1)/flow/6_detail_place.def flow/c
   flow/common/png_palette.py flow/$(1)/settings.tcl
 	$$(call flow_gui_picture,$(1),6_detail_place,$(1)_placed_units,units)
 
+build/$(1)/flow/congestion_grid.txt: build/$(1)/flow/8_global_route.odb flow/common/congestion_grid.tcl
+	$$(call flow_run,$(1),flow/common/congestion_grid.tcl,congestion_grid)
+
+build/$(1)/flow/$(1)_congestion.png: build/$(1)/flow/8_global_route.def build/$(1)/flow/congestion_grid.txt \
+  flow/common/picture_congestion.tcl flow/common/png_palette.py flow/$(1)/settings.tcl
+	$$(call flow_gui_picture,$(1),8_global_route,$(1)_congestion,congestion)
+
 .PHONY: place-$(1) cts-$(1) route-$(1)
 place-$(1): build/$(1)/flow/figures.txt build/$(1)/flow/$(1)_placed.png build/$(1)/flow/6_detail_place.v
 cts-$(1): build/$(1)/flow/7_clock_tree.odb
-route-$(1): build/$(1)/flow/$(1).gds build/$(1)/flow/$(1)_routed.png build/$(1)/flow/$(1)_placed_units.png
+route-$(1): build/$(1)/flow/$(1).gds build/$(1)/flow/$(1)_routed.png build/$(1)/flow/$(1)_placed_units.png \
+  build/$(1)/flow/$(1)_congestion.png
 endef
 
 # Draw a layout from its DEF
@@ -100,7 +109,7 @@ define flow_picture
 	  || { tail -20 build/$(1)/flow/picture_$(4).log; exit 1; }
 endef
 
-# Draw a layout with the GUI's highlights and labels, which need -gui
+# Draw a layout with the GUI's highlights, heat maps and labels, which need -gui
 # The GUI writes every picture in full colour, so each is cut to a palette of 256
 # colours, which takes a quarter of the room.
 # $(1) level, $(2) DEF name, $(3) picture name, $(4) script picture_$(4).tcl
