@@ -112,8 +112,8 @@ place-engine: place-gpll_engine
 route-tile: route-gpll_tile
 route-engine: route-gpll_engine
 
-# Views of the tile for the top
-views: $(TILE_VIEW_FILES)
+# Hand-off views of both levels, each level's checked once written
+views: views-gpll_tile views-gpll_engine
 
 # Sign-off checks that need only the sources
 $(LEVELS:%=signoff-bench-%): signoff-bench-%:
@@ -146,8 +146,9 @@ check-tools:
 # Each step runs even where an earlier one failed, so that every check
 # reports, and the target fails if any step did.
 TEST_STEPS = $(LEVELS:%=signoff-bench-%) synth-tile synth-engine equiv-tile equiv-engine place-tile route-tile \
-             views place-engine $(LEVELS:%=signoff-early-%) check-floorplan check-floorplan-bad route-engine \
-             check-routed check-routed-bad equiv-routed-tile equiv-routed-engine equiv-routed-bad
+             views-gpll_tile check-views-bad place-engine $(LEVELS:%=signoff-early-%) check-floorplan \
+             check-floorplan-bad route-engine check-routed check-routed-bad equiv-routed-tile equiv-routed-engine \
+             equiv-routed-bad
 
 test:
 	@failed=""; \
@@ -166,10 +167,10 @@ test:
 SIGNOFF_STEPS = signoff-gpll_tile signoff-gpll_engine signoff-checks check-scan check-xprop
 
 .PHONY: signoff-gpll_tile signoff-gpll_engine
-signoff-gpll_tile: route-gpll_tile views
+signoff-gpll_tile: route-gpll_tile views-gpll_tile
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/gpll_tile.toml
 
-signoff-gpll_engine: route-gpll_engine
+signoff-gpll_engine: route-gpll_engine views-gpll_engine
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/gpll_engine.toml
 
 signoff:

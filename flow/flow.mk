@@ -1,7 +1,7 @@
 # Place-and-route stages of the tile and the top
 #
 # Included by the project's Makefile, which gives PNR (the place-and-route tool run on a
-# Tcl script) and OPENROAD (for the layout picture).
+# Tcl script) and OPENROAD (for the layout pictures and the check of the hand-off views).
 
 FLOW_THREADS ?= $(or $(PNR_THREADS),4)
 FLOW_LEVELS := gpll_tile gpll_engine
@@ -119,17 +119,108 @@ build/$(1)/flow/$(1).gds: build/$(1)/flow/$(1).def build/$(1)/flow/11_finish.odb
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_gds,$(level))))
 
-# Tile views from the routed tile, one corner a session
-$(TILE_VIEWS)/gpll_tile.lef: build/gpll_tile/flow/11_finish.odb flow/common/views.tcl
-	$(call flow_run,gpll_tile,flow/common/views.tcl,views_SS,FLOW_CORNER=SS)
+# Hand-off views of each level from its routed layout, one corner a session
+# The slow corner's session also writes the abstract and the physical netlist. Only the
+# tile, which the top places, gets timing models, and the top's sessions read the tile's
+# model of their own corner.
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+view_dir = build/$(1)/flow/views
+gpll_tile_VIEW_ENV := FLOW_TIMING_MODEL=1
+gpll_engine_VIEW_ENV := FLOW_BLOCK_LIB_TT=$(TILE_VIEWS)/gpll_tile_TT.lib
 
-$(TILE_VIEWS)/gpll_tile_SS.lib: $(TILE_VIEWS)/gpll_tile.lef
+# Files of one corner's session: $(1) level, $(2) corner
+view_corner_files = $(call view_dir,$(1))/$(1)_$(2).spef \
+  $(if $(filter gpll_tile,$(1)),$(call view_dir,$(1))/$(1)_$(2).lib) \
+  $(if $(filter SS,$(2)),$(call view_dir,$(1))/$(1).lef $(call view_dir,$(1))/$(1)_physical.v)
 
-$(TILE_VIEWS)/gpll_tile_FF.lib: build/gpll_tile/flow/11_finish.odb flow/common/views.tcl
-	$(call flow_run,gpll_tile,flow/common/views.tcl,views_FF,FLOW_CORNER=FF)
+# Every view of one level: GDS, functional netlist, then the sessions' files
+view_files = build/$(1)/flow/$(1).gds build/$(1)/flow/$(1).v \
+  $(foreach corner,$(VIEW_CORNERS),$(call view_corner_files,$(1),$(corner))) \
+  $(foreach mode,$(VIEW_MODES),$(call view_dir,$(1))/$(1).$(mode).sdc)
 
-$(TILE_VIEWS)/gpll_tile_TT.lib: build/gpll_tile/flow/11_finish.odb flow/common/views.tcl
-	$(call flow_run,gpll_tile,flow/common/views.tcl,views_TT,FLOW_CORNER=TT)
+define view_corner
+$(call view_corner_files,$(1),$(2)) &: build/$(1)/flow/11_finish.odb flow/common/views.tcl
+	$$(call flow_run,$(1),flow/common/views.tcl,views_$(2),FLOW_CORNER=$(2) $($(1)_VIEW_ENV))
+endef
+
+define view_mode
+$(call view_dir,$(1))/$(1).$(2).sdc: build/$(1)/flow/11_finish.odb flow/common/mode_sdc.tcl constraints/$(1).$(2).sdc \
+  $(SIGNOFF_HOME)/sdc.tcl
+	$$(call flow_run,$(1),flow/common/mode_sdc.tcl,views_$(2),FLOW_MODE=$(2) FLOW_MODE_SDC=constraints/$(1).$(2).sdc $($(1)_VIEW_ENV))
+endef
+
+$(foreach level,$(FLOW_LEVELS), \
+  $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(level),$(corner)))) \
+  $(foreach mode,$(VIEW_MODES),$(eval $(call view_mode,$(level),$(mode)))))
+
+# Check that every view of a level is there, holds something and reads back
+# OpenROAD reads the abstract and the timing models in one session, the functional
+# netlist with its parasitics and constraints in another, and the physical netlist in a
+# third, so that no view is linked against another of its own level. KLayout reads the
+# GDS.
+VIEW_CHECK = $(OPENROAD) -no_init -exit flow/checks/views.tcl
+gpll_tile_VIEW_LIBS := $(VIEW_CORNERS:%=$(TILE_VIEWS)/gpll_tile_%.lib)
+gpll_engine_VIEW_BLOCK := CHECK_BLOCK_LEF=$(TILE_VIEWS)/gpll_tile.lef CHECK_BLOCK_LIB=$(TILE_VIEWS)/gpll_tile_SS.lib
+
+# Run the check on one set of views: $(1) level, $(2) output folder, $(3) GDS, $(4) abstract,
+# $(5) timing models, $(6) functional netlist, $(7) physical netlist, $(8) parasitics, $(9) constraints
+define view_check
+	@mkdir -p $(2)
+	@echo "check: views of $(1) in $(2)"
+	@status=0; for part in abstract netlist physical; do \
+	  FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(FLOW_THREADS) CHECK_LEVEL=$(1) CHECK_PART=$$$$part \
+	  CHECK_GDS="$(3)" CHECK_LEF="$(4)" CHECK_LIBS="$(5)" CHECK_NETLIST="$(6)" CHECK_PHYSICAL="$(7)" \
+	  CHECK_SPEFS="$(8)" CHECK_SDCS="$(9)" $($(1)_VIEW_BLOCK) \
+	  $(VIEW_CHECK) > $(2)/$$$$part.log 2>&1 || status=1; \
+	  grep '^check' $(2)/$$$$part.log || tail -5 $(2)/$$$$part.log; \
+	  grep -q "^check: $(1) $$$$part passed" $(2)/$$$$part.log || status=1; \
+	done; \
+	if [ -s "$(3)" ]; then \
+	  $(KLAYOUT) -zz -rd gds=$(3) -rd top=$(1) -rd empty_allowed=fakeregfile_128x64 -r flow/checks/views_gds.py \
+	    > $(2)/gds.log 2>&1 || status=1; \
+	  grep '^check' $(2)/gds.log || tail -5 $(2)/gds.log; \
+	else echo "check: $(1) gds FAILED: $(3) is missing or empty"; status=1; fi; \
+	if [ $$$$status -ne 0 ]; then echo "check: views of $(1) FAILED"; exit 1; fi; \
+	echo "check: views of $(1) passed"
+endef
+
+# Views of one level and their check
+define view_level
+.PHONY: views-$(1)
+views-$(1): $(call view_files,$(1))
+$(call view_check,$(1),$(call view_dir,$(1))/check,build/$(1)/flow/$(1).gds,$(call view_dir,$(1))/$(1).lef,\
+  $($(1)_VIEW_LIBS),build/$(1)/flow/$(1).v,$(call view_dir,$(1))/$(1)_physical.v,\
+  $(VIEW_CORNERS:%=$(call view_dir,$(1))/$(1)_%.spef),$(VIEW_MODES:%=$(call view_dir,$(1))/$(1).%.sdc))
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call view_level,$(level))))
+
+# Show the check failing on the tile's views with one timing model emptied and one
+# parasitics file taken away: this target passes only if the check fails there
+VIEW_BAD := build/check_views_bad
+.PHONY: check-views-bad
+check-views-bad: $(call view_files,gpll_tile)
+	@rm -rf $(VIEW_BAD)
+	@mkdir -p $(VIEW_BAD)
+	@: > $(VIEW_BAD)/gpll_tile_FF.lib
+	@echo "check: views with an empty timing model and a missing parasitics file, which must fail"
+	@if $(MAKE) --no-print-directory check-views-bad-run > $(VIEW_BAD)/run.log 2>&1; then \
+	  cat $(VIEW_BAD)/run.log; echo "check: the bad views passed"; exit 1; fi
+	@grep '^check' $(VIEW_BAD)/run.log
+	@grep -q 'gpll_tile_FF.lib is empty' $(VIEW_BAD)/run.log && grep -q 'gpll_tile_TT.spef is missing' $(VIEW_BAD)/run.log || \
+	  { echo "check: the check did not name both bad views"; exit 1; }
+	@echo "check: the bad views failed as they must"
+
+define view_bad_run
+.PHONY: check-views-bad-run
+check-views-bad-run:
+$(call view_check,gpll_tile,$(VIEW_BAD),build/gpll_tile/flow/gpll_tile.gds,$(TILE_VIEWS)/gpll_tile.lef,\
+  $(TILE_VIEWS)/gpll_tile_SS.lib $(TILE_VIEWS)/gpll_tile_TT.lib $(VIEW_BAD)/gpll_tile_FF.lib,\
+  build/gpll_tile/flow/gpll_tile.v,$(TILE_VIEWS)/gpll_tile_physical.v,\
+  $(TILE_VIEWS)/gpll_tile_SS.spef $(VIEW_BAD)/gpll_tile_TT.spef $(TILE_VIEWS)/gpll_tile_FF.spef,\
+  $(VIEW_MODES:%=$(TILE_VIEWS)/gpll_tile.%.sdc))
+endef
+$(eval $(view_bad_run))
 
 # Floorplan and scan targets on the placed layouts
 # The tile's check hands its chain lengths to the top's, which follows chains through
