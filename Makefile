@@ -164,7 +164,7 @@ test:
 
 # Full sign-off of every level, one run at a time, tile first, then the own checks
 # Each step runs even where an earlier one failed, so that every miss reports.
-SIGNOFF_STEPS = signoff-gpll_tile signoff-gpll_engine signoff-checks check-scan check-xprop
+SIGNOFF_STEPS = signoff-gpll_tile signoff-gpll_engine power-report signoff-checks check-scan check-xprop
 
 .PHONY: signoff-gpll_tile signoff-gpll_engine
 signoff-gpll_tile: route-gpll_tile views-gpll_tile

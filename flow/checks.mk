@@ -173,3 +173,36 @@ check-ir-bad:
 	  --liberty $(CHECK_IR_LIBERTY) --power $(CHECK_POWER_RAILS) --limit-pct $(CHECK_IR_DROP_PCT) --out $(CHECKS_DIR)/bad/ir_drop.rst,$(CHECKS_DIR)/bad/ir_drop.log,IR drop FAILED)
 
 checks-bad: flat-timing-bad check-clocks-bad check-layout-bad check-vt-bad check-ir-bad
+
+# Workload power of both levels at SS and TT
+# Sign-off reports power at TT only. These runs read its layout databases, extracted
+# wires and activity files, so that the slow corner is counted on the same inputs, and
+# the TT run can be compared with sign-off's own figure. Each tile counts with its own
+# run at the same corner, and each SRAM with the limits' figure on top of its Liberty.
+POWER_SIGNOFF ?= build/signoff
+POWER_DIR = $(CHECKS_DIR)/power
+POWER_CORNERS = SS TT
+POWER_MACRO_MW := $(shell sed -n 's/^macro_mw\.fakeregfile_128x64 *= *//p' signoff/gpll_engine.limits.toml)
+power_inputs = $(POWER_SIGNOFF)/$(1)/layout/final.odb $(POWER_SIGNOFF)/$(1)/parasitics/$(2).spef \
+  $(POWER_SIGNOFF)/$(1)/activity/activity.tcl
+gpll_engine_POWER_BLOCK = $(POWER_DIR)/gpll_tile_$(1).summary.txt $(TILE_VIEWS)/gpll_tile_$(1).lib
+gpll_engine_POWER_ENV = POWER_BLOCK=gpll_tile POWER_BLOCK_LIBS=$(TILE_VIEWS)/gpll_tile_$(1).lib \
+  POWER_BLOCK_SUMMARY=$(POWER_DIR)/gpll_tile_$(1).summary.txt POWER_MACRO_MW=$(POWER_MACRO_MW)
+
+# One level at one corner: $(1) level, $(2) corner
+define power_run
+$(POWER_DIR)/$(1)_$(2).summary.txt: flow/checks/power.tcl constraints/$(1).func.sdc $(call power_inputs,$(1),$(2)) \
+  $(call $(1)_POWER_BLOCK,$(2))
+	@mkdir -p $(POWER_DIR)
+	@echo "power: $(1) at $(2) from $(POWER_SIGNOFF)/$(1)"
+	@FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(CHECK_THREADS) FLOW_CORNER=$(2) POWER_LEVEL=$(1) POWER_OUT=$(POWER_DIR) \
+	  POWER_DB=$(word 1,$(call power_inputs,$(1),$(2))) POWER_SPEF=$(word 2,$(call power_inputs,$(1),$(2))) \
+	  POWER_ACTIVITY=$(word 3,$(call power_inputs,$(1),$(2))) POWER_SDC=constraints/$(1).func.sdc \
+	  $(call $(1)_POWER_ENV,$(2)) $(OPENROAD) -no_init -exit flow/checks/power.tcl > $(POWER_DIR)/$(1)_$(2).log 2>&1 \
+	  || { grep -v STA-1212 $(POWER_DIR)/$(1)_$(2).log | tail -5; exit 1; }
+	@cat $$@
+endef
+$(foreach level,$(LEVELS),$(foreach corner,$(POWER_CORNERS),$(eval $(call power_run,$(level),$(corner)))))
+
+.PHONY: power-report
+power-report: $(foreach level,$(LEVELS),$(POWER_CORNERS:%=$(POWER_DIR)/$(level)_%.summary.txt))

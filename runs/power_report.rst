@@ -1,0 +1,156 @@
+Power of the sustained workload at SS and TT
+============================================
+
+Sign-off reports power at TT only. Its top run (top sign-off 3, configuration
+of commit ``a034af7``, layout of run engine-25 on the tile of commit
+``2fde6ca``) reads 604.2 mW for the sustained workload (``test=workload``,
+seed 10, 15,626 ns at ``clk`` = 0.666 ns, functional mode). The SS figures
+below come from OpenROAD's ``report_power`` on the same inputs: sign-off's
+layout databases and extracted wires of both levels, the activity files that
+its workload runs wrote, and the committed functional SDC. The TT run of the
+same script serves as a check against sign-off's own figures and gives the
+units, which sign-off does not.
+
+Commands
+--------
+
+::
+
+    make power-report POWER_SIGNOFF=<folder of the two sign-off runs>
+
+It runs ``flow/checks/power.tcl`` in OpenROAD once for each level and corner,
+tile first, each in a session of its own with the corner's LVT, RVT and SLVT
+cells and the SRAM's typical Liberty. Each run writes ``report_power`` to
+``build/checks/power/LEVEL_CORNER.rpt``, the power of every instance with its
+unit to ``LEVEL_CORNER.instances.tsv`` and the sums to
+``LEVEL_CORNER.summary.txt``. The units are found from the flat instance
+names, and the cells that the flow adds without a unit's name (clock tree,
+repair and port buffers) are counted apart. At the top, each tile counts with
+the total of the tile's own run at the same corner, because the tile's timing
+model carries no power, and each SRAM with the 5 mW of the limits on top of
+its Liberty, as sign-off counts them. The script was run at the commit that
+added it, on the sign-off runs named above. The four runs took 6 minutes on
+four threads.
+
+Check against sign-off
+----------------------
+
+================================ =========== =========== =========
+Figure at TT                     Sign-off    This run    Change
+================================ =========== =========== =========
+tile                             28.152 mW   28.135 mW   -0.06 %
+top's own cells                  60.17 mW    58.63 mW    -2.6 %
+24 SRAMs, Liberty                198.84 mW   196.79 mW   -1.0 %
+whole top                        604.23 mW   600.47 mW   -0.6 %
+================================ =========== =========== =========
+
+Sign-off reads its own copies of two Liberty files: in the sequential cells'
+files the clock gates' clock-pin power has no ``when`` condition, and in the
+SRAM's file the clock-to-read-data arc is combinational. These runs read the
+kit's files as they are, which gives the SRAMs no switching power on their
+read data and 0.1 mW less each. The TT figures in the tables below are
+sign-off's where it gives them, and this run's for the units.
+
+Totals
+------
+
+================================= ============ ============ ====================
+Part                              SS           TT           TT source
+================================= ============ ============ ====================
+tile, each                        23.28 mW     28.15 mW     tile sign-off 2
+8 tiles                           186.22 mW    225.22 mW    tile sign-off 2
+top's own cells                   48.83 mW     60.17 mW     top sign-off 3
+24 SRAMs, Liberty at the workload 196.79 mW    198.84 mW    top sign-off 3
+24 SRAMs, 5 mW each of the limits 120.00 mW    120.00 mW    limits
+whole top                         551.85 mW    604.23 mW    top sign-off 3
+leakage, tile                     0.373 mW     0.039 mW     this run, tile
+leakage, top's own cells          1.224 mW     0.127 mW     this run
+================================= ============ ============ ====================
+
+Power at SS is lower than at TT, because the switching and internal power
+fall with the supply (0.63 V against 0.70 V), and leakage, which grows about
+ten times at SS, is under 2 % of each level. The SRAM's Liberty is a
+typical view only, so its figure is the same at both corners, and every SRAM
+figure here is an estimate.
+
+By unit
+-------
+
+Each tile, from this run (mW):
+
+================================ ======== ========
+Unit                             SS       TT
+================================ ======== ========
+``g_lane[0]``                    6.46     7.76
+``g_lane[1]``                    6.43     7.73
+``u_packer``                     1.77     2.10
+``u_regfile``                    1.51     1.76
+``u_sequencer``                  1.14     1.34
+clock tree (buffers and gates)   4.18     5.27
+repair and port buffers          1.46     1.78
+tile-level registers and reset   0.34     0.40
+total                            23.28    28.14
+================================ ======== ========
+
+The top's own cells, from this run (mW):
+
+================================ ======== ========
+Unit                             SS       TT
+================================ ======== ========
+``u_feeder``                     17.56    20.99
+``u_collector``                  10.56    12.29
+``u_control``                    0.58     0.68
+``u_regblock``                   0.26     0.29
+``u_axi_clock``, ``u_reset``     0.01     0.02
+clock tree (buffers and gates)   12.49    15.43
+repair and port buffers          7.36     8.92
+column registers and the rest    0.02     0.01
+total                            48.83    58.63
+================================ ======== ========
+
+SRAMs
+-----
+
+Each SRAM draws 8.2 mW from its Liberty at the workload in these runs and
+8.3 mW in sign-off's, nearly all of it internal power.
+The 24 SRAMs with the 5 mW each of the limits take 318.8 mW, 52.8 % of the
+top at TT, and 316.8 mW, 57.4 %, at SS.
+
+======================================== ================ ===========================
+Figure for each SRAM                     Power            Where
+======================================== ================ ===========================
+the specification's count                5 mW             Power grid and IR budget,
+                                                          the limits
+Liberty at the workload                  8.3 mW (TT)      top sign-off 3
+the static-drop analysis (sign-off's and 13.3 mW          top sign-off 3,
+the flow's grid runs)                                     ``runs/power_engine.rst``
+======================================== ================ ===========================
+
+The drop analysis adds the specification's 5 mW to the Liberty's 8.3 mW, so
+its 1.85 % on ``VDD`` counts each SRAM at 2.7 times the specification's
+figure. Whether the model's 8.3 mW is realistic was not judged.
+
+Clock network
+-------------
+
+The clock network here is OpenSTA's clock group: the clock buffers and the
+clock gates, with the registers' clock pins counted under sequential power.
+
+========================= ========== ========== ========================
+Part                      SS         TT         TT source
+========================= ========== ========== ========================
+top's tree                12.49 mW   15.44 mW   top sign-off 3
+8 tiles' trees            33.41 mW   42.19 mW   tile sign-off 2
+engine                    45.90 mW   57.63 mW
+share of the whole top    8.3 %      9.5 %
+========================= ========== ========== ========================
+
+What was not run
+----------------
+
+The activity comes from a run without cell delays, so glitch power is left
+out. No FF figure was taken. The runs read sign-off's layouts of engine-25 and
+of the tile of ``2fde6ca``; the top's route there still has 4,922 violations
+and one open net, so its wires, and with them the switching power, will change
+on the final build. Run ``make power-report`` again on the final sign-off runs
+to refresh every figure here.
