@@ -4,10 +4,12 @@ Kobellite-GPLL Engine Integration Notes
 The engine is delivered as a hardened top (``gpll_engine``) that contains
 eight copies of a hardened tile (``gpll_tile``) and 24 SRAM macros. It needs
 one core clock, the phase of the AXI master's clock, an edge source, a result
-sink, an AXI4-Lite master, power from M9 and M8, and scan access. Ports,
-protocols and registers are specified in the interface document
-(Kobellite-GPLL Engine Interface) and the timing budgets in the specification
-(Kobellite-GPLL Engine Specification, section Timing budgets).
+sink, an AXI4-Lite master, power on M9 and scan access. Ports, protocols and
+registers are specified in the interface document (Kobellite-GPLL Engine
+Interface) and the timing budgets in the specification (Kobellite-GPLL Engine
+Specification, section Timing budgets). The views that you integrate, the pin
+places and the keep-outs are listed in the hand-off document (Kobellite-GPLL
+Engine Hand-off Views).
 
 Clocks and axi_phase
 --------------------
@@ -26,79 +28,124 @@ with the other AXI inputs on ``axi_clk``.
 
 Keep ``axi_phase`` toggling on every core cycle while the engine is in
 functional mode. If it stops, ``axi_clk`` stops and the register block
-answers nothing. The gate is also open from two cycles after ``rst_n`` is
-asserted until two cycles after it is released, and ``axi_clk`` then follows
-every ``clk`` edge, so your master must not run AXI transfers during
-``rst_n``. In scan shift ``scan_en`` also holds the gate
-open.
+answers nothing. In scan shift ``scan_en`` holds the gate open.
 
 The architecture plan made ``axi_clk`` from a toggle register and asked that
 the master's divider be released by the same ``rst_n``. Do not rely on that.
 Two dividers released by one reset can differ by a core cycle, and the AXI
 ports then have 66 ps where their budget assumes 733 ps.
 
+Resets
+------
+
+Both resets are synchronous and active low.
+
+================== =========== ============== =====================================
+Reset              Clock       Minimum length Clears
+================== =========== ============== =====================================
+``rst_n``          ``clk``     16 cycles      the whole engine, register block
+                                              included
+``s_axi_aresetn``  ``axi_clk`` 4 cycles       the register block's AXI side and its
+                                              configuration
+================== =========== ============== =====================================
+
+``rst_n`` is registered twice at the west edge and once more in each tile and
+in the register block, so its effect reaches them three cycles late but with
+its full length. While it is asserted all ready and valid outputs are low,
+and the ``axi_clk`` gate is open from two cycles after ``rst_n`` falls until
+two cycles after it rises, so ``axi_clk`` then follows every ``clk`` edge.
+Your master must not run AXI transfers during ``rst_n``. The 16 cycles are
+eight periods of the master's divided clock, and the 4 ``axi_clk`` cycles
+cover a master that registers its own reset twice.
+
+On ``rst_n`` the edge source must drop every outstanding request before
+``rst_n`` is released. The engine forgets its outstanding requests at the
+reset, and a beat of the old record that arrives after it would be taken for
+the first request of the new record. The engine flags such a beat with
+ERROR.TAG only when its tag differs from the expected context, so a stray
+beat for the same context is not seen.
+
+After ``rst_n`` the engine is idle and waits for START. After
+``s_axi_aresetn`` alone the engine keeps running on the configuration that it
+captured at START, and the register block takes an access from the first
+``axi_clk`` cycle in which its ready output is high. The interface document
+gives what each reset does alone and with the other.
+
 Edge source
 -----------
 
-The source answers each request on ``seg_req`` with one beat on ``edge_in``.
-It must keep these rules.
+The source answers each request on ``seg_req`` with one beat of 16 edges on
+``edge_in``. It must keep these rules:
 
-* It returns the beats in the order of the requests, each tagged with its
-  request's context.
+* It returns the beats in the order of the requests, each tagged on
+  ``edge_in_tag`` with its request's context. The engine takes every beat for
+  its oldest outstanding request.
 * Its round trip, from the cycle in which a request transfers to the cycle in
   which its beat is first offered with ``edge_in_valid``, is at most 90
   cycles. A longer round trip is still correct but costs throughput, since
-  the contexts then run out of edges.
+  the contexts then run out of edges. The ring reserve of the specification
+  (section Ring reserve) leaves 17 cycles of margin beyond the 90.
 * It can take one request and deliver one beat per cycle, so that the engine
   reaches 16 edge updates per cycle.
-* It drops all outstanding requests when ``rst_n`` is asserted, before
-  ``rst_n`` is released.
+* It drops all outstanding requests on ``rst_n``, as above.
 
-The last rule matters after a reset in the middle of a record. The engine
-forgets its outstanding requests on ``rst_n``, and a beat of the old record
-that arrives after the reset would be taken for the first request of the new
-record. The engine flags such a beat with ERROR.TAG only when its tag differs
-from the expected context, so a stray beat for the same context is not seen.
+The engine has at most 128 requests outstanding, and ``edge_in_ready`` is low
+for a beat whose tile is still writing the previous beat from its staging
+register (8 cycles from its transfer).
 
 Result sink
 -----------
 
-The sink takes one 16-result beat per cycle at most and may stall at any
-time. At 12.8 results per cycle it must accept 80 % of the cycles on
-average. Beats of one segment arrive in order and segments interleave, so the
-sink sorts them by ``result_out_tag``.
+A result beat transfers in a cycle where ``result_out_valid`` and
+``result_out_ready`` are both high. Once ``result_out_valid`` is high it
+stays high, and ``result_out_data`` and ``result_out_tag`` hold, until the
+transfer. A beat holds 16 results. Its tag is ``{segment[17:0], beat[4:0]}``,
+the 32 beats of a segment leave in order, and segments interleave, so the
+sink sorts beats by tag.
+
+With a warm-up of W = 128 edges, 512 of every 640 edge updates give a result,
+so the engine sends 12.8 results, or 0.8 beats, per cycle on average, and one
+beat per cycle at most. The sink must accept beats in 80 % of the cycles on
+average. It may stall at any time: the engine then stops reading its result
+buffers, its tiles hold their closing edges and the feeder stops requesting,
+and no result is lost or reordered. The sustained workload of the testbench
+measured 12.8 results per cycle with no bubble in the top's third whole
+sign-off (commit ``a034af7``).
 
 Tile views and abstract
 -----------------------
 
-The top is timed and routed against the tile's abstract and timing views.
+The top is timed and routed against the tile's abstract and timing views,
+which the hand-off document lists with their paths.
 
 ================= ===========================================================
 View              Content
 ================= ===========================================================
-LEF               outline, pins on M5 along the south edge, M6 supply pins,
-                  routing blockage on M1 to M6
-Liberty, SS       0.63 V, 100 C, written from the routed tile
-Liberty, FF       written from the routed tile
-netlist           the routed tile's Verilog netlist
+LEF               104.112 x 78.840 um outline, 582 signal pins on M5 along
+                  the south edge, ``VDD`` and ``VSS`` straps on M6 as supply
+                  pins, M1 to M6 blocked
+Liberty, SS       0.63 V, 100 C, clock insertion 181.6 ps
+Liberty, TT       0.70 V, 25 C, clock insertion 133.0 ps
+Liberty, FF       0.77 V, 0 C, clock insertion 107.4 ps
+netlist           the routed tile's Verilog netlist, functional and physical
 ================= ===========================================================
 
 Each Liberty view is written in a session with only its own corner loaded,
-from an SDC without the driving-cell lines. With several corners loaded, the
-fast view takes the slow clock-to-output and hides hold misses at the top.
-The top's clock tree is balanced to the tile's internal insertion delay that
-the views give. The south row of tiles is placed mirrored about the x axis so
-that the pin edges of all tiles face the spine.
+from the functional SDC without the driving-cell lines. With several corners
+loaded, the fast view takes the slow clock-to-output and hides hold misses at
+the top. The top's clock tree is balanced to the tile's insertion delay at SS.
+The south row of tiles is placed mirrored about the x axis so that the pin
+edges of all tiles face the spine.
 
 Port budgets
 ------------
 
-The tile's ports are registered at its edge. A register-to-register path from
-tile to spine or back gives the tile 40 % of the 666.7 ps period and the spine
-60 %. Paths to and from the SRAMs first take the macro's derated 240 ps read
-and 55 ps setup off the cycle. An address or write output reaches its SRAM
-by a wire across the pair channel, so the spine keeps 245 ps of that path and
-the tile the rest.
+The tile's ports are registered at its edge. A register-to-register path
+from tile to spine or back gives the tile 40 % of the 666.7 ps period and the
+spine 60 %. Paths to and from the SRAMs first take the macro's derated 240 ps
+read and 55 ps setup off the cycle. An address or write output reaches its
+SRAM by a wire across the pair channel, so the spine keeps 245 ps of that
+path and the tile the rest.
 
 ======================================= ============ ============ ==========
 Tile path                               Outside, max Outside, min Inside
@@ -111,36 +158,63 @@ to the SRAM
 
 At the top, the budgets of the specification hold against the mean clock
 arrival at the port registers, and sign-off keeps each port register within
-30 ps of that mean. In the constraints the top inputs are driven by
-``BUFx4_ASAP7_75t_L`` and the outputs loaded with 4 fF.
+33.3 ps (5 % of the period) of that mean. In the constraints the top's inputs
+are driven by ``BUFx4_ASAP7_75t_L`` and its outputs loaded with 4 fF.
 
 Power hook-up
 -------------
 
-The engine has one supply, VDD, and its ground, VSS. The top carries them on
-M8 and M9 and drops via stacks through M7 to the tiles' M6 supply pins and to
-the spine's own M1 to M6 grid. A tile's M6 straps are its supply pins, at a
-4.32 um pitch. You feed the top's M8 and M9 straps (1.6 um wide at a 34.56
-um pitch) from the bumps. The static IR
-limit of 3 % per rail is shared as 1.0 % inside a tile and 2.0 % in the top,
-with 5 mW counted for each SRAM, and holds only if your bumps are no farther
-apart than the sign-off analysis assumed.
+The engine has one supply, ``VDD``, and its ground, ``VSS``. The top's supply
+pins are its M9 straps, 2.0 um wide at an 8.64 um pitch (51 of ``VDD`` and 52
+of ``VSS``), over M8 straps of the same size. Via stacks drop through M7 to
+the tiles' M6 supply pins and to the spine's own M1 to M6 grid, and M7 straps
+at a 4.32 um pitch feed each SRAM from M8. A tile's M6 straps, at an 8.64 um
+pitch with one more ``VDD`` strap along its pin edge, are its supply pins.
+
+The static drop limit of 3 % per rail is shared as 1.0 % inside a tile and
+2.0 % in the top, because their drops add.
+
+============== ========= ========= =======================================
+Level          VDD       VSS       Run
+============== ========= ========= =======================================
+tile           0.76 %    0.81 %    tile sign-off 2 (commit ``2fde6ca``)
+top            1.85 %    1.58 %    top sign-off 3 (engine-25)
+tile and top   1.95 %    2.02 %    own combined check (commit ``6e5e273``)
+============== ========= ========= =======================================
+
+The top's figure counts 13.3 mW for each SRAM, which is its typical Liberty's
+power at the workload (8.3 mW) plus the 5 mW that the specification counts,
+so it is an estimate. It holds only if you feed every M9 strap along its
+length, as the analysis did. In the sustained workload the top draws
+604.2 mW at TT and 551.8 mW at SS, tiles and SRAMs included, and both figures
+are estimates for the same reason (``runs/power_report.rst``).
 
 Scan
 ----
 
-The top has 16 scan chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, made of
-its own flops and the tiles' chains (8 a tile) in series and balanced within
-10 %. Scan shift runs at 200 MHz with ``scan_en`` high, which also opens all
-clock gates. The chains are built of SDFH flops, which have only an inverted
-output, so each flop inverts the data that passes it and your patterns must
-count the inversions along each chain. In the RTL the scan outputs are tied
-low, and the chains are stitched in the layout. After scan you must assert
-``rst_n`` before functional operation.
+The top has 16 scan chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, with
+the enable ``scan_en``. Each chain joins about 1,626 of the top's own flops
+with four tile chains in series, and holds 5,712 or 5,713 flops. A tile has
+eight chains of 1,021 or 1,022 flops. Scan shift runs at 200 MHz with
+``scan_en`` high, which also opens all clock gates. The chains are built of
+SDFH flops, which have only an inverted output, so each flop inverts the data
+that passes it and your patterns must count the inversions along each chain.
+In the RTL the scan outputs are tied low, and the chains are stitched in the
+layout. After scan you must assert ``rst_n`` for its 16 cycles before
+functional operation.
+
+``make check-scan`` covers the chains on the final netlists. It traces every
+chain of both levels against the flow's chain records, then shifts a pattern
+through each chain in the simulator and checks what comes out at
+``scan_out``, and its failing case breaks one chain. It passed on the final
+layouts of commit ``6e5e273`` (``runs/own_checks.rst``). Shift mode meets
+setup with 3.5 ns to spare at SS and misses hold by 2.1 ps at FF on one path
+from ``scan_in[1]``, which stands among the open items.
 
 Hand-off
 --------
 
-``make`` builds these views for each level: GDS, LEF, the routed netlist,
-SPEF at each corner, the SDC of each mode, and for the tile Liberty at SS and
-FF. The runs behind them and what they met are recorded in the run table.
+``make views`` builds, for each level, the GDS, the LEF, the functional and
+the physical netlist, SPEF at SS, TT and FF and the SDC of each mode, and for
+the tile Liberty at SS, TT and FF, and reads each view back. The hand-off
+document lists them with what each is for and what was not built or checked.

@@ -28,9 +28,9 @@ names, and the cells that the flow adds without a unit's name (clock tree,
 repair and port buffers) are counted apart. At the top, each tile counts with
 the total of the tile's own run at the same corner, because the tile's timing
 model carries no power, and each SRAM with the 5 mW of the limits on top of
-its Liberty, as sign-off counts them. The script was run at the commit that
-added it, on the sign-off runs named above. The four runs took 6 minutes on
-four threads.
+its Liberty, as sign-off counts them. The script of commit ``0eee69e`` ran on
+the sign-off runs named above, and the four runs took 6 minutes on four
+threads.
 
 Check against sign-off
 ----------------------

@@ -1,0 +1,291 @@
+Kobellite-GPLL Engine Hand-off Views
+====================================
+
+The engine is handed to chip integration as one hardened block,
+``gpll_engine``, that contains eight copies of the hardened tile
+``gpll_tile`` and 24 ``fakeregfile_128x64`` SRAM macros. Both levels are
+built from this repository's own checkout by::
+
+    make views
+
+which runs the flow of each level to its routed and filled layout, writes the
+views below from it and reads every view back. ``make signoff`` builds the
+same views before it signs off each level, and the top's sign-off takes the
+tile's abstract, GDS and timing models from this build. None of the views is
+committed. How the views are read back is described in section Check of the
+views.
+
+Views
+-----
+
+Every path is under ``build/LEVEL/flow/``, where LEVEL is ``gpll_tile`` or
+``gpll_engine``. The views of a level are written from its final database,
+``11_finish.odb``, in sessions of the layout tool that each load one corner's
+libraries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 11 30 25
+
+   * - Level
+     - File
+     - Corner or mode
+     - Made by
+     - Used for
+   * - tile
+     - ``gpll_tile.gds``
+     - all
+     - KLayout merge of the routed DEF with the kit's cell layouts
+     - placing the tile in the top's GDS, DRC and LVS
+   * - tile
+     - ``views/gpll_tile.lef``
+     - all
+     - abstract of the routed tile, every used layer blocked
+     - the top's floorplan, routing and GDS merge
+   * - tile
+     - ``views/gpll_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - SS, TT, FF
+     - timing model of the routed tile, one corner a session, from the
+       functional SDC without ``set_driving_cell``
+     - the top's timing, repair and sign-off
+   * - tile
+     - ``gpll_tile.v``
+     - all
+     - the finish stage, without taps, fill, decap and supplies
+     - simulation, equivalence, flat timing
+   * - tile
+     - ``views/gpll_tile_physical.v``
+     - all
+     - the finish database with fill, taps, decap and ``VDD`` and ``VSS``
+     - LVS, simulation with supplies
+   * - tile
+     - ``views/gpll_tile_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - SS, TT, FF
+     - extraction of the routed wires in each corner's session
+     - flat timing with the top (``read_spef -path``)
+   * - tile
+     - ``views/gpll_tile.func.sdc``, ``.shift.sdc``
+     - func, shift
+     - the mode's SDC read on the routed tile with the tree built, written back
+       resolved
+     - timing the tile alone, new timing models
+   * - top
+     - ``gpll_engine.gds``
+     - all
+     - KLayout merge, with the tile's GDS placed eight times
+     - chip assembly, DRC and LVS
+   * - top
+     - ``views/gpll_engine.lef``
+     - all
+     - abstract of the routed top, every layer up to M9 blocked
+     - the chip's floorplan and routing
+   * - top
+     - ``gpll_engine.v``
+     - all
+     - as the tile's
+     - chip simulation, equivalence, flat timing with the tiles
+   * - top
+     - ``views/gpll_engine_physical.v``
+     - all
+     - as the tile's
+     - chip LVS, simulation with supplies
+   * - top
+     - ``views/gpll_engine_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - SS, TT, FF
+     - as the tile's
+     - chip timing
+   * - top
+     - ``views/gpll_engine.func.sdc``, ``.shift.sdc``
+     - func, shift
+     - as the tile's
+     - chip timing in each mode
+
+The written SDC files hold plain commands only. Each port delay names its
+reference clock pin, which stands for the mean clock arrival at the port
+registers, so you need no script of the sign-off command to read them. The
+constraints that each timing model was written from stand beside it as
+``model_SS.sdc``, ``model_TT.sdc`` and ``model_FF.sdc``.
+
+The tile's timing models carry its clock insertion delay as the clock pin's
+``max_clock_tree_path``. At the sharpest clock edge of the table that is
+181.6 ps at SS, 133.0 ps at TT and 107.4 ps at FF. The top's tree is balanced
+to the SS figure.
+
+Each timing model is written with only its own corner loaded, and from
+constraints without ``set_driving_cell``. With several corners in one
+session the fast model takes the slow clock-to-output, and a driving cell on
+the clock port is counted into every arc. Both hide hold misses at the level
+above.
+
+Clock and supply pins
+---------------------
+
+================= ========= ===== ===================================================
+Level             Pin       Layer Place
+================= ========= ===== ===================================================
+tile              ``clk``   M5    south edge (the pin edge), x = 52.04 um
+tile              ``VDD``   M6    10 straps of 0.288 um, east to west over the whole
+                                  width: one at y = 0.64 um along the pin edge and the
+                                  others from y = 6.88 um at an 8.64 um pitch
+tile              ``VSS``   M6    9 straps of 0.288 um from y = 2.56 um at an 8.64 um
+                                  pitch
+top               ``clk``   M6    west edge, y = 142.22 um
+top               ``VDD``   M9    51 straps of 2.0 um, north to south from y = 2.15 to
+                                  245.98 um, at an 8.64 um pitch from x = 7.64 um
+top               ``VSS``   M9    52 straps of 2.0 um alike, from x = 3.32 um, so that
+                                  one stands at each end
+================= ========= ===== ===================================================
+
+The tile is 104.112 x 78.840 um and the top 450.576 x 248.130 um. All the
+tile's 582 signal pins are on M5 along its south edge. The top's M7 straps
+(0.544 um at a 4.32 um pitch) land on the tile's M6 straps, and the south row
+of tiles is mirrored about the x axis, so its pin edge faces the spine too.
+
+Top pins by edge
+----------------
+
+Every top pin sits on the outline. The west and east pins lie within the
+spine, between y = 81.0 and 167.1 um, and the south pins in the middle fifth
+of the south edge, between x = 180.2 and 270.3 um. The north edge has no
+pins.
+
+===== ========================= ===== ===== ===================== =============
+Edge  Pins                      Dir   Count Layers                Span (um)
+===== ========================= ===== ===== ===================== =============
+west  ``clk``                   in    1     M6                    y 142.22
+west  ``rst_n``                 in    1     M4                    y 86.75
+west  ``axi_phase``             in    1     M4                    y 84.30
+west  ``edge_in_valid``         in    1     M4                    y 155.20
+west  ``edge_in_ready``         out   1     M6                    y 154.77
+west  ``edge_in_data``          in    512   M4 (306), M6 (206)    y 86.22 to 157.78
+west  ``edge_in_tag``           in    8     M4 (5), M6 (3)        y 153.28 to 156.50
+west  ``seg_req_valid``         out   1     M6                    y 150.16
+west  ``seg_req_ready``         in    1     M6                    y 150.74
+west  ``seg_req_context``       out   8     M4 (5), M6 (3)        y 143.72 to 153.32
+west  ``seg_req_edge``          out   27    M4 (18), M6 (9)       y 143.44 to 151.16
+east  ``result_out_valid``      out   1     M4                    y 105.23
+east  ``result_out_ready``      in    1     M4                    y 105.42
+east  ``result_out_data``       out   512   M4 (287), M6 (225)    y 82.67 to 157.33
+east  ``result_out_tag``        out   23    M4 (18), M6 (5)       y 105.28 to 150.22
+south ``s_axi_*`` (18 ports)    both  107   M5 (72), M7 (35)      x 180.24 to 222.64
+south ``scan_en``               in    1     M7                    x 186.00
+south ``scan_in``               in    16    M5 (9), M7 (7)        x 180.35 to 270.30
+south ``scan_out``              out   16    M5 (7), M7 (9)        x 222.16 to 230.56
+===== ========================= ===== ===== ===================== =============
+
+The interface document (Kobellite-GPLL Engine Interface) gives each port's
+function, and the integration notes give the budgets and protocols.
+
+Keep-outs
+---------
+
+These rules hold around and over the top:
+
+* The abstract blocks M1 to M9 over the whole outline. The top routes on M1
+  to M7 and carries its grid on M8 and M9, so no wire of yours may cross the
+  block on any layer.
+* Reach each pin from outside the outline on its own layer (M4 and M6 on the
+  west and east edges, M5 and M7 on the south edge). The pins lie on the
+  outline itself.
+* The core stands 2.16 um inside the outline on every side, and no cell of
+  the block lies in that margin.
+* Feed every M9 strap of both nets along its whole length. The static drop
+  below was computed with each strap as an ideal source over its length, so
+  a bump grid that feeds fewer points will drop more.
+
+Inside the top, the same rules apply to each tile: M1 to M6 are blocked over
+its outline, its pins are reached on M5 from the spine side, and no cell rows
+lie beside the tiles, so the 9.94 um channels between them carry wires only.
+
+Static drop
+-----------
+
+================ ============================== ========= ========= =========
+Level            Share of the 3 % limit         VDD       VSS       Run
+================ ============================== ========= ========= =========
+tile             1.0 %                          0.76 %    0.81 %    tile of
+                                                                    ``2fde6ca``
+top              2.0 %                          1.85 %    1.58 %    engine-25
+tile and top     3 %                            1.95 %    2.02 %    own check,
+                                                                    ``6e5e273``
+================ ============================== ========= ========= =========
+
+The top's figure counts each SRAM at 13.3 mW, its Liberty's power at the
+workload plus the 5 mW that the specification counts, and each tile at the
+28.15 mW of its own run. Power at both corners is recorded in the power
+record (``runs/power_report.rst``).
+
+Check of the views
+------------------
+
+``make views`` ends with a check of each level's views. It fails where a
+view is missing or empty, or where it does not read back:
+
+* OpenROAD reads the abstract and finds the block with its pins and outline,
+  and reads each timing model and finds the cell in it;
+* in a second session it links the functional netlist, reads each parasitics
+  file and counts the drivers left without parasitics (at most 1 %), and
+  reads each mode's SDC and lists the clocks;
+* in a third it links the physical netlist against the abstracts and counts
+  the fill, tap and decap cells and the cells joined to both supplies, which
+  must be all of them;
+* KLayout reads the GDS and finds one top cell of the level's name, with no
+  empty cell under it but the SRAM's.
+
+``make check-views-bad`` runs the same check with the tile's FF model
+replaced by an empty file and its TT parasitics taken away, and passes only
+where the check names both and fails. CI runs the tile's views, their check
+and the failing case. The top's views are built by ``make views`` and
+``make signoff``.
+
+On the present databases (the tile of commit ``2fde6ca``, which passes its
+sign-off, and the top of run engine-25), the check gave:
+
+================== ================================================================
+View               Read back
+================== ================================================================
+tile LEF           block of 104.112 x 78.840 um, 582 pins
+tile Liberty       cell ``gpll_tile`` with 603 pins at SS, TT and FF
+tile netlists      33,687 cells; the physical one 68,490, of them 34,803 fill, taps
+                   and decap, all on both supplies
+tile SPEF          54 of 35,272 drivers without parasitics at each corner
+tile SDC           ``clk`` at 666.7 ps (func) and 5,000 ps (shift)
+tile GDS           104.112 x 78.840 um, 207 cells
+top LEF            block of 450.576 x 248.130 um, 1,241 pins
+top netlists       93,567 cells; the physical one 212,322, of them 118,755 fill,
+                   taps and decap, all on both supplies
+top SPEF           0 of 97,095 drivers without parasitics at each corner
+top SDC            ``clk`` at 666.65 ps and the generated ``axi_clk`` (func),
+                   ``clk`` at 5,000 ps (shift)
+top GDS            450.576 x 248.130 um, 237 cells
+================== ================================================================
+
+The views and the check ran with the flow of commit ``f898047``. The top's
+route and the tile's outline are still being closed, so the views must be
+built again, and these figures refreshed, on the final build.
+
+Not built or not checked
+------------------------
+
+* The SRAM macro is a model with no layout of its own. Its cells in the top's
+  GDS are empty, and you must place the real macro's layout there before any
+  chip-level DRC or LVS.
+* The SRAM's Liberty is a typical view only. Every figure that rests on it is
+  an estimate: the timing of the SRAM paths at SS and FF (derated by 10 %),
+  the SRAMs' power and the static drop that this power drives.
+* ASAP7 has one set of extraction rules, so the SS, TT and FF parasitics hold
+  the same wires. The corners differ in their cells only.
+* The top has no timing model of its own. Time it at chip level from its
+  netlist, parasitics and SDC, with the tile's models or netlist inside.
+* The tile's timing models carry no power. The top's power counts each tile
+  with the figure of the tile's own run.
+* The top's detailed route ends with 4,922 violations (run engine-25). Its
+  GDS, physical netlist and parasitics are those of that route: 125 shorts,
+  and one open net (``net47683``) whose parasitics are partial. The top does
+  not pass sign-off, and the open items stand in ``signoff/pending``.
+* The check proves that each view is present and reads back. It does not
+  compare views with each other. Sign-off's LVS compares the GDS with the
+  netlist, and its DRC ran on a draw of 230 of the top's 1,150 windows and 36
+  of the tile's 88.
+* No keep-out for chip-level cells around the top was set or checked beyond
+  the outline and the blocked layers.
