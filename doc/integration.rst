@@ -83,8 +83,9 @@ The source answers each request on ``seg_req`` with one beat of 16 edges on
 * Its round trip, from the cycle in which a request transfers to the cycle in
   which its beat is first offered with ``edge_in_valid``, is at most 90
   cycles. A longer round trip is still correct but costs throughput, since
-  the contexts then run out of edges. The ring reserve of the specification
-  (section Ring reserve) leaves 17 cycles of margin beyond the 90.
+  the contexts then run out of edges. The specification's ring reserve
+  (Kobellite-GPLL Engine Specification, section Ring reserve) leaves 17
+  cycles of margin beyond the 90.
 * It can take one request and deliver one beat per cycle, so that the engine
   reaches 16 edge updates per cycle.
 * It drops all outstanding requests on ``rst_n``, as above.
@@ -106,7 +107,7 @@ sink sorts beats by tag.
 With a warm-up of W = 128 edges, 512 of every 640 edge updates give a result,
 so the engine sends 12.8 results, or 0.8 beats, per cycle on average, and one
 beat per cycle at most. The sink must accept beats in 80 % of the cycles on
-average. It may stall at any time: the engine then stops reading its result
+average. It may stall at any time. The engine then stops reading its result
 buffers, its tiles hold their closing edges and the feeder stops requesting,
 and no result is lost or reordered. The sustained workload of the testbench
 measured 12.8 results per cycle with no bubble in the top's third whole
