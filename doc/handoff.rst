@@ -260,9 +260,12 @@ top SDC            ``clk`` at 666.65 ps and the generated ``axi_clk`` (func),
 top GDS            450.576 x 248.130 um, 237 cells
 ================== ================================================================
 
-The views and the check ran with the flow of commit ``f898047``. The top's
-route and the tile's outline are still being closed, so the views must be
-built again, and these figures refreshed, on the final build.
+The views and the check ran with the flow of commit ``f898047``. From an
+empty build folder, ``make views`` at commit ``e4c7fe0`` took 15 minutes on
+four threads, synthesis and both flows included, and gave the same routed
+layouts, byte for byte in their DEF, and the same figures. The top's route and
+the tile's outline are still being closed, so the views must be built again,
+and these figures refreshed, on the final build.
 
 Not built or not checked
 ------------------------
