@@ -41,7 +41,8 @@ cells (synthesis)          27,254           tile sign-off 2
 The top is **not signed off**. Its third whole sign-off (configuration of
 commit ``a034af7``, run engine-25) ended with SIGNOFF FAIL: 21 checks pass,
 among them the RTL comparison, levels, the mutant draw, the gate-level runs,
-coverage, crossings and power. These figures of the top meet their targets:
+coverage, crossings and power. The top's figures below meet their targets,
+and the last two rows give its power in the sustained workload:
 
 ========================== ================ ==============================
 Top figure                 Value            Run
