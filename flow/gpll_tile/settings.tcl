@@ -3,19 +3,18 @@
 # Floorplan
 # The core is sized from the netlist's cell area and the scan swap's growth at
 # core_utilization, times placed_growth for taps and placement repair. The clock tree,
-# hold and routed repair add about 5 % more, so the routed tile lands near 67 %. Cores
-# sized for 66 % and 67 % left thousands of router violations (route-12 and route-19),
-# and 63 % routed only on some placements.
-set core_utilization 0.62
+# hold and routed repair add about 5 % more, so the routed tile lands near 72 %, in a die
+# under the outline's 7,500 um2.
+set core_utilization 0.685
 set placed_growth 1.045
 set core_margin 0.54
 set die_width_step 0.432
 
 # The top's outline is about 2:1 with a spine of spine_height between two rows of four
 # tiles and channels of channel_width, so a tile is wider than tall by
-# spine_height / 2 - 1.5 * channel_width / 2. The spine's height is the top's, from
-# its last placed run (64.53 um in engine-07).
-set spine_height 65.0
+# spine_height / 2 - 1.5 * channel_width / 2. The spine's height is the one that keeps
+# the top's die under its 106,000 um2 with these tiles.
+set spine_height 83.0
 set channel_width 9.936
 
 # Placement fences, west to east, by instance name prefix
@@ -68,7 +67,7 @@ set grid_m6_pitch 8.64
 # Edge straps
 # The core is not a whole number of pitches wide or tall, so the regular straps leave
 # the rails at the west edge 6.5 um from their first VDD strap, those at the east edge
-# 5.8 um from their last VSS strap, and the band along the pin edge, which draws the
+# 6.7 um from their last VSS strap, and the band along the pin edge, which draws the
 # most, 6.5 um below its first VDD M6 strap. One strap of that net stands
 # grid_edge_inset inside each of these edges, on an M5 track.
 set grid_edge_inset 0.24
