@@ -9,7 +9,9 @@ flow_open_stage 7_clock_tree $timing_corners
 # Every layer keeps a share of its tracks back for the detailed router. The route
 # stops the flow where it leaves any gcell edge over its capacity.
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_min_layer-$max_route_layer
-set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_report_file $results/congestion_route.rpt
 estimate_parasitics -global_routing
 puts "flow: on global routes setup [flow_slack max] ps, TNS [flow_tns] ps, hold [flow_slack min] ps"

@@ -111,9 +111,11 @@ set macro_hold_ps 50
 set routed_macro_hold_ps 65
 
 # Routing
-# M1 carries only the cells' own pins. Signals and the tree route on M2 to M6, and
-# each layer keeps a quarter of its tracks back from the global route.
-set route_adjustment 0.25
+# M1 carries only the cells' own pins. Signals and the tree route on M2 to M6, and the
+# global route keeps a share of each layer's tracks back for the detailed router. The
+# vertical layers M3 and M5 carry two thirds of the tile's wire, so they keep back
+# less, and M2, which reaches the pins of the dense band, keeps back more.
+set route_adjustments {M2 0.40 M3 0.15 M4 0.25 M5 0.15 M6 0.25}
 set route_setup_margin 5.0
 set routed_hold_margin 5.0
 set route_iterations 64
