@@ -58,17 +58,20 @@ set tap_distance 25
 
 # Power grid
 # M1 and M2 follow the rails, M5 straps run north to south and M6 straps east to west.
-# The M6 straps are the tile's supply pins.
+# The M6 straps are the tile's supply pins. The rails and the M5 straps carry most of
+# the drop, and M5 is short of tracks, so the drop is held by the M6 pitch, which sets
+# the length of M5 between feeds. Placement sees the straps at the wider pitch.
 set grid_m5_width 0.12
 set grid_m5_pitch 8.64
 set grid_m6_width 0.288
-set grid_m6_pitch 8.64
+set grid_m6_pitch 5.76
+set grid_m6_placed_pitch 8.64
 
 # Edge straps
 # The core is not a whole number of pitches wide or tall, so the regular straps leave
 # the rails at the west edge 6.5 um from their first VDD strap, those at the east edge
 # 6.7 um from their last VSS strap, and the band along the pin edge, which draws the
-# most, 6.5 um below its first VDD M6 strap. One strap of that net stands
+# most, 4.3 um below its first VDD M6 strap. One strap of that net stands
 # grid_edge_inset inside each of these edges, on an M5 track.
 set grid_edge_inset 0.24
 
