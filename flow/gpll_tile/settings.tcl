@@ -3,19 +3,18 @@
 # Floorplan
 # The core is sized from the netlist's cell area and the scan swap's growth at
 # core_utilization, times placed_growth for taps and placement repair. The clock tree,
-# hold and routed repair add about 5 % more, so the routed tile lands near 67 %. Cores
-# sized for 66 % and 67 % left thousands of router violations (route-12 and route-19),
-# and 63 % routed only on some placements.
-set core_utilization 0.62
+# hold and routed repair add about 5 % more, so the routed tile lands near 72 %, in a die
+# under the outline's 7,500 um2.
+set core_utilization 0.685
 set placed_growth 1.045
 set core_margin 0.54
 set die_width_step 0.432
 
 # The top's outline is about 2:1 with a spine of spine_height between two rows of four
 # tiles and channels of channel_width, so a tile is wider than tall by
-# spine_height / 2 - 1.5 * channel_width / 2. The spine's height is the top's, from
-# its last placed run (64.53 um in engine-07).
-set spine_height 65.0
+# spine_height / 2 - 1.5 * channel_width / 2. The spine's height is the one that keeps
+# the top's die under its 106,000 um2 with these tiles.
+set spine_height 83.0
 set channel_width 9.936
 
 # Placement fences, west to east, by instance name prefix
@@ -59,17 +58,20 @@ set tap_distance 25
 
 # Power grid
 # M1 and M2 follow the rails, M5 straps run north to south and M6 straps east to west.
-# The M6 straps are the tile's supply pins.
+# The M6 straps are the tile's supply pins. The rails and the M5 straps carry most of
+# the drop, and M5 is short of tracks, so the drop is held by the M6 pitch, which sets
+# the length of M5 between feeds. Placement sees the straps at the wider pitch.
 set grid_m5_width 0.12
 set grid_m5_pitch 8.64
 set grid_m6_width 0.288
-set grid_m6_pitch 8.64
+set grid_m6_pitch 5.76
+set grid_m6_placed_pitch 8.64
 
 # Edge straps
 # The core is not a whole number of pitches wide or tall, so the regular straps leave
 # the rails at the west edge 6.5 um from their first VDD strap, those at the east edge
-# 5.8 um from their last VSS strap, and the band along the pin edge, which draws the
-# most, 6.5 um below its first VDD M6 strap. One strap of that net stands
+# 6.7 um from their last VSS strap, and the band along the pin edge, which draws the
+# most, 4.3 um below its first VDD M6 strap. One strap of that net stands
 # grid_edge_inset inside each of these edges, on an M5 track.
 set grid_edge_inset 0.24
 
@@ -112,9 +114,11 @@ set macro_hold_ps 50
 set routed_macro_hold_ps 65
 
 # Routing
-# M1 carries only the cells' own pins. Signals and the tree route on M2 to M6, and
-# each layer keeps a quarter of its tracks back from the global route.
-set route_adjustment 0.25
+# M1 carries only the cells' own pins. Signals and the tree route on M2 to M6, and the
+# global route keeps a share of each layer's tracks back for the detailed router. The
+# vertical layers M3 and M5 carry two thirds of the tile's wire, so they keep back
+# less, and M2, which reaches the pins of the dense band, keeps back more.
+set route_adjustments {M2 0.40 M3 0.15 M4 0.25 M5 0.15 M6 0.25}
 set route_setup_margin 5.0
 set routed_hold_margin 5.0
 set route_iterations 64
