@@ -138,60 +138,56 @@ proc clock_pin_arrival {corner pin} {
 }
 
 # Bring the port registers within target ps of the registers' mean arrival at one corner
-# A late register moves to the net that feeds its leaf buffer, where the clock comes one
-# buffer earlier, if that lies nearer the mean. The early registers of one leaf net share
-# a delay buffer on their clock pins. Registers behind a clock gate stay. Returns the
-# number of registers moved.
-proc clock_balance_ports {corner target delay_cells} {
+# Each leaf buffer is judged by the mean offset of the port registers that it drives.
+# A late leaf buffer takes its input one tree level up, an early one gets a delay buffer
+# in front. Moving single registers up loaded the upper tree nets so much that the whole
+# tree came later (engine-28). Leaves behind a clock gate stay. Returns the number of
+# leaf buffers changed.
+proc clock_balance_ports {corner target delay_cell} {
   set block [ord::get_db_block]
   set mean [clock_mean_arrival $corner [clock_register_pins]]
-  set moved 0
-  set early {}
+  set leaves {}
   foreach name [clock_port_registers] {
-    set escaped [string map {[ \\[ ] \\]} $name]
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
-      set inst [$block findInst $escaped]
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
     }
     set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm CLK]}]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       continue
     }
-    set pin [get_pins $escaped/CLK]
-    set arrival [clock_pin_arrival $corner $pin]
-    if {$arrival eq ""} {
+    set arrival [clock_pin_arrival $corner [get_pins [string map {[ \\[ ] \\]} $name]/CLK]]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$arrival eq "" || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
-    set offset [expr {$arrival - $mean}]
+    dict lappend leaves [[$driver getInst] getName] [expr {$arrival - $mean}]
+  }
+  set changed 0
+  dict for {leaf offsets} $leaves {
+    set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
     if {abs($offset) <= $target} {
       continue
     }
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      continue
+    set buffer [$block findInst $leaf]
+    set input [$buffer findITerm A]
+    if {$offset > 0} {
+      set feed [[$input getNet] getFirstOutput]
+      if {$feed eq "NULL" || ![string match BUF* [[[$feed getInst] getMaster] getName]]} {
+        continue
+      }
+      $input disconnect
+      $input connect [[[$feed getInst] findITerm A] getNet]
+      set how "fed one level up"
+    } else {
+      set index [incr ::clock_port_delays]
+      insert_buffer -load_pins [get_pins [string map {[ \\[ ] \\]} $leaf]/A] -buffer_cell $delay_cell \
+        -buffer_name clock_port_delay_$index -net_name clock_port_delay_${index}_net
+      set how "behind a delay buffer"
     }
-    if {$offset < 0} {
-      dict lappend early [[$iterm getNet] getName] $pin
-      continue
-    }
-    set feed [[$driver getInst] findITerm A]
-    set feed_pin [get_pins [string map {[ \\[ ] \\]} [[$driver getInst] getName]]/A]
-    set earlier [clock_pin_arrival $corner $feed_pin]
-    if {$earlier eq "" || abs($earlier - $mean) >= abs($offset)} {
-      continue
-    }
-    $iterm disconnect
-    $iterm connect [$feed getNet]
-    puts [format "flow: port register %s at %+.1f ps from the mean at %s, fed one level up" $name $offset $corner]
-    incr moved
+    puts [format "flow: leaf %s with %d port registers at %+.1f ps from the mean at %s, %s" \
+      $leaf [llength $offsets] $offset $corner $how]
+    incr changed
   }
-  dict for {net pins} $early {
-    set index [incr ::clock_port_delays]
-    set cell [lindex $delay_cells [expr {[llength $pins] > 8}]]
-    insert_buffer -load_pins $pins -buffer_cell $cell \
-      -buffer_name clock_port_delay_$index -net_name clock_port_delay_${index}_net
-    puts [format "flow: %d early port registers of %s behind a delay buffer" [llength $pins] $net]
-    incr moved [llength $pins]
-  }
-  return $moved
+  return $changed
 }

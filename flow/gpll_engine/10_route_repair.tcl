@@ -21,7 +21,7 @@ puts "flow: routed before repair setup [flow_slack max] ps, TNS [flow_tns] ps, h
 # Bring the port registers near the mean on the routed tree, repair slews and loads,
 # hold, then setup, and route the changed nets
 global_route -start_incremental
-clock_balance_ports SS $port_skew_target $port_delay_buffers
+clock_balance_ports SS $port_skew_target $port_delay_buffer
 repair_design
 repair_timing -hold -hold_margin $routed_hold_margin
 repair_timing -setup -setup_margin 0.0
@@ -37,7 +37,7 @@ foreach bterm [$block getBTerms] {
   }
   set bare 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    if {[$iterm isInputSignal] && ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
       set bare 1
     }
   }

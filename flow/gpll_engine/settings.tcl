@@ -146,7 +146,7 @@ set balance_buffer BUFx4_ASAP7_75t_L
 set balance_step 10.0
 set balance_rounds 12
 
-# Port registers within port_skew_target of the mean at SS, below the specification's
-# 30 ps, since routing moves the tree's arrivals by up to 15 ps
-set port_skew_target 15.0
-set port_delay_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+# Port registers within port_skew_target of the mean at SS on the routed tree, below the
+# specification's 30 ps
+set port_skew_target 20.0
+set port_delay_buffer BUFx4_ASAP7_75t_L
