@@ -189,8 +189,10 @@ module gpll_feeder (
   logic [7:0]  skid_context;
   logic [26:0] skid_edge;
 
+  // No request issues in the cycle of record_start, when stage 3 still holds a context
+  // of the old record but its work flag already compares with the new length.
   assign request_count = 2'(seg_req_valid) + 2'(skid_valid);
-  assign issue = valid_3 && work_3 && started_3 && room_3 && !inflight_3 && (request_count <= 2'd1)
+  assign issue = valid_3 && !record_start && work_3 && started_3 && room_3 && !inflight_3 && (request_count <= 2'd1)
               && (9'(expect_count) + 9'(request_count) < 9'(EXPECT_DEPTH));
   assign writeback = issue ? advanced_3 : progress[0];
 
