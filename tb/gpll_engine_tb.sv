@@ -46,6 +46,9 @@ module gpll_engine_tb;
   localparam int unsigned AXI_RESET_CYCLES = 4;
   localparam int unsigned STALL_LIMIT = 8000;
   localparam int unsigned REPORT_LIMIT = 12;
+  localparam int unsigned OUTSTANDING_LIMIT = 128;
+  localparam int unsigned ROUND_TRIP_LIMIT = 90;
+  localparam int unsigned COLUMN_ROUND_TRIP = 101;
 
   // Design ports
   logic clk;
@@ -473,10 +476,10 @@ module gpll_engine_tb;
       result_held = 1'b0;
     end else begin
 
-      // Keep ingress ready low with no request outstanding, and at most one turn of requests open
+      // Keep ingress ready low with no request outstanding, and at most 128 requests open
       if (edge_in_ready && source_queue.size() == 0 && core_run_cycles > 2)
         fail("edge_in_ready high with no request outstanding");
-      if (source_queue.size() > CONTEXTS)
+      if (source_queue.size() > OUTSTANDING_LIMIT)
         fail($sformatf("%0d segment requests outstanding", source_queue.size()));
 
       // Hold an unaccepted request and result stable
@@ -1076,9 +1079,15 @@ module gpll_engine_tb;
     rounding_cases = 1'b0;
   endtask
 
-  // Run 3: no warm-up and the longest warm-up, past one turn of the contexts
+  // Run 3: no warm-up and the longest warm-up, past one turn of the contexts. The first record has runs of
+  // up to 2000 UI, so that the UI count to the next edge reaches the upper Booth digits of the frequency term
+  // in every lane.
   task automatic run_warmup_edges();
-    run_record(plan_record(0, 146, seed));
+    record_plan_t plan;
+    plan = plan_record(0, 146, seed);
+    plan.shape.long_run_per_mille = 20;
+    plan.shape.long_run_max = 2000;
+    run_record(plan);
     run_record(plan_record(256, 146, seed + 1));
   endtask
 
@@ -1089,8 +1098,29 @@ module gpll_engine_tb;
     run_record(plan_record(64, 200, seed));
   endtask
 
-  // Run 5: random source latency up to the limit, with pauses and bursts near the end
+  // Run 5: the round trip at which tile column 1 just keeps full rate, then random source latency up to the
+  // limit, with pauses and bursts near the end
   task automatic run_latency();
+    record_plan_t plan;
+    real rate;
+    int unsigned bubbles;
+    int unsigned tile_missing[8];
+
+    // Run a round trip past the specification's, at which the schedule model keeps full rate in tile columns 0
+    // and 1 alone. Each latency of the word path to column 1 is then used up to its last cycle, so one cycle
+    // more on it loses beats there. This record comes first, because a record that follows a shorter one
+    // without a core reset can get a stray request.
+    latency_min = COLUMN_ROUND_TRIP;
+    latency_max = COLUMN_ROUND_TRIP;
+    plan = plan_record(128, 3 * CONTEXTS, seed + 1);
+    run_record(plan);
+    measure_steady(plan, 1'b0, rate, bubbles, tile_missing);
+    foreach (tile_missing[t]) begin
+      if (t % 4 <= 1 && tile_missing[t] != 0)
+        fail($sformatf("tile %0d lost %0d beats at a %0d-cycle round trip", t, tile_missing[t], COLUMN_ROUND_TRIP));
+    end
+
+    // Draw the latency of every request, with pauses and bursts near the end
     latency_min = 1;
     latency_max = 90;
     request_ready_percent = 90;
@@ -1149,6 +1179,31 @@ module gpll_engine_tb;
     plan = plan_record(32, 160, seed + 1);
     plan.config_set.kp = 16'h5000;
     run_record(plan);
+
+    // Hold every beat back until the engine has its 128 requests outstanding, reset it then, and run a clean
+    // record after. Beats of the old record would be taken for the new one's requests and mismatch.
+    latency_min = 100000;
+    latency_max = 100000;
+    plan = plan_record(0, 160, seed + 2);
+    start_record(plan);
+    while (source_queue.size() < OUTSTANDING_LIMIT && cycle - last_progress < STALL_LIMIT)
+      @(negedge clk);
+    $display("[%0d] %s: core reset for %0d cycles with %0d requests outstanding, %0d beats taken", cycle, test_name,
+             CORE_RESET_CYCLES, source_queue.size(), ingress_beats);
+    if (source_queue.size() != OUTSTANDING_LIMIT)
+      fail($sformatf("%0d requests outstanding before the reset, expected %0d", source_queue.size(),
+                     OUTSTANDING_LIMIT));
+    repeat (200)
+      @(negedge clk);
+    if (seg_req_valid || source_queue.size() != OUTSTANDING_LIMIT)
+      fail("the engine asked for more than 128 outstanding requests");
+    core_reset(CORE_RESET_CYCLES);
+    check_after_reset("after the core reset with the most requests outstanding", 1'b1);
+    latency_min = 40;
+    latency_max = 40;
+    plan = plan_record(128, 40, seed + 3);
+    run_record(plan);
+    reg_expect(REG_ERROR, 32'h0, "ERROR after the record that followed the reset");
   endtask
 
   // Run 7: AXI reset alone in mid-traffic; the record goes on and completes
@@ -1499,9 +1554,10 @@ module gpll_engine_tb;
     finish_record();
   endtask
 
-  // Run 10: sustained workload for the throughput figure
-  task automatic run_workload();
-    record_plan_t plan;
+  // Measure results per cycle and bubbles over the whole segment periods of the steady state, which runs from
+  // the first result of the last context's first segment to the end of the first context's last segment
+  function automatic void measure_steady(record_plan_t plan, bit figures, output real rate,
+                                         output int unsigned bubbles, output int unsigned tile_missing[8]);
     longint unsigned period;
     longint unsigned window_start;
     longint unsigned window_end;
@@ -1510,13 +1566,7 @@ module gpll_engine_tb;
     longint unsigned periods;
     int unsigned delivered;
     int unsigned expected_beats;
-    latency_min = 90;
-    latency_max = 90;
-    plan = plan_record(128, 3 * CONTEXTS, seed);
-    run_record(plan);
-
-    // Steady state runs from the first result of the last context's first segment to the end of the
-    // first context's last segment; count whole segment periods inside it
+    int unsigned tile_delivered[8];
     period = (plan.config_set.warmup + SEGMENT_RESULTS) * 9;
     steady_cycle = 0;
     steady_end = 0;
@@ -1528,24 +1578,58 @@ module gpll_engine_tb;
     end
     periods = (steady_end > steady_cycle) ? (steady_end - steady_cycle) / period : 0;
     if (steady_cycle == 0 || periods == 0) begin
-      fail("the workload record holds no whole segment period of steady state");
+      fail("the record holds no whole segment period of steady state");
       periods = 1;
     end
     window_start = steady_cycle;
     window_end = window_start + periods * period;
     delivered = 0;
+    tile_delivered = '{default: 0};
     foreach (egress_cycles[k]) begin
-      if (egress_cycles[k] >= window_start && egress_cycles[k] < window_end)
+      if (egress_cycles[k] >= window_start && egress_cycles[k] < window_end) begin
         delivered++;
+        tile_delivered[(egress_segments[k] % CONTEXTS) % 8]++;
+      end
     end
     expected_beats = periods * CONTEXTS * 32;
+    rate = real'(delivered * BEAT) / real'(periods * period);
+    bubbles = (delivered < expected_beats) ? expected_beats - delivered : 0;
     $display("[%0d] %s: steady window of %0d segment periods from cycle %0d to %0d, %0d beats delivered, %0d expected",
              cycle, test_name, periods, window_start - record_start_cycle, window_end - record_start_cycle, delivered,
              expected_beats);
-    $display("FIGURE results_per_cycle %0.4f", real'(delivered * BEAT) / real'(periods * period));
-    $display("FIGURE bubbles %0d", (delivered < expected_beats) ? expected_beats - delivered : 0);
-    $display("FIGURE ramp_first_result_cycles %0d", first_beat_cycle - record_start_cycle);
-    $display("FIGURE ramp_steady_cycles %0d", steady_cycle - record_start_cycle);
+    $display("[%0d] %s: round trip %0d cycles, %0.4f results per cycle, %0d bubbles", cycle, test_name, latency_max,
+             rate, bubbles);
+    foreach (tile_delivered[t]) begin
+      tile_missing[t] = (tile_delivered[t] < expected_beats / 8) ? expected_beats / 8 - tile_delivered[t] : 0;
+      $display("[%0d] %s: tile %0d delivered %0d of %0d beats", cycle, test_name, t, tile_delivered[t], expected_beats / 8);
+    end
+    if (figures) begin
+      $display("FIGURE results_per_cycle %0.4f", rate);
+      $display("FIGURE bubbles %0d", bubbles);
+      $display("FIGURE ramp_first_result_cycles %0d", first_beat_cycle - record_start_cycle);
+      $display("FIGURE ramp_steady_cycles %0d", steady_cycle - record_start_cycle);
+    end
+  endfunction
+
+  // Run 10: sustained workload for the throughput figure, at a 90-cycle round trip unless +round_trip names
+  // another. Within the specification's round trip the steady state must give 12.8 results per cycle and no
+  // bubble.
+  task automatic run_workload();
+    record_plan_t plan;
+    int unsigned round_trip;
+    real rate;
+    int unsigned bubbles;
+    int unsigned tile_missing[8];
+    round_trip = ROUND_TRIP_LIMIT;
+    void'($value$plusargs("round_trip=%d", round_trip));
+    latency_min = round_trip;
+    latency_max = round_trip;
+    plan = plan_record(128, 3 * CONTEXTS, seed);
+    run_record(plan);
+    measure_steady(plan, 1'b1, rate, bubbles, tile_missing);
+    if (round_trip <= ROUND_TRIP_LIMIT && (bubbles != 0 || rate < 12.8))
+      fail($sformatf("throughput at a %0d-cycle round trip: %0.4f results per cycle, %0d bubbles", round_trip, rate,
+                     bubbles));
   endtask
 
   // Main sequence
