@@ -18,6 +18,7 @@ module feeder_tb;
   int ready_percent = 90;
   int limit = 200000;
   int seed = 1;
+  int next_segments = 0;
 
   // Clock and reset
   logic clk = 1'b0;
@@ -227,7 +228,22 @@ module feeder_tb;
     end
   end
 
-  // Run one record
+  // Check the end of a record
+  task automatic check_record();
+    check(requests == expected_requests,
+          $sformatf("%0d requests, expected %0d", requests, expected_requests));
+    check(pending.size() == 0, $sformatf("%0d beats not taken", pending.size()));
+    for (int b = 0; b < BUFFERS; b++) begin
+      check(expected_writes[b].size() == 0,
+            $sformatf("edge buffer %0d missed %0d words", b, expected_writes[b].size()));
+    end
+    for (int c = 0; c < ROUND; c++) begin
+      check((c + ROUND * lap[c] >= segments) && (beat[c] == 0),
+            $sformatf("context %0d stopped at lap %0d beat %0d", c, lap[c], beat[c]));
+    end
+  endtask
+
+  // Run one record, and a second one where +next asks for it
   initial begin
     void'($value$plusargs("segments=%d", segments));
     void'($value$plusargs("warmup=%d", warmup));
@@ -236,6 +252,7 @@ module feeder_tb;
     void'($value$plusargs("ready=%d", ready_percent));
     void'($value$plusargs("limit=%d", limit));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("next=%d", next_segments));
     void'($urandom(seed));
 
     for (int c = 0; c < ROUND; c++) begin
@@ -267,16 +284,35 @@ module feeder_tb;
     end
     repeat (QUIET_CYCLES) @(posedge clk);
 
-    check(requests == expected_requests,
-          $sformatf("%0d requests, expected %0d", requests, expected_requests));
-    check(pending.size() == 0, $sformatf("%0d beats not taken", pending.size()));
-    for (int b = 0; b < BUFFERS; b++) begin
-      check(expected_writes[b].size() == 0,
-            $sformatf("edge buffer %0d missed %0d words", b, expected_writes[b].size()));
-    end
-    for (int c = 0; c < ROUND; c++) begin
-      check((c + ROUND * lap[c] >= segments) && (beat[c] == 0),
-            $sformatf("context %0d stopped at lap %0d beat %0d", c, lap[c], beat[c]));
+    check_record();
+
+    // Start a second record at once, as the engine does: the record length changes one cycle before the
+    // feeder's start pulse
+    if (next_segments != 0) begin
+      $display("feeder_tb: second record of %0d segments right after the first, without a reset", next_segments);
+      @(posedge clk);
+      segments <= next_segments;
+      @(posedge clk);
+      record_start <= 1'b1;
+      first_lap = 0;
+      for (int c = 0; c < ROUND; c++) begin
+        lap[c] = 0;
+        beat[c] = 0;
+      end
+      requests = 0;
+      for (int b = 0; b < BUFFERS; b++) begin
+        for (int k = 0; k < 9; k++) begin
+          ring_pointer[b][k] = 0;
+        end
+      end
+      @(posedge clk);
+      record_start <= 1'b0;
+      expected_requests = count_requests();
+      while ((requests < expected_requests) && (cycle < limit)) begin
+        @(posedge clk);
+      end
+      repeat (QUIET_CYCLES) @(posedge clk);
+      check_record();
     end
 
     $display("feeder_tb: %0d requests, %0d words written, %0d checks, %0d mismatches by cycle %0d",
