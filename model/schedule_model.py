@@ -415,6 +415,8 @@ def main():
     parser.add_argument("--stall", type=int, default=0, help="hold result_out_ready low this many cycles in every 97")
     parser.add_argument("--sweep", action="store_true",
                         help="also run the request window's edges, one step outside them, and every egress phase")
+    parser.add_argument("--round-trips", type=int, nargs=2, metavar=("FIRST", "LAST"), default=None,
+                        help="run the chosen phases at every source round trip from FIRST to LAST and print a table")
     args = parser.parse_args()
 
     warmup = args.warmup
@@ -491,6 +493,21 @@ def main():
             _, _, bubbles, _ = run(request_phase, f"egress phase {phase}", phase)
             if bubbles:
                 failures.append(f"bubbles with egress phase {phase}")
+
+    # Keep the request and egress phases of the chosen round trip, as the RTL does, for every other round trip
+    if args.round_trips:
+        first, last = args.round_trips
+        target = 16 * SEGMENT_RESULTS / (SEGMENT_RESULTS + warmup)
+        print(f"model: round trips {first} to {last} at D_REQ {request_phase} and egress phase {egress_phase}")
+        for round_trip in range(first, last + 1):
+            period = beats_per_segment(1, warmup) * ROUND
+            cycles = (args.segments // CONTEXTS + 3) * period + 20 * ROUND
+            engine = Engine(warmup, args.segments, round_trip, request_phase, egress_phase).run(cycles)
+            _, _, periods, bubbles, sweep_rate = evaluate(engine, warmup, args.segments)
+            print(f"model: round trip {round_trip:3d}: results per cycle {sweep_rate:.3f}, bubbles {bubbles}, "
+                  f"first result in cycle {evaluate_ramp(engine)}, finished in cycle {engine.finish_cycle}")
+            if periods < 1 or bubbles or abs(sweep_rate - target) > 1e-9 or engine.finish_cycle is None:
+                failures.append(f"round trip {round_trip}: results per cycle {sweep_rate:.3f}, bubbles {bubbles}")
 
     print(f"FIGURE model_results_per_cycle {rate:.3f}")
     for failure in failures:
