@@ -69,6 +69,7 @@ include tools/equiv.mk
 -include flow/flow.mk
 -include flow/checks.mk
 -include tests/checks_sim.mk
+-include tests/bench.mk
 
 # Stage stamps
 # Each stamp holds a hash of its stage's inputs and is rewritten only when
@@ -127,10 +128,9 @@ $(LEVELS:%=signoff-early-%): signoff-early-%: build/%/synth/vt.checked
 	  echo "test: early sign-off of $* on $$input"; \
 	  $(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/$*.toml --early $$input --out build/signoff_early/$*
 
-# The mutant draw runs once, at the top, whose RTL holds the tile's. It took
-# 20 minutes on four cores, and the tile's own draw would double that. Coverage
-# runs from the RTL freeze on.
-BENCH_CHECKS_gpll_tile = lock,design,bench,coverage
+# Each level draws its own mutants: alone on four cores the top's draw took
+# 15 minutes and the tile's 6. Coverage runs from the RTL freeze on.
+BENCH_CHECKS_gpll_tile = lock,design,bench,mutants,coverage
 BENCH_CHECKS_gpll_engine = lock,design,bench,mutants,coverage
 
 # Fail early where a tool that the build runs is missing
@@ -145,7 +145,7 @@ check-tools:
 # What CI runs
 # Each step runs even where an earlier one failed, so that every check
 # reports, and the target fails if any step did.
-TEST_STEPS = $(LEVELS:%=signoff-bench-%) synth-tile synth-engine equiv-tile equiv-engine place-tile route-tile \
+TEST_STEPS = $(LEVELS:%=signoff-bench-%) check-throughput check-feeder synth-tile synth-engine equiv-tile equiv-engine place-tile route-tile \
              views place-engine $(LEVELS:%=signoff-early-%) check-floorplan check-floorplan-bad route-engine \
              check-routed check-routed-bad equiv-routed-tile equiv-routed-engine equiv-routed-bad
 
