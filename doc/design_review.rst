@@ -5,9 +5,11 @@ The architecture plan was reviewed before design work began, against the
 requirements and the plan alone, by working concrete cases through it. Rows
 R1 to R11 are the findings of that review. Rows L1 to L5 are failing cases found
 later, each of which held for the plan and is fixed in the specification.
-Rows C1 to C4 record the changes of the specification against the plan, each
-with the failing case that it prevents, since a change of the architecture
-gets the same review.
+Row L6 is a failing case of the RTL that is not fixed yet. Rows C1 to C4 record
+the changes of the specification against the plan, each with the failing case
+that it prevents, since a change of the architecture gets the same review.
+Row S6 is case 6 of the plan's second review, which asked for throughput at
+every source round trip under the fixed schedule.
 
 Bench runs are named by their ``+test`` argument, and each of them compares
 every egress beat (data and tag) with the reference model. The sign-off
@@ -65,8 +67,8 @@ serious means that the plan would have failed its function or a target.
      - serious
      - The collector frees each word as it reads it, and the schedule
        leaves word 0 read before it is needed again.
-     - ``test=workload``: ``results_per_cycle`` at least 12.8 and
-       ``bubbles`` 0
+     - ``test=workload``, which fails below 12.8 results per cycle or with
+       a bubble in steady state; ``make check-throughput`` (S6)
    * - R6
      - The AXI clock's toggle register was reset by ``rst_n`` with the gate
        state during reset unstated. Held shut, the register block misses its
@@ -111,8 +113,9 @@ serious means that the plan would have failed its function or a target.
        round trip of 100 cycles starves some contexts.
      - minor
      - The specification bounds the source round trip at 90 cycles.
-     - ``test=latency`` (round trip up to 90), ``test=workload`` (90
-       throughout)
+     - ``test=latency`` (round trip up to 90, and a 101-cycle record in
+       which tile columns 0 and 1 must keep every beat),
+       ``test=workload`` (90 throughout), ``make check-throughput`` (S6)
    * - R11
      - A 300 ps output budget cannot hold a 300 ps clock insertion to the
        east port registers.
@@ -168,8 +171,40 @@ serious means that the plan would have failed its function or a target.
      - serious
      - The source must drop its outstanding requests on ``rst_n``, before
        its release. The ingress tag check flags a stray beat (ERROR.TAG).
-     - ``test=core_reset`` (reset in mid-traffic with requests outstanding,
-       then a stray beat)
+     - ``test=core_reset``: a reset in mid-traffic with requests
+       outstanding, then a stray beat, and a reset while all 128 requests
+       are outstanding and no beat has been returned, followed by a clean
+       record with ERROR at 0
+   * - L6
+     - A record started without a core reset right after a shorter one
+       gets one stray request. In the cycle of the feeder's start pulse its
+       decision stage still holds a context of the old record, whose next
+       segment lies below the new length, and the request register is
+       cleared only by ``rst_n``. That context's stream is then one beat
+       off, so its results are wrong (a record of 432 segments after one of
+       200 gave 1,536 wrong results).
+     - serious
+     - None yet. The feeder must not issue in the cycle of its start
+       pulse, or must clear its request register with it (an RTL change).
+       ``test=registers`` (40 segments after 30) and ``test=gains``
+       (random lengths) start longer records without a reset and pass at
+       their seeds, because the context in the decision stage at the start
+       pulse has no work in the new record. ``test=latency`` runs its
+       longer record first.
+     - ``tb/unit/run_feeder.sh`` case ``restart_longer``, a listed miss in
+       the open items; case ``restart_shorter`` passes
+   * - S6
+     - The request offset (D = 106) and the egress phase are fixed for a
+       90-cycle source round trip. A shorter round trip brings the words
+       earlier against the same close phases, so the schedule was not shown
+       to keep full rate at any other round trip.
+     - none
+     - No fix needed. The schedule model gives 12.8 results per cycle with
+       no bubble at every round trip from 1 to 90, and the bench does at 1,
+       45 and 90. Beyond 90 the reserve holds to 99 cycles for tile column
+       3, 100 for column 2, 101 for column 1 and 102 for column 0.
+     - ``make check-throughput`` (``tests/throughput/run_round_trips.sh``),
+       which also sees the loss at 100; ``test=latency`` (101-cycle record)
    * - C1
      - Frequency term ``m * i`` in place of the plan's per-edge ``i'``.
        Without it, data with varying gaps gives a TIE that follows the gap
@@ -210,10 +245,42 @@ serious means that the plan would have failed its function or a target.
 What was run
 ------------
 
-``tests/model/run_frequency.sh`` was run on the committed model and passes (2
-passed, 0 failed), and its settled check was seen to fail on the plan's rule.
-Bench runs that miss stand in the sign-off pending list, which at this
-revision holds ``test=both_resets`` from a random start state. Every run in
-the run table stops at detailed placement, so the rows covered by routed
-layouts, sign-off timing, flat timing and the floorplan check of a routed top
-(R1, R3, R9, R11 and the port timing of L4) have not been judged yet.
+The runs below were made on the RTL as frozen, with the change of commit
+``3eaff0c``, and the benches of this revision.
+
+=============================================== ==========================================================
+Run                                             Result
+=============================================== ==========================================================
+``tb/run.sh``, the twelve sign-off bench runs   all pass, 25 s together
+``make check-throughput``                       model: 12.8 results per cycle, no bubble at every round
+                                                trip from 1 to 90; bench workload: 12.8 and 0 at 1, 45
+                                                and 90; both see the loss at 100 (11.42, 497 beats)
+``test=latency``, 101-cycle record              tiles 0, 1, 4 and 5 keep all 576 beats, tiles 2, 3, 6
+                                                and 7 lose 247 to 251
+``test=core_reset``, most requests outstanding  reset with 128 requests outstanding and no beat taken;
+                                                the 40-segment record after it has no mismatch and
+                                                ERROR reads 0
+``make check-feeder``                           9 cases pass, up to L = 2^18 - 1 at W = 0, 128 and
+                                                256; ``restart_longer`` fails as listed (L6)
+``tb/gpll_tile_tb.sv``, ``test=ports``          passes on the RTL
+mutant draw of the top, ``--only mutants``      29 of 30 and 19 of 20 caught
+mutant draw of the tile, ``--only mutants``     26 of 30 and 19 of 20 with the top's bench, 30 of 30
+                                                and 20 of 20 with the port bench added
+``tests/model/run_frequency.sh``                2 passed, 0 failed; its settled check fails on the
+                                                plan's rule
+=============================================== ==========================================================
+
+The segment counter of the feeder was said to wrap for records longer than
+2^18 - 144 segments. The unit bench sets every context to lap 1819 or 1820
+just after record start and checks each request's segment and first edge, the
+stop at L and every edge-buffer write up to L = 2^18 - 1. These cases pass:
+the lap is 11 bits and reaches 1821, and the segment is 19 bits, so nothing
+wraps below the specification's limit. The cases were not run on a feeder
+that wraps.
+
+No whole sign-off was run at this revision. The rows that rest on layouts,
+sign-off timing, flat timing and the floorplan check (R1, R3, R9, R11 and the
+port timing of L4) are judged by the last whole runs in the sign-off records:
+the tile's passes, and the top's fails routing, DRC, parasitics, slack and
+port skew, so R9 and R11 are not met at the top yet. Row L6 is not fixed, and
+its case stands in the open items.
