@@ -81,10 +81,57 @@ What failed and why
 
 The top's mutant draw passes with four survivors: a collector stage's read
 enable held at 1 during reset, one inverted term in a lane multiplier's
-reduction tree, a sequencer slot compare and a lane's odd-stage hold. Better
-tests for them are open.
+reduction tree, a sequencer slot compare and a lane's odd-stage hold. The
+section below answers them.
 
 Every miss stands in ``signoff/pending``.
+
+Mutant draw on the stronger bench
+---------------------------------
+
+The draw was run again alone (``signoff run signoff/gpll_engine.toml --only
+mutants``, four jobs, 880 s) on the bench of commit ``059e24a``, with the RTL
+unchanged, so it drew the same mutants.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 880 s
+         note: survivor 14 (all): rtl/gpll_tile.sv:71: u_collector.g_tile[7].u_stage.read_enable
+         stuck at 1 in 'if (!reset_n) begin', in the logic of g_tile[7].u_tile.free_valid_q
+         note: survivor 107 (control): rtl/gpll_lane.sv:166: '!s1_odd' stuck at 1, in the logic
+         of g_tile[4].u_tile.g_lane[1].u_lane.hold
+
+======== =============================================== ===========================================
+Mutant   Change                                          Caught by
+======== =============================================== ===========================================
+14       tile 7 frees the word that the collector read   none; see below
+         last, in every cycle
+31       one input of a majority term inverted in the    ``test=warmup_edges``: its first record
+         frequency term's reduction tree (tile 7, lane   has runs of up to 2000 UI, so the UI
+         0, digits 3 to 5)                               count reaches Booth digits 4 and 5
+95       the same-cycle word notice lost in tile 1,      ``test=latency``: at a 101-cycle round
+         lane 0                                          trip tiles 1 and 5 must keep every beat,
+                                                         and tile 1 loses 127
+107      a lane's hold register written on odd visits    none; see below
+         too (tile 4, lane 1)
+======== =============================================== ===========================================
+
+========================= ============ ==========
+Draw                      Third run    This draw
+========================= ============ ==========
+all mutants caught        28 of 30     29 of 30
+control mutants caught    18 of 20     19 of 20
+========================= ============ ==========
+
+The two survivors change nothing that the top's ports can show. Mutant 14
+keeps the collector's last read address free. A read sequence never stops
+between its tail word and word 6, so that address is word 6 of a beat
+already read, and the tile reaches it again only after word 0 of the same
+entry has been read once more, when word 6 is read within six cycles. Mutant
+107 writes the high half of the next word into the hold register on an odd
+visit, which is the value that the following even visit writes from the same
+word. The last edge of a segment, which reads no word, leaves stale data
+there, and the next segment starts on an even edge that rewrites it first.
 
 Second run (engine-16)
 ----------------------
