@@ -96,4 +96,64 @@ The DRC deck ran on a draw of 36 of the tile's 88 windows, so a marker of the
 fixed kind outside them would not be seen. The mutant draw leaves five
 survivors (the packer's word reservation, the sequencer's in-flight and busy
 flags, its start flag in the debug accept, and the lanes' reset stage), and
-catches enough to pass. Better tests for them are still open.
+catches enough to pass. The next section answers them.
+
+Mutant draw with the tile port bench
+------------------------------------
+
+The five survivors change nothing that the top's ports can show, so the top's
+bench, which is the tile's sign-off bench, cannot catch them. The top never
+sends a tile a debug write while the record is busy, its collector reads
+every beat in eight consecutive cycles, and its reset pipe holds a tile's
+reset for at least two cycles. The tile port bench (``tb/gpll_tile_tb.sv``)
+drives a tile alone through its own ports, in the ways that the tile's
+interface allows and the top does not use.
+
+The draw was run alone twice, on the unchanged RTL and the benches of commit
+``f1fbf1c``, on four jobs, so it drew the same mutants: with the configuration as
+committed (``signoff run signoff/gpll_tile.toml --only mutants``, 362 s), and
+with a copy that adds the port bench as an ``[[extra_bench]]`` of the tile
+(328 s). That copy stood outside the project, because the configuration does
+not list the port bench yet.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 328 s
+         note: all: 86.7% by the design's own bench alone, which is what binds at a release
+         note: control: 95.0% by the design's own bench alone, which is what binds at a release
+
+======== ============================================= ===============================================
+Mutant   Change                                        Caught by (``gpll_tile_tb``, ``test=ports``)
+======== ============================================= ===============================================
+2        result word 24 (entry 3, word 3) never        a collector that pauses before word 3: the
+         reserved                                      tile writes word 24 again before it is read
+10       bit 8 of the in-flight shift stuck at 0, so   debug writes swept over the end of a
+         the tile is idle two cycles early             segment: one sent two cycles before the last
+                                                       beat notice is taken
+15       the busy flag of open slots stuck at 0        a debug write while a context waits in
+                                                       mid-beat is taken
+21       record_start left out of the debug accept     a debug write in the cycle of record_start is
+                                                       taken
+90       lane 0's S3 valid keeps its value through a   a one-cycle reset while both lanes issue:
+         reset                                         ``rb_wen`` rises after it
+======== ============================================= ===============================================
+
+==================================== ================ ==================
+Draw                                 Top bench alone  With the port bench
+==================================== ================ ==================
+all mutants caught                   26 of 30         30 of 30
+control mutants caught               19 of 20         20 of 20
+==================================== ================ ==================
+
+Sign-off counts an extra bench for the draw but not at a release, where the
+top's bench alone gives 86.7 % and 95 %, both above the bars. The port bench
+passes on the RTL and on the draw's mutated tile with no mutant on, and runs
+in under half a second. The tile's sign-off configuration still has to list
+it:
+
+.. code-block:: toml
+
+   [[extra_bench]]
+   top = "gpll_tile_tb"
+   files = ["tb/gpll_tile_tb.sv"]
+   plusargs = ["+test=ports"]
