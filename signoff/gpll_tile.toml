@@ -80,3 +80,10 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [[retimed]]
 registers = ["u_sequencer.open*"]
 reason = "synthesis re-encodes the sequencer's open flags from their reset states; the routed netlist is proved equal to the RTL from reset by the project's equivalence check"
+
+# Tile port bench: debug writes, collector pauses and resets that the top's bench
+# never makes at a tile's ports
+[[extra_bench]]
+top = "gpll_tile_tb"
+files = ["tb/gpll_tile_tb.sv"]
+plusargs = ["+test=ports"]
