@@ -2,7 +2,6 @@
 
 source [file dirname [info script]]/../common/open.tcl
 source [file dirname [info script]]/settings.tcl
-source [file dirname [info script]]/../common/clocks.tcl
 set ::clock_tree_built 1
 flow_open_stage 9_detail_route $timing_corners
 read_guides $results/8_global_route.guide
@@ -18,10 +17,10 @@ write_spef $results/routed.spef
 read_spef $results/routed.spef
 puts "flow: routed before repair setup [flow_slack max] ps, TNS [flow_tns] ps, hold [flow_slack min] ps"
 
-# Bring the port registers near the mean on the routed tree, repair slews and loads,
-# hold, then setup, and route the changed nets
+# Repair slews and loads, hold, then setup, and route the changed nets
+# The port registers are not moved again here. Moving 27 leaf buffers on the routed
+# tree cost 49 ps of setup that repair did not win back (engine-30).
 global_route -start_incremental
-clock_balance_ports SS $port_skew_target $port_delay_buffer
 repair_design
 repair_timing -hold -hold_margin $routed_hold_margin
 repair_timing -setup -setup_margin 0.0
@@ -54,16 +53,35 @@ detailed_route -output_drc $results/route_repair_drc.rpt -bottom_routing_layer M
   -droute_end_iter $route_iterations -or_seed $route_seed -verbose 1
 
 # List the nets whose own M1 wires run across one of their M1 pin bars
-proc crosses_bar {wire bar} {
-  lassign $wire wire_x0 wire_y0 wire_x1 wire_y1
+# A wire can cross a bar in two pieces that each end on it, so the pieces that overlap
+# a bar are taken together.
+proc crosses_bar {wires bar} {
   lassign $bar bar_x0 bar_y0 bar_x1 bar_y1
-  if {$wire_x1 <= $bar_x0 || $wire_x0 >= $bar_x1 || $wire_y1 <= $bar_y0 || $wire_y0 >= $bar_y1} {
+  set horizontal [expr {$bar_x1 - $bar_x0 > $bar_y1 - $bar_y0}]
+  set lows {}
+  set highs {}
+  foreach wire $wires {
+    lassign $wire wire_x0 wire_y0 wire_x1 wire_y1
+    if {$wire_x1 <= $bar_x0 || $wire_x0 >= $bar_x1 || $wire_y1 <= $bar_y0 || $wire_y0 >= $bar_y1} {
+      continue
+    }
+    if {$horizontal} {
+      lappend lows $wire_y0
+      lappend highs $wire_y1
+    } else {
+      lappend lows $wire_x0
+      lappend highs $wire_x1
+    }
+  }
+  if {[llength $lows] == 0} {
     return 0
   }
-  if {$bar_x1 - $bar_x0 > $bar_y1 - $bar_y0} {
-    return [expr {$wire_y0 < $bar_y0 && $wire_y1 > $bar_y1}]
+  set low [tcl::mathfunc::min {*}$lows]
+  set high [tcl::mathfunc::max {*}$highs]
+  if {$horizontal} {
+    return [expr {$low < $bar_y0 && $high > $bar_y1}]
   }
-  return [expr {$wire_x0 < $bar_x0 && $wire_x1 > $bar_x1}]
+  return [expr {$low < $bar_x0 && $high > $bar_x1}]
 }
 proc crossed_pin_nets {block} {
   set shape [odb::dbShape]
@@ -98,14 +116,9 @@ proc crossed_pin_nets {block} {
         }
       }
     }
-    foreach wire $wires {
-      foreach bar $bars {
-        if {[crosses_bar $wire $bar]} {
-          lappend crossed $net
-          break
-        }
-      }
-      if {[lindex $crossed end] eq $net} {
+    foreach bar $bars {
+      if {[crosses_bar $wires $bar]} {
+        lappend crossed $net
         break
       }
     }
@@ -133,6 +146,47 @@ foreach bottom_layer {M1 M2} {
     -top_routing_layer $max_route_layer -droute_end_iter $route_iterations -or_seed $route_seed -verbose 1
 }
 puts "flow: [llength [crossed_pin_nets $block]] nets cross a pin bar on M1 after rerouting"
+
+# Route again the nets that the router's report still names
+# The last faults lie at SRAM pins, where the M4 patches that give two neighbouring
+# vias their minimum area grow towards each other (engine-29). Routed again on their
+# own, the nets take other patches.
+proc reported_nets {file} {
+  set names {}
+  set channel [open $file r]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+          dict set names $name 1
+        }
+      }
+    }
+  }
+  close $channel
+  return [dict keys $names]
+}
+for {set round 0} {$round < $reroute_rounds} {incr round} {
+  set nets {}
+  foreach name [reported_nets $results/route_repair_drc.rpt] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  puts "flow: [llength $nets] nets that the router's report names, routed again"
+  if {[llength $nets] == 0} {
+    break
+  }
+  foreach net $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  detailed_route -output_drc $results/route_repair_drc.rpt -bottom_routing_layer M1 -top_routing_layer $max_route_layer \
+    -droute_end_iter $route_iterations -or_seed [expr {$route_seed + $round + 1}] -verbose 1
+}
 
 # Time the repaired top
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules {*}$extract_options

@@ -240,6 +240,15 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
 }
 detailed_placement
 
+# Bring the port registers near the mean
+# A port register clocked late against the port's reference needs hold buffers on its
+# input. result_out_ready took 6,268 of them on global routes, which then cost the same
+# path 60 ps of setup (engine-29).
+estimate_parasitics -placement
+if {[clock_balance_ports SS $port_skew_target $port_delay_buffer] > 0} {
+  detailed_placement
+}
+
 # Time the built tree
 estimate_parasitics -placement
 puts "flow: after the tree setup [flow_slack max] ps, TNS [flow_tns] ps, hold [flow_slack min] ps"

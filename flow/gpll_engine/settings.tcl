@@ -4,16 +4,16 @@
 # Two rows of four tiles face each other across the spine, the south row mirrored, with
 # plain channels between the tiles of a row. The spine's height follows from the area of
 # the top's own cells at spine_utilization, counted with the scan swap and placed_growth,
-# and the SRAMs. Margin and channel are multiples of 0.432 um (sites and M5 tracks), and
+# and the two SRAM rows. Margin and channel are multiples of 0.432 um (sites and M5 tracks), and
 # the margin of 0.27 um rows too, so that tiles and rows line up with the tracks.
 set tile_master gpll_tile
 set tile_channel 9.936
 set die_margin 2.16
-# At 0.70 (a 61 um spine) global routing overflowed in the spine's east half, where
-# the collector's buses and the egress run east along it on M2, M4 and M6 alone. At
-# 0.60 (68 um) the detailed route kept 270,000 violations with more nets than tracks
-# above and below the SRAM band there (engine-19), since the band leaves only M6 to
-# horizontal wires over half the spine's height.
+# The spine's logic between the SRAM rows is sized for 52 % after placement growth. A
+# spine sized for 45 % was needed while a band of SRAMs crossed its middle and left only
+# M6 to horizontal wires there (engine-19 to engine-25); with the SRAMs in rows along the
+# tiles, global routing left one or two gcell edges over capacity at 52 % (engine-27 and
+# engine-29).
 set spine_utilization 0.52
 set placed_growth 1.24
 
@@ -131,6 +131,7 @@ set routed_hold_margin 5.0
 # The router's eighth pass reopens the route it has nearly closed (42 violations to
 # 2,733 in engine-27) before it converges again, so it gets as many passes as the tile.
 set route_iterations 64
+set reroute_rounds 3
 set route_seed 42
 
 # Fill
