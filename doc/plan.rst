@@ -456,7 +456,8 @@ track and takes a via straight up. Wires to the tile turn on M4 and M6 in the
 gap, and wires to the spine cross the macro on M5 and M7. The SRAM rows and
 their gaps have no cell rows. The spine's logic lies between the two rows with
 every horizontal layer free, and its height follows from the top's own cells
-at 52 % after the placement growth. Upright pairs of macros facing each other
+at 52 % after the placement growth, which makes the top 454.0 x 232.5 um
+on the tile of the frozen outline (105,549 um2, aspect 1.95). Upright pairs of macros facing each other
 across 13 um channels in the middle of the spine, the layout before, left
 3,831 router violations at the pins (Kobellite-GPLL Design Review, row C5).
 
@@ -556,6 +557,16 @@ balanced with the tiles. The write clock is fed two tree levels further up,
 so that it arrives early. The macro asks 50 ps of hold on its write inputs at
 every corner, and the early write clock meets it with skew where hold buffers
 in the channels would otherwise take the room that the pins' routes need.
+
+Sign-off times each port against the mean arrival of the top's registers and
+allows a port register 5 % of the period from it. Right after the tree the
+flow judges each leaf buffer by the mean offset of the port registers that it
+drives at SS: a leaf more than 20 ps late takes its input one tree level up,
+and one more than 20 ps early gets a delay buffer in front. Leaves behind a
+clock gate stay. Done before any repair, this keeps the egress register's
+inputs free of hold buffers. The routed stage does not move leaves again,
+because on the routed tree the paths into a moved leaf lost what its ports
+gained (runs engine-29 and engine-30).
 
 The top's tree nets keep the default width and spacing. With the builder's
 double spacing on its upper levels, global routing led them round the crowded
@@ -721,11 +732,9 @@ SRAM area
 ~~~~~~~~~
 
 Each macro is 8.36 x 33.6 um = 280.9 um2, so the 24 macros take 6,742 um2.
-A tile column of 91 + 9.94 = 101 um holds three facing pairs of 2 x 8.36 um
-each with 1 um halos (62.2 um), which leaves up to 13 um for each pair's
-channel of logic and routes. The floorplan uses 12.96 um, because at 10.8 um
-the router found more nets than tracks where the channels' wires leave the
-band (run engine-19).
+On their sides, a tile's three macros take 3 x 33.6 + 2 x 1 = 102.8 um of a
+105 um tile edge. Each row of macros, with its 3.24 um gap to the tiles and a
+1 um halo to the logic, takes 12.69 um (47 rows) of the spine's height.
 
 Pins against the tile edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -738,9 +747,9 @@ track gives 10.4 pins per um, so the pins fill 61 % of the edge on M5 alone,
 which leaves room to keep each group under its lane or the middle.
 
 At the top, the west edge carries 562 pins (``clk``, ``rst_n``,
-``axi_phase``, 522 of ingress and 37 of requests) within the spine's 65 um.
-M4 at every second track gives 677 places and M6 at every second track 508,
-so the pins fill 47 % of the two layers. The east edge carries 537 egress
+``axi_phase``, 522 of ingress and 37 of requests) beside the spine's logic,
+61.3 um between the SRAM rows. M4 at every second track gives 638 places and
+M6 at every second track 479, so the pins fill 50 % of the two layers. The east edge carries 537 egress
 pins alike on M4 and M6, and the south edge's 140 AXI and scan pins stand on
 M5 and M7 in its middle fifth.
 
@@ -788,7 +797,17 @@ Commit      Change                                        Reason
             configuration held in registers of their own  read the arrays as one
             generate block, joined by assignments         memory with mixed write
                                                           clocks and stopped
+``a484e82`` the collector's skid entry loads on every     sign-off's third top run:
+            push, and the egress register loads by a      -37.0 ps from
+            data-path enable instead of a clock gate      result_out_ready to the skid
+                                                          gate's enable, clocked 221 ps
+                                                          before the mean
+``eb88b5a`` the feeder issues no request in the cycle of  the feeder unit bench's case
+            record_start                                  restart_longer: a stray
+                                                          request after a shorter
+                                                          record (design review, L6)
 =========== ============================================= ============================
 
-The change keeps the function and the register count. The synthesized top is
-proved equal to the new RTL.
+The first change keeps the function and the register count, the second the
+function, and the third mends a fault. The synthesized top is proved equal to
+the RTL after each.
