@@ -25,16 +25,35 @@ detailed_route -output_drc $results/route_repair_drc.rpt -bottom_routing_layer M
   -droute_end_iter $route_iterations -or_seed $route_seed -verbose 1
 
 # List the nets whose own M1 wires run across one of their M1 pin bars
-proc crosses_bar {wire bar} {
-  lassign $wire wire_x0 wire_y0 wire_x1 wire_y1
+# A wire can cross a bar in two pieces that each end on it, so the pieces that overlap
+# a bar are taken together.
+proc crosses_bar {wires bar} {
   lassign $bar bar_x0 bar_y0 bar_x1 bar_y1
-  if {$wire_x1 <= $bar_x0 || $wire_x0 >= $bar_x1 || $wire_y1 <= $bar_y0 || $wire_y0 >= $bar_y1} {
+  set horizontal [expr {$bar_x1 - $bar_x0 > $bar_y1 - $bar_y0}]
+  set lows {}
+  set highs {}
+  foreach wire $wires {
+    lassign $wire wire_x0 wire_y0 wire_x1 wire_y1
+    if {$wire_x1 <= $bar_x0 || $wire_x0 >= $bar_x1 || $wire_y1 <= $bar_y0 || $wire_y0 >= $bar_y1} {
+      continue
+    }
+    if {$horizontal} {
+      lappend lows $wire_y0
+      lappend highs $wire_y1
+    } else {
+      lappend lows $wire_x0
+      lappend highs $wire_x1
+    }
+  }
+  if {[llength $lows] == 0} {
     return 0
   }
-  if {$bar_x1 - $bar_x0 > $bar_y1 - $bar_y0} {
-    return [expr {$wire_y0 < $bar_y0 && $wire_y1 > $bar_y1}]
+  set low [tcl::mathfunc::min {*}$lows]
+  set high [tcl::mathfunc::max {*}$highs]
+  if {$horizontal} {
+    return [expr {$low < $bar_y0 && $high > $bar_y1}]
   }
-  return [expr {$wire_x0 < $bar_x0 && $wire_x1 > $bar_x1}]
+  return [expr {$low < $bar_x0 && $high > $bar_x1}]
 }
 proc crossed_pin_nets {block} {
   set shape [odb::dbShape]
@@ -69,14 +88,9 @@ proc crossed_pin_nets {block} {
         }
       }
     }
-    foreach wire $wires {
-      foreach bar $bars {
-        if {[crosses_bar $wire $bar]} {
-          lappend crossed $net
-          break
-        }
-      }
-      if {[lindex $crossed end] eq $net} {
+    foreach bar $bars {
+      if {[crosses_bar $wires $bar]} {
+        lappend crossed $net
         break
       }
     }
