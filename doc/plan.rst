@@ -469,12 +469,14 @@ under the result-buffer pins, because left free it settled under one lane and
 its wires to the other lane crowded that lane's routes. The edge-buffer pins
 of each lane lie under that lane and the result-buffer pins under the middle.
 
-The tile routes with no violation when its core is sized for 62 % before the
-scan swap's growth, and it lands at 66 % once the clock tree and the timing
-repairs are in. Cores sized for 66 % and 67 % left thousands of router
-violations in the lanes, so the tile misses the 72 % of the requirements by
-6 points. Closing that gap needs fewer wires in the lanes or the register
-file, which is an RTL change.
+The tile's core is sized for 68.5 % before the scan swap's growth, and the
+tile lands at 72.1 % once the clock tree and the timing repairs are in, in a
+die of 104.976 x 70.740 um (section Outline at freeze). The vertical layers M3
+and M5 carry two thirds of its wire, so the global route keeps back 15 % of
+their tracks, against 25 % of M4 and M6 and 40 % of M2. The lanes' first
+stages, where the edge data from the pins meets the register file's read
+data, are the most crowded place, and a placement that packs them does not
+route (``runs/route_tile_outline.rst``).
 
 Power grid and IR budget
 ------------------------
@@ -494,7 +496,7 @@ M1, M2      both                           cell rails
 M5          tile       0.12 um   8.64 um   straps north to south, and one more of the
                                            net that the pattern leaves one-sided at
                                            the west and east edges
-M6          tile       0.288 um  8.64 um   straps east to west, the tile's supply
+M6          tile       0.288 um  5.76 um   straps east to west, the tile's supply
                                            pins, and one VDD strap along the pin edge
 M5          top        0.12 um   8.64 um   spine straps, and a VDD strap 0.96 um
                                            inside each end of the spine
@@ -510,6 +512,13 @@ Sign-off counts each SRAM at 13.3 mW (its Liberty's power at the workload plus
 the 5 mW of the limits), so the 24 SRAMs drew about 320 mW of the top's 606 mW
 in the sign-off of run engine-16 (19 mA each). The top's grid is built to carry that current from M8 straight
 down over each macro, and the runs behind it are in ``runs/power_engine.rst``.
+
+Most of the tile's drop lies in the rails and the M5 straps. The M6 pitch sets
+the length of M5 between feeds, and M6 has tracks to spare while M5 has none,
+so the tile holds its drop with M6 straps at 5.76 um. Placement sees them at
+8.64 um, and the grid is built again at 5.76 um once the cells are placed,
+because the placer's routability estimate packs the lanes' first stages under
+the denser straps (``runs/power_tile.rst``).
 The tile's edge straps are recorded in ``runs/power_tile.rst``.
 
 Clock trees
@@ -704,6 +713,29 @@ The top's own logic is 1.9 times the plan's estimate and 6 % under the
 specification's ceiling of 56,000 cells. Most of it is the collector's two
 512-bit registers per tile and the feeder's staging, progress table and
 request queue. Cells that timing repair adds at the top come out of that 6 %.
+
+Outline at freeze
+~~~~~~~~~~~~~~~~~
+
+The specification's outline at freeze allows a tile die of 7,500 um2 and a
+top die of 106,000 um2. The frozen tile's routed cell area is 5,219 um2, so
+at 72 % its core is about 7,250 um2. With a spine of 83 um and channels of
+9.936 um, a tile is 83 / 2 - 3 x 9.936 / 4 = 34.05 um wider than tall. The
+core then snaps to 258 rows and 1,924 sites:
+
+================================ ====================================
+Item                             Value
+================================ ====================================
+tile core                        103.896 x 69.660 um, 7,237 um2
+tile die                         104.976 x 70.740 um, 7,426 um2
+tile utilization, routed         72.1 % (route-35)
+top width                        4 x 104.976 + 34.128 = 454.0 um
+top height                       2 x 70.740 + 83 + 4.32 = 228.8 um
+top die                          103,883 um2, aspect 1.98
+================================ ====================================
+
+The top's aspect stays within 1.90 to 2.10 for spines of 70.4 to 93.1 um,
+and its die under 106,000 um2 for spines up to 87.6 um.
 
 SRAM area
 ~~~~~~~~~

@@ -126,16 +126,49 @@ out, the whole sign-off of grid-4 (both modes, four jobs, 29 minutes) passes:
    PASS  mutants      2 of 2 items passed, 1746 s
    SIGNOFF PASS gpll_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
 
+Outline at freeze
+-----------------
+
+The tile of the outline at freeze is 104.976 x 70.740 um
+(``runs/route_tile_outline.rst``). It draws the same power from a core 7.5 um
+shorter, which at the old pitch held 9 VDD and 8 VSS M6 straps, and sign-off
+read 1.05 % on VDD and 1.09 % on VSS (route-26). The worst points were clock
+buffers midway between two M5 straps of their net, at (27.76, 54.27) and
+(75.82, 13.50) um.
+
+The M5 straps cannot be thinned: at 12.96 um the estimate of the drop rose by
+half. Denser M5 straps lower it but take the vertical tracks that the tile is
+short of. M6 is horizontal and has room, and denser M6 straps shorten the M5
+between feeds, so the M6 pitch went from 8.64 um to 5.76 um. The regular
+straps now leave the pin-edge band 4.3 um below its first VDD M6 strap, and
+the east edge 6.7 um from its last VSS M5 strap.
+
+Built before placement, the denser straps changed the placement, which then
+did not route (route-28). Placement therefore sees the M6 straps at 8.64 um,
+and the grid is built again at 5.76 um after detailed placement:
+
+========================== ================================ ================================
+Figure                     route-26 (M6 at 8.64 um)         route-35 (M6 at 5.76 um)
+========================== ================================ ================================
+drop VDD                   1.05 %, clkbuf_4_7__f_clk        0.76 %, clkbuf_leaf_328_clk
+                           (27.76, 54.27)                   (72.87, 13.77)
+drop VSS                   1.09 %, clkbuf_4_15__f_clk       0.78 %, clkbuf_4_15__f_clk
+                           (75.82, 13.50)                   (75.82, 13.50)
+supply pins on M6          9 VDD, 8 VSS                     13 VDD, 12 VSS
+router violations          0                                0
+========================== ================================ ================================
+
 What is open
 ------------
 
-* The margin is 19 % on VSS and 24 % on VDD. The worst points are now clock
-  buffers inside the core, where the via and M5 drop of the regular grid
-  dominates. A wider margin needs more vias between M5 and M6, which the tries
-  with denser straps could not route.
+* The margin is 22 % on VSS and 24 % on VDD (route-35). The worst points are
+  clock buffers inside the core, where the rail, via and M5 drop of the
+  regular grid dominates. A wider margin needs denser M5 straps, which take
+  vertical tracks from the router.
 * The DRC deck ran on 36 of the 88 windows. The rerouting step removes every
-  M1 wire that crosses a pin bar, but an M1 stub that ends on a bar over a V0
-  would not be found by it.
+  M1 wire that crosses a pin bar, also in two pieces that meet on the bar
+  (route-37, ``runs/route_tile_outline.rst``), but an M1 stub that ends on a
+  bar over a V0 would not be found by it.
 * The repair stage of the unchanged grid (grid-0) did not close the route on
   the current flow. grid-4 closed it within three passes, but a small change of
   the placement can still leave the tile with violations.

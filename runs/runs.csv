@@ -34,6 +34,18 @@ route-22,gpll_tile,tile netlist of 27333 cells,routed and filled,103.2 x 78.3,67
 route-23,gpll_tile,tile netlist of 27333 cells,routed and filled,103.2 x 78.3,67.3,33897,5275.4,,,,0,-1.3,-2.6,0,route_tile_fence.rst
 route-24,gpll_tile,tile netlist of 27333 cells,routed and filled,104.1 x 78.8,66.0,33668,5252.5,5.4,0.0,10.1,0,3.3,0.0,0,route_tile_fence.rst
 route-25,gpll_tile,tile netlist of 27333 cells,detailed route,104.1 x 78.8,,,,,,,0,,,9458,route_tile_fence.rst
+route-26,gpll_tile,tile netlist of 27254 cells,routed and filled,105.0 x 70.7,73.2,33980,5268.0,2.6,0.0,10.0,0,11.2,0.0,0,route_tile_outline.rst
+route-27,gpll_tile,tile netlist of 27254 cells,routed and filled,105.0 x 70.7,72.9,33716,5249.3,6.5,0.0,10.0,0,12.6,0.0,0,route_tile_outline.rst
+route-28,gpll_tile,tile netlist of 27254 cells,detailed route (stopped),105.0 x 70.7,,,,3.4,0.0,6.6,0,,,3262,route_tile_outline.rst
+route-29,gpll_tile,tile netlist of 27254 cells,detailed route (stopped),105.0 x 70.7,,,,-9.2,-309.4,9.8,0,,,38,route_tile_outline.rst
+route-30,gpll_tile,tile netlist of 27254 cells,detailed route (stopped),105.0 x 70.7,,,,8.6,0.0,9.4,0,,,4958,route_tile_outline.rst
+route-31,gpll_tile,tile netlist of 27254 cells,detailed route (stopped),105.0 x 70.7,,,,-2.5,-2.5,10.0,0,,,9732,route_tile_outline.rst
+route-32,gpll_tile,tile netlist of 27254 cells,routed and filled,105.0 x 70.7,73.3,34253,5274.5,-1.3,-1.3,8.1,0,8.2,0.0,0,route_tile_outline.rst
+route-33,gpll_tile,tile netlist of 27254 cells,global route (stopped),105.0 x 70.7,,,,,,,,,,not routed,route_tile_outline.rst
+route-34,gpll_tile,tile netlist of 27254 cells,global route (stopped),105.0 x 70.7,,,,,,,208,,,not routed,route_tile_outline.rst
+route-35,gpll_tile,tile netlist of 27254 cells,routed and filled,105.0 x 70.7,72.5,33533,5219.3,-0.1,-0.1,10.1,0,-0.2,-0.2,0,route_tile_outline.rst
+route-36,gpll_tile,tile netlist of 27254 cells,routed and filled,105.0 x 70.7,72.2,33098,5193.7,-0.1,-0.1,10.1,0,10.9,0.0,0,route_tile_outline.rst
+route-37,gpll_tile,tile netlist of 27254 cells,routed and filled,105.0 x 70.7,72.5,33533,5219.3,-0.1,-0.1,10.1,0,-0.2,-0.2,0,route_tile_outline.rst
 engine-11,gpll_engine,engine netlist of 53545 cells,global route (stopped),447.1 x 222.2,,,,,,,785,,,not routed,route_engine.rst
 engine-12,gpll_engine,engine netlist of 53545 cells,global route repair (stopped),450.6 x 230.3,,,,-203.0,-101974.1,-95.3,2,,,not routed,route_engine.rst
 engine-13,gpll_engine,engine netlist of 53545 cells,detailed route (stopped),450.6 x 230.3,,,,,,,2,,,384171,route_engine.rst
