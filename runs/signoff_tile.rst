@@ -97,3 +97,49 @@ fixed kind outside them would not be seen. The mutant draw leaves five
 survivors (the packer's word reservation, the sequencer's in-flight and busy
 flags, its start flag in the debug accept, and the lanes' reset stage), and
 catches enough to pass. Better tests for them are still open.
+
+Third whole run: the outline at freeze
+--------------------------------------
+
+The third whole run took route-35 (``runs/route_tile_outline.rst``), the
+tile of the outline at freeze, 104.976 x 70.740 um at 72.1 %, in both modes
+on four jobs with ``--record``. Twenty-five checks passed, among them the
+goal of at most 7,500 um2 of die, and drc failed on two V0.M1.AUX.3 markers
+at (72.87, 2.29) and (71.79, 9.31) um, where a net crossed its own M1 pin bar
+in two pieces. The routed repair now reroutes such nets too (route-37).
+
+Fourth whole run
+----------------
+
+The fourth whole run took route-37, in both modes on four jobs with
+``--record``, so ``runs/signoff.csv`` holds its figures.
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+         note: the deck ran on 36 of the die's 88 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        1 of 1 items passed
+   SIGNOFF PASS gpll_tile: 26 passed; not applicable: lock, frozen, macros,
+   antenna, rebuilt, levels, faults, record
+
+========================= ============ ============ ============
+Figure                    Second run   Third run    Fourth run
+========================= ============ ============ ============
+die                       8,208 um2    7,426 um2    7,426 um2
+setup slack               +23.3 ps     +18.6 ps     +18.6 ps
+hold slack                +10.0 ps     +9.8 ps      +9.8 ps
+static drop, VDD          0.76 %       0.76 %       0.76 %
+static drop, VSS          0.81 %       0.78 %       0.78 %
+DRC markers judged        0            2            0
+power (workload)          28.2 mW      27.9 mW      27.9 mW
+cell area                 5,263 um2    5,219 um2    5,219 um2
+========================= ============ ============ ============
+
+It took 28 minutes. The mutant draw catches 26 of 30 and 19 of 20, with the
+same survivors as before, and the DRC deck again ran on 36 of the 88 windows.
+The tile's pending rows for its utilization and its die area are removed,
+because nothing fails under them.
