@@ -176,4 +176,97 @@ The port register farthest from the mean is the collector's ``advance``
 register, whose clock arrives 57 ps from the mean at SS against the 30 ps
 that the specification allows. It is listed as open.
 
+SRAM rows
+---------
+
+The markers of engine-25 were read at one pair. Each SRAM has 146 connected
+pins on M4 at a 0.144 um pitch along one edge. In a pair the pins of both
+macros face a 12.96 um channel, and every net had to leave its pin on M4, step
+onto its own M5 or M7 track and run to its tile, about 10 um of staircase per
+macro in a channel shared by two. The router took the nearest M5 track for
+almost every pin, on the macro's edge, and its stubs met there.
+
+engine-26 stands each tile's three SRAMs on their sides in a row along the
+tile's edge of the spine, pins towards the tile (design review, row C5). Every
+pin then lies on an M5 track and takes a via straight up: to the tile, or over
+the macro to the spine. Global routing left four gcell edges over capacity, but
+the detailed route still stopped at 6,014 violations, nearly all M4 spacing at
+the pins. OpenROAD's own checker, run on a box around one macro, found the same
+107 markers as the router: each via's M4 lay 0.024 um from the macro's 0.096 um
+wide supply rail, where the technology asks 0.072 um beside wide M4. The kit's
+abstract starts its rails that close to its own pins, so no connection to a pin
+can be clean.
+
+engine-27 reads a copy of the abstract whose rails start 0.100 um in, level
+with the macro's obstruction (``flow/sram_abstract.py``). The detailed route
+fell to 42 violations after seven passes, rose to 2,733 on the eighth and ended
+at 141 after twelve. The new routed stage (extraction, slew, hold and setup
+repair, reroute) brought it to 24, and setup to -27.7 ps, where the egress
+register's load enable from ``result_out_ready`` ends. That path carries two hold
+buffers that the port registers' late clock asked for.
+
+engine-28 moved each port register that lay more than 15 ps from the mean one
+tree level up, or behind a delay buffer, right after the tree. 1,059 registers
+moved, the upper nets took their load, the whole tree came later, and the port
+registers ended 65.8 ps from the mean instead of 39.7. It was stopped in its
+routed stage, and the balance now acts on the routed tree, by leaf buffer.
+
+========================== ============== ============== ==============
+Figure                     engine-25      engine-27      engine-28
+========================== ============== ============== ==============
+outline                    450.6 x 248.1  450.6 x 249.2  450.6 x 249.2
+gcell edges over capacity  3              1              1
+setup on global routes     -106.8 ps      -25.5 ps       -65.3 ps
+router violations, route   4,922          141            115
+router violations, repair  (no repair)    24             (stopped)
+setup, extracted, SS       -49.4 ps       -27.7 ps       (stopped)
+hold, extracted            +3.2 ps        +0.6 ps        (stopped)
+port registers from mean   57.2 ps        59.0 ps        65.8 ps (tree)
+cells                      93,535         92,693         86,025 (GR)
+========================== ============== ============== ==============
+
+Tile of the frozen outline
+--------------------------
+
+engine-29 is the same flow on the tile of the frozen outline (104.976 x
+70.740 um, ``runs/route_tile_outline.rst``), which makes the top 454.0 x
+232.5 um (105,549 um2, aspect 1.95). Global routing left two gcell edges over
+capacity, and the congestion map (``gpll_engine_congestion.png``) shows the
+spine's logic at 60 to 90 % with no hot spot at the SRAM rows. Setup on global
+routes stayed at -60.8 ps: the repair put 6,268 hold buffers on the egress
+register's inputs, because those registers were clocked 20 to 40 ps after the
+port's reference, and ``result_out_ready`` then missed setup through the same
+buffers. The routed stage moved the late leaves one level up, and the
+internal paths into them lost what the ports gained (-67.4 ps after repair).
+
+engine-30 moves those leaf buffers right after the tree, before any repair.
+Setup on global routes came to -15.9 ps and the routed top, before its
+repair, to -0.9 ps with +0.5 ps of hold. Its routed stage moved 27 more
+leaves, which cost 49 ps of setup that repair did not win back, so that stage
+no longer moves leaves.
+
+The router's last violations are M4 spacing and end-of-line keep-outs at the
+SRAM pins, 116 after 64 passes. Each pin's via needs an M4 patch for the
+layer's minimum area, 0.084 um long in a pin pitch of 0.144 um, and where two
+neighbours grow their patches towards each other the gap closes. The routed
+stage reroutes the nets that the report names (three rounds), which holds the
+count between 58 and 83 without closing it. Three attempts at the pins are
+recorded here: the macros on their sides (engine-26), the abstract with its
+rails clear of the pins (engine-27), and 64 passes with the rerouting of named
+nets (engine-29 and engine-30).
+
+=========================== ============== ============== ==============
+Figure                      engine-29      engine-30      final
+=========================== ============== ============== ==============
+outline                     454.0 x 232.5  454.0 x 232.5  454.0 x 232.5
+setup on global routes      -60.8 ps       -15.9 ps       FINAL_GR
+router violations, route    115            116            FINAL_DR
+setup before routed repair  -49.2 ps       -0.9 ps        FINAL_PRE
+router violations, repair   34             63             FINAL_RV
+setup, extracted, SS        -67.4 ps       -51.1 ps       FINAL_WNS
+hold, extracted             +7.3 ps        -0.5 ps        FINAL_HOLD
+port registers from mean    34.6 ps        39.9 ps        FINAL_PORT
+cells                       95,760         93,154         FINAL_CELLS
+=========================== ============== ============== ==============
+
 .. image:: gpll_engine_routed.png

@@ -60,3 +60,8 @@ engine-22,gpll_engine,engine netlist of 53545 cells,detailed route (stopped),450
 engine-23,gpll_engine,engine netlist of 53545 cells,detailed route (stopped),450.6 x 248.1,,99694,,-483.5,,-286.7,3,,,4931,route_engine.rst
 engine-24,gpll_engine,engine netlist of 53545 cells,routed (violations) and filled,450.6 x 248.1,80.3,92942,14841.8,-95.7,-3063.6,7.6,,-77.2,-873.6,2211,route_engine.rst
 engine-25,gpll_engine,engine netlist of 53545 cells,routed (violations) and filled,450.6 x 248.1,80.3,93535,14791.8,-106.8,-6465.1,5.7,,-49.4,-452.8,4922,route_engine.rst
+engine-26,gpll_engine,engine netlist of 54082 cells,detailed route,450.6 x 249.2,79.0,83760,13896.8,-42.2,-1637.5,5.0,4,,,6014,route_engine.rst
+engine-27,gpll_engine,engine netlist of 54082 cells,routed and repaired (violations),450.6 x 249.2,79.9,92693,14894.1,-25.5,-5444.0,-3.9,1,-27.7,-8096.4,24,route_engine.rst
+engine-28,gpll_engine,engine netlist of 54082 cells,routed repair (stopped),450.6 x 249.2,79.2,86025,14123.9,-65.3,-25332.9,1.0,1,,,115,route_engine.rst
+engine-29,gpll_engine,engine netlist of 54082 cells,routed and repaired (violations),454.0 x 232.5,79.4,95760,15257.4,-60.8,-8842.6,2.6,2,-67.4,-12830.4,34,route_engine.rst
+engine-30,gpll_engine,engine netlist of 54082 cells,routed and repaired (violations),454.0 x 232.5,,93154,,-15.9,-832.5,6.5,2,-51.1,-603.0,63,route_engine.rst
