@@ -255,18 +255,26 @@ recorded here: the macros on their sides (engine-26), the abstract with its
 rails clear of the pins (engine-27), and 64 passes with the rerouting of named
 nets (engine-29 and engine-30).
 
+engine-31 is the final run, on the tile of route-37. Its tile trunk took one
+more delay stage than engine-30's, the port registers' leaves moved at a
+different point, and setup before the routed repair came to -31.4 ps. The
+worst paths after repair are the debug buses between ``u_control`` in the
+middle of the spine and the east tiles (-50.3 ps), then ``result_out_ready``
+into the egress register. The egress registers ended up to 69.4 ps from the
+mean at SS on the routed tree, against 47.5 ps estimated after the tree.
+
 =========================== ============== ============== ==============
-Figure                      engine-29      engine-30      final
+Figure                      engine-29      engine-30      engine-31
 =========================== ============== ============== ==============
 outline                     454.0 x 232.5  454.0 x 232.5  454.0 x 232.5
-setup on global routes      -60.8 ps       -15.9 ps       FINAL_GR
-router violations, route    115            116            FINAL_DR
-setup before routed repair  -49.2 ps       -0.9 ps        FINAL_PRE
-router violations, repair   34             63             FINAL_RV
-setup, extracted, SS        -67.4 ps       -51.1 ps       FINAL_WNS
-hold, extracted             +7.3 ps        -0.5 ps        FINAL_HOLD
-port registers from mean    34.6 ps        39.9 ps        FINAL_PORT
-cells                       95,760         93,154         FINAL_CELLS
+setup on global routes      -60.8 ps       -15.9 ps       -30.4 ps
+router violations, route    115            116            155
+setup before routed repair  -49.2 ps       -0.9 ps        -31.4 ps
+router violations, repair   34             63             75
+setup, extracted, SS        -67.4 ps       -51.1 ps       -50.3 ps
+hold, extracted             +7.3 ps        -0.5 ps        +9.7 ps
+port registers from mean    34.6 ps        39.9 ps        69.4 ps
+cells                       95,760         93,154         92,500
 =========================== ============== ============== ==============
 
 .. image:: gpll_engine_routed.png

@@ -65,3 +65,4 @@ engine-27,gpll_engine,engine netlist of 54082 cells,routed and repaired (violati
 engine-28,gpll_engine,engine netlist of 54082 cells,routed repair (stopped),450.6 x 249.2,79.2,86025,14123.9,-65.3,-25332.9,1.0,1,,,115,route_engine.rst
 engine-29,gpll_engine,engine netlist of 54082 cells,routed and repaired (violations),454.0 x 232.5,79.4,95760,15257.4,-60.8,-8842.6,2.6,2,-67.4,-12830.4,34,route_engine.rst
 engine-30,gpll_engine,engine netlist of 54082 cells,routed and repaired (violations),454.0 x 232.5,,93154,,-15.9,-832.5,6.5,2,-51.1,-603.0,63,route_engine.rst
+engine-31,gpll_engine,engine netlist of 54082 cells,routed and repaired (violations),454.0 x 232.5,79.2,92500,,-30.4,-3569.4,5.1,2,-50.3,-4431.4,75,route_engine.rst
