@@ -41,7 +41,8 @@ dict for {corner pins} [clock_arrivals clk] {
       set unit "other"
     }
     set kind free
-    if {$inst ne "NULL" && [gated_clock [[$inst findITerm CLK] getNet]]} {
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]}]
+    if {$iterm ne "NULL" && [gated_clock [$iterm getNet]]} {
       set kind gated
     }
     dict lappend groups "$unit $kind" $corner $time
