@@ -203,3 +203,30 @@ It took 28 minutes. The mutant draw catches 26 of 30 and 19 of 20, with the
 same survivors as before, and the DRC deck again ran on 36 of the 88 windows.
 The tile's pending rows for its utilization and its die area are removed,
 because nothing fails under them.
+
+Fifth whole run: the release build
+----------------------------------
+
+The fifth whole run took the same tile, rebuilt from a clean stage chain in the
+project's build at commit ``dba66e0``, whose configuration lists the tile port
+bench as an extra bench. It ran in both modes on four jobs with ``--record``,
+which wrote its figures to ``runs/signoff.csv``, and took 30 minutes.
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 513 s
+   PASS  routing      6 of 6 items passed, 922 s
+   PASS  ir           2 of 2 items passed, 1283 s
+   PASS  drc          3 of 3 items passed, 1515 s
+         note: the deck ran on 36 of the die's 88 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 1835 s
+         note: all: 86.7% by the design's own bench alone, which is what binds at a release
+         note: control: 95.0% by the design's own bench alone, which is what binds at a release
+   SIGNOFF PASS gpll_tile: 27 passed; not applicable: frozen, macros, antenna,
+   rebuilt, levels, faults, record
+
+Its figures equal the fourth run's: setup +18.6 ps at SS, hold +9.8 ps at FF,
+static drop 0.78 %, 27.9 mW, 7,426 um2 of die at 72.5 % with taps. With the
+port bench the draw catches every mutant (100 % and 100 %), and the top's
+bench alone catches 86.7 % and 95 %. The DRC deck ran on 36 of the 88
+windows, so the other 52 were not checked.
