@@ -273,8 +273,8 @@ proc check_scan_enable {} {
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
       set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|HB|INV)} $master]} {
-        set next [expr {[string match INV* $master] ? 1 - $parity : $parity}]
+      if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+        set next [expr {[regexp {^(INV|CKINV)} $master] ? 1 - $parity : $parity}]
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend frontier [list [$output getNet] $next]
@@ -409,9 +409,9 @@ proc check_engine {} {
   set die_width [um [$die dx]]
   set die_height [um [$die dy]]
 
-  # Outline of about 2:1
+  # Outline of 2:1 within 5 %
   set aspect [expr {$die_width / $die_height}]
-  verdict [expr {abs($aspect - 2.0) <= 0.2}] [format "outline %.1f x %.1f um, aspect %.2f (about 2:1, within 0.2)" \
+  verdict [expr {abs($aspect - 2.0) <= 0.1}] [format "outline %.1f x %.1f um, aspect %.2f (2:1 within 5 %%)" \
     $die_width $die_height $aspect]
 
   # Macro orientation: SRAMs on their sides with pins towards their tiles, north tiles
