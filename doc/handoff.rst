@@ -107,9 +107,9 @@ constraints that each timing model was written from stand beside it as
 ``model_SS.sdc``, ``model_TT.sdc`` and ``model_FF.sdc``.
 
 The tile's timing models carry its clock insertion delay as the clock pin's
-``max_clock_tree_path``. At the sharpest clock edge of the table that is
-181.6 ps at SS, 133.0 ps at TT and 107.4 ps at FF. The top's tree is balanced
-to the SS figure.
+``max_clock_tree_path``. For a rising clock at the sharpest edge of the table
+that is 179.1 ps at SS, 131.8 ps at TT and 105.4 ps at FF (tile of run
+route-37). The top's tree is balanced to the SS figure.
 
 Each timing model is written with only its own corner loaded, and from
 constraints without ``set_driving_cell``. With several corners in one
@@ -123,54 +123,59 @@ Clock and supply pins
 ================= ========= ===== ===================================================
 Level             Pin       Layer Place
 ================= ========= ===== ===================================================
-tile              ``clk``   M5    south edge (the pin edge), x = 52.04 um
-tile              ``VDD``   M6    10 straps of 0.288 um, east to west over the whole
-                                  width: one at y = 0.64 um along the pin edge and the
-                                  others from y = 6.88 um at an 8.64 um pitch
-tile              ``VSS``   M6    9 straps of 0.288 um from y = 2.56 um at an 8.64 um
+tile              ``clk``   M5    south edge (the pin edge), x = 52.48 um
+tile              ``VDD``   M6    13 straps of 0.288 um, east to west over the core
+                                  width: one at y = 0.64 um along the pin edge and
+                                  the others from y = 4.72 um at a 5.76 um pitch
+tile              ``VSS``   M6    12 straps of 0.288 um from y = 1.84 um at a 5.76 um
                                   pitch
-top               ``clk``   M6    west edge, y = 142.22 um
-top               ``VDD``   M9    51 straps of 2.0 um, north to south from y = 2.15 to
-                                  245.98 um, at an 8.64 um pitch from x = 7.64 um
+top               ``clk``   M6    west edge, y = 115.86 um
+top               ``VDD``   M9    52 straps of 2.0 um, north to south from y = 2.15 to
+                                  230.32 um, at an 8.64 um pitch from x = 7.64 um
 top               ``VSS``   M9    52 straps of 2.0 um alike, from x = 3.32 um, so that
-                                  one stands at each end
+                                  a ``VSS`` strap stands at the west end and a ``VDD``
+                                  strap at the east end
 ================= ========= ===== ===================================================
 
-The tile is 104.112 x 78.840 um and the top 450.576 x 248.130 um. All the
-tile's 582 signal pins are on M5 along its south edge. The top's M7 straps
-(0.544 um at a 4.32 um pitch) land on the tile's M6 straps, and the south row
-of tiles is mirrored about the x axis, so its pin edge faces the spine too.
+The tile (run route-37) is 104.976 x 70.740 um and the top (run engine-31)
+454.032 x 232.470 um. All the tile's 580 signal pins are on M5 along its south
+edge, between x = 6.78 and 104.17 um. The top's M7 straps (0.544 um at a
+4.32 um pitch) land on the tile's M6 straps, and the south row of tiles is
+mirrored about the x axis, so its pin edge faces the spine too. Places are
+taken from the routed DEF of each level and give the pin's centre.
 
 Top pins by edge
 ----------------
 
-Every top pin sits on the outline. The west and east pins lie within the
-spine, between y = 81.0 and 167.1 um, and the south pins in the middle fifth
-of the south edge, between x = 180.2 and 270.3 um. The north edge has no
-pins.
+Every top pin sits on the outline. The west and east pins lie beside the
+spine's logic between the two SRAM rows, which end at y = 84.54 um and start
+at y = 147.95 um, so the pins stand between y = 89.87 and 143.38 um. The
+south pins lie in the middle fifth of the south edge, between x = 181.64 and
+272.41 um. The north edge has no pins. The table counts the pins of the
+routed top of run engine-31 by layer.
 
 ===== ========================= ===== ===== ===================== =============
 Edge  Pins                      Dir   Count Layers                Span (um)
 ===== ========================= ===== ===== ===================== =============
-west  ``clk``                   in    1     M6                    y 142.22
-west  ``rst_n``                 in    1     M4                    y 86.75
-west  ``axi_phase``             in    1     M4                    y 84.30
-west  ``edge_in_valid``         in    1     M4                    y 155.20
-west  ``edge_in_ready``         out   1     M6                    y 154.77
-west  ``edge_in_data``          in    512   M4 (306), M6 (206)    y 86.22 to 157.78
-west  ``edge_in_tag``           in    8     M4 (5), M6 (3)        y 153.28 to 156.50
-west  ``seg_req_valid``         out   1     M6                    y 150.16
-west  ``seg_req_ready``         in    1     M6                    y 150.74
-west  ``seg_req_context``       out   8     M4 (5), M6 (3)        y 143.72 to 153.32
-west  ``seg_req_edge``          out   27    M4 (18), M6 (9)       y 143.44 to 151.16
-east  ``result_out_valid``      out   1     M4                    y 105.23
-east  ``result_out_ready``      in    1     M4                    y 105.42
-east  ``result_out_data``       out   512   M4 (287), M6 (225)    y 82.67 to 157.33
-east  ``result_out_tag``        out   23    M4 (18), M6 (5)       y 105.28 to 150.22
-south ``s_axi_*`` (18 ports)    both  107   M5 (72), M7 (35)      x 180.24 to 222.64
-south ``scan_en``               in    1     M7                    x 186.00
-south ``scan_in``               in    16    M5 (9), M7 (7)        x 180.35 to 270.30
-south ``scan_out``              out   16    M5 (7), M7 (9)        x 222.16 to 230.56
+west  ``clk``                   in    1     M6                    y 115.86
+west  ``rst_n``                 in    1     M6                    y 111.70
+west  ``axi_phase``             in    1     M6                    y 110.29
+west  ``edge_in_valid``         in    1     M4                    y 120.78
+west  ``edge_in_ready``         out   1     M4                    y 121.21
+west  ``edge_in_data``          in    512   M4 (301), M6 (211)    y 89.87 to 143.38
+west  ``edge_in_tag``           in    8     M4 (5), M6 (3)        y 112.14 to 113.53
+west  ``seg_req_valid``         out   1     M6                    y 119.25
+west  ``seg_req_ready``         in    1     M6                    y 118.93
+west  ``seg_req_context``       out   8     M4 (3), M6 (5)        y 126.35 to 127.76
+west  ``seg_req_edge``          out   27    M4 (15), M6 (12)      y 104.99 to 113.05
+east  ``result_out_valid``      out   1     M6                    y 105.94
+east  ``result_out_ready``      in    1     M6                    y 112.27
+east  ``result_out_data``       out   512   M4 (307), M6 (205)    y 93.01 to 140.41
+east  ``result_out_tag``        out   23    M4 (14), M6 (9)       y 103.93 to 132.11
+south ``s_axi_*`` (18 ports)    both  107   M5 (61), M7 (46)      x 181.64 to 230.86
+south ``scan_en``               in    1     M5                    x 208.62
+south ``scan_in``               in    16    M5 (9), M7 (7)        x 181.74 to 272.41
+south ``scan_out``              out   16    M5 (11), M7 (5)       x 210.40 to 220.91
 ===== ========================= ===== ===== ===================== =============
 
 The interface document (Kobellite-GPLL Engine Interface) gives each port's
@@ -196,6 +201,12 @@ These rules hold around and over the top:
 Inside the top, the same rules apply to each tile: M1 to M6 are blocked over
 its outline, its pins are reached on M5 from the spine side, and no cell rows
 lie beside the tiles, so the 9.94 um channels between them carry wires only.
+Each tile's three SRAMs lie on their sides in a row along its spine edge, the
+south row turned MXR90 and the north row R270, with their pins towards the
+tile. The SRAM rows and their gaps of 3.24 um to the tiles have no cell rows
+and carry wires only (3.26 um in the north row and 3.28 um in the south row
+once each macro is put on the 0.048 um grid). The spine's logic lies between
+the two rows, 1 um clear of the macros.
 
 Static drop
 -----------
