@@ -214,17 +214,23 @@ Static drop
 ================ ============================== ========= ========= =========
 Level            Share of the 3 % limit         VDD       VSS       Run
 ================ ============================== ========= ========= =========
-tile             1.0 %                          0.76 %    0.81 %    tile of
+tile             1.0 %                          0.76 %    0.81 %    tile
+                                                                    sign-off 2,
                                                                     ``2fde6ca``
-top              2.0 %                          1.85 %    1.58 %    engine-25
+top              2.0 %                          1.85 %    1.58 %    top
+                                                                    sign-off 3,
+                                                                    engine-25
 tile and top     3 %                            1.95 %    2.02 %    own check,
                                                                     ``6e5e273``
 ================ ============================== ========= ========= =========
 
-The top's figure counts each SRAM at 13.3 mW, its Liberty's power at the
-workload plus the 5 mW that the specification counts, and each tile at the
-28.15 mW of its own run. Power at both corners is recorded in the power
-record (``runs/power_report.rst``).
+Each figure comes from the run named beside it, on a layout before the final
+build (tile of run route-37, top of run engine-31), whose whole sign-off
+gives the figures that replace them. The top's figure counts each SRAM at
+13.3 mW, its Liberty's power at the workload plus the 5 mW that the
+specification counts, and each tile at the 28.15 mW of its own run (tile
+sign-off 2). Power at both corners is recorded in the power record
+(``runs/power_report.rst``).
 
 Check of the views
 ------------------
@@ -249,34 +255,32 @@ where the check names both and fails. CI runs the tile's views, their check
 and the failing case. The top's views are built by ``make views`` and
 ``make signoff``.
 
-On the present databases (the tile of commit ``2fde6ca``, which passes its
-sign-off, and the top of run engine-25), the check gave:
+On the final build (the flow of commit ``af0e1c2``, the tile of run route-37
+and the top of run engine-31), the check gave:
 
 ================== ================================================================
 View               Read back
 ================== ================================================================
-tile LEF           block of 104.112 x 78.840 um, 582 pins
+tile LEF           block of 104.976 x 70.740 um, 582 pins (580 signal pins,
+                   ``VDD`` and ``VSS``)
 tile Liberty       cell ``gpll_tile`` with 603 pins at SS, TT and FF
-tile netlists      33,687 cells; the physical one 68,490, of them 34,803 fill, taps
+tile netlists      33,533 cells; the physical one 59,314, of them 25,781 fill, taps
                    and decap, all on both supplies
-tile SPEF          54 of 35,272 drivers without parasitics at each corner
+tile SPEF          49 of 35,114 drivers without parasitics at each corner
 tile SDC           ``clk`` at 666.7 ps (func) and 5,000 ps (shift)
-tile GDS           104.112 x 78.840 um, 207 cells
-top LEF            block of 450.576 x 248.130 um, 1,241 pins
-top netlists       93,567 cells; the physical one 212,322, of them 118,755 fill,
+tile GDS           104.976 x 70.740 um, 198 cells under ``gpll_tile``
+top LEF            block of 454.032 x 232.470 um, 1,241 pins (1,239 signal pins,
+                   ``VDD`` and ``VSS``)
+top netlists       92,532 cells; the physical one 209,014, of them 116,482 fill,
                    taps and decap, all on both supplies
-top SPEF           0 of 97,095 drivers without parasitics at each corner
-top SDC            ``clk`` at 666.65 ps and the generated ``axi_clk`` (func),
-                   ``clk`` at 5,000 ps (shift)
-top GDS            450.576 x 248.130 um, 237 cells
+top SPEF           6 of 96,054 drivers without parasitics at each corner
+top SDC            ``clk`` at 666.65 ps and the generated ``axi_clk`` in both func
+                   and shift, ``clk`` at 5,000 ps in shift
+top GDS            454.032 x 232.470 um, 241 cells under ``gpll_engine``
 ================== ================================================================
 
-The views and the check ran with the flow of commit ``f898047``. From an
-empty build folder, ``make views`` at commit ``e4c7fe0`` took 15 minutes on
-four threads, synthesis and both flows included, and gave the same routed
-layouts, byte for byte in their DEF, and the same figures. The top's route and
-the tile's outline are still being closed, so the views must be built again,
-and these figures refreshed, on the final build.
+The top's netlist counts the eight tiles and 24 SRAMs as cells of their own,
+so its 92,532 cells are the 92,500 of the routed report and those 32 blocks.
 
 Not built or not checked
 ------------------------
@@ -293,13 +297,33 @@ Not built or not checked
   netlist, parasitics and SDC, with the tile's models or netlist inside.
 * The tile's timing models carry no power. The top's power counts each tile
   with the figure of the tile's own run.
-* The top's detailed route ends with 4,922 violations (run engine-25). Its
-  GDS, physical netlist and parasitics are those of that route: 125 shorts,
-  and one open net (``net47683``) whose parasitics are partial. The top does
-  not pass sign-off, and the open items stand in ``signoff/pending``.
+* The top's routed stage ends with 75 router violations (run engine-31), all
+  M4 spacing and end-of-line keep-outs at the SRAM pins, where the
+  minimum-area patches of neighbouring pin vias grow towards each other. Its
+  GDS, physical netlist and parasitics are those of that route, so a chip
+  DRC will see these markers until the top is routed clean. The top does not
+  pass sign-off, and the open items stand in ``signoff/pending``.
+* The routed top closes with -50.3 ps of setup and +9.7 ps of hold on its
+  extracted wires in the flow's own report (run engine-31). Sign-off's slack,
+  port skew and LVS figures for this layout come from its whole sign-off, and
+  the last ones recorded are those of top sign-off 3 (run engine-25).
+* The six drivers of the top that have no parasitics (run engine-31) were not
+  traced to their nets.
+* The layout and sign-off read a copy of the SRAM's abstract, written by
+  ``flow/sram_abstract.py``, whose M4 supply rails start 0.100 um in from the
+  signal pins, level with the macro's obstruction. The kit's own abstract
+  starts them 0.024 um from the pins, closer than wide M4 allows, so no
+  connection to a pin can be clean against it. The real SRAM that you place
+  must keep its supply at least 0.100 um from its pins, or the top's pin
+  connections will break the M4 spacing rule. This was not checked against
+  any real macro.
 * The check proves that each view is present and reads back. It does not
   compare views with each other. Sign-off's LVS compares the GDS with the
-  netlist, and its DRC ran on a draw of 230 of the top's 1,150 windows and 36
-  of the tile's 88.
+  netlist. Its DRC ran on a draw of 230 of the top's 1,150 windows (top
+  sign-off 3, run engine-25) and 36 of the tile's 88 (tile sign-off 4, run
+  route-37).
 * No keep-out for chip-level cells around the top was set or checked beyond
   the outline and the blocked layers.
+* The project's floorplan check (utilization, keep-outs, pin sides, macro
+  orientation, chains, routing layers) was not run on the final build. Its
+  last logs read the placed layouts before run route-37 and run engine-31.
