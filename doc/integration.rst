@@ -111,7 +111,7 @@ average. It may stall at any time. The engine then stops reading its result
 buffers, its tiles hold their closing edges and the feeder stops requesting,
 and no result is lost or reordered. The sustained workload of the testbench
 measured 12.8 results per cycle with no bubble in the top's third whole
-sign-off (commit ``a034af7``).
+sign-off (configuration of commit ``a034af7``, run engine-25).
 
 Tile views and abstract
 -----------------------
@@ -122,21 +122,26 @@ which the hand-off document lists with their paths.
 ================= ===========================================================
 View              Content
 ================= ===========================================================
-LEF               104.112 x 78.840 um outline, 582 signal pins on M5 along
+LEF               104.976 x 70.740 um outline, 580 signal pins on M5 along
                   the south edge, ``VDD`` and ``VSS`` straps on M6 as supply
                   pins, M1 to M6 blocked
-Liberty, SS       0.63 V, 100 C, clock insertion 181.6 ps
-Liberty, TT       0.70 V, 25 C, clock insertion 133.0 ps
-Liberty, FF       0.77 V, 0 C, clock insertion 107.4 ps
+Liberty, SS       0.63 V, 100 C, clock insertion 179.1 ps
+Liberty, TT       0.70 V, 25 C, clock insertion 131.8 ps
+Liberty, FF       0.77 V, 0 C, clock insertion 105.4 ps
 netlist           the routed tile's Verilog netlist, functional and physical
 ================= ===========================================================
+
+The figures are those of the tile of run route-37, and each insertion delay
+is the table's value for a rising clock at the sharpest edge.
 
 Each Liberty view is written in a session with only its own corner loaded,
 from the functional SDC without the driving-cell lines. With several corners
 loaded, the fast view takes the slow clock-to-output and hides hold misses at
 the top. The top's clock tree is balanced to the tile's insertion delay at SS.
-The south row of tiles is placed mirrored about the x axis so that the pin
-edges of all tiles face the spine.
+In run engine-31 the tiles' registers have a mean clock arrival of 522.5 ps at
+SS, and the mean of each group of the spine's registers lies between 511.0 and
+544.2 ps. The south row of tiles is placed mirrored about the x axis so that
+the pin edges of all tiles face the spine.
 
 Port budgets
 ------------
@@ -145,8 +150,8 @@ The tile's ports are registered at its edge. A register-to-register path
 from tile to spine or back gives the tile 40 % of the 666.7 ps period and the
 spine 60 %. Paths to and from the SRAMs first take the macro's derated 240 ps
 read and 55 ps setup off the cycle. An address or write output reaches its
-SRAM by a wire across the pair channel, so the spine keeps 245 ps of that
-path and the tile the rest.
+SRAM by a wire across the 3.24 um gap between the tile and its row of SRAMs,
+so the spine keeps 245 ps of that path and the tile the rest.
 
 ======================================= ============ ============ ==========
 Tile path                               Outside, max Outside, min Inside
@@ -166,11 +171,12 @@ Power hook-up
 -------------
 
 The engine has one supply, ``VDD``, and its ground, ``VSS``. The top's supply
-pins are its M9 straps, 2.0 um wide at an 8.64 um pitch (51 of ``VDD`` and 52
-of ``VSS``), over M8 straps of the same size. Via stacks drop through M7 to
-the tiles' M6 supply pins and to the spine's own M1 to M6 grid, and M7 straps
-at a 4.32 um pitch feed each SRAM from M8. A tile's M6 straps, at an 8.64 um
-pitch with one more ``VDD`` strap along its pin edge, are its supply pins.
+pins are its M9 straps, 2.0 um wide at an 8.64 um pitch (52 of ``VDD`` and 52
+of ``VSS`` in run engine-31), over M8 straps of the same size. Via stacks drop
+through M7 to the tiles' M6 supply pins and to the spine's own M1 to M6 grid,
+and M7 straps at a 4.32 um pitch feed each SRAM from M8. A tile's M6 straps,
+at a 5.76 um pitch with one more ``VDD`` strap along its pin edge (13 of
+``VDD`` and 12 of ``VSS`` in run route-37), are its supply pins.
 
 The static drop limit of 3 % per rail is shared as 1.0 % inside a tile and
 2.0 % in the top, because their drops add.
@@ -183,12 +189,16 @@ top            1.85 %    1.58 %    top sign-off 3 (engine-25)
 tile and top   1.95 %    2.02 %    own combined check (commit ``6e5e273``)
 ============== ========= ========= =======================================
 
-The top's figure counts 13.3 mW for each SRAM, which is its typical Liberty's
-power at the workload (8.3 mW) plus the 5 mW that the specification counts,
-so it is an estimate. It holds only if you feed every M9 strap along its
-length, as the analysis did. In the sustained workload the top draws
-604.2 mW at TT and 551.8 mW at SS, tiles and SRAMs included, and both figures
-are estimates for the same reason (``runs/power_report.rst``).
+These figures come from the runs named, on layouts before the final build
+(tile of run route-37, top of run engine-31), and that build's whole sign-off
+gives the figures that replace them. The top's figure counts 13.3 mW for each SRAM,
+which is its typical Liberty's power at the workload (8.3 mW) plus the 5 mW
+that the specification counts, so it is an estimate. It holds only if you feed
+every M9 strap along its length, as the analysis did. In the sustained
+workload the top draws 604.2 mW at TT and 551.8 mW at SS, tiles and SRAMs
+included, on the layout of run engine-25 (top sign-off 3 and the power
+record). Both figures are estimates for the same reason
+(``runs/power_report.rst``).
 
 Scan
 ----
@@ -207,10 +217,13 @@ functional operation.
 ``make check-scan`` covers the chains on the final netlists. It traces every
 chain of both levels against the flow's chain records, then shifts a pattern
 through each chain in the simulator and checks what comes out at
-``scan_out``, and its failing case breaks one chain. It passed on the final
-layouts of commit ``6e5e273`` (``runs/own_checks.rst``). Shift mode meets
-setup with 3.5 ns to spare at SS and misses hold by 2.1 ps at FF on one path
-from ``scan_in[1]``, which stands among the open items.
+``scan_out``, and its failing case breaks one chain. It passed on the layouts
+of commit ``6e5e273``, the tile of commit ``2fde6ca`` and the top of run
+engine-25 (``runs/own_checks.rst``), and was not run on the final build. In
+top sign-off 3 (run engine-25) shift mode meets setup with 3.5 ns to spare at
+SS and misses hold by 2.1 ps at FF on one path from ``scan_in[1]``, which
+stands among the open items. In the final build the chains hold the same
+lengths.
 
 Hand-off
 --------
