@@ -3,18 +3,18 @@ gpll_engine,bench_bubbles,0
 gpll_engine,bench_ramp_first_result_cycles,327
 gpll_engine,bench_ramp_steady_cycles,7238
 gpll_engine,bench_results_per_cycle,12.8
-gpll_engine,cell_area_um2,14791.8
-gpll_engine,core_area_um2,38436
-gpll_engine,die_area_um2,111801
+gpll_engine,cell_area_um2,15061.4
+gpll_engine,core_area_um2,27562.8
+gpll_engine,die_area_um2,105549
 gpll_engine,excepted_endpoints,0
 gpll_engine,exceptions,2
-gpll_engine,hold_slack_ns,-0.002119
+gpll_engine,hold_slack_ns,0.001768
 gpll_engine,period_ns,0.66665
-gpll_engine,power_mw,604.232
-gpll_engine,setup_slack_ns,-0.036983
-gpll_engine,synth_cells,53513
-gpll_engine,timed_endpoints,114978
-gpll_engine,wire_length_um,1.59984e+06
+gpll_engine,power_mw,602.677
+gpll_engine,setup_slack_ns,-0.024445
+gpll_engine,synth_cells,54160
+gpll_engine,timed_endpoints,114976
+gpll_engine,wire_length_um,1.41435e+06
 gpll_tile,bench_bubbles,0
 gpll_tile,bench_ramp_first_result_cycles,327
 gpll_tile,bench_ramp_steady_cycles,7238

@@ -1,6 +1,89 @@
 Top sign-off
 ============
 
+Fourth whole run (engine-31)
+----------------------------
+
+The fourth whole run took the top of run engine-31 (``runs/route_engine.rst``)
+on the tile of route-37, whose fifth whole run had passed just before, at
+commit ``dba66e0`` with the open items of that commit, in both modes on four
+jobs with ``--record``. It took 85 minutes.
+
+.. code-block:: text
+
+   FAIL  parasitics   3 of 4 items passed, 681 s
+         fail pending/*: nothing fails under the pending row gpll_engine:parasitics: remove the row
+   FAIL  electrical   13 of 14 items passed, 682 s
+         fail pending/*: nothing fails under the pending row gpll_engine:electrical: remove the row
+   OPEN  slack        35 of 36 items passed, 686 s
+         fail setup/func/SS: -0.024445 ns (at least 0), g_tile[3].u_tile/dbg_rdata[20] to
+         u_control.dbg_rdata[20]$_SDFFE_PP0P_/D; 42 of 56860 endpoints miss
+   FAIL  lvs          7 of 8 items passed, 808 s
+         fail pending/*: nothing fails under the pending row gpll_engine:lvs: remove the row
+   PASS  power        3 of 3 items passed, 1139 s
+   FAIL  ir           1 of 2 items passed, 1713 s
+         fail drop/VDD: 39.988 % (at most 2), 280 mV at g_tile[4].u_tile_25637 (11.691, 85.59)
+   OPEN  clocks       10 of 13 items passed, 2251 s
+         fail port_skew/func/SS/clk: 0.068173 ns (at most 0.033333),
+         u_collector.result_out_data[40]$_DFFE_PP_/CLK at 0.5867, mean 0.5185; 418 of 1200 port registers over
+   OPEN  routing      5 of 9 items passed, 2343 s
+   PASS  gatesim      24 of 24 items passed, 2778 s
+   PASS  mutants      2 of 2 items passed, 4746 s
+   FAIL  drc          3 of 4 items passed, 5051 s
+         fail pending/*: nothing fails under the pending row gpll_engine:drc: remove the row
+         note: the deck ran on 221 of the die's 1104 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF FAIL gpll_engine (not signed off): 21 passed; failed: ir, drc, lvs, parasitics,
+   electrical; open: routing, slack, clocks
+
+Four checks failed only because the open items still listed their faults of
+engine-25: parasitics, the port buffers, LVS and DRC now find nothing, and
+their rows are removed. DRC ran on a draw of 221 of the die's 1,104 windows,
+so the other 883 were not checked. A run of those three checks alone after the removal
+(``--only parasitics,electrical,lvs,ir``, its own ``--out``) passed them:
+LVS 7 of 7, the port buffers and electrical limits 13 of 13, parasitics 3 of
+3. DRC was not run again.
+
+What is open:
+
+* Routing: 93 markers of the router's checker, all on M4 at the SRAM pin rows,
+  and no open or short. They are the router's last 75 violations.
+* Slack: -24.4 ps setup at SS on 42 ends of the debug read buses from the east
+  tiles (``g_tile[3]``, ``g_tile[7]``) to ``u_control.dbg_rdata`` in the middle
+  of the spine. Hold passes in both modes at every corner.
+* Port skew: the egress register (``u_collector.result_out_data``) arrives up to
+  68.2 ps after the mean at SS (418 of 1,200 port registers over 33.3 ps),
+  46.3 ps at TT and 34.4 ps at FF.
+* Static drop: 40.0 % on VDD at the bottom row of the spine's logic, at
+  (11.7, 85.6) um. The SRAM grid's 1 um halo stops the spine's M5 straps at
+  y = 86.1 um, so the rails of the rows next to the SRAM rows cross no strap
+  and are fed from their ends only. The old floorplan, with the SRAMs in the
+  middle, read 1.85 %. The SRAM grid needs no halo north and south of the
+  macros.
+
+=========================== ================= =================
+Figure                      Third run         Fourth run
+=========================== ================= =================
+outline                     450.6 x 248.1 um  454.0 x 232.5 um
+router checker's markers    4,744             93
+LVS shorts and opens        125 and 1         0
+setup, SS                   -37.0 ps          -24.4 ps
+hold                        -1.9 ps           +1.8 ps
+port skew, SS               54.0 ps           68.2 ps
+static drop, VDD            1.85 %            40.0 %
+DRC markers judged          143               0
+power (workload)            604.2 mW          602.7 mW
+mutants caught              passes            96.7 % and 95.0 %
+=========================== ================= =================
+
+The mutant draw leaves two survivors: 13 (``u_collector.g_tile[7].u_stage``'s
+read enable stuck at 1 under reset) and 108 (lane 1's ``!s1_odd`` stuck at 1 in
+tile 4's hold register). They are the same two faults as survivors 14 and 107
+of the draw below, which change nothing that the top's ports can show.
+
+Every miss stands in ``signoff/pending``.
+
 Third whole run
 ---------------
 
