@@ -230,3 +230,18 @@ static drop 0.78 %, 27.9 mW, 7,426 um2 of die at 72.5 % with taps. With the
 port bench the draw catches every mutant (100 % and 100 %), and the top's
 bench alone catches 86.7 % and 95 %. The DRC deck ran on 36 of the 88
 windows, so the other 52 were not checked.
+
+Release run
+-----------
+
+After the fifth whole run, ``signoff run signoff/gpll_tile.toml --release``
+ran on the same build with its own ``--out`` on two jobs, beside the top's
+whole run, and took 50 minutes. It holds the release bars, under which
+nothing may be open, compares the run's figures with ``runs/signoff.csv``
+and counts the mutant draw by the tile's own bench alone.
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS gpll_tile: 28 passed; not applicable: frozen, macros, antenna,
+   rebuilt, levels, faults
