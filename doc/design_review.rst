@@ -299,9 +299,11 @@ the lap is 11 bits and reaches 1821, and the segment is 19 bits, so nothing
 wraps below the specification's limit. The cases were not run on a feeder
 that wraps.
 
-No whole sign-off was run at this revision. The rows that rest on layouts,
-sign-off timing, flat timing and the floorplan check (R1, R3, R9, R11 and the
-port timing of L4) are judged by the last whole runs in the sign-off records:
-the tile's passes, and the top's fails routing, DRC, parasitics, slack and
-port skew, so R9 and R11 are not met at the top yet. The sign-off records
-name the later whole runs.
+The release build (tile of route-37, top of run engine-31, commit
+``dba66e0``) had one whole sign-off run at each level. The tile's passes, with
+every mutant caught once the tile port bench runs beside the top's bench. The
+top's passes LVS, parasitics, the port buffers, DRC on the windows drawn, the
+RTL comparison, the gate-level runs and the mutant draw, and fails routing (93
+markers at the SRAM pins), setup on the debug buses (-24.4 ps), port skew
+(68.2 ps) and the static drop (40 % at the rows next to the SRAM rows), so R9
+and R11 are still not met at the top. The sign-off records hold both runs.
