@@ -37,10 +37,8 @@ CHECK_CHANNEL_UM = 10
 CHECK_IR_DROP_PCT = 3
 CHECK_SLVT_PCT = $(SLVT_MAX_PCT)
 
-# The outline is about 2:1. Its ratio moves with the tile's size and the spine's
-# height, which follow each netlist, and 0.2 (10 %) keeps it near 2:1 while the
-# spine grows by a third.
-CHECK_ASPECT_TOLERANCE = 0.2
+# The outline at freeze is 2:1 within 5 %
+CHECK_ASPECT_TOLERANCE = 0.1
 
 .PHONY: flat-timing check-layout check-vt check-ir check-clocks signoff-checks \
         flat-timing-bad check-layout-bad check-vt-bad check-ir-bad check-clocks-bad checks-bad
