@@ -54,7 +54,7 @@ Layout, SLVT share and static drop
 Check                              Measured          Limit      Verdict
 ================================== ================= ========== =======
 tile utilization                   72.1 %            72 %       pass
-top outline                        454.0 x 232.5 um, 2:1        pass
+top outline                        454.0 x 232.5 um, 2:1 in 5 % pass
                                    aspect 1.95
 channels between tiles             9.94 um, no cells 10 um      pass
 SLVT share, tile / top / total     0.33 / 0.07 /     28 %       pass
@@ -67,8 +67,8 @@ The combined drop adds each tile's worst drop to the top's drop at that tile.
 The top's own worst VDD drop, 279.9 mV at the bottom row of the spine's logic,
 is the one that sign-off fails: the SRAM grid's halo stops the spine's M5
 straps short of the rows next to the SRAM rows (``runs/signoff_engine.rst``).
-The layout check's aspect tolerance is still 0.2, where the floorplan check
-now holds the outline to 2:1 within 5 %.
+The layout check holds the outline to 2:1 within 5 % (0.1) since commit
+``5c8e1d7``; run again with it, the layout check passes at 1.953.
 
 Scan shift and reset
 --------------------
