@@ -211,26 +211,32 @@ the two rows, 1 um clear of the macros.
 Static drop
 -----------
 
-================ ============================== ========= ========= =========
-Level            Share of the 3 % limit         VDD       VSS       Run
-================ ============================== ========= ========= =========
-tile             1.0 %                          0.76 %    0.81 %    tile
-                                                                    sign-off 2,
-                                                                    ``2fde6ca``
-top              2.0 %                          1.85 %    1.58 %    top
-                                                                    sign-off 3,
-                                                                    engine-25
-tile and top     3 %                            1.95 %    2.02 %    own check,
-                                                                    ``6e5e273``
-================ ============================== ========= ========= =========
+================ ====================== ========= ========= ==========================
+Level            Share of the 3 % limit VDD       VSS       Run
+================ ====================== ========= ========= ==========================
+tile             1.0 %                  0.76 %    0.78 %    tile sign-off 5
+                                                            (``642bee8``)
+top              2.0 %                  39.99 %   1.64 %    top sign-off 4, engine-31
+                                                            (``5179f4b``)
+tile and top     3 %                    39.99 %   1.64 %    own combined check on the
+                                                            build of ``dba66e0``
+================ ====================== ========= ========= ==========================
 
-Each figure comes from the run named beside it, on a layout before the final
-build (tile of run route-37, top of run engine-31), whose whole sign-off
-gives the figures that replace them. The top's figure counts each SRAM at
-13.3 mW, its Liberty's power at the workload plus the 5 mW that the
-specification counts, and each tile at the 28.15 mW of its own run (tile
-sign-off 2). Power at both corners is recorded in the power record
-(``runs/power_report.rst``).
+The figures are those of the release build (the flow of commit ``af0e1c2``,
+built at commit ``dba66e0``, with the tile of run route-37 and the top of run
+engine-31). The tile meets its share. The top's ``VDD`` fails both its share
+and the whole limit, with 280 mV at (11.7, 85.6) um in the bottom row of the
+spine's logic, next to the south row of SRAMs. The SRAM grid's 1 um halo stops
+the spine's M5 straps short of the rows next to the SRAM rows, so the rails of
+those rows are fed from their ends only. This drop stands among the open items
+in ``signoff/pending``.
+
+The top's figure counts each SRAM at 13.3 mW, its Liberty's power at the
+workload plus the 5 mW that the specification counts, and each tile at the
+27.9 mW of tile sign-off 5. The SRAM's part is an estimate, because its
+Liberty is a typical view only. Power at SS was run on the layout of engine-25
+only (run record Power of the sustained workload at SS and TT, section
+Totals).
 
 Check of the views
 ------------------
@@ -299,14 +305,23 @@ Not built or not checked
   with the figure of the tile's own run.
 * The top's routed stage ends with 75 router violations (run engine-31), all
   M4 spacing and end-of-line keep-outs at the SRAM pins, where the
-  minimum-area patches of neighbouring pin vias grow towards each other. Its
-  GDS, physical netlist and parasitics are those of that route, so a chip
-  DRC will see these markers until the top is routed clean. The top does not
-  pass sign-off, and the open items stand in ``signoff/pending``.
-* The routed top closes with -50.3 ps of setup and +9.7 ps of hold on its
-  extracted wires in the flow's own report (run engine-31). Sign-off's slack,
-  port skew and LVS figures for this layout come from its whole sign-off, and
-  the last ones recorded are those of top sign-off 3 (run engine-25).
+  minimum-area patches of neighbouring pin vias grow towards each other.
+  Sign-off's routing check finds 93 markers of the router's checker on the
+  same layout, all on M4 at the SRAM pin rows, and no open or short (top
+  sign-off 4, ``5179f4b``). Its GDS, physical netlist and parasitics are those
+  of that route, so a chip DRC will see these markers until the top is routed
+  clean. The top does not pass sign-off, and the open items stand in
+  ``signoff/pending``.
+* Top sign-off 4 (run engine-31, ``5179f4b``) reads -24.4 ps of setup at SS on
+  42 ends, the debug read buses from the east tiles to
+  ``u_control.dbg_rdata``, and +1.8 ps of hold at FF in shift mode. Its port
+  skew is 68.2 ps at SS, 46.3 ps at TT and 34.4 ps at FF against 33.3 ps, at
+  the egress register (``u_collector.result_out_data``). The flow's own report
+  of the same layout reads -50.3 ps of setup and +9.7 ps of hold.
+* LVS, parasitics and the port buffers of the top failed in top sign-off 4
+  only because their open items of engine-25 were still listed. After those
+  items were removed, a run of these checks alone on the same layout passed
+  them, with no short and no open net in LVS.
 * The six drivers of the top that have no parasitics (run engine-31) were not
   traced to their nets.
 * The layout and sign-off read a copy of the SRAM's abstract, written by
@@ -319,11 +334,13 @@ Not built or not checked
   any real macro.
 * The check proves that each view is present and reads back. It does not
   compare views with each other. Sign-off's LVS compares the GDS with the
-  netlist. Its DRC ran on a draw of 230 of the top's 1,150 windows (top
-  sign-off 3, run engine-25) and 36 of the tile's 88 (tile sign-off 4, run
-  route-37).
+  netlist. Its DRC ran on a draw of 221 of the top's 1,104 windows (top
+  sign-off 4, run engine-31) and 36 of the tile's 88 (tile sign-off 5, run
+  route-37). The top's deck took the SRAMs as black boxes of their LEF pins.
 * No keep-out for chip-level cells around the top was set or checked beyond
   the outline and the blocked layers.
 * The project's floorplan check (utilization, keep-outs, pin sides, macro
-  orientation, chains, routing layers) was not run on the final build. Its
-  last logs read the placed layouts before run route-37 and run engine-31.
+  orientation, chains, routing layers) was not run on the release build
+  itself. It passed in the CI run of commit ``7cc117f`` (``make test``), on
+  that run's own placed layouts of the same flow, with the placed tile's
+  utilization of 69.4 % listed as open.
