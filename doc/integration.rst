@@ -110,8 +110,9 @@ beat per cycle at most. The sink must accept beats in 80 % of the cycles on
 average. It may stall at any time. The engine then stops reading its result
 buffers, its tiles hold their closing edges and the feeder stops requesting,
 and no result is lost or reordered. The sustained workload of the testbench
-measured 12.8 results per cycle with no bubble in the top's third whole
-sign-off (configuration of commit ``a034af7``, run engine-25).
+measured 12.8 results per cycle with no bubble in both sign-off runs of the
+release build (commit ``dba66e0``): tile sign-off 5 (recorded in ``642bee8``)
+and top sign-off 4 on run engine-31 (recorded in ``5179f4b``).
 
 Tile views and abstract
 -----------------------
@@ -181,24 +182,31 @@ at a 5.76 um pitch with one more ``VDD`` strap along its pin edge (13 of
 The static drop limit of 3 % per rail is shared as 1.0 % inside a tile and
 2.0 % in the top, because their drops add.
 
-============== ========= ========= =======================================
+============== ========= ========= ==============================================
 Level          VDD       VSS       Run
-============== ========= ========= =======================================
-tile           0.76 %    0.81 %    tile sign-off 2 (commit ``2fde6ca``)
-top            1.85 %    1.58 %    top sign-off 3 (engine-25)
-tile and top   1.95 %    2.02 %    own combined check (commit ``6e5e273``)
-============== ========= ========= =======================================
+============== ========= ========= ==============================================
+tile           0.76 %    0.78 %    tile sign-off 5 (``642bee8``)
+top            39.99 %   1.64 %    top sign-off 4, engine-31 (``5179f4b``)
+tile and top   39.99 %   1.64 %    own combined check, build of ``dba66e0``
+============== ========= ========= ==============================================
 
-These figures come from the runs named, on layouts before the final build
-(tile of run route-37, top of run engine-31), and that build's whole sign-off
-gives the figures that replace them. The top's figure counts 13.3 mW for each SRAM,
-which is its typical Liberty's power at the workload (8.3 mW) plus the 5 mW
-that the specification counts, so it is an estimate. It holds only if you feed
-every M9 strap along its length, as the analysis did. In the sustained
-workload the top draws 604.2 mW at TT and 551.8 mW at SS, tiles and SRAMs
-included, on the layout of run engine-25 (top sign-off 3 and the power
-record). Both figures are estimates for the same reason
-(``runs/power_report.rst``).
+These are the figures of the release build. The tile meets its share, and
+``VSS`` meets the limit at both levels. The top's ``VDD`` fails its share and
+the whole limit, with 280 mV in the bottom row of the spine's logic, next to
+the south row of SRAMs. The SRAM grid's 1 um halo stops the spine's M5 straps
+short of the rows next to the SRAM rows, so the rails of those rows are fed
+from their ends only. This miss stands among the open items in ``signoff/pending``.
+
+The top's figure counts 13.3 mW for each SRAM, which is its typical
+Liberty's power at the workload (8.3 mW) plus the 5 mW that the
+specification counts, so it is an estimate. The analysis feeds every M9 strap
+along its length, and you must do the same. In the sustained workload the top
+draws 602.7 mW at TT, tiles and SRAMs included (top sign-off 4, engine-31,
+``5179f4b``), with each tile at the 27.9 mW of tile sign-off 5. Power at SS
+was not run on this build. On the layout of run engine-25 the top drew
+551.8 mW at SS against 604.2 mW at TT (top sign-off 3 and the run record
+Power of the sustained workload at SS and TT). All these figures are
+estimates for the same reason.
 
 Scan
 ----
@@ -217,13 +225,16 @@ functional operation.
 ``make check-scan`` covers the chains on the final netlists. It traces every
 chain of both levels against the flow's chain records, then shifts a pattern
 through each chain in the simulator and checks what comes out at
-``scan_out``, and its failing case breaks one chain. It passed on the layouts
-of commit ``6e5e273``, the tile of commit ``2fde6ca`` and the top of run
-engine-25 (``runs/own_checks.rst``), and was not run on the final build. In
-top sign-off 3 (run engine-25) shift mode meets setup with 3.5 ns to spare at
-SS and misses hold by 2.1 ps at FF on one path from ``scan_in[1]``, which
-stands among the open items. In the final build the chains hold the same
-lengths.
+``scan_out``, and its failing case breaks one chain. It passed on the release
+build (commit ``dba66e0``, tile of run route-37, top of run engine-31), with
+the top's 16 chains of 5,712 to 5,713 flops and the tile's 8 chains of 1,021
+to 1,022 (own checks, recorded in ``5179f4b``).
+
+In shift mode, top sign-off 4 (engine-31) meets setup with 3.6 ns to spare at
+SS and hold with +1.8 ps at FF, with the tiles as timing views. Timed flat
+with the tiles' clocks, hold in shift mode misses by 4.2 ps at SS and 9.3 ps
+at FF from ``result_out_ready`` into the egress register, which is clocked up
+to 68 ps after the mean. This stands among the open items (``flat_timing``).
 
 Hand-off
 --------
