@@ -285,20 +285,20 @@ extracted wires and gives the rising arrival of ``clk`` at every sink, by
 group. The tiles' registers count the clock pin's arrival plus the insertion
 delay of the tile's timing view. Times are in ps, the mean with the range.
 
-====================== ===== ====================== ====================== ==========================
-Group                  Sinks SS                     FF                     Intended
-====================== ===== ====================== ====================== ==========================
-tile registers         8     522.5 (509.8, 535.7)   305.5 (294.7, 316.6)   the spine's mean, 10 ps
-u_feeder, free         3,883 516.7 (487.1, 596.0)   302.7 (289.1, 345.7)   the mean
-u_feeder, gated        7,933 511.0 (485.5, 541.4)   304.4 (287.5, 324.1)   the mean
-u_collector, free      1,675 544.2 (513.1, 593.5)   316.8 (297.5, 345.8)   the mean
-u_collector, gated     11,563 533.0 (508.5, 554.4)  316.8 (291.2, 332.0)   the mean
-u_control, free        342   522.3 (502.2, 528.9)   304.0 (289.5, 307.7)   the mean
-other gated            300   513.6 (504.2, 527.9)   300.7 (291.5, 313.0)   the mean
-other free             37    518.1 (330.7, 634.9)   301.5 (189.3, 368.0)   the mean
-SRAM read clocks       24    571.6 (512.0, 634.9)   332.8 (302.8, 368.0)   with the registers near
-SRAM write clocks      24    492.3 (421.1, 553.1)   289.2 (251.1, 319.7)   two tree levels early
-====================== ===== ====================== ====================== ==========================
+====================== ====== ====================== ====================== ==========================
+Group                  Sinks  SS                     FF                     Intended
+====================== ====== ====================== ====================== ==========================
+tile registers         8      522.5 (509.8, 535.7)   305.5 (294.7, 316.6)   the spine's mean, 10 ps
+u_feeder, free         3,883  516.7 (487.1, 596.0)   302.7 (289.1, 345.7)   the mean
+u_feeder, gated        7,933  511.0 (485.5, 541.4)   304.4 (287.5, 324.1)   the mean
+u_collector, free      1,675  544.2 (513.1, 593.5)   316.8 (297.5, 345.8)   the mean
+u_collector, gated     11,563 533.0 (508.5, 554.4)   316.8 (291.2, 332.0)   the mean
+u_control, free        342    522.3 (502.2, 528.9)   304.0 (289.5, 307.7)   the mean
+other gated            300    513.6 (504.2, 527.9)   300.7 (291.5, 313.0)   the mean
+other free             37     518.1 (330.7, 634.9)   301.5 (189.3, 368.0)   the mean
+SRAM read clocks       24     571.6 (512.0, 634.9)   332.8 (302.8, 368.0)   with the registers near
+SRAM write clocks      24     492.3 (421.1, 553.1)   289.2 (251.1, 319.7)   two tree levels early
+====================== ====== ====================== ====================== ==========================
 
 The mean of the top's registers is 524.1 ps at SS and 310.5 ps at FF. The
 collector's free registers, the egress register among them, lie 20 ps late
