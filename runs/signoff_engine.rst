@@ -82,6 +82,13 @@ read enable stuck at 1 under reset) and 108 (lane 1's ``!s1_odd`` stuck at 1 in
 tile 4's hold register). They are the same two faults as survivors 14 and 107
 of the draw below, which change nothing that the top's ports can show.
 
+A trial after the run (engine-32, worktree only, not committed and not the
+release build) gave the SRAM grid no halo north and south of the macros. Its
+static drop, checked alone (``--only ir``, own ``--out``), came to 1.43 %
+(10.0 mV), within the top's 2 % share, which confirms the cause. The same
+trial routed to 41 router violations with -66.7 ps of flow setup and
+35.7 ps of port offset, so the change needs its own whole run.
+
 Every miss stands in ``signoff/pending``.
 
 Third whole run
