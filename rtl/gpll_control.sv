@@ -146,7 +146,33 @@ module gpll_control (
   logic [2:0] dbg_target;
   logic       dbg_answer;
 
-  assign dbg_answer = dbg_pending && tile_dbg_ack[dbg_target];
+  // Capture each half's answer before the last selection
+  // The east tiles' read data crossed half the spine into the eight-way selection and
+  // the debug data register in one cycle, 24.4 ps short at the slow corner in the top's
+  // fourth whole sign-off. The tiles' acknowledges, and the read data of the addressed
+  // tile in each half (tiles 0, 1, 4 and 5 west, 2, 3, 6 and 7 east), are registered
+  // first, which costs a debug command one clk cycle. A tile holds its read data from
+  // its acknowledge until its next command, so the captured copy is the answer.
+  logic [7:0]       dbg_ack_q;
+  logic [1:0][95:0] dbg_half_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dbg_ack_q <= '0;
+    end else begin
+      dbg_ack_q <= tile_dbg_ack;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dbg_pending) begin
+      for (int half = 0; half < 2; half++) begin
+        dbg_half_q[half] <= tile_dbg_rdata[96*{dbg_target[2], 1'(half), dbg_target[0]} +: 96];
+      end
+    end
+  end
+
+  assign dbg_answer = dbg_pending && dbg_ack_q[dbg_target];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -166,7 +192,7 @@ module gpll_control (
       end else if (dbg_answer) begin
         dbg_pending <= 1'b0;
         dbg_refused <= 1'b0;
-        dbg_rdata <= tile_dbg_rdata[96*dbg_target +: 96];
+        dbg_rdata <= dbg_half_q[dbg_target[1]];
         dbg_done_toggle <= !dbg_done_toggle;
       end
     end
