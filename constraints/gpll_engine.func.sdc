@@ -75,3 +75,12 @@ set_input_delay {*}$core -max 330 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$core -max 300 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# Debug read data: two-cycle paths
+# The control unit's debug data register takes the addressed tile's read data one cycle
+# after the tile's acknowledge, and the tile sets those data with its acknowledge and holds
+# them until its next command. The assertion dbg_data_steady in gpll_control checks in
+# every simulation that the data taken did not change in the cycle before. Hold stays at
+# the launching edge.
+set_multicycle_path 2 -setup -through [get_pins {g_tile[*].u_tile/dbg_rdata[*]}]
+set_multicycle_path 1 -hold -through [get_pins {g_tile[*].u_tile/dbg_rdata[*]}]

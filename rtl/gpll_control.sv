@@ -146,29 +146,22 @@ module gpll_control (
   logic [2:0] dbg_target;
   logic       dbg_answer;
 
-  // Capture each half's answer before the last selection
+  // Take a tile's answer one cycle after its acknowledge
   // The east tiles' read data crossed half the spine into the eight-way selection and
   // the debug data register in one cycle, 24.4 ps short at the slow corner in the top's
-  // fourth whole sign-off. The tiles' acknowledges, and the read data of the addressed
-  // tile in each half (tiles 0, 1, 4 and 5 west, 2, 3, 6 and 7 east), are registered
-  // first, which costs a debug command one clk cycle. A tile holds its read data from
-  // its acknowledge until its next command, so the captured copy is the answer.
-  logic [7:0]       dbg_ack_q;
-  logic [1:0][95:0] dbg_half_q;
+  // fourth whole sign-off. The tiles' acknowledges are registered, and the debug data
+  // register loads one cycle after the acknowledge, which costs a debug command one clk
+  // cycle. A tile sets its read data with its acknowledge and holds it until its next
+  // command, so the read data reach the register in two cycles; the constraints give
+  // those paths two, and dbg_data_steady checks in every simulation that the data taken
+  // did not change in the cycle before.
+  logic [7:0] dbg_ack_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dbg_ack_q <= '0;
     end else begin
       dbg_ack_q <= tile_dbg_ack;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (dbg_pending) begin
-      for (int half = 0; half < 2; half++) begin
-        dbg_half_q[half] <= tile_dbg_rdata[96*{dbg_target[2], 1'(half), dbg_target[0]} +: 96];
-      end
     end
   end
 
@@ -192,7 +185,7 @@ module gpll_control (
       end else if (dbg_answer) begin
         dbg_pending <= 1'b0;
         dbg_refused <= 1'b0;
-        dbg_rdata <= dbg_half_q[dbg_target[1]];
+        dbg_rdata <= tile_dbg_rdata[96*dbg_target +: 96];
         dbg_done_toggle <= !dbg_done_toggle;
       end
     end
@@ -206,5 +199,10 @@ module gpll_control (
       tile_dbg_wdata <= dbg_wdata;
     end
   end
+
+  // The two-cycle paths from the tiles' read data hold only while the addressed tile's
+  // read data are steady in the cycle before the debug data register takes them.
+  dbg_data_steady : assert property (@(posedge clk) disable iff (!rst_n)
+    dbg_answer |-> $stable(tile_dbg_rdata[96*dbg_target +: 96]));
 
 endmodule
