@@ -38,9 +38,12 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Join the SRAMs' M4 rails to M8 through their own M6 and M7 straps
-# Each SRAM draws about 19 mA.
+# Each SRAM draws about 19 mA. The grid's halo keeps the core grid's straps off the
+# macros' west and east ends only: a halo on the long sides stopped the spine's M5 straps
+# short of the rows next to each SRAM row, whose rails were then fed from their ends
+# alone (40 % static drop in the top's fourth whole sign-off, 1.43 % without it).
 define_pdn_grid -name sram -macro -cells fakeregfile_128x64 -voltage_domains CORE \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [list $macro_halo 0 $macro_halo 0]
 add_pdn_stripe -grid sram -layer M6 -width $sram_m6_width -pitch $sram_m6_pitch -offset [expr {$sram_m6_pitch / 2}]
 add_pdn_stripe -grid sram -layer M7 -width $sram_m7_width -pitch $sram_m7_pitch -offset [expr {$sram_m7_pitch / 2}]
 add_pdn_connect -grid sram -layers {M4 M6}

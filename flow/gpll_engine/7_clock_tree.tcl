@@ -240,6 +240,94 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
 }
 detailed_placement
 
+# Speed up the branches of late port registers
+# The egress register's late leaves hung under chains of BUFx4 stages that drove 19 fF
+# at 67 ps of slew, 50 to 69 ps a stage against 36 on the BUFx8 and BUFx12f branches
+# beside them (engine-31), and feeding such a leaf one level up took off only 3 ps.
+# Each round finds the port registers later than port_skew_target after the mean, and
+# on the clock path of each gives the slowest stage below the tree's top the next
+# stronger buffer, one stage a branch a round. The root and the balance buffers stay.
+proc clock_stage_delay {corner iterm} {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+  if {$pin eq ""} {
+    return 0.0
+  }
+  set out [clock_pin_arrival $corner $pin]
+  set input [[$iterm getInst] findITerm A]
+  set in [clock_pin_arrival $corner [get_pins -quiet [string map {[ \\[ ] \\]} [[$input getInst] getName]]/A]]
+  if {$out eq "" || $in eq ""} {
+    return 0.0
+  }
+  return [expr {$out - $in}]
+}
+
+proc clock_upsize_late_ports {corner target stronger} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set mean [clock_mean_arrival $corner [clock_register_pins]]
+  set chosen {}
+  set late 0
+  foreach name [clock_port_registers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm CLK]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set arrival [clock_pin_arrival $corner [get_pins [string map {[ \\[ ] \\]} $name]/CLK]]
+    if {$arrival eq "" || $arrival - $mean <= $target} {
+      continue
+    }
+    incr late
+    # Walk up the buffers of the register's branch, up to a clock gate, the clock pin or
+    # a buffer that the flow placed itself
+    set net [$iterm getNet]
+    set slowest ""
+    set slowest_delay 0.0
+    for {set level 0} {$level < 16} {incr level} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set buffer [$driver getInst]
+      set master [[$buffer getMaster] getName]
+      if {![string match BUF* $master] || [string match clock_* [$buffer getName]]} {
+        break
+      }
+      if {[dict exists $stronger $master]} {
+        set delay [clock_stage_delay $corner $driver]
+        if {$delay > $slowest_delay} {
+          set slowest $buffer
+          set slowest_delay $delay
+        }
+      }
+      set net [[$buffer findITerm A] getNet]
+    }
+    if {$slowest ne ""} {
+      dict set chosen [$slowest getName] $slowest
+    }
+  }
+  dict for {name buffer} $chosen {
+    set master [[$buffer getMaster] getName]
+    $buffer swapMaster [$db findMaster [dict get $stronger $master]]
+    puts "flow: clock buffer $name from $master to [dict get $stronger $master]"
+  }
+  puts [format "flow: %d port registers more than %.1f ps after the mean at %s, %d clock buffers made stronger" \
+    $late $target $corner [dict size $chosen]]
+  return [dict size $chosen]
+}
+
+estimate_parasitics -placement
+for {set round 0} {$round < $port_upsize_rounds} {incr round} {
+  if {[clock_upsize_late_ports SS $port_skew_target $clock_stronger] == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+detailed_placement
+
 # Bring the port registers near the mean
 # A port register clocked late against the port's reference needs hold buffers on its
 # input. result_out_ready took 6,268 of them on global routes, which then cost the same

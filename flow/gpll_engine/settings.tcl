@@ -149,5 +149,8 @@ set balance_rounds 12
 
 # Port registers within port_skew_target of the mean at SS on the routed tree, below the
 # specification's 30 ps
-set port_skew_target 20.0
+set port_skew_target 15.0
 set port_delay_buffer BUFx4_ASAP7_75t_L
+# Late port registers' branches get stronger buffers, one step a branch a round
+set port_upsize_rounds 6
+set clock_stronger {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
