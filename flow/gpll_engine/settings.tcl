@@ -152,5 +152,5 @@ set balance_rounds 12
 set port_skew_target 15.0
 set port_delay_buffer BUFx4_ASAP7_75t_L
 # Late port registers' branches get stronger buffers, one step a branch a round
-set port_upsize_rounds 6
+set port_upsize_rounds 10
 set clock_stronger {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
