@@ -838,8 +838,22 @@ Commit      Change                                        Reason
             record_start                                  restart_longer: a stray
                                                           request after a shorter
                                                           record (design review, L6)
+``6154db2`` the control unit registers the tiles'         sign-off's fourth top run:
+            acknowledges and takes the addressed tile's   -24.4 ps at SS on 42 ends of
+            read data one cycle after its acknowledge,    the debug read buses from
+            as a two-cycle path; a debug command takes    the east tiles into the
+            one clk cycle more                            debug data register
 =========== ============================================= ============================
 
 The first change keeps the function and the register count, the second the
-function, and the third mends a fault. The synthesized top is proved equal to
+function, and the third mends a fault. The fourth keeps the function and adds eight
+registers and one cycle to a debug command, which the register block's
+DBG_BUSY handshake absorbs. The read data's paths into the debug data
+register have two cycles in the functional constraints; the assertion
+``dbg_data_steady`` checks in every simulation that the data taken did not
+change in the cycle before, and fails when the register takes the data at the
+acknowledge itself. A first form of the change, which registered each half's
+selected data instead (commit ``aadbe73``), left those registers beside the
+control unit after placement and the paths from the tiles 35 to 41 ps short
+on global routes, so it was replaced. The synthesized top is proved equal to
 the RTL after each.
