@@ -55,7 +55,7 @@ flow_stamp = $(call update_stamp,echo 'threads $(FLOW_THREADS) | $($(1)_VIEWS)';
 define flow_stage
 build/$(1)/flow/$(2).sha: $(3) $($(1)_VIEW_FILES) FORCE
 	@mkdir -p $$(@D)
-	@$$(call flow_stamp,$(1),$(3) flow/$(1)/$(2).tcl $(wildcard flow/$(1)/grid.tcl) $($(1)_VIEW_FILES),$(subst $(firstword $(subst _, ,$(2)))_,,$(2)))
+	@$$(call flow_stamp,$(1),$(3) flow/$(1)/$(2).tcl $(wildcard flow/$(1)/grid.tcl flow/$(1)/clock_ports.tcl) $($(1)_VIEW_FILES),$(subst $(firstword $(subst _, ,$(2)))_,,$(2)))
 
 build/$(1)/flow/$(2).odb: build/$(1)/flow/$(2).sha
 	$$(call flow_run,$(1),flow/$(1)/$(2).tcl,$(2))

@@ -19,7 +19,9 @@ puts "flow: routed before repair setup [flow_slack max] ps, TNS [flow_tns] ps, h
 
 # Repair slews and loads, hold, then setup, and route the changed nets
 # The port registers are not moved again here. Moving 27 leaf buffers on the routed
-# tree cost 49 ps of setup that repair did not win back (engine-30).
+# tree cost 49 ps of setup that repair did not win back (engine-30), and a trim that
+# gave late branches stronger cells in place and early leaves delay buffers left them
+# further from the mean (38.5 ps at SS against 35.9) and setup 8 ps worse (engine-39).
 global_route -start_incremental
 repair_design
 repair_timing -hold -hold_margin $routed_hold_margin
@@ -147,46 +149,15 @@ foreach bottom_layer {M1 M2} {
 }
 puts "flow: [llength [crossed_pin_nets $block]] nets cross a pin bar on M1 after rerouting"
 
-# Route again the nets that the router's report still names
-# The last faults lie at SRAM pins, where the M4 patches that give two neighbouring
-# vias their minimum area grow towards each other (engine-29). Routed again on their
-# own, the nets take other patches.
-proc reported_nets {file} {
-  set names {}
-  set channel [open $file r]
-  foreach line [split [read $channel] "\n"] {
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      foreach source $sources {
-        if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
-          dict set names $name 1
-        }
-      }
-    }
-  }
-  close $channel
-  return [dict keys $names]
-}
-for {set round 0} {$round < $reroute_rounds} {incr round} {
-  set nets {}
-  foreach name [reported_nets $results/route_repair_drc.rpt] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {[ \\[ ] \\]} $name]]
-    }
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      lappend nets $net
-    }
-  }
-  puts "flow: [llength $nets] nets that the router's report names, routed again"
-  if {[llength $nets] == 0} {
-    break
-  }
-  foreach net $nets {
-    odb::dbWire_destroy [$net getWire]
-  }
-  detailed_route -output_drc $results/route_repair_drc.rpt -bottom_routing_layer M1 -top_routing_layer $max_route_layer \
-    -droute_end_iter $route_iterations -or_seed [expr {$route_seed + $round + 1}] -verbose 1
-}
+# The router's last faults stay where they are
+# They lie at SRAM pins, where the M4 patches that give two neighbouring vias their
+# minimum area grow towards each other (engine-29). Taking up both nets of each named
+# pair and routing them again held the count between 58 and 83 (engine-29, engine-30)
+# and left ten nets open in engine-36; taking up one net of each pair and routing it
+# against the other's wires left every such net open (engine-37 and engine-38), because
+# the router's last pass takes out a wire that it cannot make legal. An open net is a
+# wrong circuit where a spacing fault is a layout fault, so the stage routes no net
+# again for these faults, and they stay in the routed report.
 
 # Time the repaired top
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules {*}$extract_options

@@ -131,7 +131,6 @@ set routed_hold_margin 5.0
 # The router's eighth pass reopens the route it has nearly closed (42 violations to
 # 2,733 in engine-27) before it converges again, so it gets as many passes as the tile.
 set route_iterations 64
-set reroute_rounds 3
 set route_seed 42
 
 # Fill
