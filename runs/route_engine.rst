@@ -306,4 +306,89 @@ on average and up to 69 ps, which is the port skew that stays open. The
 write clocks arrive 80 ps before the read clocks on average, as the SRAM's
 50 ps write hold asks.
 
+Static drop, debug buses and port registers (engine-32 to engine-42)
+-------------------------------------------------------------------
+
+Top sign-off 4 (engine-31) left four misses: static drop, the debug read
+buses, port skew and the router's faults at the SRAM pins. Each run below
+changes one cause or tests one fix; the figures are the flow's own, at SS
+where a corner is not named.
+
+Static drop. The SRAM grid's halo on the macros' long sides stopped the
+spine's M5 straps 0.5 um short of the rows next to each SRAM row, so those
+rows' rails were fed from their ends only (40.0 % VDD in sign-off 4). With
+the halo at the macros' ends only, sign-off's static-drop check read 1.43 %
+on engine-32 (a trial in a separate checkout) and 1.56 % on engine-37, whose
+grid is the committed one (``--only ir``, 704 s); the check passes.
+
+Debug read buses. engine-33 ran with a first RTL change (``aadbe73``) that
+registered each half's selected read data before the last selection. The
+placer put those registers beside the control unit, so the paths from the
+tiles into them were still 35 to 41 ps short on global routes, and the run
+was stopped in its routed repair. ``6154db2`` replaces it: the debug data
+register loads one cycle after the tile's acknowledge, the functional
+constraints give the paths through the tiles' read-data pins two cycles, and
+an RTL assertion checks that the data taken were steady. From engine-34 on,
+no debug read path is among the worst.
+
+Port registers. engine-33 first gave the late port registers' clock branches
+stronger buffers: the estimate after the tree put them within 20.8 ps of the
+mean at SS, against 47.5 ps in engine-31. On engine-34 it read 36.8 ps, and
+the cause was the shared leaf balance: it counts the feeder's ingress clock
+gate, whose enable comes from a port, as a port register, and gave that
+gate's leaf a delay buffer, so the ingress registers behind the gate came
+33 ps later. engine-35 moved late leaves one level further up in three
+rounds; the upper tree nets then drove many more leaf buffers, and the
+registers spread over 511 ps (stopped after the tree). engine-36 leaves the
+clock gates out of the leaf moves, lets BUFx12f grow to BUFx16f and ICGx1 to
+ICGx4, and runs ten rounds: 27.5 ps at SS and 24.8 ps at FF after the tree,
+35.9 and 30.9 ps on the routed tree. engine-39 added a trim on the routed
+tree before the repair: stronger cells on late branches in place, and a delay
+buffer before each early leaf of port flops, with the changed nets routed
+again among the repairs. It left the port registers further from the mean
+(38.5 ps at SS, 32.7 ps at FF) and setup 8 ps worse (-47.6 ps), so the routed
+stage does not touch the tree. engine-42 held the mean fixed through the
+upsizing rounds and left alone any stage above more than 1,000 registers,
+since the last rounds of engine-36 had made BUFx12f stages high in the tree
+stronger and moved the mean itself. After the tree it read 27.4 ps at SS and
+22.3 ps at FF, but 42.6 and 31.2 ps on the routed tree, so it was not
+adopted: the distance that routing adds to the estimate (8 ps in engine-36,
+15 ps in engine-42) is as large as what the upsizing variants gain.
+
+Router faults at the SRAM pins. After the routed repair the faults are
+pairs of neighbouring SRAM pins whose M4 minimum-area patches face each other
+(engine-34: five pairs). Ripping up both nets of each pair and routing them
+again held them (engine-34) or left ten nets open (engine-36). Ripping up one
+net of each pair and routing it against the other's wires (engine-37 on the
+database of engine-34, engine-38 on that of engine-36) left every such net
+open: the router's last pass takes out a wire that it cannot make legal, and
+reports "more nets than tracks". Centring every patch on its via in the DEF
+(a check in a scratch session, not a flow stage) raised OpenROAD's checker
+from 85 to 2,705 markers on engine-36's routed database, because the pins are
+0.096 um apart in places, where the router's own patches and pin wires
+interleave. engine-39 ended with four nets open in the same way. The routed
+stage therefore no longer routes these nets again (engine-41), and the faults
+stay listed. engine-40, started with the trim and without the rerouting, was
+stopped in its routed repair once engine-39 had measured the trim.
+
+======================================= ========== ========== ========== ========== ==========
+Figure                                  engine-33  engine-34  engine-36  engine-37  engine-38
+======================================= ========== ========== ========== ========== ==========
+outline (um)                            454.0 x    454.0 x    454.0 x    as         as
+                                        233.0      232.5      232.5      engine-34  engine-36
+port registers from mean after the      20.8 /     36.8 /     27.5 /     as         as
+tree, SS / FF (ps)                      12.2       20.5       24.8       engine-34  engine-36
+setup on global routes (ps)             -46.3      -43.1      -54.2      as         as
+                                                                         engine-34  engine-36
+router violations, route                115        26         85         as         as
+                                                                         engine-34  engine-36
+setup before routed repair (ps)         -42.5      -35.2      -49.4      -35.2      -49.4
+setup after routed repair (ps)          stopped    stopped    -39.3      -26.7      -39.3
+hold after routed repair (ps)           stopped    stopped    +9.8       +5.1       +9.8
+router faults after repair              stopped    5 (at      10 open    5 open     5 open
+                                                   stop)
+port registers from mean, routed,       stopped    stopped    35.9 /     47.0 /     as
+SS / FF (ps)                                                  30.9       35.5       engine-36
+======================================= ========== ========== ========== ========== ==========
+
 .. image:: gpll_engine_routed.png

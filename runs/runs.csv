@@ -66,3 +66,13 @@ engine-28,gpll_engine,engine netlist of 54082 cells,routed repair (stopped),450.
 engine-29,gpll_engine,engine netlist of 54082 cells,routed and repaired (violations),454.0 x 232.5,79.4,95760,15257.4,-60.8,-8842.6,2.6,2,-67.4,-12830.4,34,route_engine.rst
 engine-30,gpll_engine,engine netlist of 54082 cells,routed and repaired (violations),454.0 x 232.5,,93154,,-15.9,-832.5,6.5,2,-51.1,-603.0,63,route_engine.rst
 engine-31,gpll_engine,engine netlist of 54082 cells,routed and repaired (violations),454.0 x 232.5,79.2,92500,,-30.4,-3569.4,5.1,2,-50.3,-4431.4,75,route_engine.rst
+engine-32,gpll_engine,engine netlist of 54082 cells,routed and repaired (violations; separate checkout: SRAM grid without halo on the long sides),454.0 x 232.5,,,,,,,,-66.7,,41,route_engine.rst
+engine-33,gpll_engine,engine netlist of 54379 cells (aadbe73),routed repair (stopped),454.0 x 233.0,80.8,118600,16909.6,-46.3,-8130.7,7.5,2,,,115,route_engine.rst
+engine-34,gpll_engine,engine netlist of 54008 cells (6154db2),routed repair (stopped),454.0 x 232.5,80.9,117205,16750.7,-43.1,-9882.5,5.7,2,,,26,route_engine.rst
+engine-35,gpll_engine,engine netlist of 54008 cells (6154db2),clock tree (stopped),454.0 x 232.5,78.2,82495,13986.9,-143.2,-61553.1,1.6,,,,not routed,route_engine.rst
+engine-36,gpll_engine,engine netlist of 54008 cells (6154db2),routed and repaired (10 nets open),454.0 x 232.5,80.8,116718,16730.4,-54.2,-11981.3,7.5,2,-39.5,-7991.2,10,route_engine.rst
+engine-37,gpll_engine,engine netlist of 54008 cells (6154db2),routed and repaired from engine-34's route (5 nets open),454.0 x 232.5,80.9,117205,16750.7,-43.1,-9882.5,5.7,2,-26.7,-2657.6,5,route_engine.rst
+engine-38,gpll_engine,engine netlist of 54008 cells (6154db2),routed and repaired from engine-36's route (5 nets open),454.0 x 232.5,,,,-54.2,-11981.3,7.5,2,-39.3,-7967.3,5,route_engine.rst
+engine-39,gpll_engine,engine netlist of 54008 cells (6154db2),routed and repaired with the routed clock trim (4 nets open),454.0 x 232.5,80.8,116718,16730.4,-54.2,-11981.3,7.5,2,-50.7,-9977.5,4,route_engine.rst
+engine-40,gpll_engine,engine netlist of 54008 cells (6154db2),routed repair (stopped),454.0 x 232.5,80.8,116718,16730.4,-54.2,-11981.3,7.5,2,,,85,route_engine.rst
+engine-42,gpll_engine,engine netlist of 54008 cells (6154db2),routed and repaired (violations; upsizing with the mean held and stages above 1000 registers left alone; not adopted),454.0 x 232.5,78.7,85056,14527.7,-36.4,-7983.1,8.1,2,-46.7,-5089.0,52,route_engine.rst
