@@ -202,7 +202,19 @@ module gpll_control (
 
   // The two-cycle paths from the tiles' read data hold only while the addressed tile's
   // read data are steady in the cycle before the debug data register takes them.
-  dbg_data_steady : assert property (@(posedge clk) disable iff (!rst_n)
+  // The assertion judges from the first reset on: before it, a run that starts every
+  // register at one (as sign-off's gate-level runs do) holds a pending command with
+  // every acknowledge set. dbg_unreset is one in such a start until the reset clears
+  // it, and it drives nothing else, so synthesis leaves it out.
+  logic dbg_unreset;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dbg_unreset <= 1'b0;
+    end
+  end
+
+  dbg_data_steady : assert property (@(posedge clk) disable iff (!rst_n || dbg_unreset)
     dbg_answer |-> $stable(tile_dbg_rdata[96*dbg_target +: 96]));
 
 endmodule
