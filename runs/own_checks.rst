@@ -1,12 +1,16 @@
 Own checks on the final layouts
 ===============================
 
-The project's own checks ran with ``make signoff-checks``, ``make check-scan``
-and ``make check-xprop`` on the release build of commit ``dba66e0``: the tile
-of route-37 and the top of run engine-31, after their whole sign-off runs
-(tile sign-off 5, top sign-off 4). The timing checks read the netlists and
-parasitics that those runs wrote, and the static-drop check their voltage
-files. Flat timing and the combined static drop fail. The other checks pass.
+The project's own checks ran with ``make signoff-checks``, ``make check-scan``,
+``make check-xprop``, ``make power-report`` and ``make check-floorplan`` on
+the release build (the layouts of commit ``6e98f72``, which ``7476663`` builds
+alike): the tile of route-37 and the top of run engine-41, after their whole
+sign-off runs (top sign-off 5, and tile sign-off 6 on the same tile layout as
+tile sign-off 7). The timing checks read the netlists and parasitics that
+those runs wrote, and the static-drop check their voltage files. Flat timing
+fails. The other checks pass; the floorplan check lists the placed tile's
+utilization as open. The run of the top before (engine-31, commit
+``dba66e0``) is described in the history of this file.
 
 Flat timing
 -----------
@@ -17,19 +21,21 @@ session for each mode and corner:
 ===== ====== ============== ============== ========== ============= =========
 Mode  Corner Setup WNS (ps) Setup TNS (ps) Setup ends Hold WNS (ps) Hold ends
 ===== ====== ============== ============== ========== ============= =========
-func  SS     -30.8          -575.6         62         -8.9          71
-func  FF     +134.1         0.0            0          -9.3          107
-shift SS     +3,579.1       0.0            0          -4.2          23
-shift FF     +3,762.9       0.0            0          -9.3          107
+func  SS     -63.5          -2,921.9       189        -2.5          1
+func  FF     +120.8         0.0            0          -0.6          12
+shift SS     +3,483.6       0.0            0          -1.3          1
+shift FF     +3,716.9       0.0            0          -1.4          19
 ===== ====== ============== ============== ========== ============= =========
 
-Both misses end at the egress register. Setup fails from
-``u_collector.result_out_data[456]`` to its output port, into the port's
-budget, and hold from ``result_out_ready`` into the same register. That
-register is clocked up to 68 ps after the mean at SS (sign-off's port skew),
-which costs the output and the hold of its input alike. Sign-off's own hold,
-with the tiles as timing views, passes at +1.8 ps; timed flat, with the tiles'
-clocks, these ends miss by up to 9.3 ps. The SRAM has a typical view only,
+Setup fails from the egress register (``u_collector.result_out_data[20]``) to
+its output port, into the port's budget. The flat design's clock mean at SS is
+444.8 ps over 91,129 sinks, the tiles' own flops included, where sign-off with
+the tiles as timing views reads 461.5 ps; the egress register, clocked late
+against either mean, loses more of its output budget here (-63.5 ps against
+sign-off's +18.1 ps on its output setup). Hold misses by 0.6 to 2.5 ps, from
+``scan_in[13]`` into a collector stage's scan input and from
+``result_out_ready`` into the egress register; sign-off's own hold, with the
+tiles as timing views, passes at +6.9 ps. The SRAM has a typical view only,
 timed at both corners with a 10 % derate, so its paths are estimates.
 
 Clock trees
@@ -39,10 +45,10 @@ Clock trees
 Mode  Corner Clock   Sinks  Latency     Spread     Slew max
                             mean (ps)   (ps)       (ps)
 ===== ====== ======= ====== =========== ========== ============
-func  SS     clk     91,121 510.7       148.5      180.8
-func  SS     axi_clk 308    504.3       3.5        47.7
-func  FF     clk     91,121 301.9       82.6       118.4
-func  FF     axi_clk 308    294.3       3.5        24.8
+func  SS     clk     91,129 444.8       125.6      91.3
+func  SS     axi_clk 308    441.0       3.5        38.9
+func  FF     clk     91,129 270.2       81.1       76.0
+func  FF     axi_clk 308    260.3       3.9        24.2
 ===== ====== ======= ====== =========== ========== ============
 
 Every clock reaches its registers. The constraints set no clock slew limit.
@@ -55,26 +61,42 @@ Check                              Measured          Limit      Verdict
 ================================== ================= ========== =======
 tile utilization                   72.1 %            72 %       pass
 top outline                        454.0 x 232.5 um, 2:1 in 5 % pass
-                                   aspect 1.95
+                                   aspect 1.953
 channels between tiles             9.94 um, no cells 10 um      pass
-SLVT share, tile / top / total     0.33 / 0.07 /     28 %       pass
-                                   0.27 % of cells
-static drop, tile and top, VDD     279.9 mV, 39.99 % 3 %        FAIL
-static drop, tile and top, VSS     11.5 mV, 1.64 %   3 %        pass
+SLVT share, tile / top / total     0.33 / 0.04 /     28 %       pass
+                                   0.24 % of cells
+static drop, tile and top, VDD     11.58 mV, 1.65 %  3 %        pass
+static drop, tile and top, VSS     10.52 mV, 1.50 %  3 %        pass
 ================================== ================= ========== =======
 
-The combined drop adds each tile's worst drop to the top's drop at that tile.
-The top's own worst VDD drop, 279.9 mV at the bottom row of the spine's logic,
-is the one that sign-off fails: the SRAM grid's halo stops the spine's M5
-straps short of the rows next to the SRAM rows (``runs/signoff_engine.rst``).
-The layout check holds the outline to 2:1 within 5 % (0.1) since commit
-``5c8e1d7``; run again with it, the layout check passes at 1.953.
+The combined drop adds each tile's worst drop to the top's drop at that tile:
+on VDD the tile's 5.29 mV and the top's 6.29 mV at ``g_tile[2]``, and on VSS
+the top's own worst, 10.52 mV, at an SRAM clock buffer of the spine's east
+end.
+
+Power of the sustained workload
+-------------------------------
+
+``make power-report`` read sign-off's layouts, parasitics and workload
+activity and gave the top, tiles and SRAMs included, 553.1 mW at SS and
+601.8 mW at TT (sign-off's own figure at TT: 606.0 mW). Each SRAM counts its
+Liberty's 8.2 mW and the 5 mW that the limits add, so the SRAMs' share is an
+estimate.
+
+Floorplan
+---------
+
+The floorplan check on the placed layouts of the release build passes at
+both levels (outline and aspect, macro orientation, channels, halos, pin
+sides, routing layers, scan enable and chains), and lists the placed tile's
+utilization of 69.4 % as open (``tile_utilization``).
 
 Scan shift and reset
 --------------------
 
 The scan check traced every chain of both levels against the flow's records
 and shifted a pattern through each in the simulator: the tile's 8 chains of
-1,021 to 1,022 flops and the top's 16 chains of 5,712 to 5,713, each with four
-tile chains, all pass. The four-state reset run found every control output
-known in all 400 cycles at both levels.
+1,021 to 1,022 flops and the top's 16 chains of 5,713 to 5,714, each with
+1,626 or 1,627 of the top's own flops and four tile chains, all pass. The
+four-state reset run found every control output known in all 400 cycles at
+both levels.

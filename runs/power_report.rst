@@ -1,6 +1,36 @@
 Power of the sustained workload at SS and TT
 ============================================
 
+Release build (engine-41)
+-------------------------
+
+``make power-report`` ran again on the release build, on the inputs of top
+sign-off 5 (run engine-41, layouts of commit ``6e98f72``) and tile sign-off 6
+(the same tile layout as tile sign-off 7), with the script described below.
+The top's totals count each tile with its own run at the corner and each SRAM
+with its Liberty's 8.2 mW plus the limits' 5 mW:
+
+================================= =========== ===========
+Figure (mW)                       SS          TT
+================================= =========== ===========
+top, all of it                    553.1       601.8
+each tile                         23.1        27.9
+the 24 SRAMs (Liberty)            196.8       196.8
+the 24 SRAMs (limits' 5 mW each)  120.0       120.0
+clock tree of the top             12.2        15.1
+repair and port buffers           11.7        14.0
+u_feeder                          16.2        19.3
+u_collector                       10.5        12.2
+================================= =========== ===========
+
+Sign-off's own figure at TT for the same run is 606.0 mW (top sign-off 5).
+The SRAM figures are estimates, since the macro has a typical view only, and
+glitch power is left out, since the activity comes from a run without cell
+delays.
+
+Top sign-off 3 (engine-25)
+--------------------------
+
 Sign-off reports power at TT only. Its top run (top sign-off 3, configuration
 of commit ``a034af7``, layout of run engine-25 on the tile of commit
 ``2fde6ca``) reads 604.2 mW for the sustained workload (``test=workload``,

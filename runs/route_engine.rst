@@ -280,7 +280,7 @@ cells                       95,760         93,154         92,500
 Clock arrival by group
 ----------------------
 
-``flow/checks/clock_groups.tcl`` reads the routed top of engine-31 with its
+``flow/checks/clock_groups.tcl`` reads the routed top of engine-41 with its
 extracted wires and gives the rising arrival of ``clk`` at every sink, by
 group. The tiles' registers count the clock pin's arrival plus the insertion
 delay of the tile's timing view. Times are in ps, the mean with the range.
@@ -288,26 +288,29 @@ delay of the tile's timing view. Times are in ps, the mean with the range.
 ====================== ====== ====================== ====================== ==========================
 Group                  Sinks  SS                     FF                     Intended
 ====================== ====== ====================== ====================== ==========================
-tile registers         8      522.5 (509.8, 535.7)   305.5 (294.7, 316.6)   the spine's mean, 10 ps
-u_feeder, free         3,883  516.7 (487.1, 596.0)   302.7 (289.1, 345.7)   the mean
-u_feeder, gated        7,933  511.0 (485.5, 541.4)   304.4 (287.5, 324.1)   the mean
-u_collector, free      1,675  544.2 (513.1, 593.5)   316.8 (297.5, 345.8)   the mean
-u_collector, gated     11,563 533.0 (508.5, 554.4)   316.8 (291.2, 332.0)   the mean
-u_control, free        342    522.3 (502.2, 528.9)   304.0 (289.5, 307.7)   the mean
-other gated            300    513.6 (504.2, 527.9)   300.7 (291.5, 313.0)   the mean
-other free             37     518.1 (330.7, 634.9)   301.5 (189.3, 368.0)   the mean
-SRAM read clocks       24     571.6 (512.0, 634.9)   332.8 (302.8, 368.0)   with the registers near
-SRAM write clocks      24     492.3 (421.1, 553.1)   289.2 (251.1, 319.7)   two tree levels early
+tile registers         8      450.6 (439.7, 461.9)   273.4 (264.7, 282.5)   the spine's mean, 10 ps
+u_feeder, free         3,883  452.1 (438.9, 507.9)   265.7 (256.9, 307.4)   the mean
+u_feeder, gated        7,933  448.7 (432.7, 483.2)   262.3 (250.0, 282.5)   the mean
+u_collector, free      1,675  471.4 (449.1, 507.5)   278.4 (263.2, 306.9)   the mean
+u_collector, gated     11,563 480.5 (459.4, 505.9)   285.8 (269.7, 302.2)   the mean
+u_control, free        350    470.9 (443.4, 474.2)   276.2 (260.1, 278.6)   the mean
+other gated            300    457.0 (450.3, 466.2)   267.3 (263.0, 280.2)   the mean
+other free             41     445.9 (260.6, 549.3)   263.8 (159.4, 331.2)   the mean
+SRAM read clocks       24     496.9 (460.1, 549.3)   291.9 (270.0, 331.2)   with the registers near
+SRAM write clocks      24     425.2 (383.9, 462.4)   251.8 (225.7, 280.4)   two tree levels early
 ====================== ====== ====================== ====================== ==========================
 
-The mean of the top's registers is 524.1 ps at SS and 310.5 ps at FF. The
-collector's free registers, the egress register among them, lie 20 ps late
-on average and up to 69 ps, which is the port skew that stays open. The
-write clocks arrive 80 ps before the read clocks on average, as the SRAM's
-50 ps write hold asks.
+The mean of the top's registers is 465.4 ps at SS and 274.7 ps at FF
+(engine-41), 59 ps earlier at SS than in engine-31. The collector's free
+registers, the egress register among them, lie 6 ps late on average and up to
+42 ps after the mean; the port registers among them reach 35.9 ps, which is
+the port skew that stays open. The write clocks arrive 72 ps before the read
+clocks on average, as the SRAM's 50 ps write hold asks. "other free" counts
+the clock-divider and reset registers (four sinks), which the report lists
+apart, with the 37 other free sinks.
 
 Static drop, debug buses and port registers (engine-32 to engine-42)
--------------------------------------------------------------------
+--------------------------------------------------------------------
 
 Top sign-off 4 (engine-31) left four misses: static drop, the debug read
 buses, port skew and the router's faults at the SRAM pins. Each run below

@@ -1,6 +1,100 @@
 Top sign-off
 ============
 
+Fifth whole run (engine-41)
+---------------------------
+
+The fifth whole run took the top of run engine-41 (``runs/route_engine.rst``)
+at the flow of commit ``6e98f72`` with the open items of commit ``444f05a``,
+on the tile of route-37, in both modes on four jobs with ``--record``. It
+took 90 minutes. Short excerpt of its verdict:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 857 s
+   PASS  electrical   13 of 13 items passed, 1334 s
+   PASS  parasitics   3 of 3 items passed, 1336 s
+   OPEN  slack        35 of 36 items passed, 1341 s
+         fail setup/func/SS: -0.023204 ns (at least 0), seg_req_ready to
+         u_feeder.skid_edge[10]$_DFFE_PP_/D; 248 of 56876 endpoints miss, by 2.01 ns in all
+   PASS  ir           2 of 2 items passed, 1546 s
+   PASS  exceptions   3 of 3 items passed, 2449 s
+   OPEN  clocks       12 of 13 items passed, 2450 s
+         fail port_skew/func/SS/clk: 0.036698 ns (at most 0.033333),
+         u_collector.result_out_data[241]$_DFFE_PP_/CLK at 0.4982, mean 0.4615; 53 of 1203 port registers over
+   OPEN  routing      5 of 8 items passed, 2678 s
+         fail rules/Lef58EolKeepOut/M4: 15 ..., rules/Lef58SpacingEndOfLine/M4: 5 ..., rules/Metal_Spacing/M4: 5
+   PASS  gatesim      24 of 24 items passed, 2922 s
+   PASS  mutants      2 of 2 items passed, 4747 s
+   PASS  drc          3 of 3 items passed, 5356 s
+         note: the deck ran on 221 of the die's 1104 windows; --seed draws others
+   FAIL  levels       0 of 1 items passed, 0 s
+         fail gpll_tile: build/signoff/gpll_tile/report.json says PASS, but changed since: rtl/gpll_control.sv
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF FAIL gpll_engine (not signed off): 25 passed; failed: levels; open: routing, slack, clocks
+
+The levels check failed because the tile's passing run (tile sign-off 5) had
+read ``rtl/gpll_control.sv`` before the debug change of ``6154db2``: the
+tile's run reads the top's bench and RTL for its mutant draw. The tile's whole
+sign-off was run again on the same tile afterwards; tile sign-off 6 failed its
+gate-level runs on the new assertion, which ``7476663`` mends, and tile
+sign-off 7 passed (``runs/signoff_tile.rst``). The top's levels check then
+ran alone, with its own ``--out``:
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed, 11 s
+   SIGNOFF PARTIAL gpll_engine (not signed off): 1 passed; not run: ...
+
+The top's other checks were not run again at ``7476663``: that commit changes
+only the assertion, and its synthesized top is the same netlist as the one
+that top sign-off 5 judged.
+
+What changed against the fourth run:
+
+* Static drop passes: 1.28 % on VDD and 1.50 % on VSS against the top's 2 %
+  share, with the SRAM grid's halo at the macros' ends only.
+* The debug read buses no longer fail: with the two-cycle paths of
+  ``6154db2`` they are not among the 248 ends that miss. The exceptions check
+  passes with the two multicycle lines and their comment.
+* DRC now reads no marker on its windows, with no open item listed for it.
+
+What is open:
+
+* Routing: 25 markers of the router's checker (15 end-of-line keep-outs, 5
+  end-of-line and 5 metal spacing), all on M4 at five pairs of neighbouring
+  SRAM pins in the north row, where the minimum-area patches of the two pins'
+  vias face each other. No open or short.
+* Slack: -23.2 ps setup at SS on 248 ends, from ``seg_req_ready`` (an input
+  with a 330 ps budget) through the feeder's request hand-off into its skid
+  and request registers, which are clocked about 30 ps before the mean. TT
+  passes with +68.7 ps, and hold passes in both modes at every corner
+  (worst +6.9 ps).
+* Port skew: the egress register (``u_collector.result_out_data[241]``)
+  arrives 36.7 ps after the mean at SS, 53 of 1,203 port registers over
+  33.3 ps; 33.0 ps at TT and 31.4 ps at FF pass.
+
+=========================== ================= =================
+Figure                      Fourth run        Fifth run
+=========================== ================= =================
+outline                     454.0 x 232.5 um  454.0 x 232.5 um
+router checker's markers    93                25
+setup, SS                   -24.4 ps          -23.2 ps
+ends missing setup          42                248
+hold                        +1.8 ps           +6.9 ps
+port skew, SS / TT / FF     68.2 / 46.3 /     36.7 / 33.0 /
+                            34.4 ps           31.4 ps
+static drop, VDD / VSS      40.0 / 1.64 %     1.28 / 1.50 %
+power (workload, TT)        602.7 mW          606.0 mW
+mutants caught              96.7 % and 95 %   96.7 % and 95 %
+=========================== ================= =================
+
+The mutant draw leaves two survivors, 13 (``u_collector.g_tile[7].u_stage``'s
+read enable stuck at 1 under reset) and 107 (lane 1's ``!s1_odd`` stuck at 1
+in tile 4's hold register), the same two faults as in the fourth run.
+
+Every miss stands in ``signoff/pending``.
+
 Fourth whole run (engine-31)
 ----------------------------
 

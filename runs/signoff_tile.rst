@@ -245,3 +245,49 @@ and counts the mutant draw by the tile's own bench alone.
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS gpll_tile: 28 passed; not applicable: frozen, macros, antenna,
    rebuilt, levels, faults
+
+Sixth and seventh whole runs: after the debug change
+----------------------------------------------------
+
+The tile's run reads the top's RTL and bench for its mutant draw and its
+gate-level runs, so the top's levels check took tile sign-off 5 as stale once
+``rtl/gpll_control.sv`` had changed (top sign-off 5). The sixth whole run
+took the same tile on six jobs, with ``--record``, at commit ``444f05a``
+(the RTL of ``6154db2``), and took 23 minutes:
+
+.. code-block:: text
+
+   FAIL  gatesim      0 of 24 items passed, 889 s
+         fail synth/test=smoke,seed=1: fails from ones: %Error: gpll_control.sv:205: Assertion
+         failed in gpll_engine_tb.dut.u_control.dbg_data_steady: 'assert' failed.; ...
+   SIGNOFF FAIL gpll_tile (not signed off): 26 passed; failed: gatesim
+
+Every gate-level run failed from the all-ones start, and none from the random
+starts: the new assertion of the debug path fired before the first reset,
+while the all-ones start held a pending debug command with every acknowledge
+set. Commit ``7476663`` keeps the assertion off until a reset has been seen,
+with a register that synthesis leaves out (the synthesized top is the same).
+The seventh whole run, at that commit on six jobs with ``--record``, took
+17 minutes:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 127 s
+   PASS  routing      6 of 6 items passed, 386 s
+   PASS  ir           2 of 2 items passed, 766 s
+   PASS  drc          3 of 3 items passed, 767 s
+         note: the deck ran on 36 of the die's 88 windows; --seed draws others
+   PASS  gatesim      24 of 24 items passed, 870 s
+   PASS  mutants      2 of 2 items passed, 1010 s
+         note: all: 86.7% by the design's own bench alone, which is what binds at a release
+         note: control: 95.0% by the design's own bench alone, which is what binds at a release
+   SIGNOFF PASS gpll_tile: 27 passed; not applicable: frozen, macros, antenna,
+   rebuilt, levels, faults, record
+
+Its figures equal the fifth run's: setup +18.6 ps at SS, hold +9.8 ps at FF,
+static drop 0.76 % on VDD and 0.78 % on VSS, 27.9 mW, 7,426 um2 of die at
+72.5 % with taps, every mutant caught with the port bench (100 % and 100 %)
+and 86.7 % and 95 % by the top's bench alone. The DRC deck ran on 36 of the 88
+windows, so the other 52 were not checked. No release run was made on this
+build.
+
