@@ -2,15 +2,16 @@ Kobellite-GPLL Design Review
 ============================
 
 The architecture plan was reviewed before design work began, against the
-requirements and the plan alone, by working concrete cases through it. Rows
-R1 to R11 are the findings of that review. Rows L1 to L5 are failing cases found
-later, each of which held for the plan and is fixed in the specification.
-Row L6 is a failing case of the RTL found by a unit bench and fixed in the
-RTL. Rows C1 to C5 record the changes of the specification against the plan,
-each with the failing case that it prevents, since a change of the
-architecture gets the same review. Row S6 is case 6 of the plan's second
-review, which asked for throughput at every source round trip under the fixed
-schedule.
+requirements and the plan alone, by working concrete cases through it. Rows R1
+to R11 are the findings of that review. Rows L1 to L5 are failing cases found
+later, each of which held for the plan and is fixed in the specification. Row
+L6 is a failing case of the RTL found by a unit bench and fixed in the RTL,
+and row L7 a timing miss of the plan's debug read found by the top's sign-off
+and fixed in the RTL and the constraints. Rows C1 to C5 record the changes of
+the specification against the plan, each with the failing case that it
+prevents, since a change of the architecture gets the same review. Row S6 is
+case 6 of the plan's second review, which asked for throughput at every source
+round trip under the fixed schedule.
 
 Bench runs are named by their ``+test`` argument, and each of them compares
 every egress beat (data and tag) with the reference model. The sign-off
@@ -193,6 +194,21 @@ serious means that the plan would have failed its function or a target.
        the decision stage at the start pulse had no work in the new record.
      - ``tb/unit/run_feeder.sh`` cases ``restart_longer`` (seen to fail before
        the fix) and ``restart_shorter``
+   * - L7
+     - The debug read data of the east tiles cross half the spine into the
+       control unit's eight-way selection and debug data register in one
+       cycle: 24.4 ps short at SS on 42 ends in the top's fourth whole
+       sign-off.
+     - serious
+     - The control unit registers the tiles' acknowledges and loads the
+       debug data register one cycle after the addressed tile's acknowledge,
+       from data that the tile set with the acknowledge and holds until its
+       next command; the functional constraints give the paths through the
+       tiles' read-data pins two cycles (commit ``6154db2``, after the RTL
+       freeze). A debug command takes one clk cycle more.
+     - RTL assertion ``dbg_data_steady`` in every bench run (seen to fail when
+       the register takes the data at the acknowledge); ``test=registers``
+       (debug window); sign-off timing of the top
    * - S6
      - The request offset (D = 106) and the egress phase are fixed for a
        90-cycle source round trip. A shorter round trip brings the words
@@ -299,11 +315,13 @@ the lap is 11 bits and reaches 1821, and the segment is 19 bits, so nothing
 wraps below the specification's limit. The cases were not run on a feeder
 that wraps.
 
-The release build (tile of route-37, top of run engine-31, commit
-``dba66e0``) had one whole sign-off run at each level. The tile's passes, with
-every mutant caught once the tile port bench runs beside the top's bench. The
-top's passes LVS, parasitics, the port buffers, DRC on the windows drawn, the
-RTL comparison, the gate-level runs and the mutant draw, and fails routing (93
-markers at the SRAM pins), setup on the debug buses (-24.4 ps), port skew
-(68.2 ps) and the static drop (40 % at the rows next to the SRAM rows), so R9
-and R11 are still not met at the top. The sign-off records hold both runs.
+The release build (tile of route-37, top of run engine-41, commit
+``6e98f72``) had one whole sign-off run at each level (tile sign-off 7, top
+sign-off 5). The tile's passes, with every mutant caught once the tile port
+bench runs beside the top's bench. The top's passes LVS, parasitics, the port
+buffers, DRC on the windows drawn, the static drop, the RTL comparison, the
+two-cycle exceptions of row L7, the gate-level runs and the mutant draw, and
+stays open on routing (25 markers at five pairs of SRAM pins), setup from
+``seg_req_ready`` into the feeder's request registers (-23.2 ps) and port skew
+(36.7 ps at SS), so R9 and R11 are still not met at the top. The sign-off
+records hold both runs.

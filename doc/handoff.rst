@@ -129,7 +129,7 @@ tile              ``VDD``   M6    13 straps of 0.288 um, east to west over the c
                                   the others from y = 4.72 um at a 5.76 um pitch
 tile              ``VSS``   M6    12 straps of 0.288 um from y = 1.84 um at a 5.76 um
                                   pitch
-top               ``clk``   M6    west edge, y = 115.86 um
+top               ``clk``   M6    west edge, y = 114.90 um
 top               ``VDD``   M9    52 straps of 2.0 um, north to south from y = 2.15 to
                                   230.32 um, at an 8.64 um pitch from x = 7.64 um
 top               ``VSS``   M9    52 straps of 2.0 um alike, from x = 3.32 um, so that
@@ -137,7 +137,7 @@ top               ``VSS``   M9    52 straps of 2.0 um alike, from x = 3.32 um, s
                                   strap at the east end
 ================= ========= ===== ===================================================
 
-The tile (run route-37) is 104.976 x 70.740 um and the top (run engine-31)
+The tile (run route-37) is 104.976 x 70.740 um and the top (run engine-41)
 454.032 x 232.470 um. All the tile's 580 signal pins are on M5 along its south
 edge, between x = 6.78 and 104.17 um. The top's M7 straps (0.544 um at a
 4.32 um pitch) land on the tile's M6 straps, and the south row of tiles is
@@ -149,33 +149,33 @@ Top pins by edge
 
 Every top pin sits on the outline. The west and east pins lie beside the
 spine's logic between the two SRAM rows, which end at y = 84.54 um and start
-at y = 147.95 um, so the pins stand between y = 89.87 and 143.38 um. The
+at y = 147.95 um, so the pins stand between y = 89.23 and 142.29 um. The
 south pins lie in the middle fifth of the south edge, between x = 181.64 and
 272.41 um. The north edge has no pins. The table counts the pins of the
-routed top of run engine-31 by layer.
+routed top of run engine-41 by layer.
 
 ===== ========================= ===== ===== ===================== =============
 Edge  Pins                      Dir   Count Layers                Span (um)
 ===== ========================= ===== ===== ===================== =============
-west  ``clk``                   in    1     M6                    y 115.86
-west  ``rst_n``                 in    1     M6                    y 111.70
-west  ``axi_phase``             in    1     M6                    y 110.29
-west  ``edge_in_valid``         in    1     M4                    y 120.78
-west  ``edge_in_ready``         out   1     M4                    y 121.21
-west  ``edge_in_data``          in    512   M4 (301), M6 (211)    y 89.87 to 143.38
-west  ``edge_in_tag``           in    8     M4 (5), M6 (3)        y 112.14 to 113.53
-west  ``seg_req_valid``         out   1     M6                    y 119.25
-west  ``seg_req_ready``         in    1     M6                    y 118.93
-west  ``seg_req_context``       out   8     M4 (3), M6 (5)        y 126.35 to 127.76
-west  ``seg_req_edge``          out   27    M4 (15), M6 (12)      y 104.99 to 113.05
-east  ``result_out_valid``      out   1     M6                    y 105.94
-east  ``result_out_ready``      in    1     M6                    y 112.27
-east  ``result_out_data``       out   512   M4 (307), M6 (205)    y 93.01 to 140.41
-east  ``result_out_tag``        out   23    M4 (14), M6 (9)       y 103.93 to 132.11
-south ``s_axi_*`` (18 ports)    both  107   M5 (61), M7 (46)      x 181.64 to 230.86
-south ``scan_en``               in    1     M5                    x 208.62
+west  ``clk``                   in    1     M6                    y 114.90
+west  ``rst_n``                 in    1     M6                    y 107.28
+west  ``axi_phase``             in    1     M6                    y 107.47
+west  ``edge_in_valid``         in    1     M6                    y 118.16
+west  ``edge_in_ready``         out   1     M6                    y 118.22
+west  ``edge_in_data``          in    512   M4 (308), M6 (204)    y 89.23 to 142.29
+west  ``edge_in_tag``           in    8     M4 (4), M6 (4)        y 109.14 to 111.82
+west  ``seg_req_valid``         out   1     M4                    y 119.53
+west  ``seg_req_ready``         in    1     M6                    y 116.43
+west  ``seg_req_context``       out   8     M4 (6), M6 (2)        y 123.66 to 125.15
+west  ``seg_req_edge``          out   27    M4 (19), M6 (8)       y 98.89 to 106.58
+east  ``result_out_valid``      out   1     M4                    y 102.06
+east  ``result_out_ready``      in    1     M4                    y 109.21
+east  ``result_out_data``       out   512   M4 (299), M6 (213)    y 89.74 to 142.09
+east  ``result_out_tag``        out   23    M4 (18), M6 (5)       y 112.53 to 129.76
+south ``s_axi_*`` (18 ports)    both  107   M5 (60), M7 (47)      x 181.64 to 230.54
+south ``scan_en``               in    1     M5                    x 204.88
 south ``scan_in``               in    16    M5 (9), M7 (7)        x 181.74 to 272.41
-south ``scan_out``              out   16    M5 (11), M7 (5)       x 210.40 to 220.91
+south ``scan_out``              out   16    M5 (11), M7 (5)       x 209.15 to 221.44
 ===== ========================= ===== ===== ===================== =============
 
 The interface document (Kobellite-GPLL Engine Interface) gives each port's
@@ -214,29 +214,23 @@ Static drop
 ================ ====================== ========= ========= ==========================
 Level            Share of the 3 % limit VDD       VSS       Run
 ================ ====================== ========= ========= ==========================
-tile             1.0 %                  0.76 %    0.78 %    tile sign-off 5
-                                                            (``642bee8``)
-top              2.0 %                  39.99 %   1.64 %    top sign-off 4, engine-31
-                                                            (``5179f4b``)
-tile and top     3 %                    39.99 %   1.64 %    own combined check on the
-                                                            build of ``dba66e0``
+tile             1.0 %                  0.76 %    0.78 %    tile sign-off 7
+top              2.0 %                  1.28 %    1.50 %    top sign-off 5, engine-41
+tile and top     3 %                    1.65 %    1.50 %    own combined check
 ================ ====================== ========= ========= ==========================
 
-The figures are those of the release build (the flow of commit ``af0e1c2``,
-built at commit ``dba66e0``, with the tile of run route-37 and the top of run
-engine-31). The tile meets its share. The top's ``VDD`` fails both its share
-and the whole limit, with 280 mV at (11.7, 85.6) um in the bottom row of the
-spine's logic, next to the south row of SRAMs. The SRAM grid's 1 um halo stops
-the spine's M5 straps short of the rows next to the SRAM rows, so the rails of
-those rows are fed from their ends only. This drop stands among the open items
-in ``signoff/pending``.
+The figures are those of the release build (commit ``6e98f72``, with the tile
+of run route-37 and the top of run engine-41), and each level meets its share.
+The top's worst ``VDD`` drop, 9.0 mV, lies at an SRAM of tile 0's lane 0, and
+its worst ``VSS`` drop, 10.5 mV, at an SRAM clock buffer at the spine's east
+end.
 
 The top's figure counts each SRAM at 13.3 mW, its Liberty's power at the
 workload plus the 5 mW that the specification counts, and each tile at the
-27.9 mW of tile sign-off 5. The SRAM's part is an estimate, because its
-Liberty is a typical view only. Power at SS was run on the layout of engine-25
-only (run record Power of the sustained workload at SS and TT, section
-Totals).
+27.9 mW of its own sign-off. The SRAM's part is an estimate, because its
+Liberty is a typical view only. The project's power report gives the top
+553.1 mW at SS and 601.8 mW at TT on the release build (run record Power of
+the sustained workload at SS and TT, section Release build).
 
 Check of the views
 ------------------
@@ -261,8 +255,8 @@ where the check names both and fails. CI runs the tile's views, their check
 and the failing case. The top's views are built by ``make views`` and
 ``make signoff``.
 
-On the final build (the flow of commit ``af0e1c2``, the tile of run route-37
-and the top of run engine-31), the check gave:
+On the release build (commit ``6e98f72``, the tile of run route-37 and the
+top of run engine-41), the check gave:
 
 ================== ================================================================
 View               Read back
@@ -277,16 +271,17 @@ tile SDC           ``clk`` at 666.7 ps (func) and 5,000 ps (shift)
 tile GDS           104.976 x 70.740 um, 198 cells under ``gpll_tile``
 top LEF            block of 454.032 x 232.470 um, 1,241 pins (1,239 signal pins,
                    ``VDD`` and ``VSS``)
-top netlists       92,532 cells; the physical one 209,014, of them 116,482 fill,
+top netlists       119,124 cells; the physical one 230,206, of them 111,082 fill,
                    taps and decap, all on both supplies
-top SPEF           6 of 96,054 drivers without parasitics at each corner
+top SPEF           0 of 122,654 drivers without parasitics at each corner
 top SDC            ``clk`` at 666.65 ps and the generated ``axi_clk`` in both func
                    and shift, ``clk`` at 5,000 ps in shift
-top GDS            454.032 x 232.470 um, 241 cells under ``gpll_engine``
+top GDS            454.032 x 232.470 um, 234 cells under ``gpll_engine``
 ================== ================================================================
 
 The top's netlist counts the eight tiles and 24 SRAMs as cells of their own,
-so its 92,532 cells are the 92,500 of the routed report and those 32 blocks.
+so its 119,124 cells are the 119,092 of the routed report and those 32
+blocks.
 
 Not built or not checked
 ------------------------
@@ -303,27 +298,22 @@ Not built or not checked
   netlist, parasitics and SDC, with the tile's models or netlist inside.
 * The tile's timing models carry no power. The top's power counts each tile
   with the figure of the tile's own run.
-* The top's routed stage ends with 75 router violations (run engine-31), all
-  M4 spacing and end-of-line keep-outs at the SRAM pins, where the
-  minimum-area patches of neighbouring pin vias grow towards each other.
-  Sign-off's routing check finds 93 markers of the router's checker on the
-  same layout, all on M4 at the SRAM pin rows, and no open or short (top
-  sign-off 4, ``5179f4b``). Its GDS, physical netlist and parasitics are those
-  of that route, so a chip DRC will see these markers until the top is routed
-  clean. The top does not pass sign-off, and the open items stand in
-  ``signoff/pending``.
-* Top sign-off 4 (run engine-31, ``5179f4b``) reads -24.4 ps of setup at SS on
-  42 ends, the debug read buses from the east tiles to
-  ``u_control.dbg_rdata``, and +1.8 ps of hold at FF in shift mode. Its port
-  skew is 68.2 ps at SS, 46.3 ps at TT and 34.4 ps at FF against 33.3 ps, at
-  the egress register (``u_collector.result_out_data``). The flow's own report
-  of the same layout reads -50.3 ps of setup and +9.7 ps of hold.
-* LVS, parasitics and the port buffers of the top failed in top sign-off 4
-  only because their open items of engine-25 were still listed. After those
-  items were removed, a run of these checks alone on the same layout passed
-  them, with no short and no open net in LVS.
-* The six drivers of the top that have no parasitics (run engine-31) were not
-  traced to their nets.
+* The top's routed stage ends with 20 router violations (run engine-41), all
+  M4 spacing and end-of-line keep-outs at five pairs of neighbouring SRAM pins
+  in the north row, where the minimum-area patches of the two pins' vias face
+  each other. Sign-off's routing check finds 25 markers of the router's
+  checker on the same layout, all there, and no open or short (top sign-off
+  5). Its GDS, physical netlist and parasitics are those of that route, so a
+  chip DRC will see these markers until the top is routed clean. The top does
+  not pass sign-off, and the open items stand in ``signoff/pending``.
+* Top sign-off 5 (run engine-41) reads -23.2 ps of setup at SS on 248 ends,
+  from ``seg_req_ready`` into the feeder's skid and request registers, and
+  +6.9 ps of hold at FF in shift mode. Its port skew is 36.7 ps at SS,
+  33.0 ps at TT and 31.4 ps at FF against 33.3 ps, at the egress register
+  (``u_collector.result_out_data``). The flow's own report of the same layout
+  reads -39.5 ps of setup and +9.8 ps of hold.
+* Every driver of the top has parasitics at each corner (run engine-41); the
+  six without them in run engine-31 were not traced to their nets.
 * The layout and sign-off read a copy of the SRAM's abstract, written by
   ``flow/sram_abstract.py``, whose M4 supply rails start 0.100 um in from the
   signal pins, level with the macro's obstruction. The kit's own abstract
@@ -335,7 +325,7 @@ Not built or not checked
 * The check proves that each view is present and reads back. It does not
   compare views with each other. Sign-off's LVS compares the GDS with the
   netlist. Its DRC ran on a draw of 221 of the top's 1,104 windows (top
-  sign-off 4, run engine-31) and 36 of the tile's 88 (tile sign-off 5, run
+  sign-off 5, run engine-41) and 36 of the tile's 88 (tile sign-off 7, run
   route-37). The top's deck took the SRAMs as black boxes of their LEF pins.
 * No keep-out for chip-level cells around the top was set or checked beyond
   the outline and the blocked layers.

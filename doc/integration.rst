@@ -111,8 +111,8 @@ average. It may stall at any time. The engine then stops reading its result
 buffers, its tiles hold their closing edges and the feeder stops requesting,
 and no result is lost or reordered. The sustained workload of the testbench
 measured 12.8 results per cycle with no bubble in both sign-off runs of the
-release build (commit ``dba66e0``): tile sign-off 5 (recorded in ``642bee8``)
-and top sign-off 4 on run engine-31 (recorded in ``5179f4b``).
+release build (commit ``6e98f72``): tile sign-off 7 and top sign-off 5 on run
+engine-41.
 
 Tile views and abstract
 -----------------------
@@ -139,9 +139,9 @@ Each Liberty view is written in a session with only its own corner loaded,
 from the functional SDC without the driving-cell lines. With several corners
 loaded, the fast view takes the slow clock-to-output and hides hold misses at
 the top. The top's clock tree is balanced to the tile's insertion delay at SS.
-In run engine-31 the tiles' registers have a mean clock arrival of 522.5 ps at
-SS, and the mean of each group of the spine's registers lies between 511.0 and
-544.2 ps. The south row of tiles is placed mirrored about the x axis so that
+In run engine-41 the tiles' registers have a mean clock arrival of 450.6 ps at
+SS, and the mean of each group of the spine's registers lies between 448.7 and
+480.5 ps. The south row of tiles is placed mirrored about the x axis so that
 the pin edges of all tiles face the spine.
 
 Port budgets
@@ -173,7 +173,7 @@ Power hook-up
 
 The engine has one supply, ``VDD``, and its ground, ``VSS``. The top's supply
 pins are its M9 straps, 2.0 um wide at an 8.64 um pitch (52 of ``VDD`` and 52
-of ``VSS`` in run engine-31), over M8 straps of the same size. Via stacks drop
+of ``VSS`` in run engine-41), over M8 straps of the same size. Via stacks drop
 through M7 to the tiles' M6 supply pins and to the spine's own M1 to M6 grid,
 and M7 straps at a 4.32 um pitch feed each SRAM from M8. A tile's M6 straps,
 at a 5.76 um pitch with one more ``VDD`` strap along its pin edge (13 of
@@ -185,35 +185,34 @@ The static drop limit of 3 % per rail is shared as 1.0 % inside a tile and
 ============== ========= ========= ==============================================
 Level          VDD       VSS       Run
 ============== ========= ========= ==============================================
-tile           0.76 %    0.78 %    tile sign-off 5 (``642bee8``)
-top            39.99 %   1.64 %    top sign-off 4, engine-31 (``5179f4b``)
-tile and top   39.99 %   1.64 %    own combined check, build of ``dba66e0``
+tile           0.76 %    0.78 %    tile sign-off 7, route-37, build of ``6e98f72``
+top            1.28 %    1.50 %    top sign-off 5, engine-41, build of ``6e98f72``
+tile and top   1.65 %    1.50 %    own combined check, build of ``6e98f72``
 ============== ========= ========= ==============================================
 
-These are the figures of the release build. The tile meets its share, and
-``VSS`` meets the limit at both levels. The top's ``VDD`` fails its share and
-the whole limit, with 280 mV in the bottom row of the spine's logic, next to
-the south row of SRAMs. The SRAM grid's 1 um halo stops the spine's M5 straps
-short of the rows next to the SRAM rows, so the rails of those rows are fed
-from their ends only. This miss stands among the open items in ``signoff/pending``.
+These are the figures of the release build, and each level meets its share.
+The top's worst ``VDD`` drop lies at an SRAM of tile 0's lane 0 and its worst
+``VSS`` drop at an SRAM clock buffer at the spine's east end. The SRAM grid's
+halo stands at the macros' ends only, so the spine's M5 straps reach the rows
+next to the SRAM rows; with a halo on the long sides those rows were fed from
+their ends only and dropped 40 % (top sign-off 4, engine-31).
 
 The top's figure counts 13.3 mW for each SRAM, which is its typical
 Liberty's power at the workload (8.3 mW) plus the 5 mW that the
 specification counts, so it is an estimate. The analysis feeds every M9 strap
 along its length, and you must do the same. In the sustained workload the top
-draws 602.7 mW at TT, tiles and SRAMs included (top sign-off 4, engine-31,
-``5179f4b``), with each tile at the 27.9 mW of tile sign-off 5. Power at SS
-was not run on this build. On the layout of run engine-25 the top drew
-551.8 mW at SS against 604.2 mW at TT (top sign-off 3 and the run record
-Power of the sustained workload at SS and TT). All these figures are
-estimates for the same reason.
+draws 606.0 mW at TT, tiles and SRAMs included (top sign-off 5, engine-41,
+build of ``6e98f72``), with each tile at the 27.9 mW of its own sign-off.
+The project's power report on the same inputs gives the top 553.1 mW at SS
+and 601.8 mW at TT, each tile 23.1 mW at SS (``runs/power_report.rst``). All
+these figures are estimates for the same reason.
 
 Scan
 ----
 
 The top has 16 scan chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, with
-the enable ``scan_en``. Each chain joins about 1,626 of the top's own flops
-with four tile chains in series, and holds 5,712 or 5,713 flops. A tile has
+the enable ``scan_en``. Each chain joins 1,626 or 1,627 of the top's own flops
+with four tile chains in series, and holds 5,713 or 5,714 flops. A tile has
 eight chains of 1,021 or 1,022 flops. Scan shift runs at 200 MHz with
 ``scan_en`` high, which also opens all clock gates. The chains are built of
 SDFH flops, which have only an inverted output, so each flop inverts the data
@@ -226,15 +225,15 @@ functional operation.
 chain of both levels against the flow's chain records, then shifts a pattern
 through each chain in the simulator and checks what comes out at
 ``scan_out``, and its failing case breaks one chain. It passed on the release
-build (commit ``dba66e0``, tile of run route-37, top of run engine-31), with
-the top's 16 chains of 5,712 to 5,713 flops and the tile's 8 chains of 1,021
-to 1,022 (own checks, recorded in ``5179f4b``).
+build (tile of run route-37, top of run engine-41, layouts of commit
+``6e98f72``), with the top's 16 chains of 5,713 to 5,714 flops and the tile's
+8 chains of 1,021 to 1,022 (``runs/own_checks.rst``).
 
-In shift mode, top sign-off 4 (engine-31) meets setup with 3.6 ns to spare at
-SS and hold with +1.8 ps at FF, with the tiles as timing views. Timed flat
-with the tiles' clocks, hold in shift mode misses by 4.2 ps at SS and 9.3 ps
-at FF from ``result_out_ready`` into the egress register, which is clocked up
-to 68 ps after the mean. This stands among the open items (``flat_timing``).
+In shift mode, top sign-off 5 (engine-41) meets setup with 3.5 ns to spare
+at SS and hold with +6.9 ps at FF, with the tiles as timing views. Timed flat
+with the tiles' clocks, hold in shift mode misses by 1.3 ps at SS and 1.4 ps
+at FF, from ``scan_in[13]`` and from ``result_out_ready`` into the egress
+register. This stands among the open items (``flat_timing``).
 
 Hand-off
 --------

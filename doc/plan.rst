@@ -569,13 +569,23 @@ in the channels would otherwise take the room that the pins' routes need.
 
 Sign-off times each port against the mean arrival of the top's registers and
 allows a port register 5 % of the period from it. Right after the tree the
-flow judges each leaf buffer by the mean offset of the port registers that it
-drives at SS: a leaf more than 20 ps late takes its input one tree level up,
-and one more than 20 ps early gets a delay buffer in front. Leaves behind a
-clock gate stay. Done before any repair, this keeps the egress register's
-inputs free of hold buffers. The routed stage does not move leaves again,
-because on the routed tree the paths into a moved leaf lost what its ports
-gained (runs engine-29 and engine-30).
+flow first speeds up late branches: in up to ten rounds, each port register
+more than 15 ps after the mean at SS has the slowest buffer or clock gate on
+its clock path replaced by the next stronger cell (``BUFx4`` to ``BUFx16f``,
+``ICGx1`` to ``ICGx4``), below the flow's own trunk and balance buffers. It
+then judges each leaf buffer by the mean offset of the port flops that it
+drives: a leaf more than 15 ps late takes its input one tree level up, and one
+more than 15 ps early gets a delay buffer in front. Clock gates are not
+counted as port registers there, since a gate whose enable comes from a port
+is early by the depth of its branch, and a delay buffer before it makes every
+register behind it late (run engine-34). Done before any repair, this keeps
+the egress register's inputs free of hold buffers. The routed stage does not
+touch the tree: on the routed tree the paths into a moved leaf lost what its
+ports gained (runs engine-29 and engine-30), and stronger cells and delay
+buffers placed there left the ports further from the mean (run engine-39).
+Routing adds 8 to 15 ps to the estimate at the egress register, which keeps
+the port registers 35.9 ps from the mean at SS in run engine-41 (36.7 ps in
+sign-off), against the 33.3 ps that sign-off allows; this stays open.
 
 The top's tree nets keep the default width and spacing. With the builder's
 double spacing on its upper levels, global routing led them round the crowded

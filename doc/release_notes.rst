@@ -15,94 +15,94 @@ by ``make views`` and listed in the hand-off document (Kobellite-GPLL Engine
 Hand-off Views), and the integration notes give the clocks, resets, protocols
 and power hook-up.
 
-This draft describes the release build: the flow of commit ``af0e1c2``,
-built at commit ``dba66e0``, with the tile of run route-37 and the top of run
-engine-31. The RTL of that build holds the changes after the freeze that the
-specification lists (Kobellite-GPLL Engine Specification, section RTL
-freeze). Two of them, commits ``a484e82`` and ``eb88b5a``, came after run
-engine-25. Each figure names the run that gave it and the commit that
-records it.
+This draft describes the release build: commit ``7476663``, with the tile of
+run route-37 and the top of run engine-41. The RTL of that build holds the
+changes after the freeze that the specification lists (Kobellite-GPLL Engine
+Specification, section RTL freeze); the last of them, ``6154db2``, takes a
+tile's debug answer one cycle after its acknowledge, as a two-cycle path, and
+``7476663`` only keeps that path's assertion quiet before the first reset.
+Synthesis gives the same netlist at ``6e98f72`` and ``7476663``, so both
+commits build the same layouts. Each figure names the run that gave it.
 
 Release 1.0 is not made. The top is not signed off, and neither ``make
 signoff`` from a clean checkout nor ``signoff run --release`` was run on the
-top. On the release build, the whole sign-off of each level ran with
-``--record``, then a release run of the tile (``signoff run
-signoff/gpll_tile.toml --release``) printed **SIGNOFF PASS** with 28 checks
-(recorded in ``841cd7c``). CI passed ``make test`` at commit ``7cc117f`` (23
-steps, 51 minutes).
+release build. On it, the whole sign-off of each level ran with ``--record``:
+top sign-off 5 at ``444f05a`` (the RTL of ``6154db2``) and tile sign-off 7 at
+``7476663``. CI passed ``make test`` at commit ``7cc117f`` (23 steps, 51
+minutes), before the changes of this build.
 
 What is signed off
 ------------------
 
-The tile's fifth whole sign-off, on the release build in both modes at SS, TT
-and FF, printed **SIGNOFF PASS** with 27 checks passed and the rest not
-applicable (tile sign-off 5, recorded in ``642bee8``). The delivered tile is
-that of run route-37, fitted to the outline at freeze.
+The tile's seventh whole sign-off, on the release build in both modes at SS, TT
+and FF, printed **SIGNOFF PASS** (tile sign-off 7). The delivered tile is
+that of run route-37, fitted to the outline at freeze; its layout is the same
+as in tile sign-off 5. The tile's run reads the top's RTL and bench for its
+mutant draw and gate-level runs, so it was repeated after the debug change:
+tile sign-off 6 failed its gate-level runs from an all-ones start on the new
+assertion, which fired before the first reset, and ``7476663`` mends that.
 
 ========================== ================== ==============================
-Tile figure                Value              Run and commit
+Tile figure                Value              Run
 ========================== ================== ==============================
-outline                    104.976 x          route-37, tile sign-off 5,
-                           70.740 um,         ``642bee8`` (limit 7,500 um2)
+outline                    104.976 x          route-37, tile sign-off 7
+                           70.740 um,         (limit 7,500 um2)
                            7,426 um2
-utilization                72.1 % (72.5 %     route-37, tile sign-off 5,
-                           with taps)         ``642bee8`` (target 72 %)
-router violations          0                  tile sign-off 5, ``642bee8``
-setup slack (SS, OCV)      +18.6 ps           tile sign-off 5, ``642bee8``
-hold slack (FF)            +9.8 ps            tile sign-off 5, ``642bee8``
-static drop, VDD / VSS     0.76 % / 0.78 %    tile sign-off 5, ``642bee8``
-                                              (share 1 %)
-power at TT (workload)     27.9 mW            tile sign-off 5, ``642bee8``
-cells (synthesis)          27,254             tile sign-off 5, ``642bee8``
-mutants caught, all and    100 % and 100 %    tile sign-off 5, ``642bee8``
-control                    (86.7 % and 95 %   (bar 85 %)
+utilization                72.1 % (72.5 %     route-37, tile sign-off 7
+                           with taps)         (target 72 %)
+router violations          0                  tile sign-off 7
+setup slack (SS, OCV)      +18.6 ps           tile sign-off 7
+hold slack (FF)            +9.8 ps            tile sign-off 7
+static drop, VDD / VSS     0.76 % / 0.78 %    tile sign-off 7 (share 1 %)
+power at TT (workload)     27.9 mW            tile sign-off 7
+cells (synthesis)          27,254             tile sign-off 7
+mutants caught, all and    100 % and 100 %    tile sign-off 7 (bar 85 %)
+control                    (86.7 % and 95 %
                            by the top's bench
                            alone)
 ========================== ================== ==============================
 
-The top is **not signed off**. Its fourth whole sign-off (top sign-off 4, run
-engine-31, recorded in ``5179f4b``) ended with SIGNOFF FAIL. Twenty-one
-checks pass, among them the RTL comparison, equivalence, power, the
-gate-level runs, coverage, crossings, the mutant draw, levels and goals. Routing, slack, port skew (the clocks check) and the static drop fail.
-DRC, LVS, parasitics and the port buffers failed only because their open
-items of engine-25 were still listed. After those items were removed, a run
-of LVS, parasitics and the port buffers alone passed them, and DRC, which had
-judged no marker on its windows, was not run again.
+The top is **not signed off**. Its fifth whole sign-off (top sign-off 5, run
+engine-41) ended with SIGNOFF FAIL. Twenty-five checks pass, among them DRC on
+the windows drawn, LVS, parasitics, the port buffers, the static drop, the
+RTL comparison, equivalence, the exceptions with the debug read's two-cycle
+paths, power, the gate-level runs, coverage, crossings, the mutant draw and
+goals. Routing, slack and port skew (the clocks check) stay open. The levels
+check failed because the tile's passing run had read the top's RTL before
+``6154db2``; after tile sign-off 7 it passed when run alone (``--only
+levels``, its own ``--out``).
 
 ========================== ================== ==============================
-Top figure                 Value              Run and commit
+Top figure                 Value              Run
 ========================== ================== ==============================
-outline                    454.032 x          engine-31, top sign-off 4,
-                           232.470 um,        ``5179f4b`` (limit
-                           105,549 um2        106,000 um2)
-channels between tiles     9.936 um           engine-31
-results per cycle (W=128)  12.8, no bubble    top sign-off 4, ``5179f4b``
-router checker's markers   93, no open or     top sign-off 4, ``5179f4b``
+outline                    454.032 x          engine-41, top sign-off 5
+                           232.470 um,        (limit 106,000 um2)
+                           105,549 um2
+channels between tiles     9.936 um           engine-41
+results per cycle (W=128)  12.8, no bubble    top sign-off 5
+router checker's markers   25, no open or     top sign-off 5
                            short
-setup slack (SS, OCV)      -24.4 ps, 42 ends  top sign-off 4, ``5179f4b``
-hold slack (FF, shift)     +1.8 ps            top sign-off 4, ``5179f4b``
-port skew, SS / TT / FF    68.2 / 46.3 /      top sign-off 4, ``5179f4b``
-                           34.4 ps            (limit 33.3 ps)
-static drop, VDD / VSS     39.99 % / 1.64 %   top sign-off 4, ``5179f4b``
-                                              (share 2 %)
-combined drop, VDD / VSS   39.99 % / 1.64 %   own check, build of
-                                              ``dba66e0`` (limit 3 %)
-flat timing, func          -30.8 ps setup     own check, build of
-                           (SS), -9.3 ps hold ``dba66e0``
-                           (FF)
-SLVT share, tile / top /   0.33 / 0.07 /      own check, build of
-whole engine               0.27 %             ``dba66e0`` (limit 28 %)
-mutants caught, all and    96.7 % and 95 %    top sign-off 4, ``5179f4b``
-control                                       (bar 85 %)
-power at TT (workload)     602.7 mW           top sign-off 4, ``5179f4b``
-power at SS (workload)     551.8 mW           engine-25, power report on
-                                              the inputs of top sign-off 3
-                                              (not run on engine-31)
+setup slack (SS, OCV)      -23.2 ps, 248 ends top sign-off 5
+hold slack (FF, shift)     +6.9 ps            top sign-off 5
+port skew, SS / TT / FF    36.7 / 33.0 /      top sign-off 5 (limit 33.3 ps)
+                           31.4 ps
+static drop, VDD / VSS     1.28 % / 1.50 %    top sign-off 5 (share 2 %)
+combined drop, VDD / VSS   1.65 % / 1.50 %    own check (limit 3 %)
+flat timing, func          -63.5 ps setup     own check
+                           (SS), -2.5 ps hold
+SLVT share, tile / top /   0.33 / 0.04 /      own check (limit 28 %)
+whole engine               0.24 %
+mutants caught, all and    96.7 % and 95 %    top sign-off 5 (bar 85 %)
+control
+power at TT (workload)     606.0 mW           top sign-off 5
 ========================== ================== ==============================
 
 The project's own checks on the release build also passed the scan shift
-through every chain (the top's 16 chains of 5,712 to 5,713 flops) and the
-four-state reset run at both levels (recorded in ``5179f4b``).
+through every chain (the top's 16 chains of 5,713 to 5,714 flops), the
+four-state reset run at both levels, the layout, clock-tree and SLVT checks,
+the combined static drop and the floorplan check (with the placed tile's
+utilization listed as open); flat timing fails (``runs/own_checks.rst``). The
+power report gives the top 553.1 mW at SS and 601.8 mW at TT.
 
 Open items
 ----------
@@ -118,60 +118,55 @@ figure. Until all of them are closed, the engine is not signed off.
      - Figure
      - Cause
    * - ``gpll_engine:routing``
-     - 93 markers of the router's checker, all on M4 at the SRAM pin rows,
-       with no open or short (top sign-off 4, engine-31)
-     - End-of-line keep-outs, end-of-line and metal spacing and minimum area
-       at the SRAM pins. Each pin's via needs an M4 patch for the layer's
-       minimum area, and where the patches of two neighbouring pins grow
-       towards each other the gap closes.
+     - 25 markers of the router's checker, all on M4 at five pairs of SRAM
+       pins in the north row, with no open or short (top sign-off 5,
+       engine-41)
+     - End-of-line keep-outs, end-of-line and metal spacing at the SRAM
+       pins. Each pin's via needs an M4 patch for the layer's minimum area,
+       and where the patches of two neighbouring pins face each other the gap
+       closes.
    * - ``gpll_engine.router_violations``
-     - 75 router violations after the routed stage (engine-31)
-     - The same M4 spacing and end-of-line keep-outs at the SRAM pins. The
-       macros on their sides, the abstract with its rails clear of the pins
-       and 64 passes with the named nets rerouted did not close them.
+     - 20 router violations after the routed stage (engine-41)
+     - The same five pairs. The macros on their sides and the abstract with
+       its rails clear of the pins took the count from 4,922 to 20; routing
+       the named nets again left them open (engine-36 to engine-39), so the
+       flow no longer does.
    * - ``gpll_engine:slack``
-     - -24.4 ps setup in func at SS on 42 ends, with hold passing (top
-       sign-off 4, engine-31)
-     - The debug read buses from the east tiles (``g_tile[3]``,
-       ``g_tile[7]``) to ``u_control.dbg_rdata`` in the middle of the spine.
+     - -23.2 ps setup in func at SS on 248 ends, with hold passing (top
+       sign-off 5, engine-41)
+     - ``seg_req_ready``, an input with a 330 ps budget from the mean, reaches
+       the feeder's skid and request registers through the request
+       hand-off, and those registers are clocked about 30 ps before the mean.
    * - ``gpll_engine.wns_ps``
-     - -50.3 ps setup on the extracted wires in the flow's report, hold
-       +9.7 ps (engine-31)
-     - The debug paths between ``u_control`` and the east tiles, then
-       ``result_out_ready`` into the egress register.
+     - -39.5 ps setup on the extracted wires in the flow's report, hold
+       +9.8 ps (engine-41)
+     - The same paths from ``seg_req_ready``, read with both corners in one
+       session.
    * - ``gpll_engine:clocks``
-     - Port skew 68.2 ps at SS, 46.3 ps at TT and 34.4 ps at FF against
-       33.3 ps, 418 of 1,200 port registers over at SS (top sign-off 4,
-       engine-31)
-     - The egress register (``u_collector.result_out_data``) is clocked up
-       to 68 ps after the mean. Moving its leaves after the tree left it
-       47.5 ps out by the estimate, and routing moved it further.
-   * - ``gpll_engine:ir``
-     - Static drop 40.0 % on VDD against the top's 2 % share (top sign-off 4,
-       engine-31)
-     - The SRAM grid's halo stops the spine's M5 straps 0.5 um short of the
-       rows of the spine's logic next to the SRAM rows, so their rails are
-       fed only at their ends. The SRAM grid needs no halo north and south of
-       the macros.
-   * - ``combined_ir``
-     - Static drop of tile and top together 39.99 % on VDD against 3 %, VSS
-       1.64 % (own check, build of ``dba66e0``)
-     - The top's drop at the rows next to the SRAM rows.
+     - Port skew 36.7 ps at SS against 33.3 ps, 53 of 1,203 port registers
+       over; 33.0 ps at TT and 31.4 ps at FF pass (top sign-off 5, engine-41)
+     - The egress register (``u_collector.result_out_data``) is clocked
+       36.7 ps after the mean. The flow gives late branches stronger cells
+       and moves leaves after the tree (27.5 ps by its estimate), and routing
+       adds 8 ps.
    * - ``flat_timing``
-     - -30.8 ps setup in func at SS on 62 ends, and -4.2 to -9.3 ps hold in
-       both modes (own check, build of ``dba66e0``, engine-31)
-     - Setup fails on the egress outputs into their port budget, and hold
-       from ``result_out_ready`` into the egress register, because that
-       register is clocked up to 68 ps after the mean.
+     - -63.5 ps setup in func at SS on 189 ends; hold -0.6 to -2.5 ps on 1 to
+       19 ends in both modes (own check, build of ``6e98f72``, engine-41)
+     - Setup fails on the egress outputs into their port budget: the flat
+       design's clock mean over all 91,129 sinks, the tiles' flops included,
+       lies 17 ps before sign-off's, and the egress register is clocked late
+       against either. Hold fails from ``scan_in[13]`` and
+       ``result_out_ready``, where sign-off with the tiles as timing views
+       passes.
    * - ``gpll_tile.wns_ps``
      - -0.2 ps on one end in the flow's routed report (route-37)
      - The report reads the output ``rb_wdata[57]`` with both corners in one
        session. Sign-off reads the same path at +30.8 ps (tile sign-off 4)
-       and the tile's setup at +18.6 ps (tile sign-offs 4 and 5).
+       and the tile's setup at +18.6 ps (tile sign-offs 4, 5 and 7).
    * - ``tile_utilization``
      - The placed tile at 69.4 % of its core (route-37)
      - The clock tree, hold and routed repair bring it to 72.1 % (72.5 % with
-       taps in tile sign-off 5), but the floorplan check judges the placed
+       taps in tile sign-offs 5 and 7), but the floorplan check judges the placed
        layout against 72 % within 2 points.
 
 Known weaknesses
@@ -190,27 +185,32 @@ Known weaknesses
 * ASAP7 has one set of extraction rules, so the parasitics of all corners are
   the same wires.
 * The DRC deck ran on a draw of the windows, 36 of the tile's 88 (tile
-  sign-off 5, ``642bee8``) and 221 of the top's 1,104 (top sign-off 4,
-  ``5179f4b``), so a marker outside them would not be seen.
+  sign-off 6) and 221 of the top's 1,104 (top sign-off 5), so a marker
+  outside them would not be seen.
 * Two of the top's mutants survive its bench, although the draw passes at
-  96.7 % and 95 % (top sign-off 4). Survivor 13 holds the read enable of the
-  collector's stage for tile 7 at 1 under reset, and survivor 108 holds
+  96.7 % and 95 % (top sign-off 5). Survivor 13 holds the read enable of the
+  collector's stage for tile 7 at 1 under reset, and survivor 107 holds
   lane 1's ``!s1_odd`` at 1 in tile 4's hold register. Neither changes
   anything that the top's ports can show, so no test at those ports can
-  catch them. They are the faults that survived as 14 and 107 in the draw of
-  engine-25.
+  catch them. They are the faults that survived as 13 and 108 in top
+  sign-off 4 and as 14 and 107 in the draw of engine-25.
 * The tile's mutants are all caught only with the tile port bench. The top's
   bench alone, which is what counts at a release, catches 86.7 % and 95 %
-  (tile sign-off 5).
-* The top's hold margin is thin. Sign-off reads +1.8 ps at FF in shift mode
-  and +2.7 ps in func (top sign-off 4), while flat timing with the tiles'
-  clocks misses by up to 9.3 ps.
+  (tile sign-off 7).
+* The top's hold margin is thin. Sign-off reads +6.9 ps at FF in shift mode
+  and +7.1 ps in func (top sign-off 5), and flat timing with the tiles' clocks
+  misses by up to 2.5 ps.
 * The flow's own routed reports differ from sign-off on the same layouts. For
   the tile the flow reads -0.2 ps of setup where sign-off reads +18.6 ps
-  (route-37). For the top it reads -50.3 ps of setup and +9.7 ps of hold
-  where sign-off reads -24.4 ps and +1.8 ps, 75 router violations where
-  sign-off's checker finds 93 markers, and the egress registers 69.4 ps from
-  the mean where sign-off's port skew is 68.2 ps (engine-31).
+  (route-37). For the top it reads -39.5 ps of setup and +9.8 ps of hold
+  where sign-off reads -23.2 ps and +6.9 ps, 20 router violations where
+  sign-off's checker finds 25 markers, and the egress registers 35.9 ps from
+  the mean where sign-off's port skew is 36.7 ps (engine-41).
+* A debug command takes one clk cycle more than in the plan, and its read
+  data's paths into the control unit have two cycles in the functional
+  constraints. The RTL assertion ``dbg_data_steady`` checks in every
+  simulation that the data taken were steady; no formal proof of the two
+  cycles was made.
 * The reset run does not show the largest number of outstanding beats
   (Kobellite-GPLL Design Review, row L5).
 * The static drop figures hold only if every M9 strap of the top is fed along
