@@ -46,9 +46,12 @@ ran alone, with its own ``--out``:
    PASS  levels       1 of 1 items passed, 11 s
    SIGNOFF PARTIAL gpll_engine (not signed off): 1 passed; not run: ...
 
-The top's other checks were not run again at ``7476663``: that commit changes
-only the assertion, and its synthesized top is the same netlist as the one
-that top sign-off 5 judged.
+At ``f642ab8`` (the RTL of ``7476663``), the clean-checkout run of ``make
+test`` passed the top's design, bench, coverage and mutant checks (``--only``,
+its own folder; the same draw, 29 of 30 and 19 of 20, with survivors 13 and
+107). The top's other checks were not run again at ``7476663``: that commit
+changes only the assertion, and its synthesized top is the same netlist as the
+one that top sign-off 5 judged.
 
 What changed against the fourth run:
 
