@@ -39,6 +39,13 @@ foreach inst [$block getInsts] {
 }
 puts "flow: [expr {[llength $tile_pins] / 2}] tile clock pins held off the tree"
 
+# Take the port register groups off the clock (see clock_ports.tcl)
+set port_group_sinks {}
+foreach {group prefixes} $port_groups {
+  dict set port_group_sinks $group [clock_port_group_hold $prefixes]
+  puts "flow: [llength [dict get $port_group_sinks $group]] flops of the $group group held off the tree"
+}
+
 # Place one clock buffer
 proc clock_buffer {name master input_net x y} {
   set block [ord::get_db_block]
@@ -113,6 +120,17 @@ foreach pair $tile_columns x $column_xs {
     [dict get $tile_pins $name] connect $net
   }
   incr column
+}
+
+# Give each port register group its tree, fed from the trunk buffer nearest its root
+set trunk_nets {}
+for {set step 1} {$step <= $steps} {incr step} {
+  lappend trunk_nets [$block findNet clock_trunk_${step}_out]
+}
+set port_group_roots {}
+dict for {group sinks} $port_group_sinks {
+  dict set port_group_roots $group [clock_port_group_tree $group $sinks $port_group_leaf_size \
+    $port_group_leaf_cell $port_group_node_cell $trunk_nets $trunk_step]
 }
 global_connect
 detailed_placement
@@ -215,8 +233,11 @@ proc clock_register_root {} {
 
 # Balance the tiles' registers with the spine's
 # A tile's registers arrive the insertion delay of its timing view after its pin. Delay
-# buffers go after the root of whichever tree is early, until the two means lie within
-# balance_step of each other at the slow corner.
+# buffers go before the root buffer of whichever tree is early, until the two means lie
+# within balance_step of each other at the slow corner. Inserted after the tiles' root,
+# a delay buffer drove the whole H (44 fF) and added 66 ps in one step, and both means
+# ended 50 to 70 ps later than needed (engine-50, engine-53); before the root it drives
+# one buffer input.
 set ::clock_tree_built 1
 flow_read_constraints
 estimate_parasitics -placement
@@ -230,15 +251,25 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     break
   }
   if {$offset < 0} {
-    set root_net [[[$block findInst clock_tiles] findITerm Y] getNet]
-    set delay_name clock_tiles_delay
+    set root [$block findInst clock_tiles]
+    set delay_name clock_tiles_delay_$round
   } else {
-    set root_net [clock_register_root]
-    set delay_name clock_registers_delay
+    set root [[[clock_register_root] getFirstOutput] getInst]
+    set delay_name clock_registers_delay_$round
   }
-  insert_buffer -net [$root_net getName] -buffer_cell $balance_buffer -buffer_name $delay_name -net_name ${delay_name}_out
+  insert_buffer -load_pins [get_pins [$root getName]/A] -buffer_cell $balance_buffer -buffer_name $delay_name \
+    -net_name ${delay_name}_out
   estimate_parasitics -placement
 }
+detailed_placement
+
+# Bring each port register group to the registers' mean
+estimate_parasitics -placement
+dict for {group sinks} $port_group_sinks {
+  clock_port_group_balance $group [dict get $port_group_roots $group] $sinks SS $port_delay_buffer \
+    $balance_step $port_group_rounds
+}
+global_connect
 detailed_placement
 
 # Speed up the branches of late port registers
