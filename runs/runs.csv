@@ -75,4 +75,18 @@ engine-37,gpll_engine,engine netlist of 54008 cells (6154db2),routed and repaire
 engine-38,gpll_engine,engine netlist of 54008 cells (6154db2),routed and repaired from engine-36's route (5 nets open),454.0 x 232.5,,,,-54.2,-11981.3,7.5,2,-39.3,-7967.3,5,route_engine.rst
 engine-39,gpll_engine,engine netlist of 54008 cells (6154db2),routed and repaired with the routed clock trim (4 nets open),454.0 x 232.5,80.8,116718,16730.4,-54.2,-11981.3,7.5,2,-50.7,-9977.5,4,route_engine.rst
 engine-40,gpll_engine,engine netlist of 54008 cells (6154db2),routed repair (stopped),454.0 x 232.5,80.8,116718,16730.4,-54.2,-11981.3,7.5,2,,,85,route_engine.rst
+engine-41,gpll_engine,engine netlist of 54008 cells (6154db2),routed and repaired (violations; the routed stage no longer routes the faulting nets again),454.0 x 232.5,80.8,116718,16730.4,-54.2,-11981.3,7.5,2,-39.5,-7991.1,20,route_engine.rst
 engine-42,gpll_engine,engine netlist of 54008 cells (6154db2),routed and repaired (violations; upsizing with the mean held and stages above 1000 registers left alone; not adopted),454.0 x 232.5,78.7,85056,14527.7,-36.4,-7983.1,8.1,2,-46.7,-5089.0,52,route_engine.rst
+engine-43,gpll_engine,engine netlist of 54008 cells (6154db2),routed and repaired (violations; separate checkout: port register fences at both edges; not adopted),454.0 x 232.5,,,,-66.3,,,,-82.4,,108,route_engine.rst
+engine-44,gpll_engine,engine netlist of 54008 cells (6154db2),clock tree (cut off by a machine stop; separate checkout: fences and the egress branch one level up),454.0 x 232.5,,,,,,,,,,not routed,route_engine.rst
+engine-45,gpll_engine,engine netlist of 54008 cells (6154db2),"global route (stopped; separate checkout: the egress branch move without fences, which moved nothing)",454.0 x 232.5,,,,,,,,,,not routed,route_engine.rst
+engine-46,gpll_engine,engine netlist of 54008 cells (6154db2),routed and repaired (violations; separate checkout: request fence alone; not adopted),454.0 x 232.5,79.1,87994,14926.7,-8.8,-83.4,-73.7,2,-97.2,-20489.9,72,route_engine.rst
+engine-47,gpll_engine,engine netlist of 54008 cells (6154db2),routed and repaired (violations; separate checkout: egress and request groups on trees of their own fed from the trunk),454.0 x 232.5,78.9,89047,14749.5,-8.2,-252.2,5.1,2,-28.3,-416.6,28,route_engine.rst
+engine-48,gpll_engine,engine netlist of 54008 cells (6154db2),routed and repaired (violations; separate checkout: engine-47 with the request fence; not adopted),454.0 x 232.5,78.4,87258,14240.9,-66.2,-9786.5,5.0,,-47.6,-1863.7,46,route_engine.rst
+engine-49,gpll_engine,engine netlist of 54008 cells (6154db2),detailed route (stopped; separate checkout: engine-47 with a design repair on global routes),454.0 x 232.5,81.0,119920,16930.1,-34.7,-1878.0,6.2,,,,101,route_engine.rst
+engine-50,gpll_engine,engine netlist of 54008 cells (6154db2),routed repair (stopped; separate checkout: groups fed from the register root; balance overshot),454.0 x 232.5,78.5,88813,14317.5,-56.5,-11309.4,1.2,,,,199,route_engine.rst
+engine-51,gpll_engine,engine netlist of 54008 cells (6154db2),routed and repaired (violations; separate checkout: root feed with the debug group),454.0 x 232.5,79.0,88831,14832.5,-30.8,-727.4,5.2,,-40.7,-287.2,62,route_engine.rst
+engine-52,gpll_engine,engine netlist of 54008 cells (6154db2),routed repair (stopped; separate checkout: engine-51 with the balance before the root buffers),454.0 x 232.5,81.2,120238,17100.2,-49.9,-4752.4,0.7,2,,,75,route_engine.rst
+engine-53,gpll_engine,engine netlist of 54008 cells (6154db2),routed repair (stopped; separate checkout: trunk feed with the debug group; balance overshot),454.0 x 232.5,79.1,89735,14907.8,-36.9,-7514.0,6.2,,,,not routed,route_engine.rst
+engine-54,gpll_engine,engine netlist of 54008 cells (6154db2),"routed and repaired (violations; three groups on trees of their own, balance before the root buffers; adopted in 304496b)",454.0 x 232.5,79.0,89463,14791.7,-8.2,-164.0,4.9,2,-15.7,-553.5,56,route_engine.rst
+engine-55,gpll_engine,engine netlist of 54008 cells (6154db2),routed and repaired (violations; separate checkout: engine-54 without the debug group; not adopted),454.0 x 232.5,78.9,88892,14774.9,-13.7,-703.8,5.0,2,-29.1,-479.8,51,route_engine.rst
