@@ -318,10 +318,14 @@ that wraps.
 The release build (tile of route-37, top of run engine-41, commit
 ``6e98f72``) had one whole sign-off run at each level (tile sign-off 7, top
 sign-off 5). The tile's passes, with every mutant caught once the tile port
-bench runs beside the top's bench. The top's passes LVS, parasitics, the port
-buffers, DRC on the windows drawn, the static drop, the RTL comparison, the
-two-cycle exceptions of row L7, the gate-level runs and the mutant draw, and
-stays open on routing (25 markers at five pairs of SRAM pins), setup from
-``seg_req_ready`` into the feeder's request registers (-23.2 ps) and port skew
-(36.7 ps at SS), so R9 and R11 are still not met at the top. The sign-off
-records hold both runs.
+bench runs beside the top's bench. The top's stayed open on routing (25
+markers at five pairs of SRAM pins), setup from ``seg_req_ready`` (-23.2 ps)
+and port skew (36.7 ps at SS). On the latest build (top of run engine-54,
+commit ``304496b``), tile sign-off 8 passes and top sign-off 6 passes 27
+checks, among them LVS, parasitics, the port buffers, DRC on the windows
+drawn, the static drop, the RTL comparison, the two-cycle exceptions of row
+L7, the gate-level runs, the mutant draw and the clock check with the port
+skew at 23.5 ps; it stays open on routing (70 markers at 14 pairs of SRAM
+pins) and setup from ``result_out_ready`` into the egress register
+(-20.5 ps), so R9 is still not met at the top. The sign-off records hold
+every run.

@@ -214,16 +214,15 @@ Static drop
 ================ ====================== ========= ========= ==========================
 Level            Share of the 3 % limit VDD       VSS       Run
 ================ ====================== ========= ========= ==========================
-tile             1.0 %                  0.76 %    0.78 %    tile sign-off 7
-top              2.0 %                  1.28 %    1.50 %    top sign-off 5, engine-41
+tile             1.0 %                  0.76 %    0.78 %    tile sign-off 8
+top              2.0 %                  1.28 %    1.01 %    top sign-off 6, engine-54
 tile and top     3 %                    1.65 %    1.50 %    own combined check
 ================ ====================== ========= ========= ==========================
 
-The figures are those of the release build (commit ``6e98f72``, with the tile
-of run route-37 and the top of run engine-41), and each level meets its share.
-The top's worst ``VDD`` drop, 9.0 mV, lies at an SRAM of tile 0's lane 0, and
-its worst ``VSS`` drop, 10.5 mV, at an SRAM clock buffer at the spine's east
-end.
+The figures are those of the latest build (the tile of run route-37, the top
+of run engine-54 at commit ``304496b``), and each level meets its share. The
+top's worst ``VDD`` drop, 9.0 mV, lies at an SRAM of tile 0's lane 0, and its
+worst ``VSS`` drop, 7.1 mV, at a clock leaf buffer of the spine's east half.
 
 The top's figure counts each SRAM at 13.3 mW, its Liberty's power at the
 workload plus the 5 mW that the specification counts, and each tile at the
@@ -283,6 +282,9 @@ The top's netlist counts the eight tiles and 24 SRAMs as cells of their own,
 so its 119,124 cells are the 119,092 of the routed report and those 32
 blocks.
 
+The top's views were not built or checked again for the top of run
+engine-54 (commit ``304496b``), whose sign-off is top sign-off 6.
+
 Not built or not checked
 ------------------------
 
@@ -298,20 +300,19 @@ Not built or not checked
   netlist, parasitics and SDC, with the tile's models or netlist inside.
 * The tile's timing models carry no power. The top's power counts each tile
   with the figure of the tile's own run.
-* The top's routed stage ends with 20 router violations (run engine-41), all
-  M4 spacing and end-of-line keep-outs at five pairs of neighbouring SRAM pins
-  in the north row, where the minimum-area patches of the two pins' vias face
-  each other. Sign-off's routing check finds 25 markers of the router's
+* The top's routed stage ends with 56 router violations (run engine-54), all
+  M4 spacing and end-of-line keep-outs at 14 pairs of neighbouring SRAM pins
+  in both rows, where the minimum-area patches of the two pins' vias face
+  each other. Sign-off's routing check finds 70 markers of the router's
   checker on the same layout, all there, and no open or short (top sign-off
-  5). Its GDS, physical netlist and parasitics are those of that route, so a
+  6). Its GDS, physical netlist and parasitics are those of that route, so a
   chip DRC will see these markers until the top is routed clean. The top does
   not pass sign-off, and the open items stand in ``signoff/pending``.
-* Top sign-off 5 (run engine-41) reads -23.2 ps of setup at SS on 248 ends,
-  from ``seg_req_ready`` into the feeder's skid and request registers, and
-  +6.9 ps of hold at FF in shift mode. Its port skew is 36.7 ps at SS,
-  33.0 ps at TT and 31.4 ps at FF against 33.3 ps, at the egress register
-  (``u_collector.result_out_data``). The flow's own report of the same layout
-  reads -39.5 ps of setup and +9.8 ps of hold.
+* Top sign-off 6 (run engine-54) reads -20.5 ps of setup at SS on 199 ends,
+  from ``result_out_ready`` into the egress register, and +9.7 ps of hold at
+  FF. Its port skew is 23.5 ps at SS, 19.4 ps at TT and 17.3 ps at FF, within
+  the specification's 30 ps. The flow's own report of the same layout reads
+  -15.7 ps of setup and +9.9 ps of hold.
 * Every driver of the top has parasitics at each corner (run engine-41); the
   six without them in run engine-31 were not traced to their nets.
 * The layout and sign-off read a copy of the SRAM's abstract, written by
@@ -325,7 +326,7 @@ Not built or not checked
 * The check proves that each view is present and reads back. It does not
   compare views with each other. Sign-off's LVS compares the GDS with the
   netlist. Its DRC ran on a draw of 221 of the top's 1,104 windows (top
-  sign-off 5, run engine-41) and 36 of the tile's 88 (tile sign-off 7, run
+  sign-off 6, run engine-54) and 36 of the tile's 88 (tile sign-off 8, run
   route-37). The top's deck took the SRAMs as black boxes of their LEF pins.
 * No keep-out for chip-level cells around the top was set or checked beyond
   the outline and the blocked layers.

@@ -568,7 +568,19 @@ every corner, and the early write clock meets it with skew where hold buffers
 in the channels would otherwise take the room that the pins' routes need.
 
 Sign-off times each port against the mean arrival of the top's registers and
-allows a port register 5 % of the period from it. Right after the tree the
+allows a port register 5 % of the period from it. Three groups of registers
+whose timing is set by a port or by the tiles' pins are held off the stock
+tree: the egress register with the collector's skid and beat flags (538
+flops), the feeder's request register, skid entry and expect write pointer
+(80) and the control unit's debug write register (110). The stock tree had
+hung the egress register wherever its clustering fell, 36.7 ps after the mean
+in sign-off (run engine-41) and 79.6 ps after it on another placement (run
+engine-46). Each group gets a tree of its own, split at the median of its
+longer side into four per level down to leaves of at most 36 flops, fed from
+the trunk buffer nearest its root, and delay buffers at its root bring its
+mean arrival to the registers' mean at SS once the tiles and the registers
+are balanced (run engine-54). The delay buffers of that balance stand before
+the root buffers, where each drives one buffer input. Right after the tree the
 flow first speeds up late branches: in up to ten rounds, each port register
 more than 15 ps after the mean at SS has the slowest buffer or clock gate on
 its clock path replaced by the next stronger cell (``BUFx4`` to ``BUFx16f``,
@@ -583,9 +595,10 @@ the egress register's inputs free of hold buffers. The routed stage does not
 touch the tree: on the routed tree the paths into a moved leaf lost what its
 ports gained (runs engine-29 and engine-30), and stronger cells and delay
 buffers placed there left the ports further from the mean (run engine-39).
-Routing adds 8 to 15 ps to the estimate at the egress register, which keeps
-the port registers 35.9 ps from the mean at SS in run engine-41 (36.7 ps in
-sign-off), against the 33.3 ps that sign-off allows; this stays open.
+On the routed tree of run engine-54 the port registers lie 23.7 ps from the
+mean at SS by the flow's estimate, and sign-off reads the port skew at 23.5,
+19.4 and 17.3 ps at SS, TT and FF (top sign-off 6), within the
+specification's 30 ps.
 
 The top's tree nets keep the default width and spacing. With the builder's
 double spacing on its upper levels, global routing led them round the crowded

@@ -1,6 +1,40 @@
 Own checks on the final layouts
 ===============================
 
+Latest build (engine-54)
+------------------------
+
+``make power-report`` and ``make signoff-checks`` ran on the tile of route-37
+and the top of run engine-54 (commit ``304496b``) after tile sign-off 8 and
+top sign-off 6, whose netlists, parasitics and voltage files they read; ``make
+check-scan`` and ``make check-xprop`` ran on the same build's netlists while
+top sign-off 6 ran. ``make check-floorplan``
+was not run on this build. Flat timing fails; the scan shift (16 chains of
+5,713 to 5,714 flops at the top, 8 of 1,021 to 1,022 in the tile), the
+four-state reset runs, the clock trees, the layout, the SLVT share and the
+combined static drop pass.
+
+===== ====== ============== ============== ========== ============= =========
+Mode  Corner Setup WNS (ps) Setup TNS (ps) Setup ends Hold WNS (ps) Hold ends
+===== ====== ============== ============== ========== ============= =========
+func  SS     -8.2           -28.1          11         +24.6         0
+func  FF     +132.7         0.0            0          +7.8          0
+shift SS     +3,546.9       0.0            0          +23.8         0
+shift FF     +3,745.0       0.0            0          +7.8          0
+===== ====== ============== ============== ========== ============= =========
+
+Setup fails from the control unit's debug write register
+(``u_control.tile_dbg_wdata[29]``) into tile 3's debug input register,
+paths that sign-off with the tiles as timing views reads at -8.7 ps. The
+egress outputs, which failed by 63.5 ps on engine-41, pass, and hold passes
+in every mode. The flat clock mean at SS is 456.2 ps over 91,129 sinks
+(444.8 ps on engine-41). The combined static drop is 1.65 % on ``VDD`` and
+1.45 % on ``VSS``, and the SLVT share 0.33 % in the tile, 0.06 % in the top's
+own cells and 0.26 % in all.
+
+Release build (engine-41)
+-------------------------
+
 The project's own checks ran with ``make signoff-checks``, ``make check-scan``,
 ``make check-xprop``, ``make power-report`` and ``make check-floorplan`` on
 the release build (the layouts of commit ``6e98f72``, which ``7476663`` builds

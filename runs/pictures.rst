@@ -31,9 +31,9 @@ Picture                            Commit    Run
 ``gpll_tile_placed_units.png``     dba66e0   route-37 (tile of the frozen outline)
 ``gpll_tile_congestion.png``       dba66e0   route-37
 ``gpll_tile_routed.png``           dba66e0   route-37
-``gpll_engine_placed_units.png``   6e98f72   engine-41
-``gpll_engine_congestion.png``     6e98f72   engine-41
-``gpll_engine_routed.png``         6e98f72   engine-41
+``gpll_engine_placed_units.png``   304496b   engine-54
+``gpll_engine_congestion.png``     304496b   engine-54
+``gpll_engine_routed.png``         304496b   engine-54
 ================================== ========= ===================================
 
 Tile
@@ -59,7 +59,7 @@ Top
 ---
 
 .. image:: gpll_engine_placed_units.png
-   :alt: placed top by unit, engine-41
+   :alt: placed top by unit, engine-54
 
 The feeder takes the spine's west half and the collector its east half, with
 the register block and the control in the middle, near the AXI4-Lite pins.
@@ -67,7 +67,7 @@ The SRAMs stand on their sides in a row along each tile edge of the spine,
 each under the tile pins that it serves.
 
 .. image:: gpll_engine_congestion.png
-   :alt: top global-route congestion, engine-41
+   :alt: top global-route congestion, engine-54
 
 The spine's logic runs at 60 to 90 %, warmest at the collector's east end
 near the egress pins and along the two rows next to the SRAM rows, which the

@@ -1,6 +1,32 @@
 Power of the sustained workload at SS and TT
 ============================================
 
+Latest build (engine-54)
+------------------------
+
+``make power-report`` ran on the inputs of top sign-off 6 (run engine-54,
+commit ``304496b``) and tile sign-off 8 (the tile of route-37), with the same
+script:
+
+================================= =========== ===========
+Figure (mW)                       SS          TT
+================================= =========== ===========
+top, all of it                    551.3       599.8
+each tile                         23.1        27.9
+the 24 SRAMs (Liberty)            196.8       196.8
+the 24 SRAMs (limits' 5 mW each)  120.0       120.0
+clock tree of the top             12.6        15.6
+repair and port buffers           7.8         9.4
+u_feeder                          17.4        20.8
+u_collector                       11.1        12.9
+================================= =========== ===========
+
+Sign-off's own figure at TT for the same run is 603.4 mW (top sign-off 6).
+Against engine-41, the port registers' own clock trees add 0.5 mW to the
+clock tree at TT, and the repair and port buffers draw 4.6 mW less, with
+21,508 fewer cells in the routed top (97,584 against 119,092). The SRAM figures are
+estimates, and glitch power is left out, as below.
+
 Release build (engine-41)
 -------------------------
 

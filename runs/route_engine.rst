@@ -394,4 +394,131 @@ port registers from mean, routed,       stopped    stopped    35.9 /     47.0 / 
 SS / FF (ps)                                                  30.9       35.5       engine-36
 ======================================= ========== ========== ========== ========== ==========
 
+
+Port registers on trees of their own (engine-43 to engine-55)
+-------------------------------------------------------------
+
+Top sign-off 5 (engine-41) left setup at -23.2 ps on 248 ends and the port
+skew at 36.7 ps at SS. Its slack report lists two inputs: ``seg_req_ready``
+into the feeder's request and skid registers (61 ends, down to -23.2 ps) and
+``result_out_ready`` into the egress register (181 ends, down to -17.4 ps).
+Read path by path, the egress register spread over x = 316 to 447 um and was
+clocked late (up to 36.7 ps after the mean at SS), so hold at FF from
+``result_out_ready``, whose minimum input delay is 0, needed the ready paths
+longer than the register's lateness plus the derates, and hold repair put
+HB1 and HB3 cells of 33 to 65 ps on them, which setup at SS could not spare.
+The feeder's registers stood 133 um from their west pins, behind about 90 ps
+of wire buffers. The runs below were made in separate checkouts; the figures
+are the flow's own at SS unless sign-off is named.
+
+engine-43 fenced both groups at their edges during global placement (the
+egress register's 536 flops in a 5.35 x 61.02 um strip at the east edge, the
+72 request flops in 2.75 x 16.2 um at the west edge), and released the fences
+before repair. The port registers stood 31.2 ps (SS) and 33.1 ps (FF) from the
+mean after the tree, setup on global routes fell to -66.3 ps (-54.2 in
+engine-41), and after the routed repair setup was -82.4 ps with 108 router
+violations. The worst paths had moved to the SRAM read data of tile 4 into the
+collector's capture register (-85 ps) and to the egress ready (-64.7 ps): the
+fence pulled the collector's logic east, away from the SRAMs. Not adopted.
+engine-44 added a move of the egress branch's common buffer one level up to
+engine-43 (49 ps earlier at SS); the machine stopped during its run and no
+figures remain. engine-45 tried that move without the fences: the egress flops
+then share no buffer below one that drives 1,493 other flops, so nothing moved
+and the run was stopped as a repeat of engine-41.
+
+engine-46 kept only the request fence (80 flops with the expect write
+pointer, 3.02 x 16.20 um at the west edge). Setup after the tree was -10.6 ps
+(TNS -173 ps), but the stock tree, built on the new placement, put the egress
+register 79.6 ps after the mean; hold on global routes stayed at -73.7 ps
+after 4,543 hold buffers, and the routed repair ended at -97.2 ps with 72
+router violations. The egress register's clock follows wherever the stock
+tree's clustering puts it, so the next runs build the port registers' clock
+by design instead.
+
+engine-47 takes each group off the clock net before the stock tree is built
+(``flow/gpll_engine/clock_ports.tcl``): the egress group (538 flops with the
+collector's skid and beat flags) and the request group (80 flops). Each gets a
+tree of its own, split at the median of its longer side into four at each
+level down to leaves of at most 36 flops (BUFx8 leaves, BUFx12f above), fed
+from the nearest buffer of the tiles' trunk over relays 60 um apart, and
+delay buffers at its root bring its mean arrival to the registers' mean at
+SS once the tile and register trees are balanced. After the tree both groups
+lay within 2.7 ps of the mean and the port registers within 13.0 ps (SS) and
+9.5 ps (FF); setup was -20.8 ps (TNS -3,246 ps, against -9,777 ps in
+engine-41), -8.2 ps on global routes (TNS -252 ps, hold +5.1 ps, 89,047 cells
+against 116,718), and -28.3 ps after the routed repair with 28 router
+violations and the port registers 27.3 ps (SS) and 20.0 ps (FF) from the mean.
+Sign-off's slack and clocks checks on this layout (``--only slack,clocks``):
+setup -13.5 ps on 119 ends, now led by the debug write data of
+``u_control`` into tile 3 (launched 26 ps after the mean), with
+``seg_req_ready`` at -10.3 ps and ``result_out_ready`` at -8.3 ps; the egress
+and request outputs kept +85 ps and +94 ps; the clocks check passed, port
+skew included, so its pending row had nothing left to hold.
+
+The ready paths still lose their whole clock path to the slow corner's
+derates, since the groups share only the clock pin with the register that the
+port budgets count from. engine-48 added the request fence of engine-46 to
+engine-47: -47.6 ps routed, 46 router violations, not adopted. engine-49 added
+a design repair on global routes to engine-47, because the routed repair of
+engine-47 had found 718 slew faults and 563 long wires and moved setup from
+-15.4 ps to -28.3 ps: it buffered 2,442 long wires with 30,616 buffers and
+setup on global routes fell to -34.7 ps; stopped. engine-50 fed the groups
+from the register tree's root, behind the delays that balance the tiles, so
+that they share that much with every register: the balance of tiles against
+registers then overshot, because a delay buffer inserted after the tiles' root
+drives the whole H (44 fF) and added 66 ps in one step, and the mean came to
+510.9 ps; setup on global routes was -56.5 ps with 199 router violations;
+stopped. engine-51 (root feed with a third group for the debug write
+register) ended at -40.7 ps routed with 62 router violations and the egress
+group 17.9 ps late after the tree. engine-52 (engine-51 with the delay
+buffers of the balance placed before the root buffers) reached -4.8 ps after
+the tree but -49.9 ps on global routes, on the egress ready; stopped.
+engine-53 (the trunk feed of engine-47 with the debug group) overshot in the
+balance as engine-50 did (mean 536.3 ps); stopped.
+
+engine-54 is engine-53 with the balance's delay buffers before the root
+buffers, which the flow keeps: the tiles and the registers met at 465.3 and
+460.9 ps, and the groups lay at -1.9 ps (egress), -2.6 ps (request) and
++15.2 ps (debug, one delay buffer past the mean) after the tree. Setup was
+-28.7 ps after the tree, -8.2 ps on global routes (TNS -164 ps, hold +4.9 ps,
+89,463 cells), -11.7 ps on the routed wires before the repair and -15.7 ps
+after it (TNS -553 ps), with the port registers 23.7 ps (SS) and 16.3 ps (FF)
+from the mean and 56 router faults, all at SRAM pin pairs on M4. Sign-off's
+slack check reads -20.5 ps on 199 ends, all but five from
+``result_out_ready`` into the egress register; ``seg_req_ready`` now passes
+(+2.6 ps), the debug write data reach -8.7 ps, and hold at FF keeps +36.2 and
++26.2 ps on the two ready inputs. engine-55 (engine-54 without the debug
+group) left both port groups one delay buffer past the mean (+13.5 and
++16.0 ps after the tree) and ended at -29.1 ps routed with the port registers
+38.6 ps from the mean; not adopted.
+
+What limits the ready inputs now is the path itself: in engine-54's worst
+path the input reaches the egress register's 538 load enables through an
+input buffer, three gates and three BUFx12f stages (100 ps for the spread of
+130 um), and the register's input mux, an OAI322xp33 with no stronger size in
+the library, gives a 97 ps slew and a 34 ps setup time. The group's own clock
+arrival on the routed wires varies by about 10 ps between runs that differ
+only elsewhere (engine-47 against engine-54), which is the whole margin that
+is missing. The egress outputs keep +80 ps (engine-54), so a later egress clock would
+trade output slack for input slack; that useful skew against the port skew
+limit has not been run.
+
+======================================= ========== ========== ========== ========== ==========
+Figure                                  engine-41  engine-46  engine-47  engine-51  engine-54
+======================================= ========== ========== ========== ========== ==========
+port registers from mean after the      27.5 /     79.6 /     13.0 /     22.7 /     15.1 /
+tree, SS / FF (ps)                      24.8       80.9       9.5        14.4       9.2
+setup after the tree (ps)               -30.8      -10.6      -20.8      -5.7       -28.7
+setup on global routes (ps)             -54.2      -8.8       -8.2       -30.8      -8.2
+hold on global routes (ps)              +7.5       -73.7      +5.1       +5.2       +4.9
+cells on global routes                  116,718    87,994     89,047     88,831     89,463
+setup before routed repair (ps)         -49.4      -52.1      -15.4      -18.5      -11.7
+setup after routed repair (ps)          -39.5      -97.2      -28.3      -40.7      -15.7
+router faults after repair              20         72         28         62         56
+port registers from mean, routed,       35.9 /     77.1 /     27.3 /     37.8 /     23.7 /
+SS / FF (ps)                            30.9       78.1       20.0       25.0       16.3
+sign-off setup, func SS (ps)            -23.2      not run    -13.5      not run    -20.5
+sign-off clocks check                   open       not run    passed     not run    passed
+======================================= ========== ========== ========== ========== ==========
+
 .. image:: gpll_engine_routed.png

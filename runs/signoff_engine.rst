@@ -1,6 +1,51 @@
 Top sign-off
 ============
 
+Sixth whole run (engine-54)
+---------------------------
+
+The sixth whole run took the top of run engine-54 (``runs/route_engine.rst``),
+whose port registers have clock trees of their own, at commit ``4c3e2d9``
+(the flow of ``304496b``), on the tile of route-37 and its eighth whole
+sign-off, in both modes on four jobs with ``--record``. It took 120 minutes,
+with the scan, reset and slack checks of other runs beside it in its first 15 minutes. Short
+excerpt of its verdict:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 1202 s
+   PASS  power        3 of 3 items passed, 1522 s
+   OPEN  slack        35 of 36 items passed, 984 s
+         fail setup/func/SS: -0.020513 ns (at least 0), result_out_ready to
+         u_collector.result_out_data[344]$_DFFE_PP_/D; 199 of 56876 endpoints miss, by 0.5779 ns in all
+   PASS  clocks       13 of 13 items passed, 2432 s
+   PASS  ir           2 of 2 items passed, 2852 s
+   OPEN  routing      5 of 8 items passed, 3640 s
+         fail rules/Lef58EolKeepOut/M4: 42 ..., rules/Lef58SpacingEndOfLine/M4: 14 ...,
+         rules/Metal_Spacing/M4: 14 ...
+   PASS  gatesim      24 of 24 items passed, 4226 s
+   PASS  mutants      2 of 2 items passed, 6519 s
+   PASS  drc          3 of 3 items passed, 6960 s
+         note: the deck ran on 221 of the die's 1104 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF OPEN gpll_engine (not signed off): 27 passed; open: routing, slack
+
+Against the fifth run, the clocks check now passes: the port skew is 23.5 ps
+at SS, 19.4 ps at TT and 17.3 ps at FF (36.7, 33.0 and 31.4 ps before), the
+farthest port registers being the feeder's ingress tag flops behind their
+clock gate and, at FF, its skid entry, early; none of 1,203 is over. Setup at
+SS is -20.5 ps on 199 ends (-23.2 ps on 248), every failing end but five now
+from ``result_out_ready`` into the egress register, and ``seg_req_ready``
+passes (+2.6 ps in the run of the same layout's slack and clocks checks).
+Hold is +9.7 ps at FF in both modes (+6.9 ps). The static drop is 1.28 % on
+``VDD`` and 1.01 % on ``VSS`` (1.28 % and 1.50 %), power at TT 603.4 mW
+(606.0 mW), and the mutant draw catches 96.7 % and 95 % with the same two
+survivors, 13 and 107. The routing check finds 70 markers of the router's
+checker at 14 pairs of SRAM pins in both rows (25 markers at five pairs),
+and no open or short. The levels check passed against tile sign-off 8. The
+DRC deck ran on 221 of the 1,104 windows, so the other 883 were not checked.
+
 Fifth whole run (engine-41)
 ---------------------------
 

@@ -291,3 +291,29 @@ and 86.7 % and 95 % by the top's bench alone. The DRC deck ran on 36 of the 88
 windows, so the other 52 were not checked. No release run was made on this
 build.
 
+
+Eighth whole run: the tile on a new machine
+-------------------------------------------
+
+The build folder did not survive a change of machine, so the tile was built
+again from a clean stage chain at commit ``34852be`` (the tile's RTL, flow and
+layout as in the release build) and its views written and checked by ``make
+views-gpll_tile``. The eighth whole run, on four jobs with ``--record``, took
+31 minutes, and its report is the one that the top's levels check reads:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 424 s
+   PASS  clocks       10 of 10 items passed, 922 s
+   PASS  ir           2 of 2 items passed, 1183 s
+   PASS  drc          3 of 3 items passed, 1634 s
+         note: the deck ran on 36 of the die's 88 windows; --seed draws others
+   PASS  gatesim      24 of 24 items passed, 1670 s
+   PASS  mutants      2 of 2 items passed, 1866 s
+         note: all: 86.7% by the design's own bench alone, which is what binds at a release
+   SIGNOFF PASS gpll_tile: 27 passed; not applicable: frozen, macros, antenna,
+   rebuilt, levels, faults, record
+
+Its figures equal the seventh run's (setup +18.6 ps at SS, 27.9 mW, 7,426 um2
+of die), with hold read as +9.7 ps at FF against +9.8 ps. The DRC deck ran on
+the same 36 of 88 windows.
