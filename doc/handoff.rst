@@ -331,7 +331,5 @@ Not built or not checked
 * No keep-out for chip-level cells around the top was set or checked beyond
   the outline and the blocked layers.
 * The project's floorplan check (utilization, keep-outs, pin sides, macro
-  orientation, chains, routing layers) was not run on the release build
-  itself. It passed in the CI run of commit ``7cc117f`` (``make test``), on
-  that run's own placed layouts of the same flow, with the placed tile's
-  utilization of 69.4 % listed as open.
+  orientation, chains, routing layers) passed on the latest build (top of run
+  engine-54), with the placed tile's utilization of 69.4 % listed as open.

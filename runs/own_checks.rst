@@ -8,8 +8,8 @@ Latest build (engine-54)
 and the top of run engine-54 (commit ``304496b``) after tile sign-off 8 and
 top sign-off 6, whose netlists, parasitics and voltage files they read; ``make
 check-scan`` and ``make check-xprop`` ran on the same build's netlists while
-top sign-off 6 ran. ``make check-floorplan``
-was not run on this build. Flat timing fails; the scan shift (16 chains of
+top sign-off 6 ran, and ``make check-floorplan`` afterwards, which lists the
+placed tile's utilization (69.4 %) as open. Flat timing fails; the scan shift (16 chains of
 5,713 to 5,714 flops at the top, 8 of 1,021 to 1,022 in the tile), the
 four-state reset runs, the clock trees, the layout, the SLVT share and the
 combined static drop pass.
