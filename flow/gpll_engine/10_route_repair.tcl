@@ -165,6 +165,94 @@ write_spef $results/routed.spef
 read_spef $results/routed.spef
 puts "flow: routed after repair setup [flow_slack max] ps, TNS [flow_tns] ps, hold [flow_slack min] ps"
 
+# Give the cells of the paths that sign-off would still miss their SLVT twins
+# Sign-off's slack check read -20.5 ps at SS on the egress register's ready paths
+# (engine-54), all of whose cells were LVT: an input buffer, three gates, three
+# BUFx12f stages and the register's OAI322xp33 input mux, which has no stronger size.
+# The register is clocked within 7 ps of the mean, and its outputs keep +80 ps, so
+# the path itself is too slow. The SLVT twin of a cell has the same footprint and
+# pins, so the routed wires stay as they are. Each round takes every end under the
+# margin and swaps the LVT cells of its worst path; the margin covers the 9.5 ps by
+# which sign-off reads these inputs worse than this session does (engine-54). A swap
+# that leaves a hold miss is taken back, since no hold buffer can be routed here.
+# The specification allows SLVT on up to 28 % of the cells.
+set eco_setup_margin 20.0
+set eco_rounds 6
+proc flow_eco_twin {inst flavor} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master] || ![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster ${base}_ASAP7_75t_$flavor]
+}
+proc flow_eco_path_insts {ends} {
+  set block [ord::get_db_block]
+  set insts {}
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "" || $inst eq "NULL"} {
+        continue
+      }
+      set dbinst [$block findInst [get_full_name $inst]]
+      if {$dbinst eq "NULL"} {
+        continue
+      }
+      set clock 0
+      foreach iterm [$dbinst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set clock 1
+        }
+      }
+      if {!$clock} {
+        dict set insts [$dbinst getName] $dbinst
+      }
+    }
+  }
+  return $insts
+}
+set eco_swapped {}
+for {set round 0} {$round < $eco_rounds} {incr round} {
+  set ends [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 100000 \
+    -endpoint_path_count 1]
+  set count 0
+  dict for {name inst} [flow_eco_path_insts $ends] {
+    set twin [flow_eco_twin $inst SL]
+    if {$twin ne "NULL" && [[$inst getMaster] getName] ne [$twin getName]} {
+      $inst swapMaster $twin
+      dict set eco_swapped $name $inst
+      incr count
+    }
+  }
+  puts "flow: ECO round $round, [llength $ends] ends under $eco_setup_margin ps, $count cells to SLVT,\
+    setup [flow_slack max] ps, hold [flow_slack min] ps"
+  if {$count == 0} {
+    break
+  }
+}
+set ends [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100000 -endpoint_path_count 1]
+set back 0
+dict for {name inst} [flow_eco_path_insts $ends] {
+  if {[dict exists $eco_swapped $name]} {
+    $inst swapMaster [flow_eco_twin $inst L]
+    dict unset eco_swapped $name
+    incr back
+  }
+}
+set slvt 0
+set cells 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE"} {
+    incr cells
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+      incr slvt
+    }
+  }
+}
+puts [format "flow: ECO gave %d cells SLVT twins (%d taken back for hold), SLVT %d of %d cells (%.2f %%)" \
+  [dict size $eco_swapped] $back $slvt $cells [expr {100.0 * $slvt / $cells}]]
+puts "flow: after the ECO setup [flow_slack max] ps, TNS [flow_tns] ps, hold [flow_slack min] ps"
+
 flow_save 10_route_repair
 
 # Count the violations that the router left
