@@ -34,7 +34,7 @@ define flow_run
 	@echo "flow: $(1) $(3)"
 	@FLOW_DESIGN=$(1) FLOW_RESULTS=build/$(1)/flow FLOW_THREADS=$(FLOW_THREADS) \
 	  FLOW_NETLIST=$($(1)_NETLIST) FLOW_SDC=$($(1)_SDC) \
-	  FLOW_SETTINGS=flow/$(1)/settings.tcl FLOW_HOOKS=$(FLOW_HOOKS) $($(1)_VIEWS) $(4) \
+	  FLOW_SETTINGS=flow/$(1)/settings.tcl FLOW_HOOKS=$(FLOW_HOOKS) FLOW_PYTHON=$(PYTHON) $($(1)_VIEWS) $(4) \
 	  $(PNR) $(2) > build/$(1)/flow/$(3).log 2>&1 \
 	  || { tail -30 build/$(1)/flow/$(3).log; exit 1; }
 	@$(call pnr_check_log,build/$(1)/flow/$(3).log)
@@ -43,6 +43,9 @@ endef
 
 # Hooks with the place-and-route tool's own options, sourced by the stages that have them
 FLOW_HOOKS ?= tools/hooks
+
+# Scripts that one stage runs besides its own
+gpll_engine_10_route_repair_INPUTS := flow/gpll_engine/sram_patches.py
 
 # Content stamp of one stage: its inputs' hashes and the settings that steer it
 # $(1) level, $(2) files the stage reads besides its level's scripts, $(3) its hook
@@ -55,7 +58,7 @@ flow_stamp = $(call update_stamp,echo 'threads $(FLOW_THREADS) | $($(1)_VIEWS)';
 define flow_stage
 build/$(1)/flow/$(2).sha: $(3) $($(1)_VIEW_FILES) FORCE
 	@mkdir -p $$(@D)
-	@$$(call flow_stamp,$(1),$(3) flow/$(1)/$(2).tcl $(wildcard flow/$(1)/grid.tcl flow/$(1)/clock_ports.tcl) $($(1)_VIEW_FILES),$(subst $(firstword $(subst _, ,$(2)))_,,$(2)))
+	@$$(call flow_stamp,$(1),$(3) flow/$(1)/$(2).tcl $(wildcard flow/$(1)/grid.tcl flow/$(1)/clock_ports.tcl) $($(1)_$(2)_INPUTS) $($(1)_VIEW_FILES),$(subst $(firstword $(subst _, ,$(2)))_,,$(2)))
 
 build/$(1)/flow/$(2).odb: build/$(1)/flow/$(2).sha
 	$$(call flow_run,$(1),flow/$(1)/$(2).tcl,$(2))

@@ -149,15 +149,100 @@ foreach bottom_layer {M1 M2} {
 }
 puts "flow: [llength [crossed_pin_nets $block]] nets cross a pin bar on M1 after rerouting"
 
-# The router's last faults stay where they are
-# They lie at SRAM pins, where the M4 patches that give two neighbouring vias their
-# minimum area grow towards each other (engine-29). Taking up both nets of each named
-# pair and routing them again held the count between 58 and 83 (engine-29, engine-30)
-# and left ten nets open in engine-36; taking up one net of each pair and routing it
-# against the other's wires left every such net open (engine-37 and engine-38), because
-# the router's last pass takes out a wire that it cannot make legal. An open net is a
-# wrong circuit where a spacing fault is a layout fault, so the stage routes no net
-# again for these faults, and they stay in the routed report.
+# Repack the M4 patches at facing SRAM pins
+# The router's last faults lie at SRAM pins, where the M4 patches that give two
+# neighbouring vias their minimum area grow towards each other (engine-29): a run of
+# pins whose patches point east meets a run that points west, and the run that points
+# west is forced where an offset via stands 0.096 um from the next pin. Taking up the
+# named nets and routing them again held the count or left nets open (engine-29 to
+# engine-39), so no net is routed again for these faults. Instead each pass reads the
+# faults and the routed pins, and the script sram_patches.py writes, for each pair,
+# candidate patches that repack a short window of pins round it so that each pin's M4
+# keeps its minimum area and a gap from the next (engine-56, runs/route_engine.rst). Each
+# candidate's routes replace the nets' own and the router's checker counts the markers
+# on the whole layout. The first candidate that clears the pair's own markers without
+# new ones stays, else the one that lowered the count most.
+proc sram_patch_count {report} {
+  set block [ord::get_db_block]
+  set name sram_patch_check_[incr ::sram_patch_checks]
+  drt::check_drc -output_file $report -marker_name $name
+  set category [$block findMarkerCategory $name]
+  set count [$category getMarkerCount]
+  odb::dbMarkerCategory_destroy $category
+  return $count
+}
+proc sram_patch_read {nets def} {
+  set block [ord::get_db_block]
+  foreach name $nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  read_def -floorplan_initialize $def
+}
+proc sram_patch_pass {pairs best report} {
+  set touched {}
+  foreach pair $pairs {
+    lassign $pair name own nets candidates original
+    if {[llength [lmap net $nets {expr {[dict exists $touched $net] ? $net : [continue]}}]] > 0} {
+      puts "flow: SRAM pin pair $name shares nets with a pair changed in this pass"
+      continue
+    }
+    set kept ""
+    set kept_count $best
+    foreach candidate $candidates {
+      sram_patch_read $nets $candidate
+      set count [sram_patch_count $report]
+      if {$count < $kept_count} {
+        set kept $candidate
+        set kept_count $count
+      }
+      if {$count <= $best - $own} {
+        break
+      }
+    }
+    if {$kept eq ""} {
+      sram_patch_read $nets $original
+      puts "flow: SRAM pin pair $name, none of [llength $candidates] candidates lowered the count"
+      continue
+    }
+    if {$kept ne $candidate} {
+      sram_patch_read $nets $kept
+    }
+    puts "flow: SRAM pin pair $name, [file tail $kept] kept, $best to $kept_count markers"
+    set best $kept_count
+    foreach net $nets {
+      dict set touched $net 1
+    }
+  }
+  return $best
+}
+set patch_passes 3
+set patch_dir $results/sram_patches
+file delete -force $patch_dir
+file mkdir $patch_dir
+# Reading routes from a DEF sets the core area to the rows' bounding box; the
+# floorplan's core area is put back once the passes end.
+set core [$block getCoreArea]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+set markers [sram_patch_count $results/route_repair_drc.rpt]
+puts "flow: $markers router markers before the SRAM pin patches are repacked"
+for {set pass 1} {$pass <= $patch_passes && $markers > 0} {incr pass} {
+  write_def $patch_dir/routed_$pass.def
+  exec $::env(FLOW_PYTHON) [file dirname [info script]]/sram_patches.py $patch_dir/routed_$pass.def \
+    $results/route_repair_drc.rpt $patch_dir/pass_$pass >@ stdout
+  source $patch_dir/pass_$pass/pairs.tcl
+  set before $markers
+  set markers [sram_patch_pass $sram_patch_pairs $markers $patch_dir/check.rpt]
+  sram_patch_count $results/route_repair_drc.rpt
+  file delete $patch_dir/routed_$pass.def
+  puts "flow: pass $pass of the SRAM pin patches, $before to $markers markers"
+  if {$markers == $before} {
+    break
+  }
+}
+$block setCoreArea [odb::Rect {*}$core_box]
 
 # Time the repaired top
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules {*}$extract_options
