@@ -306,3 +306,19 @@ check-routed-bad:
 	@if $(CHECK_ROUTED) --level gpll_tile --figures tests/cases/check_routed/routed_figures.txt; then \
 	  echo "check: the bad figures passed"; exit 1; fi
 	@echo "check: the bad figures failed as they must"
+
+# Picture of one pair of SRAM pins with the router checker's markers
+# The window holds the pins of net1217 and net1218 on tile 0's result buffer, whose
+# patches faced each other on the routed top before the routed stage repacked them.
+# PINS_DEF and PINS_REPORT name another layout and its report (the picture before).
+PINS_DEF ?= build/gpll_engine/flow/gpll_engine.def
+PINS_REPORT ?= build/gpll_engine/flow/route_repair_drc.rpt
+PINS_BOX ?= 52.3 156.05 53.3 156.55
+PINS_PICTURE ?= build/gpll_engine/flow/gpll_engine_sram_pins.png
+.PHONY: picture-sram-pins
+picture-sram-pins: $(SRAM_ABSTRACT) $(TILE_VIEWS)/gpll_tile.lef
+	@$(KLAYOUT) -zz -rd def_file=$(PINS_DEF) -rd report=$(PINS_REPORT) -rd box="$(PINS_BOX)" -rd layers="M4 V4 M5" \
+	  -rd tech_lef=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  -rd lefs="$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SRAM_ABSTRACT) $(TILE_VIEWS)/gpll_tile.lef" \
+	  -rd layer_map=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out=$(PINS_PICTURE) -r flow/common/picture_markers.py
+	@$(PYTHON) flow/common/png_palette.py $(PINS_PICTURE)

@@ -3,7 +3,9 @@ Layout pictures
 
 Beside the routed picture of each level, the flow draws two more from the
 stage databases, and ``make route-tile`` and ``make route-engine`` rebuild all
-of them in ``build/<level>/flow/``:
+of them in ``build/<level>/flow/``. ``make picture-sram-pins`` draws one
+pair of the top's SRAM pins with the router checker's markers
+(``flow/common/picture_markers.py``, shown in ``runs/route_engine.rst``):
 
 ============================== ================================================
 Picture                        Content
@@ -25,16 +27,21 @@ capacity and the five worst.
 
 The committed pictures come from these runs:
 
-================================== ========= ===================================
-Picture                            Commit    Run
-================================== ========= ===================================
-``gpll_tile_placed_units.png``     dba66e0   route-37 (tile of the frozen outline)
-``gpll_tile_congestion.png``       dba66e0   route-37
-``gpll_tile_routed.png``           dba66e0   route-37
-``gpll_engine_placed_units.png``   304496b   engine-54
-``gpll_engine_congestion.png``     304496b   engine-54
-``gpll_engine_routed.png``         304496b   engine-54
-================================== ========= ===================================
+====================================== ========= =====================================
+Picture                                Commit    Run
+====================================== ========= =====================================
+``gpll_tile_placed_units.png``         dba66e0   route-37 (tile of the frozen outline)
+``gpll_tile_congestion.png``           dba66e0   route-37
+``gpll_tile_routed.png``               dba66e0   route-37
+``gpll_engine_placed_units.png``       304496b   engine-54
+``gpll_engine_congestion.png``         304496b   engine-54
+``gpll_engine_routed.png``             9fc1bbe   engine-56 (stages up to detailed
+                                                 routing as engine-54)
+``gpll_engine_sram_pins_before.png``   9fc1bbe   engine-54's routes, drawn from the
+                                                 separate checkout of engine-56's
+                                                 SLVT step alone
+``gpll_engine_sram_pins_after.png``    9fc1bbe   engine-56
+====================================== ========= =====================================
 
 Tile
 ----
