@@ -320,12 +320,15 @@ The release build (tile of route-37, top of run engine-41, commit
 sign-off 5). The tile's passes, with every mutant caught once the tile port
 bench runs beside the top's bench. The top's stayed open on routing (25
 markers at five pairs of SRAM pins), setup from ``seg_req_ready`` (-23.2 ps)
-and port skew (36.7 ps at SS). On the latest build (top of run engine-54,
-commit ``304496b``), tile sign-off 8 passes and top sign-off 6 passes 27
-checks, among them LVS, parasitics, the port buffers, DRC on the windows
-drawn, the static drop, the RTL comparison, the two-cycle exceptions of row
-L7, the gate-level runs, the mutant draw and the clock check with the port
-skew at 23.5 ps; it stays open on routing (70 markers at 14 pairs of SRAM
-pins) and setup from ``result_out_ready`` into the egress register
-(-20.5 ps), so R9 is still not met at the top. The sign-off records hold
+and port skew (36.7 ps at SS). On the build of engine-54 (commit ``304496b``), top sign-off 6 stayed open on
+routing (70 markers at 14 pairs of SRAM pins) and setup from
+``result_out_ready`` into the egress register (-20.5 ps). On the latest build
+(top of run engine-56, flow of commit ``9fc1bbe``), tile sign-off 8 passes and
+top sign-off 7 passes 28 checks, among them slack in every mode at every
+corner (+17.0 ps setup at SS once the routed stage gave 3,357 cells on
+near-failing paths their SLVT twins), LVS, parasitics, the port buffers, DRC
+on the windows drawn, the static drop, the RTL comparison, the two-cycle
+exceptions of row L7, the gate-level runs, the mutant draw and the clock check
+with the port skew at 23.5 ps; it stays open on routing (24 markers at five
+pairs of SRAM pins), so R9 is still not met at the top. The sign-off records hold
 every run.

@@ -111,8 +111,8 @@ average. It may stall at any time. The engine then stops reading its result
 buffers, its tiles hold their closing edges and the feeder stops requesting,
 and no result is lost or reordered. The sustained workload of the testbench
 measured 12.8 results per cycle with no bubble in both sign-off runs of the
-latest build: tile sign-off 8 and top sign-off 6 on run engine-54 (commit
-``304496b``), as in tile sign-off 7 and top sign-off 5 before.
+latest build: tile sign-off 8 and top sign-off 7 on run engine-56 (flow of
+commit ``9fc1bbe``), as in tile sign-off 7 and top sign-offs 5 and 6 before.
 
 Tile views and abstract
 -----------------------
@@ -186,8 +186,8 @@ The static drop limit of 3 % per rail is shared as 1.0 % inside a tile and
 Level          VDD       VSS       Run
 ============== ========= ========= ==============================================
 tile           0.76 %    0.78 %    tile sign-off 8, route-37, build of ``34852be``
-top            1.28 %    1.01 %    top sign-off 6, engine-54, build of ``304496b``
-tile and top   1.65 %    1.50 %    own combined check, build of ``6e98f72``
+top            1.28 %    1.02 %    top sign-off 7, engine-56, build of ``9fc1bbe``
+tile and top   1.65 %    1.45 %    own combined check, build of ``9fc1bbe``
 ============== ========= ========= ==============================================
 
 These are the figures of the latest build, and each level meets its share.
@@ -201,10 +201,10 @@ The top's figure counts 13.3 mW for each SRAM, which is its typical
 Liberty's power at the workload (8.3 mW) plus the 5 mW that the
 specification counts, so it is an estimate. The analysis feeds every M9 strap
 along its length, and you must do the same. In the sustained workload the top
-draws 603.4 mW at TT, tiles and SRAMs included (top sign-off 6, engine-54,
-build of ``304496b``), with each tile at the 27.9 mW of its own sign-off.
-The project's power report on the same inputs gives the top 553.1 mW at SS
-and 601.8 mW at TT, each tile 23.1 mW at SS (``runs/power_report.rst``). All
+draws 603.9 mW at TT, tiles and SRAMs included (top sign-off 7, engine-56,
+build of ``9fc1bbe``), with each tile at the 27.9 mW of its own sign-off.
+The project's power report on the same inputs gives the top 552.3 mW at SS
+and 600.3 mW at TT, each tile 23.1 mW at SS (``runs/power_report.rst``). All
 these figures are estimates for the same reason.
 
 Scan
@@ -225,15 +225,14 @@ functional operation.
 chain of both levels against the flow's chain records, then shifts a pattern
 through each chain in the simulator and checks what comes out at
 ``scan_out``, and its failing case breaks one chain. It passed on the latest
-build (tile of run route-37, top of run engine-54, commit ``304496b``), as on
+build (tile of run route-37, top of run engine-56, flow of commit ``9fc1bbe``), as on
 the release build before, with the top's 16 chains of 5,713 to 5,714 flops and
 the tile's 8 chains of 1,021 to 1,022 (``runs/own_checks.rst``).
 
-In shift mode, top sign-off 6 (engine-54) meets setup with 3.6 ns to spare
-at SS and hold with +9.7 ps at FF, with the tiles as timing views. Timed flat
-with the tiles' clocks, hold in shift mode misses by 1.3 ps at SS and 1.4 ps
-at FF, from ``scan_in[13]`` and from ``result_out_ready`` into the egress
-register. This stands among the open items (``flat_timing``).
+In shift mode, top sign-off 7 (engine-56) meets setup with 3.6 ns to spare
+at SS and hold with +5.4 ps at FF, with the tiles as timing views. Timed flat
+with the tiles' clocks, hold in shift mode passes with +6.1 ps at SS and
++4.2 ps at FF (``runs/own_checks.rst``).
 
 Hand-off
 --------

@@ -461,6 +461,16 @@ on the tile of the frozen outline (105,549 um2, aspect 1.95). Upright pairs of m
 across 13 um channels in the middle of the spine, the layout before, left
 3,831 router violations at the pins (Kobellite-GPLL Design Review, row C5).
 
+Each pin's via needs an M4 patch for the layer's minimum area (0.084 um of a
+0.024 um wire), and the router draws a run of patches that point east and a
+run that point west; where two runs meet, two patches face each other within
+the end-of-line keep-out. The top's routed stage repacks a window of pins round
+each such pair from the router's own report, keeps a candidate only where the
+router's checker counts fewer markers on the whole layout, and routes no net
+again. On run engine-56 this took the router's 56 violations at 14 pairs to 19
+at five, where pins whose vias stand on the pin lie between pins whose vias
+are offset, too close for a patch each and the gaps between them.
+
 The kit's abstract of the SRAM starts its M4 supply rails 0.024 um from its
 signal pins, where the technology asks 0.072 um between wide M4 and any other
 M4, so every connection to a pin would break that rule. The layout and
@@ -639,6 +649,21 @@ Budgets count from the mean clock arrival at the port registers, so insertion
 delay is not spent from them, and sign-off holds each port register within 30
 ps of that mean. Each port is driven by ``BUFx4_ASAP7_75t_L`` and loaded with
 4 fF.
+
+Synthesis uses SLVT sparingly (0.33 % of the tile's cells, 0.06 % of the
+top's) and repair adds LVT cells only; the specification allows SLVT on up to
+28 % of the cells. The top's last routed step gives the cells of every path that
+ends within 20 ps of failing setup their SLVT twins, which have the same
+footprint and pins, so the routed wires stay as they are; a swap that left a
+hold miss would be taken back. The margin covers the 9.5 ps by which sign-off
+read the ready inputs worse than the flow's own session (run engine-54). The
+egress register sits between its input budget and its output budget with the
+ready input reaching its 538 load enables through LVT buffers and the
+register's OAI322xp33 input mux, which has no stronger size: sign-off read
+-20.5 ps there with the register clocked at the mean (top sign-off 6). On run
+engine-56 the step swapped 3,357 cells, which puts SLVT on 3.5 % of the top's
+cells, and the flow's routed setup went from -15.4 to +19.7 ps with hold at
++4.3 ps; sign-off read +17.0 ps of setup and +5.4 ps of hold (top sign-off 7).
 
 Tile ports are registered at the tile edge. A register-to-register path
 across the edge gives the tile 40 % of the period and the spine 60 %, so a

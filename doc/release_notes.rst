@@ -16,8 +16,10 @@ Hand-off Views), and the integration notes give the clocks, resets, protocols
 and power hook-up.
 
 This draft describes the latest build: the tile of run route-37 at commit
-``34852be`` and the top of run engine-54 at commit ``304496b``, whose clock
-tree stage gives the top's port registers trees of their own. The RTL of that
+``34852be`` and the top of run engine-56 with the flow of commit ``9fc1bbe``,
+whose clock tree stage gives the top's port registers trees of their own and
+whose routed stage gives the cells of near-failing paths their SLVT twins and
+repacks the M4 patches at facing SRAM pins. The RTL of that
 build holds the changes after the freeze that the specification lists
 (Kobellite-GPLL Engine Specification, section RTL freeze); the last of them,
 ``6154db2``, takes a tile's debug answer one cycle after its acknowledge, as a
@@ -28,8 +30,8 @@ figure names the run that gave it.
 Release 1.0 is not made. The top is not signed off, and neither ``make
 signoff`` from a clean checkout nor ``signoff run --release`` was run on this
 build. On it, the whole sign-off of each level ran with ``--record``: tile
-sign-off 8 at ``34852be`` and top sign-off 6 at ``4c3e2d9`` (the layout of
-``304496b``). CI passed ``make test`` on a clean checkout of ``34852be``.
+sign-off 8 at ``34852be`` and top sign-off 7 at ``912d614`` (the layout of
+``9fc1bbe``). CI passed ``make test`` on a clean checkout of ``34852be``.
 
 What is signed off
 ------------------
@@ -62,45 +64,46 @@ control                    (86.7 % and 95 %
                            alone)
 ========================== ================== ==============================
 
-The top is **not signed off**. Its sixth whole sign-off (top sign-off 6, run
-engine-54) ended with SIGNOFF OPEN: twenty-seven checks pass, among them the
-clock check with the port skew, DRC on the windows drawn, LVS, parasitics,
-the port buffers, the static drop, the RTL comparison, equivalence, the
-exceptions with the debug read's two-cycle paths, power, the gate-level runs,
-coverage, crossings, the mutant draw, the levels check against tile sign-off
-8 and goals. Routing and slack stay open.
+The top is **not signed off**. Its seventh whole sign-off (top sign-off 7, run
+engine-56) ended with SIGNOFF OPEN: twenty-eight checks pass, among them slack
+in both modes at every corner, the clock check with the port skew, DRC on the
+windows drawn, LVS, parasitics, the port buffers, the static drop, the RTL
+comparison, equivalence, the exceptions with the debug read's two-cycle
+paths, power, the gate-level runs, coverage, crossings, the mutant draw, the
+levels check against tile sign-off 8 and goals. Routing stays open.
 
 ========================== ================== ==============================
 Top figure                 Value              Run
 ========================== ================== ==============================
-outline                    454.032 x          engine-54, top sign-off 6
+outline                    454.032 x          engine-56, top sign-off 7
                            232.470 um,        (limit 106,000 um2)
                            105,549 um2
 channels between tiles     9.936 um           engine-41 (same floorplan)
-results per cycle (W=128)  12.8, no bubble    top sign-off 6
-router checker's markers   70, no open or     top sign-off 6
+results per cycle (W=128)  12.8, no bubble    top sign-off 7
+router checker's markers   24, no open or     top sign-off 7
                            short
-setup slack (SS, OCV)      -20.5 ps, 199 ends top sign-off 6
-hold slack (FF)            +9.7 ps            top sign-off 6
-port skew, SS / TT / FF    23.5 / 19.4 /      top sign-off 6 (limit 33.3 ps,
+setup slack (SS, OCV)      +17.0 ps           top sign-off 7
+hold slack (FF)            +5.4 ps            top sign-off 7
+port skew, SS / TT / FF    23.5 / 19.4 /      top sign-off 7 (limit 33.3 ps,
                            17.3 ps            specification 30 ps)
-static drop, VDD / VSS     1.28 % / 1.01 %    top sign-off 6 (share 2 %)
+static drop, VDD / VSS     1.28 % / 1.02 %    top sign-off 7 (share 2 %)
 combined drop, VDD / VSS   1.65 % / 1.45 %    own check (limit 3 %)
-flat timing, func          -8.2 ps setup      own check
-                           (SS), hold +7.8 ps
-SLVT share, tile / top /   0.33 / 0.06 /      own check (limit 28 %)
-whole engine               0.26 %
-mutants caught, all and    96.7 % and 95 %    top sign-off 6 (bar 85 %)
+flat timing, func          +18.5 ps setup     own check
+                           (SS), hold +4.2 ps
+                           (shift, FF)
+SLVT share, tile / top /   0.33 / 3.50 /      own check (limit 28 %)
+whole engine               1.18 %
+mutants caught, all and    96.7 % and 95 %    top sign-off 7 (bar 85 %)
 control
-power at TT (workload)     603.4 mW           top sign-off 6
+power at TT (workload)     603.9 mW           top sign-off 7
 ========================== ================== ==============================
 
 The project's own checks on this build also passed the scan shift through
 every chain (the top's 16 chains of 5,713 to 5,714 flops), the four-state
 reset run at both levels, the layout, clock-tree and SLVT checks and the
 combined static drop, and the floorplan check with the placed tile's
-utilization listed as open; flat timing fails (``runs/own_checks.rst``). The power report gives the top 551.3 mW at SS and 599.8 mW
-at TT.
+utilization listed as open, and flat timing (``runs/own_checks.rst``). The
+power report gives the top 552.3 mW at SS and 600.3 mW at TT.
 
 Open items
 ----------
@@ -116,41 +119,22 @@ figure. Until all of them are closed, the engine is not signed off.
      - Figure
      - Cause
    * - ``gpll_engine:routing``
-     - 70 markers of the router's checker, all on M4 at 14 pairs of SRAM
-       pins in both rows, with no open or short (top sign-off 6, engine-54)
+     - 24 markers of the router's checker, all on M4 at five pairs of SRAM
+       pins in both rows, with no open or short (top sign-off 7, engine-56)
      - End-of-line keep-outs, end-of-line and metal spacing at the SRAM
        pins. Each pin's via needs an M4 patch for the layer's minimum area,
        and where the patches of two neighbouring pins face each other the gap
        closes.
    * - ``gpll_engine.router_violations``
-     - 56 router violations after the routed stage (engine-54)
-     - The same 14 pairs; how many pairs a route leaves changes from run to
-       run (five in engine-41). The macros on their sides and the abstract
-       with its rails clear of the pins took the count from 4,922 to 20 to 56;
-       routing the named nets again left them open (engine-36 to engine-39),
-       so the flow no longer does.
-   * - ``gpll_engine:slack``
-     - -20.5 ps setup in func at SS on 199 ends, with hold passing (top
-       sign-off 6, engine-54)
-     - ``result_out_ready``, an input with a 330 ps budget from the mean,
-       reaches the egress register's 538 load enables over 130 um through
-       three buffer stages and an OAI322xp33 input mux, the library's only
-       size, with a 97 ps slew. The register is clocked within 3 ps of the
-       mean on a tree of its own, and ``seg_req_ready`` passes.
-   * - ``gpll_engine.wns_ps``
-     - -15.7 ps setup on the extracted wires in the flow's report, hold
-       +9.9 ps (engine-54)
-     - The debug write register into tile 3, the SRAM read data of tile 4
-       into the collector and ``result_out_ready``, read with both corners in
-       one session.
-   * - ``flat_timing``
-     - -8.2 ps setup in func at SS on 11 ends; hold passes in both modes
-       (own check, engine-54)
-     - Setup fails from the control unit's debug write register into tile
-       3's debug input register, the paths that sign-off with the tiles as
-       timing views reads at -8.7 ps. The egress outputs, which failed here
-       by 63.5 ps on engine-41, now pass with the egress register at the
-       mean.
+     - 19 router violations after the routed stage (engine-56)
+     - The same five pairs. The macros on their sides and the abstract with
+       its rails clear of the pins took the count from 4,922 to 56 at 14
+       pairs; routing the named nets again left them open (engine-36 to
+       engine-39); the routed stage's repacking of the patches cleared ten
+       pairs and moved one. At the five left no repacking within eight pins
+       on each side lowers the count: at one of them two pins with the via on
+       the pin stand between pins with offset vias whose M4 ends 278 nm apart,
+       where two patches and three end-of-line gaps need 312 nm.
    * - ``gpll_tile.wns_ps``
      - -0.2 ps on one end in the flow's routed report (route-37)
      - The report reads the output ``rb_wdata[57]`` with both corners in one
@@ -178,10 +162,10 @@ Known weaknesses
 * ASAP7 has one set of extraction rules, so the parasitics of all corners are
   the same wires.
 * The DRC deck ran on a draw of the windows, 36 of the tile's 88 (tile
-  sign-off 8) and 221 of the top's 1,104 (top sign-off 6), so a marker
+  sign-off 8) and 221 of the top's 1,104 (top sign-offs 6 and 7), so a marker
   outside them would not be seen.
 * Two of the top's mutants survive its bench, although the draw passes at
-  96.7 % and 95 % (top sign-offs 5 and 6). Survivor 13 holds the read enable of the
+  96.7 % and 95 % (top sign-offs 5 to 7). Survivor 13 holds the read enable of the
   collector's stage for tile 7 at 1 under reset, and survivor 107 holds
   lane 1's ``!s1_odd`` at 1 in tile 4's hold register. Neither changes
   anything that the top's ports can show, so no test at those ports can
@@ -190,17 +174,24 @@ Known weaknesses
 * The tile's mutants are all caught only with the tile port bench. The top's
   bench alone, which is what counts at a release, catches 86.7 % and 95 %
   (tile sign-off 7).
-* The top's hold margin is thin. Sign-off reads +9.7 ps at FF in both modes
-  (top sign-off 6), and flat timing with the tiles' clocks +7.8 ps.
+* The top's hold margin is thin. Sign-off reads +5.4 ps at FF (top sign-off
+  7, +9.7 ps before the SLVT step), and flat timing with the tiles' clocks
+  +4.2 ps in shift mode and +4.7 ps in func mode at FF.
+* The top's setup rests on 3,357 SLVT cells that the routed stage swaps in on
+  the paths within 20 ps of failing in the flow's session; sign-off then
+  reads +17.0 ps. That margin was set from one reading (engine-54), in which
+  the flow's session read the ready inputs 9.5 ps better and the egress
+  outputs 78 ps worse than sign-off; a layout on which the two disagree more
+  could leave a path under sign-off's bar.
 * The flow's own routed reports differ from sign-off on the same layouts. For
   the tile the flow reads -0.2 ps of setup where sign-off reads +18.6 ps
-  (route-37). For the top it reads -15.7 ps of setup and +9.9 ps of hold
-  where sign-off reads -20.5 ps and +9.7 ps, and 56 router violations where
-  sign-off's checker finds 70 markers (engine-54).
+  (route-37). For the top it reads +19.7 ps of setup and +4.3 ps of hold
+  where sign-off reads +17.0 ps and +5.4 ps, and 19 router violations where
+  sign-off's checker finds 24 markers (engine-56).
 * The port registers' clock arrival on the routed wires moves by about 10 ps
   between runs that differ only elsewhere (engine-47 against engine-54), and
   sign-off's setup from ``result_out_ready`` moved with it, from -8.3 to
-  -20.5 ps.
+  -20.5 ps before the SLVT step.
 * A debug command takes one clk cycle more than in the plan, and its read
   data's paths into the control unit have two cycles in the functional
   constraints. The RTL assertion ``dbg_data_steady`` checks in every

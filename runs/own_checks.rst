@@ -1,8 +1,43 @@
 Own checks on the final layouts
 ===============================
 
-Latest build (engine-54)
+Latest build (engine-56)
 ------------------------
+
+``make power-report`` and ``make signoff-checks`` ran on the tile of route-37
+and the top of run engine-56 (flow of commit ``9fc1bbe``, pending rows of
+``912d614``) after tile sign-off 8 and top sign-off 7, whose netlists,
+parasitics and voltage files they read; ``make check-scan`` and ``make
+check-xprop`` ran on the same build's netlists beside them, and ``make
+check-routed``, ``make check-floorplan`` and ``make equiv-routed-engine``
+afterwards. Every check passes: flat timing now passes in every mode, the
+scan shift (16 chains of 5,713 to 5,714 flops at the top, 8 of 1,021 to 1,022
+in the tile), the four-state reset runs, the clock trees, the layout, the SLVT
+share, the combined static drop, the routed check against
+``signoff/pending`` (19 router violations listed as open, setup +19.7 ps and
+hold +4.3 ps in the flow's report), the floorplan check (the placed tile's
+utilization of 69.4 % listed as open) and the equivalence of the top's routed
+netlist, SLVT twins included, with its RTL.
+
+===== ====== ============== ============== ========== ============= =========
+Mode  Corner Setup WNS (ps) Setup TNS (ps) Setup ends Hold WNS (ps) Hold ends
+===== ====== ============== ============== ========== ============= =========
+func  SS     +18.5          0.0            0          +6.6          0
+func  FF     +145.2         0.0            0          +4.7          0
+shift SS     +3,574.4       0.0            0          +6.1          0
+shift FF     +3,744.6       0.0            0          +4.2          0
+===== ====== ============== ============== ========== ============= =========
+
+The debug write data into tile 3, which failed by 8.2 ps on engine-54, pass
+with the routed stage's SLVT twins; hold fell from +7.8 to +4.2 ps at FF. The
+flat clock mean at SS is 456.2 ps over 91,129 sinks, as on engine-54. The
+combined static drop is 1.65 % on ``VDD`` and 1.45 % on ``VSS``, and the SLVT
+share 0.33 % in the tile, 3.50 % in the top's own cells (3,420 of 97,584) and
+1.18 % in all, against the specification's 28 %. The power report gives the
+top 552.3 mW at SS and 600.3 mW at TT (551.3 and 599.8 mW on engine-54).
+
+Build of engine-54
+------------------
 
 ``make power-report`` and ``make signoff-checks`` ran on the tile of route-37
 and the top of run engine-54 (commit ``304496b``) after tile sign-off 8 and

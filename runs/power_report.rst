@@ -1,8 +1,33 @@
 Power of the sustained workload at SS and TT
 ============================================
 
-Latest build (engine-54)
+Latest build (engine-56)
 ------------------------
+
+``make power-report`` ran on the inputs of top sign-off 7 (run engine-56, flow
+of commit ``9fc1bbe``) and tile sign-off 8 (the tile of route-37), with the
+same script:
+
+================================= =========== ===========
+Figure (mW)                       SS          TT
+================================= =========== ===========
+top, all of it                    552.3       600.3
+each tile                         23.1        27.9
+the 24 SRAMs (Liberty)            196.8       196.8
+the 24 SRAMs (limits' 5 mW each)  120.0       120.0
+clock tree of the top             12.6        15.6
+repair and port buffers           8.1         9.4
+u_feeder                          17.4        20.8
+u_collector                       11.8        13.3
+================================= =========== ===========
+
+Sign-off's own figure at TT for the same run is 603.9 mW (top sign-off 7).
+Against engine-54, the 3,357 cells that the routed stage gave their SLVT twins
+add 1.0 mW at SS and 0.5 mW at TT, 0.7 mW of it at SS in the collector. The SRAM figures are estimates, and glitch power is
+left out, as below.
+
+Build of engine-54
+------------------
 
 ``make power-report`` ran on the inputs of top sign-off 6 (run engine-54,
 commit ``304496b``) and tile sign-off 8 (the tile of route-37), with the same

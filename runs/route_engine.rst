@@ -521,4 +521,96 @@ sign-off setup, func SS (ps)            -23.2      not run    -13.5      not run
 sign-off clocks check                   open       not run    passed     not run    passed
 ======================================= ========== ========== ========== ========== ==========
 
+The routed stage's last steps: SLVT twins and repacked pin patches (engine-56)
+-------------------------------------------------------------------------------
+
+Top sign-off 6 on engine-54 left two items open: setup at SS from
+``result_out_ready`` into the egress register (-20.5 ps on 199 ends) and the
+router checker's markers at SRAM pin pairs. Both are addressed in the routed
+stage (``flow/gpll_engine/10_route_repair.tcl``), on engine-54's routed
+database, which the stages before it rebuild unchanged (setup before the
+routed repair -11.7 ps, as in engine-54).
+
+The ready path, read in sign-off's report: the input's launch counts from the
+register nearest the mean (0.509 ns late at SS), the capture clock of the
+egress flop arrives at 0.446 ns early, and the data take 236 ps through an
+input buffer, an inverter, an AND2, an inverter, three ``BUFx12f`` stages
+(100 ps over the register's 130 um) and the register's ``OAI322xp33`` input
+mux (51 ps, with a 97 ps slew that costs 34 ps of setup time), every cell LVT.
+The same register's outputs kept +80.2 ps in sign-off, but the flow's own
+session reads them at +2.5 ps and the inputs 9.5 ps better than sign-off
+(a reading of engine-54's sign-off parasitics in a one-corner session), so a
+later egress clock would have been judged on figures that disagree by 78 ps.
+The specification allows SLVT on up to 28 % of the cells, and the top used
+0.06 %. The new last step swaps the LVT cells on the worst path of every end
+within 20 ps of failing setup to their SLVT twins, which keep the footprint and
+pins, so no wire changes; a swap that would leave a hold miss is taken back
+(none was). One round swapped 3,357 cells (SLVT on 3.6 % of the top's cells),
+and the flow's routed setup went from -15.4 ps to +20.2 ps, hold from +9.9 ps
+to +4.3 ps. In a separate checkout, sign-off's slack and electrical checks on
+that database read +17.0 ps of setup at SS (now a scan input's budget in func
+mode), +94.7 ps on the ready input at TT, +5.4 ps of hold at FF, and no
+electrical fault.
+
+The pin markers, read pair by pair in the routed DEF: every SRAM pin's V4 via
+needs an M4 patch for the minimum area (0.084 um of a 0.024 um wire). Where the
+via stands on its pin, the patch is 0.050 um beyond the via's 0.046 um
+enclosure; where the via stands on an M5 track beside its pin, the wire that
+joins them gives most of the length and the patch is short. The router draws a
+run of patches that point east and a run that point west, and the 14 pairs
+with markers are exactly the 14 places where an east run meets a west run with
+22 nm or less between the two patches. In scratch sessions, turning one patch
+the other way moved the markers to the pin beside it (tried at two pairs), and
+turning whole runs with mirrored patches left 19 or 20 minimum-area markers at
+pins whose vias are offset. The stage now writes its DEF and runs
+``flow/gpll_engine/sram_patches.py``, which repacks a window of one to eight
+pins on each side of each pair from the west: each pin's M4 starts as far west
+as its own shapes and a gap of 48 nm (the end-of-line keep-out), 44 or 40 nm
+(the end-to-end spacing) from the pin before it allow, and is as long as the
+minimum area asks. Each candidate replaces the nets' routes, the router's
+checker counts the markers on the whole layout (3.5 s a count), and a
+candidate stays only if the count falls; no net is routed again. Three passes
+took the 56 violations at 14 pairs to 23, then 19, then no further. Ten pairs
+were cleared; one (net25166 and net25167) moved to the pin beside it; at the
+other four no candidate lowered the count. At one of them (net20909 and
+``_4851_``) two pins with the via on the pin stand between two pins with offset
+vias whose own M4 ends 278 nm apart, where two patches of 84 nm and three gaps
+of 48 nm need 312. Reading routes from a DEF resets the core area to the rows'
+bounding box, so the stage puts the floorplan's core area back (a first run
+of engine-56 reported a utilization of 295.9 % and was stopped before its
+pictures).
+
+========================================== ===================== =====================
+Figure                                     engine-54             engine-56
+========================================== ===================== =====================
+setup after the routed repair (ps)         -15.7                 -15.4, then +20.2
+                                                                 after the SLVT step
+routed setup, final report (ps)            -15.7                 +19.7
+hold, final report (ps)                    +9.9                  +4.3
+SLVT cells, top                            0.06 %                3.5 % (3,420 of
+                                                                 97,584)
+router violations                          56 at 14 pairs        19 at 5 pairs
+sign-off setup, func SS (ps)               -20.5                 +17.0
+sign-off hold, FF (ps)                     +9.7                  +5.4
+sign-off routing markers                   70 at 14 pairs        24 at 5 pairs
+========================================== ===================== =====================
+
+.. image:: gpll_engine_sram_pins_before.png
+   :width: 450
+   :alt: two SRAM pins of tile 0's result buffer with facing patches and a marker
+
+.. image:: gpll_engine_sram_pins_after.png
+   :width: 450
+   :alt: the same pins after the patches were repacked, with no marker
+
+The pins of net1217 and net1218 on tile 0's result buffer (x 52.3 to 53.3 um,
+y 156.05 to 156.55 um; M4 blue, V4 and M5 ochre, the checker's markers red):
+above, the routes of engine-54 (drawn from the separate checkout's database
+with the SLVT step alone, whose wires are engine-54's) with the checker's four
+markers between the two facing patches; below, engine-56 after the repacking,
+with none. ``make picture-sram-pins`` draws the second from the build with
+``flow/common/picture_markers.py``; the first was drawn by the same target with
+``PINS_DEF`` and ``PINS_REPORT`` naming the separate checkout's DEF and the
+checker's report on engine-54's routed database.
+
 .. image:: gpll_engine_routed.png

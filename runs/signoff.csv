@@ -8,11 +8,11 @@ gpll_engine,core_area_um2,27562.8
 gpll_engine,die_area_um2,105549
 gpll_engine,excepted_endpoints,192
 gpll_engine,exceptions,4
-gpll_engine,hold_slack_ns,0.009712
+gpll_engine,hold_slack_ns,0.005381
 gpll_engine,multicycles,3
 gpll_engine,period_ns,0.66665
-gpll_engine,power_mw,603.403
-gpll_engine,setup_slack_ns,-0.020513
+gpll_engine,power_mw,603.887
+gpll_engine,setup_slack_ns,0.017013
 gpll_engine,synth_cells,54008
 gpll_engine,timed_endpoints,115008
 gpll_engine,wire_length_um,1.43023e+06

@@ -1,6 +1,54 @@
 Top sign-off
 ============
 
+Seventh whole run (engine-56)
+-----------------------------
+
+The seventh whole run took the top of run engine-56 (``runs/route_engine.rst``),
+whose routed stage ends with the SLVT step and the repacking of facing SRAM
+pin patches, at commit ``912d614`` (the flow of ``9fc1bbe``), on the tile of
+route-37 and its eighth whole sign-off, in both modes on four jobs with
+``--record``. It took 94 minutes, with no other run beside it. Short excerpt
+of its verdict:
+
+.. code-block:: text
+
+   PASS  power        3 of 3 items passed, 1087 s
+   PASS  electrical   13 of 13 items passed, 1146 s
+   PASS  slack        36 of 36 items passed, 1154 s
+   PASS  ir           2 of 2 items passed, 1705 s
+   PASS  clocks       13 of 13 items passed, 2115 s
+   OPEN  routing      5 of 8 items passed, 2675 s
+         fail rules/Lef58EolKeepOut/M4: 15 ..., rules/Lef58SpacingEndOfLine/M4: 5 ...,
+         rules/Metal_Spacing/M4: 4 ...
+   PASS  gatesim      24 of 24 items passed, 2854 s
+   PASS  mutants      2 of 2 items passed, 4641 s
+   PASS  drc          3 of 3 items passed, 5430 s
+         note: the deck ran on 221 of the die's 1104 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF OPEN gpll_engine (not signed off): 28 passed; open: routing
+
+Against the sixth run, the slack check now passes in every mode at every
+corner: setup at SS is +17.0 ps (-20.5 ps on 199 ends before), now on a scan
+input's budget in func mode, and ``result_out_ready`` into the egress register
+reads +94.7 ps at TT and +135.4 ps at FF, where it leads; hold is +5.4 ps at
+FF (+9.7 ps), on a shift path inside the collector's pipe. The electrical
+check passes with the 3,357 SLVT twins in place. The clocks check passes as
+before (port skew 23.5, 19.4 and 17.3 ps at SS, TT and FF). The routing check
+finds 24 markers of the router's checker at five pairs of SRAM pins (70 at 14
+pairs), 15 end-of-line keep-outs, 5 end-of-line and 4 metal spacings, all on
+M4, and no open or short. The static drop is 1.28 % on ``VDD`` and 1.02 % on
+``VSS``, power at TT 603.9 mW (603.4 mW), and the mutant draw catches 96.7 %
+and 95 % with the same two survivors, 13 and 107. The levels check passed
+against tile sign-off 8. The DRC deck ran on 221 of the 1,104 windows, so the
+other 883 were not checked.
+
+Before the whole run, sign-off's slack and electrical checks ran in a separate
+checkout on the database of engine-56's SLVT step alone (engine-54's routes):
+setup +17.0 ps, hold +5.4 ps, no electrical fault, and the slack check
+failed only on the pending row for the top's slack, which was then removed.
+
 Sixth whole run (engine-54)
 ---------------------------
 
