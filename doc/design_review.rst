@@ -175,9 +175,16 @@ serious means that the plan would have failed its function or a target.
      - The source must drop its outstanding requests on ``rst_n``, before
        its release. The ingress tag check flags a stray beat (ERROR.TAG).
      - ``test=core_reset``: a reset in mid-traffic with requests
-       outstanding, then a stray beat, and a reset while all 128 requests
-       are outstanding and no beat has been returned, followed by a clean
-       record with ERROR at 0
+       outstanding, then a stray beat, a reset while all 128 requests are
+       outstanding and no beat has been returned, and a reset behind a
+       stalled sink while the engine holds the most beats that it can, the
+       last two followed by a clean record with ERROR at 0. Without warm-up
+       every beat taken stays in the engine until its results leave, so the
+       most that it can hold behind a stalled sink is 310 beats, which are
+       two for each context (one as results and the next as edges, which
+       leaves its ring no room for a request), two at each tile's collector
+       stage, four on the egress pipe and two at the egress register and its
+       skid entry.
    * - L6
      - A record started without a core reset right after a shorter one
        gets one stray request. In the cycle of the feeder's start pulse its
@@ -287,7 +294,8 @@ The runs below were made on the RTL as frozen, with the change of commit
 =============================================== ==========================================================
 Run                                             Result
 =============================================== ==========================================================
-``tb/run.sh``, the twelve sign-off bench runs   all pass, 25 s together
+``tb/run.sh``, the twelve sign-off bench runs   all pass, 29 s together with the longer
+                                                ``test=core_reset`` (RTL of ``7476663``)
 ``make check-throughput``                       model: 12.8 results per cycle, no bubble at every round
                                                 trip from 1 to 90; bench workload: 12.8 and 0 at 1, 45
                                                 and 90; both see the loss at 100 (11.42, 497 beats)
@@ -296,6 +304,17 @@ Run                                             Result
 ``test=core_reset``, most requests outstanding  reset with 128 requests outstanding and no beat taken;
                                                 the 40-segment record after it has no mismatch and
                                                 ERROR reads 0
+``test=core_reset``, most beats held            reset with 310 beats held behind a stalled sink (4,935
+                                                taken, 4,625 sent), 2,544 results held back and no
+                                                request outstanding, after 14 single beats were let out
+                                                to fill the egress pipe. No context's ring had room for
+                                                a request, and nothing moved while the 144 entries were
+                                                read. The 150-segment record after it has no mismatch
+                                                and ERROR reads 0 (``tb/run.sh``, RTL of ``7476663``).
+                                                The four-state simulator passes the same run after two
+                                                single beats. A copy of the bench whose source answers
+                                                the clean record's first request with a beat of the old
+                                                record fails with 511 mismatches.
 ``make check-feeder``                           10 cases pass, up to L = 2^18 - 1 at W = 0, 128 and
                                                 256, ``restart_longer`` among them since the L6
                                                 fix; it failed before

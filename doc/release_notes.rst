@@ -197,8 +197,6 @@ Known weaknesses
   constraints. The RTL assertion ``dbg_data_steady`` checks in every
   simulation that the data taken were steady; no formal proof of the two
   cycles was made.
-* The reset run does not show the largest number of outstanding beats
-  (Kobellite-GPLL Design Review, row L5).
 * The static drop figures hold only if every M9 strap of the top is fed along
   its length, as the analysis assumed.
 * Power figures come from a run without cell delays, so glitch power is left

@@ -49,6 +49,9 @@ module gpll_engine_tb;
   localparam int unsigned OUTSTANDING_LIMIT = 128;
   localparam int unsigned ROUND_TRIP_LIMIT = 90;
   localparam int unsigned COLUMN_ROUND_TRIP = 101;
+  localparam int unsigned RING_EDGES = 28;
+  localparam int unsigned FILL_QUIET = 1000;
+  localparam int unsigned HELD_BEAT_LIMIT = 2 * CONTEXTS + 2 * 8 + 4 + 2;
 
   // Design ports
   logic clk;
@@ -145,6 +148,7 @@ module gpll_engine_tb;
   int unsigned pause_max = 40;
   bit pause_near_end = 1'b0;
   int corrupt_tag_beat = -1;
+  bit sink_stalled = 1'b0;
   bit rounding_cases = 1'b0;
 
   // Random streams, one per user so that each repeats alone
@@ -327,7 +331,7 @@ module gpll_engine_tb;
       return;
     end
     next_ready(sink_hold, sink_ready_state, sink_ready_percent, sink_random);
-    result_out_ready = sink_ready_state;
+    result_out_ready = sink_ready_state && !sink_stalled;
   endfunction
 
   // Check one segment request against the context's own sequence of beats
@@ -1155,6 +1159,27 @@ module gpll_engine_tb;
     run_record(plan_record(256, 150, seed));
   endtask
 
+  // Wait until no request, ingress beat or egress beat has moved for a while
+  task automatic wait_quiet();
+    longint unsigned start;
+    start = cycle;
+    while (cycle - last_progress < FILL_QUIET) begin
+      @(negedge clk);
+      if (cycle - start > STALL_LIMIT) begin
+        fail($sformatf("traffic still moving %0d cycles after the sink stalled", STALL_LIMIT));
+        return;
+      end
+    end
+  endtask
+
+  // Let one egress beat out of a stalled sink
+  task automatic sink_pulse();
+    @(negedge clk);
+    sink_stalled = 1'b0;
+    @(negedge clk);
+    sink_stalled = 1'b1;
+  endtask
+
   // Run 6: core reset alone in mid-traffic, then an access in the first cycle after
   task automatic run_core_reset();
     record_plan_t plan;
@@ -1162,6 +1187,15 @@ module gpll_engine_tb;
     logic [1:0] response;
     bit completed;
     bit accepted;
+    logic [95:0] entry;
+    int unsigned taken;
+    int unsigned edges_done;
+    int unsigned unfreed;
+    int unsigned results_held;
+    int unsigned beats_before;
+    int unsigned requests_before;
+    int unsigned sent_before;
+    int unsigned sent[CONTEXTS];
     plan = plan_record(128, 200, seed);
     start_record(plan);
     wait_beats(segments_now * 6);
@@ -1204,6 +1238,88 @@ module gpll_engine_tb;
     plan = plan_record(128, 40, seed + 3);
     run_record(plan);
     reg_expect(REG_ERROR, 32'h0, "ERROR after the record that followed the reset");
+
+    // Stall the sink in full traffic, answer every request, and reset once the engine takes nothing more.
+    // Without warm-up every beat taken stays in the engine until its results leave, and behind a stalled sink
+    // the engine can hold at most 310 beats: two for each context (one as results and the next as edges, which
+    // leaves its ring no room for a request), two at each tile's collector stage, four on the egress pipe and
+    // two at the egress register and its skid entry.
+    plan = plan_record(0, 2 * CONTEXTS, seed + 4);
+    start_record(plan);
+    wait_beats(segments_now * 16);
+    sink_stalled = 1'b1;
+    $display("[%0d] %s: sink stalled at %0d beats", cycle, test_name, beats_seen);
+    wait_quiet();
+    $display("[%0d] %s: nothing moved for %0d cycles, %0d requests outstanding, %0d beats held", cycle, test_name,
+             FILL_QUIET, source_queue.size(), ingress_beats - beats_seen);
+
+    // A stall in full traffic leaves the egress pipe's first column empty, because its first two columns take
+    // beats in alternate slots. Let single beats out at one cycle modulo 4 until the engine holds its limit,
+    // and move to the next residue after five, since five beats let out on the first column's slots fill the
+    // pipe from any state.
+    for (int unsigned pulse = 0; pulse < 20 && ingress_beats - beats_seen < HELD_BEAT_LIMIT; pulse++) begin
+      while (cycle % 4 != pulse / 5)
+        @(negedge clk);
+      sink_pulse();
+      wait_quiet();
+      $display("[%0d] %s: one beat let out at cycle %0d modulo 4, %0d beats held", cycle, test_name, pulse / 5,
+               ingress_beats - beats_seen);
+    end
+    beats_before = ingress_beats;
+    requests_before = requests_seen;
+    sent_before = beats_seen;
+
+    // Count each context's beats sent
+    sent = '{default: 0};
+    foreach (egress_segments[k])
+      sent[egress_segments[k] % CONTEXTS]++;
+
+    // Check every context's entry against its edges taken
+    results_held = 0;
+    for (int unsigned c = 0; c < CONTEXTS; c++) begin
+      debug_read(c, entry);
+      taken = SEGMENT_RESULTS * ((request_segment[c] - c) / CONTEXTS) + BEAT * request_beat[c];
+      foreach (source_queue[k]) begin
+        if (source_queue[k].context_id == c)
+          taken -= BEAT;
+      end
+      edges_done = SEGMENT_RESULTS * ((entry[95:78] - c) / CONTEXTS) + entry[77:68];
+      unfreed = taken - edges_done - edges_done % 2;
+      if (entry[95:78] < c || (entry[95:78] - c) % CONTEXTS != 0 || edges_done > taken ||
+          edges_done < BEAT * sent[c])
+        fail($sformatf("context %0d: tag %0d, count %0d, %0d edges taken, %0d beats sent", c, entry[95:78],
+                       entry[77:68], taken, sent[c]));
+      else if (unfreed <= RING_EDGES - BEAT || unfreed > RING_EDGES)
+        fail($sformatf("context %0d holds %0d unfreed edges in its ring", c, unfreed));
+      else
+        results_held += edges_done - BEAT * sent[c];
+    end
+    $display("[%0d] %s: every context read back, %0d results held back", cycle, test_name, results_held);
+
+    // Check that nothing moved meanwhile and that the engine is at its limit
+    if (ingress_beats != beats_before || requests_seen != requests_before || beats_seen != sent_before ||
+        !result_out_valid)
+      fail($sformatf("engine moved with the sink stalled: %0d beats taken, %0d requests, %0d egress beats, valid %b",
+                     ingress_beats - beats_before, requests_seen - requests_before, beats_seen - sent_before,
+                     result_out_valid));
+    if (source_queue.size() != 0)
+      fail($sformatf("%0d requests outstanding with edge_in_ready low", source_queue.size()));
+    if (ingress_beats - beats_seen != HELD_BEAT_LIMIT)
+      fail($sformatf("%0d beats held with the sink stalled, expected %0d", ingress_beats - beats_seen,
+                     HELD_BEAT_LIMIT));
+    reg_expect(REG_EDGES, ingress_beats * BEAT, "EDGES with the sink stalled");
+    reg_expect(REG_RESULTS, beats_seen * BEAT, "RESULTS with the sink stalled");
+
+    // Reset with the engine full and run a clean record
+    $display("[%0d] %s: core reset for %0d cycles with %0d requests outstanding, %0d beats taken and %0d sent, %0d held, %0d results held back",
+             cycle, test_name, CORE_RESET_CYCLES, source_queue.size(), ingress_beats, beats_seen,
+             ingress_beats - beats_seen, results_held);
+    core_reset(CORE_RESET_CYCLES);
+    sink_stalled = 1'b0;
+    check_after_reset("after the core reset with the sink stalled", 1'b1);
+    plan = plan_record(128, 150, seed + 5);
+    run_record(plan);
+    reg_expect(REG_ERROR, 32'h0, "ERROR after the record that followed the stalled sink's reset");
   endtask
 
   // Run 7: AXI reset alone in mid-traffic; the record goes on and completes
@@ -1661,7 +1777,7 @@ module gpll_engine_tb;
     // first cycle after a reset
     axi_random_waits = !(test_name inside {"workload", "core_reset", "axi_reset", "both_resets"});
     case (test_name)
-      "slow_sink", "mixed": cycle_limit = 120000;
+      "slow_sink", "mixed", "core_reset": cycle_limit = 120000;
       "gains": cycle_limit = 160000;
       default: cycle_limit = 80000;
     endcase
