@@ -218,31 +218,232 @@ proc sram_patch_pass {pairs best report} {
   }
   return $best
 }
-set patch_passes 3
-set patch_dir $results/sram_patches
-file delete -force $patch_dir
-file mkdir $patch_dir
+proc sram_patch_passes {label} {
+  global results
+  set block [ord::get_db_block]
+  set patch_dir $results/sram_patches/$label
+  file delete -force $patch_dir
+  file mkdir $patch_dir
+  set markers [sram_patch_count $results/route_repair_drc.rpt]
+  puts "flow: $markers router markers before the SRAM pin patches are repacked ($label)"
+  for {set pass 1} {$pass <= 3 && $markers > 0} {incr pass} {
+    write_def $patch_dir/routed_$pass.def
+    exec $::env(FLOW_PYTHON) $::sram_patch_script $patch_dir/routed_$pass.def \
+      $results/route_repair_drc.rpt $patch_dir/pass_$pass >@ stdout
+    source $patch_dir/pass_$pass/pairs.tcl
+    set before $markers
+    set markers [sram_patch_pass $sram_patch_pairs $markers $patch_dir/check.rpt]
+    sram_patch_count $results/route_repair_drc.rpt
+    file delete $patch_dir/routed_$pass.def
+    puts "flow: pass $pass of the SRAM pin patches, $before to $markers markers"
+    if {$markers == $before} {
+      break
+    }
+  }
+  return $markers
+}
+set sram_patch_script [file dirname [info script]]/sram_patches.py
+file delete -force $results/sram_patches
 # Reading routes from a DEF sets the core area to the rows' bounding box; the
 # floorplan's core area is put back once the passes end.
 set core [$block getCoreArea]
 set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
-set markers [sram_patch_count $results/route_repair_drc.rpt]
-puts "flow: $markers router markers before the SRAM pin patches are repacked"
-for {set pass 1} {$pass <= $patch_passes && $markers > 0} {incr pass} {
-  write_def $patch_dir/routed_$pass.def
-  exec $::env(FLOW_PYTHON) [file dirname [info script]]/sram_patches.py $patch_dir/routed_$pass.def \
-    $results/route_repair_drc.rpt $patch_dir/pass_$pass >@ stdout
-  source $patch_dir/pass_$pass/pairs.tcl
+set markers [sram_patch_passes first]
+$block setCoreArea [odb::Rect {*}$core_box]
+
+# Free the centre tracks of SRAM pins whose vias stand beside them
+# Each SRAM pin's centre lies on an M5 track, and its V4 via stands either on the pin
+# or on the track beside it, with M4 joining them. A pin with an offset via fixes its
+# M4 to one side: where an offset via to the east stands a few pins before one to the
+# west, the pins between cannot fit their minimum-area M4 and the gaps (net20909 and
+# _4851_, engine-56). In engine-56, 7 of the 15 offset vias in the windows round the
+# last markers stood beside a centre track that another net crossed the pin row on
+# (_1982_ and _1859_ at net20909's pair), and the rest beside a free track. Each round
+# takes the SRAM pins within sram_track_window pins of each remaining M4 marker whose
+# via is offset, routes the nets that hold their centre tracks again with an M5
+# obstruction on those tracks, takes the obstructions away, and routes the pins' own
+# nets again; the rounds stop when the markers no longer fall. The patch passes then
+# repack what is left.
+set sram_track_window 5
+set sram_track_rounds 3
+proc sram_pin_rows {} {
+  set block [ord::get_db_block]
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK" || ![string match fakeregfile* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set transform [$inst getTransform]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M4"} {
+            continue
+          }
+          set rect [$box getBox]
+          $transform apply $rect
+          lappend pins [list [expr {([$rect xMin] + [$rect xMax]) / 2}] [$rect yMin] [$rect yMax] [$net getName]]
+        }
+      }
+    }
+    set bbox [$inst getBBox]
+    dict set rows [$inst getName] [list [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]] \
+      [lsort -integer -index 0 $pins]]
+  }
+  return $rows
+}
+proc sram_report_markers {report} {
+  set channel [open $report r]
+  set text [read $channel]
+  close $channel
+  set markers {}
+  foreach {all x0 y0 x1 y1 layer} [regexp -all -inline \
+      {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+    if {$layer eq "M4"} {
+      lappend markers [list $x0 $y0 $x1 $y1]
+    }
+  }
+  return $markers
+}
+proc sram_net_via {name cx cy} {
+  set block [ord::get_db_block]
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia] && [[$shape getTechVia] getName] eq "VIA45" && [$shape yMin] <= $cy && [$shape yMax] >= $cy} {
+      set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+      if {abs($x - $cx) <= 96} {
+        return $x
+      }
+    }
+  }
+  return ""
+}
+proc sram_offset_pins {rows report window} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set offset {}
+  foreach marker [sram_report_markers $report] {
+    lassign $marker x0 y0 x1 y1
+    set mx [expr {round(($x0 + $x1) / 2.0 * $units)}]
+    set my [expr {round(($y0 + $y1) / 2.0 * $units)}]
+    dict for {inst row} $rows {
+      lassign $row bbox pins
+      if {$mx < [lindex $bbox 0] || $mx > [lindex $bbox 2] || [llength $pins] == 0} {
+        continue
+      }
+      set near [lsearch -all -inline -index 1 -integer $pins [lindex $pins 0 1]]
+      if {abs($my - [lindex $near 0 1]) > 100} {
+        continue
+      }
+      set nearest 0
+      for {set i 0} {$i < [llength $near]} {incr i} {
+        if {abs([lindex $near $i 0] - $mx) < abs([lindex $near $nearest 0] - $mx)} {
+          set nearest $i
+        }
+      }
+      for {set i [expr {max(0, $nearest - $window)}]} {$i <= min([llength $near] - 1, $nearest + $window)} {incr i} {
+        lassign [lindex $near $i] cx py0 py1 name
+        set via [sram_net_via $name $cx [expr {($py0 + $py1) / 2}]]
+        if {$via ne "" && $via != $cx} {
+          dict set offset $name [list $cx $py0 $py1]
+        }
+      }
+    }
+  }
+  return $offset
+}
+proc sram_track_holders {offset} {
+  set block [ord::get_db_block]
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  set holders {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M5"} {
+        continue
+      }
+      dict for {name pin} $offset {
+        lassign $pin cx py0 py1
+        if {$name ne [$net getName] && [$shape xMin] < $cx && [$shape xMax] > $cx \
+            && [$shape yMin] < $py1 + 100 && [$shape yMax] > $py0 - 100} {
+          dict lappend holders [$net getName] $name
+        }
+      }
+    }
+  }
+  return $holders
+}
+proc sram_route_nets {nets} {
+  global results max_route_layer route_iterations route_seed
+  set block [ord::get_db_block]
+  foreach name $nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  detailed_route -output_drc $results/route_repair_drc.rpt -bottom_routing_layer M1 -top_routing_layer $max_route_layer \
+    -droute_end_iter $route_iterations -or_seed $route_seed -verbose 1
+}
+set m5 [[[ord::get_db] getTech] findLayer M5]
+set rows [sram_pin_rows]
+for {set round 1} {$round <= $sram_track_rounds && $markers > 0} {incr round} {
+  set offset [sram_offset_pins $rows $results/route_repair_drc.rpt $sram_track_window]
+  if {[dict size $offset] == 0} {
+    break
+  }
+  set holders [sram_track_holders $offset]
+  puts "flow: SRAM track round $round, [dict size $offset] pins with offset vias near the markers,\
+    [dict size $holders] other nets on their centre tracks"
+  dict for {holder names} $holders {
+    puts "flow: [join [lsort -unique $names]] centre track held by $holder"
+  }
+  if {[dict size $holders] > 0} {
+    set obstructions {}
+    dict for {name pin} $offset {
+      lassign $pin cx py0 py1
+      lappend obstructions [odb::dbObstruction_create $block $m5 [expr {$cx - 12}] [expr {$py0 - 400}] \
+        [expr {$cx + 12}] [expr {$py1 + 400}]]
+    }
+    sram_route_nets [dict keys $holders]
+    foreach obstruction $obstructions {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
+  sram_route_nets [dict keys $offset]
   set before $markers
-  set markers [sram_patch_pass $sram_patch_pairs $markers $patch_dir/check.rpt]
-  sram_patch_count $results/route_repair_drc.rpt
-  file delete $patch_dir/routed_$pass.def
-  puts "flow: pass $pass of the SRAM pin patches, $before to $markers markers"
-  if {$markers == $before} {
+  set markers [sram_patch_count $results/route_repair_drc.rpt]
+  set moved 0
+  dict for {name pin} $offset {
+    lassign $pin cx py0 py1
+    if {[sram_net_via $name $cx [expr {($py0 + $py1) / 2}]] == $cx} {
+      incr moved
+    }
+  }
+  puts "flow: SRAM track round $round, $moved of [dict size $offset] vias now on their pins, $before to $markers markers"
+  if {$markers >= $before} {
     break
   }
 }
-$block setCoreArea [odb::Rect {*}$core_box]
+if {$markers > 0} {
+  set markers [sram_patch_passes last]
+  $block setCoreArea [odb::Rect {*}$core_box]
+}
 
 # Time the repaired top
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules {*}$extract_options
