@@ -35,12 +35,15 @@ Picture                                Commit    Run
 ``gpll_tile_routed.png``               dba66e0   route-37
 ``gpll_engine_placed_units.png``       304496b   engine-54
 ``gpll_engine_congestion.png``         304496b   engine-54
-``gpll_engine_routed.png``             9fc1bbe   engine-56 (stages up to detailed
+``gpll_engine_routed.png``             9c0334b   engine-57 (stages up to detailed
                                                  routing as engine-54)
 ``gpll_engine_sram_pins_before.png``   9fc1bbe   engine-54's routes, drawn from the
                                                  separate checkout of engine-56's
                                                  SLVT step alone
 ``gpll_engine_sram_pins_after.png``    9fc1bbe   engine-56
+``gpll_engine_sram_tracks_before.png`` 9fc1bbe   engine-56, drawn from a copy of its
+                                                 DEF and router report
+``gpll_engine_sram_tracks_after.png``  9c0334b   engine-57
 ====================================== ========= =====================================
 
 Tile

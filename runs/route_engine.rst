@@ -613,4 +613,72 @@ with none. ``make picture-sram-pins`` draws the second from the build with
 ``PINS_DEF`` and ``PINS_REPORT`` naming the separate checkout's DEF and the
 checker's report on engine-54's routed database.
 
+Centre tracks of the SRAM pins (engine-57)
+------------------------------------------
+
+Engine-56 left 19 router violations at five pin pairs, where no repacking of
+the patches lowered the count. Read in the routed database (a scratch session
+on engine-56's routed stage), every SRAM pin's centre lies on an M5 track, and
+its V4 via stands either on the pin or on the track 48 nm to one side, joined
+to the pin by M4. A via to the east fixes that pin's M4 to start at the pin,
+and a via to the west fixes it to end at the pin. With the pins 144 nm apart,
+each pin's M4 of at least 84 nm can start at most 12 nm further west than the
+one before it and keep the 48 nm end-of-line gap, so an east via a few pins
+before a west via leaves the pins between no room, whatever the patches do. At
+net20909 and ``_4851_``, ``_4849_`` had its via to the east because
+``_1982_`` crossed the pin row on its centre track, and ``_4852_`` to the west
+because of ``_1859_``. Of the 16 offset vias within five pins of the markers,
+eight stood beside a centre track that another net held, and the others beside
+a free one.
+
+After the first patch passes, the routed stage now takes, in rounds, every pin
+within five pins of a remaining M4 marker whose via is offset. It routes the
+nets that hold those pins' centre tracks again, with a temporary M5
+obstruction on each centre track for 0.4 um on both sides of the pin row, takes
+the obstructions away, and routes the pins' own nets again. The patch passes
+then repack what is left. In scratch sessions on engine-56's routed database
+(one round for the held tracks within four pins, a second for the free ones
+within five, then one patch pass) the count went from 19 to 8, 4 and 0, so the stage takes both kinds in
+each round.
+
+======================================= ===================== =====================
+Figure                                  engine-56             engine-57
+======================================= ===================== =====================
+router violations after the first       19 at 5 pairs         19 at 5 pairs
+patch passes
+after track round 1 (16 pins, 8         --                    4 at one pair
+holders routed again, 11 vias moved
+onto their pins)
+after track round 2 (one pin)           --                    4
+after the last patch pass               --                    0
+setup after the SLVT step (ps)          +20.2                 +20.3
+routed setup, final report (ps)         +19.7                 +19.7
+hold, final report (ps)                 +4.3                  +4.3
+SLVT cells, top                         3,420 (3.56 %)        3,423 (3.56 %)
+routed stage, wall time                 about 17 min          about 49 min
+======================================= ===================== =====================
+
+Each of the three routing calls of the rounds took 10 to 13 minutes, most of
+it spent on the other pairs' markers, which the router cannot clear. The
+second round moved its one via onto the pin but lowered no count, so the
+rounds stop there.
+
+.. image:: gpll_engine_sram_tracks_before.png
+   :width: 450
+   :alt: SRAM pins of net20909 and _4851_ with offset vias and a marker
+
+.. image:: gpll_engine_sram_tracks_after.png
+   :width: 450
+   :alt: the same pins with every via on its pin and no marker
+
+The pins from ``_4847_`` to ``net7193`` on tile 0's second edge buffer (x 84.0
+to 85.0 um, y 156.05 to 156.55 um; M4 blue, V4 and M5 ochre, the checker's
+markers red): above, engine-56, with the vias of ``_4847_`` and ``_4849_`` to
+the east, that of ``_4852_`` to the west, the M5 wires of ``_1982_`` and
+``_1859_`` across the row, and the marker between net20909 and ``_4851_``;
+below, engine-57 with every via on its pin. Both were drawn with ``make
+picture-sram-pins PINS_BOX="84.0 156.05 85.0 156.55"``, the first with
+``PINS_DEF`` and ``PINS_REPORT`` naming a copy of engine-56's DEF and its
+router report.
+
 .. image:: gpll_engine_routed.png

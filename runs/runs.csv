@@ -91,3 +91,4 @@ engine-53,gpll_engine,engine netlist of 54008 cells (6154db2),routed repair (sto
 engine-54,gpll_engine,engine netlist of 54008 cells (6154db2),"routed and repaired (violations; three groups on trees of their own, balance before the root buffers; adopted in 304496b)",454.0 x 232.5,79.0,89463,14791.7,-8.2,-164.0,4.9,2,-15.7,-553.5,56,route_engine.rst
 engine-55,gpll_engine,engine netlist of 54008 cells (6154db2),routed and repaired (violations; separate checkout: engine-54 without the debug group; not adopted),454.0 x 232.5,78.9,88892,14774.9,-13.7,-703.8,5.0,2,-29.1,-479.8,51,route_engine.rst
 engine-56,gpll_engine,engine netlist of 54008 cells (6154db2),"routed and repaired (violations; engine-54 with the SLVT step and the SRAM pin patch repacking in the routed stage; adopted in 8613851 and 9fc1bbe)",454.0 x 232.5,79.0,89463,14791.7,-8.2,-164.0,4.9,2,19.7,0.0,19,route_engine.rst
+engine-57,gpll_engine,engine netlist of 54008 cells (6154db2),"routed and repaired (engine-56 with the SRAM centre-track rounds in the routed stage; adopted in 9c0334b)",454.0 x 232.5,79.0,89463,14791.7,-8.2,-164.0,4.9,2,19.7,0.0,0,route_engine.rst
