@@ -471,6 +471,16 @@ again. On run engine-56 this took the router's 56 violations at 14 pairs to 19
 at five, where pins whose vias stand on the pin lie between pins whose vias
 are offset, too close for a patch each and the gaps between them.
 
+A pin's via stands beside it where the router finds the centre track taken,
+often by a wire to the spine that crosses the pin row on M5. With the pins
+144 nm apart, each pin's M4 of at least 84 nm can start no more than 12 nm
+further west than its neighbour's, so a via offset to the east a few pins
+before one offset to the west leaves the pins between no room. The routed
+stage therefore takes the offset vias within five pins of each marker that is
+left, routes the nets on their centre tracks again under a temporary M5
+obstruction there, then routes the pins' own nets again, and repacks the
+patches once more. On run engine-57 the router then leaves no violation.
+
 The kit's abstract of the SRAM starts its M4 supply rails 0.024 um from its
 signal pins, where the technology asks 0.072 um between wide M4 and any other
 M4, so every connection to a pin would break that rule. The layout and

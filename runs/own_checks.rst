@@ -1,8 +1,42 @@
 Own checks on the final layouts
 ===============================
 
-Latest build (engine-56)
-------------------------
+Latest build (engine-57): make signoff
+--------------------------------------
+
+``make signoff`` at commit ``9c0334b`` ran the power report, ``make
+signoff-checks``, ``make check-scan`` and ``make check-xprop`` after tile
+sign-off 9 and top sign-off 8 (tile of route-37, top of run engine-57), whose
+netlists, parasitics and voltage files they read, and printed ``signoff: every
+step passed``. ``make check-routed``, ``make check-floorplan`` and ``make
+equiv-routed-engine`` ran on the same build by hand, outside that target.
+Every check passes: flat timing in every mode, the scan shift (16 chains of
+5,713 to 5,714 flops at the top, 8 of 1,021 to 1,022 in the tile), the
+four-state reset runs, the clock trees, the layout, the SLVT share, the
+combined static drop, the routed check against ``signoff/pending`` (0 router
+violations, setup +19.7 ps and hold +4.3 ps in the flow's report), the
+floorplan check (the placed tile's utilization of 69.4 % listed as open) and
+the equivalence of the top's routed netlist with its RTL.
+
+===== ====== ============== ============== ========== ============= =========
+Mode  Corner Setup WNS (ps) Setup TNS (ps) Setup ends Hold WNS (ps) Hold ends
+===== ====== ============== ============== ========== ============= =========
+func  SS     +18.5          0.0            0          +6.8          0
+func  FF     +145.3         0.0            0          +4.8          0
+shift SS     +3,548.1       0.0            0          +6.7          0
+shift FF     +3,760.5       0.0            0          +4.7          0
+===== ====== ============== ============== ========== ============= =========
+
+Hold at FF reads +4.7 ps where the engine-56 build read +4.2 ps, with the
+same cells and only the nets at the SRAM pins routed again. The flat clock
+mean at SS is 456.2 ps over 91,129 sinks, as before. The combined static drop
+is 1.65 % on ``VDD`` and 1.45 % on ``VSS``, and the SLVT share 0.33 % in the
+tile, 3.51 % in the top's own cells (3,423 of 97,584) and 1.18 % in all,
+against the specification's 28 %. The power report gives the top 552.3 mW at
+SS and 600.3 mW at TT, as on engine-56.
+
+Build of engine-56
+------------------
 
 ``make power-report`` and ``make signoff-checks`` ran on the tile of route-37
 and the top of run engine-56 (flow of commit ``9fc1bbe``, pending rows of

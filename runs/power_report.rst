@@ -1,8 +1,19 @@
 Power of the sustained workload at SS and TT
 ============================================
 
-Latest build (engine-56)
+Latest build (engine-57)
 ------------------------
+
+``make power-report`` ran inside ``make signoff`` at commit ``9c0334b``, on
+the inputs of top sign-off 8 (run engine-57) and tile sign-off 9 (the tile of
+route-37), with the same script. Every figure of the table below equals
+engine-56's to the 0.1 mW: the top 552.3 mW at SS and 600.3 mW at TT, each
+tile 23.1 and 27.9 mW, the clock tree 12.6 and 15.6 mW, the feeder 17.4 and
+20.8 mW and the collector 11.8 and 13.3 mW. Sign-off's own figure at TT is
+603.9 mW (top sign-off 8).
+
+Build of engine-56
+------------------
 
 ``make power-report`` ran on the inputs of top sign-off 7 (run engine-56, flow
 of commit ``9fc1bbe``) and tile sign-off 8 (the tile of route-37), with the

@@ -12,10 +12,10 @@ gpll_engine,hold_slack_ns,0.005381
 gpll_engine,multicycles,3
 gpll_engine,period_ns,0.66665
 gpll_engine,power_mw,603.887
-gpll_engine,setup_slack_ns,0.017013
+gpll_engine,setup_slack_ns,0.017021
 gpll_engine,synth_cells,54008
 gpll_engine,timed_endpoints,115008
-gpll_engine,wire_length_um,1.43023e+06
+gpll_engine,wire_length_um,1.43021e+06
 gpll_tile,bench_bubbles,0
 gpll_tile,bench_ramp_first_result_cycles,327
 gpll_tile,bench_ramp_steady_cycles,7238

@@ -1,6 +1,66 @@
 Top sign-off
 ============
 
+Eighth whole run (engine-57): SIGNOFF PASS
+------------------------------------------
+
+The eighth whole run is the second step of ``make signoff`` at commit
+``9c0334b``, after tile sign-off 9 on the tile of route-37. It took the top of
+run engine-57 (``runs/route_engine.rst``), whose routed stage routes the nets
+at SRAM pins with offset vias again, in both modes on four jobs with
+``--record``. The make target built and checked the top's hand-off views
+first. The run took 128 minutes, with a clean-checkout run of ``make test``
+beside it for its first 90. Short excerpt of its verdict:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 783 s
+   PASS  electrical   13 of 13 items passed, 922 s
+   PASS  slack        36 of 36 items passed, 938 s
+   PASS  bench        15 of 15 items passed, 1330 s
+   PASS  clocks       13 of 13 items passed, 2186 s
+   PASS  power        3 of 3 items passed, 2319 s
+   PASS  ir           2 of 2 items passed, 3007 s
+   PASS  routing      6 of 6 items passed, 3291 s
+   PASS  gatesim      24 of 24 items passed, 4250 s
+   PASS  mutants      2 of 2 items passed, 6687 s
+   PASS  drc          3 of 3 items passed, 7538 s
+         note: the deck ran on 221 of the die's 1104 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS gpll_engine: 29 passed; not applicable: frozen, antenna,
+   rebuilt, faults, record
+
+The routing check now reads no violation, no open (0 of 101,753 signal nets)
+and no short, where the seventh run found 24 markers at five SRAM pin pairs.
+The other figures follow the seventh run's, as the route changed only at
+those pins:
+
+=========================== ================= =================
+Figure                      Seventh run       Eighth run
+=========================== ================= =================
+router checker's markers    24                0
+setup, func SS              +17.0 ps          +17.0 ps
+setup from result_out_ready +94.7 / +135.4 ps +95.2 / +135.4 ps
+(TT / FF)
+hold, FF                    +5.4 ps           +5.4 ps
+port skew, SS / TT / FF     23.5 / 19.4 /     23.5 / 19.4 /
+                            17.3 ps           17.3 ps
+static drop, VDD / VSS      1.28 / 1.02 %     1.28 / 1.02 %
+power (workload, TT)        603.9 mW          603.9 mW
+wire length                 1.430 x 10^6 um   1.430 x 10^6 um
+mutants caught              96.7 % and 95 %   96.7 % and 95 %
+=========================== ================= =================
+
+The worst setup at SS is a scan input's budget in func mode (``scan_in[0]``
+into a feeder register), and the worst hold a shift path inside the
+collector's pipe. The bench now includes the core reset run's third phase
+(a reset while the engine holds 310 beats), and the mutant draw, redrawn
+with 11 mutants set aside by rule, keeps the same two survivors, now numbered
+13 and 108 (the faults of 13 and 107 before). The levels check passed
+against tile sign-off 9. The DRC deck ran on 221 of the 1,104 windows, so the
+other 883 were not checked.
+
 Seventh whole run (engine-56)
 -----------------------------
 

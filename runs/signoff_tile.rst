@@ -317,3 +317,33 @@ views-gpll_tile``. The eighth whole run, on four jobs with ``--record``, took
 Its figures equal the seventh run's (setup +18.6 ps at SS, 27.9 mW, 7,426 um2
 of die), with hold read as +9.7 ps at FF against +9.8 ps. The DRC deck ran on
 the same 36 of 88 windows.
+
+
+Ninth whole run: part of make signoff
+-------------------------------------
+
+The ninth whole run is the first step of ``make signoff`` at commit
+``9c0334b``, on the same tile (route-37) and with the bench that resets the
+engine while it holds the most beats (the core reset run's third phase). It ran
+on four jobs with ``--record`` and took 33 minutes:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 584 s
+   PASS  routing      6 of 6 items passed, 780 s
+   PASS  bench        15 of 15 items passed, 1090 s
+   PASS  ir           2 of 2 items passed, 1277 s
+   PASS  coverage     3 of 3 items passed, 1336 s
+   PASS  drc          3 of 3 items passed, 1584 s
+         note: the deck ran on 36 of the die's 88 windows; --seed draws others
+   PASS  gatesim      24 of 24 items passed, 1727 s
+   PASS  mutants      2 of 2 items passed, 1945 s
+         note: all: 86.7% by the design's own bench alone, which is what binds at a release
+         note: control: 95.0% by the design's own bench alone, which is what binds at a release
+   SIGNOFF PASS gpll_tile: 27 passed; not applicable: frozen, macros, antenna,
+   rebuilt, levels, faults, record
+
+Its figures equal the seventh run's: setup +18.6 ps at SS, hold +9.8 ps at FF,
+27.9 mW and 7,426 um2 of die, with coverage of lines and branches at 100 %.
+The DRC deck ran on the same 36 of 88 windows, so the other 52 were not
+checked.
