@@ -324,6 +324,10 @@ mutant draw of the tile, ``--only mutants``     26 of 30 and 19 of 20 with the t
                                                 and 20 of 20 with the port bench added
 ``tests/model/run_frequency.sh``                2 passed, 0 failed; its settled check fails on the
                                                 plan's rule
+``make signoff`` at ``9c0334b``                 every step passes: SIGNOFF PASS at the tile (tile
+                                                sign-off 9) and the top (top sign-off 8, with the
+                                                longer ``test=core_reset`` in its bench and mutant
+                                                draw, 29 of 30 and 19 of 20 caught), and the own checks
 =============================================== ==========================================================
 
 The segment counter of the feeder was said to wrap for records longer than
@@ -341,13 +345,14 @@ bench runs beside the top's bench. The top's stayed open on routing (25
 markers at five pairs of SRAM pins), setup from ``seg_req_ready`` (-23.2 ps)
 and port skew (36.7 ps at SS). On the build of engine-54 (commit ``304496b``), top sign-off 6 stayed open on
 routing (70 markers at 14 pairs of SRAM pins) and setup from
-``result_out_ready`` into the egress register (-20.5 ps). On the latest build
-(top of run engine-56, flow of commit ``9fc1bbe``), tile sign-off 8 passes and
-top sign-off 7 passes 28 checks, among them slack in every mode at every
-corner (+17.0 ps setup at SS once the routed stage gave 3,357 cells on
-near-failing paths their SLVT twins), LVS, parasitics, the port buffers, DRC
-on the windows drawn, the static drop, the RTL comparison, the two-cycle
-exceptions of row L7, the gate-level runs, the mutant draw and the clock check
-with the port skew at 23.5 ps; it stays open on routing (24 markers at five
-pairs of SRAM pins), so R9 is still not met at the top. The sign-off records hold
-every run.
+``result_out_ready`` into the egress register (-20.5 ps). On the build of
+engine-56 (flow of commit ``9fc1bbe``), top sign-off 7 passed 28 checks and
+stayed open on routing (24 markers at five pairs of SRAM pins). On the latest
+build (top of run engine-57, flow of commit ``9c0334b``), whose routed stage
+also routes again the nets at SRAM pins whose vias stood beside their pins,
+one ``make signoff`` printed SIGNOFF PASS at both levels: tile sign-off 9 and
+top sign-off 8, 29 checks, with routing at no violation, open or short, slack
+in every mode at every corner (+17.0 ps setup at SS, +5.4 ps hold at FF), the
+two-cycle exceptions of row L7 and the clock check with the port skew at
+23.5 ps, so the spine of row R9 now routes clean. This ran on this
+machine's build; ``make signoff`` was not run from a clean checkout. The sign-off records hold every run.

@@ -214,13 +214,13 @@ Static drop
 ================ ====================== ========= ========= ==========================
 Level            Share of the 3 % limit VDD       VSS       Run
 ================ ====================== ========= ========= ==========================
-tile             1.0 %                  0.76 %    0.78 %    tile sign-off 8
-top              2.0 %                  1.28 %    1.02 %    top sign-off 7, engine-56
+tile             1.0 %                  0.76 %    0.78 %    tile sign-off 9
+top              2.0 %                  1.28 %    1.02 %    top sign-off 8, engine-57
 tile and top     3 %                    1.65 %    1.45 %    own combined check
 ================ ====================== ========= ========= ==========================
 
 The figures are those of the latest build (the tile of run route-37, the top
-of run engine-56 with the flow of commit ``9fc1bbe``), and each level meets its
+of run engine-57 with the flow of commit ``9c0334b``), and each level meets its
 share. The
 top's worst ``VDD`` drop, 9.0 mV, lies at an SRAM of tile 0's lane 0, and its
 worst ``VSS`` drop, 7.1 mV, at a clock leaf buffer of the spine's east half.
@@ -285,7 +285,14 @@ blocks.
 
 The top's views were not built or checked again for the tops of runs
 engine-54 (commit ``304496b``, top sign-off 6) and engine-56 (flow of commit
-``9fc1bbe``, top sign-off 7).
+``9fc1bbe``, top sign-off 7). ``make signoff`` at commit ``9c0334b`` built and
+checked them for the top of run engine-57, whose check read back a LEF of
+454.032 x 232.470 um with 1,241 pins, a netlist of 97,616 cells and 101,144
+output pins, SPEF at SS, TT and FF with no driver left without parasitics, a
+physical netlist of 214,064 cells (116,448 of them fill, taps and decap, all
+on both supplies), both modes' SDC and a GDS of 454.032 x 232.470 um with 288
+cells under ``gpll_engine``. The tile's views of that run read back as on the
+release build.
 
 Not built or not checked
 ------------------------
@@ -302,21 +309,15 @@ Not built or not checked
   netlist, parasitics and SDC, with the tile's models or netlist inside.
 * The tile's timing models carry no power. The top's power counts each tile
   with the figure of the tile's own run.
-* The top's routed stage ends with 19 router violations (run engine-56), all
-  M4 spacing and end-of-line keep-outs at five pairs of neighbouring SRAM
-  pins in both rows, where the minimum-area patches of the two pins' vias
-  face each other. Sign-off's routing check finds 24 markers of the router's
-  checker on the same layout, all there, and no open or short (top sign-off
-  7). Its GDS, physical netlist and parasitics are those of that route, so a
-  chip DRC will see these markers until the top is routed clean. The top does
-  not pass sign-off, and the open items stand in ``signoff/pending``.
-* Top sign-off 7 (run engine-56) reads +17.0 ps of setup at SS and +5.4 ps of
-  hold at FF, with 3,357 of the top's cells swapped to their SLVT twins by
-  the routed stage (SLVT on 3.5 % of the top's own cells). Its port skew is
+* Top sign-off 8 (run engine-57) passes, with +17.0 ps of setup at SS, +5.4
+  ps of hold at FF and no router violation, open or short. The routed stage
+  swapped 3,360 of the top's cells to their SLVT twins (SLVT on 3.5 % of the
+  top's own cells). Its port skew is
   23.5 ps at SS, 19.4 ps at TT and 17.3 ps at FF, within the specification's
   30 ps. The flow's own report of the same layout reads +19.7 ps of setup and
   +4.3 ps of hold.
-* Every driver of the top has parasitics at each corner (run engine-41); the
+* Every driver of the top has parasitics at each corner (runs engine-41 and
+  engine-57); the
   six without them in run engine-31 were not traced to their nets.
 * The layout and sign-off read a copy of the SRAM's abstract, written by
   ``flow/sram_abstract.py``, whose M4 supply rails start 0.100 um in from the
@@ -329,10 +330,10 @@ Not built or not checked
 * The check proves that each view is present and reads back. It does not
   compare views with each other. Sign-off's LVS compares the GDS with the
   netlist. Its DRC ran on a draw of 221 of the top's 1,104 windows (top
-  sign-off 7, run engine-56) and 36 of the tile's 88 (tile sign-off 8, run
+  sign-off 8, run engine-57) and 36 of the tile's 88 (tile sign-off 9, run
   route-37). The top's deck took the SRAMs as black boxes of their LEF pins.
 * No keep-out for chip-level cells around the top was set or checked beyond
   the outline and the blocked layers.
 * The project's floorplan check (utilization, keep-outs, pin sides, macro
   orientation, chains, routing layers) passed on the latest build (top of run
-  engine-56, whose placement is engine-54's), with the placed tile's utilization of 69.4 % listed as open.
+  engine-57, whose placement is engine-54's), with the placed tile's utilization of 69.4 % listed as open.

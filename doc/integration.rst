@@ -111,8 +111,9 @@ average. It may stall at any time. The engine then stops reading its result
 buffers, its tiles hold their closing edges and the feeder stops requesting,
 and no result is lost or reordered. The sustained workload of the testbench
 measured 12.8 results per cycle with no bubble in both sign-off runs of the
-latest build: tile sign-off 8 and top sign-off 7 on run engine-56 (flow of
-commit ``9fc1bbe``), as in tile sign-off 7 and top sign-offs 5 and 6 before.
+latest build: tile sign-off 9 and top sign-off 8 on run engine-57 (flow of
+commit ``9c0334b``), as in tile sign-offs 7 and 8 and top sign-offs 5 to 7
+before.
 
 Tile views and abstract
 -----------------------
@@ -185,9 +186,9 @@ The static drop limit of 3 % per rail is shared as 1.0 % inside a tile and
 ============== ========= ========= ==============================================
 Level          VDD       VSS       Run
 ============== ========= ========= ==============================================
-tile           0.76 %    0.78 %    tile sign-off 8, route-37, build of ``34852be``
-top            1.28 %    1.02 %    top sign-off 7, engine-56, build of ``9fc1bbe``
-tile and top   1.65 %    1.45 %    own combined check, build of ``9fc1bbe``
+tile           0.76 %    0.78 %    tile sign-off 9, route-37, build of ``9c0334b``
+top            1.28 %    1.02 %    top sign-off 8, engine-57, build of ``9c0334b``
+tile and top   1.65 %    1.45 %    own combined check, build of ``9c0334b``
 ============== ========= ========= ==============================================
 
 These are the figures of the latest build, and each level meets its share.
@@ -201,8 +202,8 @@ The top's figure counts 13.3 mW for each SRAM, which is its typical
 Liberty's power at the workload (8.3 mW) plus the 5 mW that the
 specification counts, so it is an estimate. The analysis feeds every M9 strap
 along its length, and you must do the same. In the sustained workload the top
-draws 603.9 mW at TT, tiles and SRAMs included (top sign-off 7, engine-56,
-build of ``9fc1bbe``), with each tile at the 27.9 mW of its own sign-off.
+draws 603.9 mW at TT, tiles and SRAMs included (top sign-off 8, engine-57,
+build of ``9c0334b``), with each tile at the 27.9 mW of its own sign-off.
 The project's power report on the same inputs gives the top 552.3 mW at SS
 and 600.3 mW at TT, each tile 23.1 mW at SS (``runs/power_report.rst``). All
 these figures are estimates for the same reason.
@@ -225,14 +226,14 @@ functional operation.
 chain of both levels against the flow's chain records, then shifts a pattern
 through each chain in the simulator and checks what comes out at
 ``scan_out``, and its failing case breaks one chain. It passed on the latest
-build (tile of run route-37, top of run engine-56, flow of commit ``9fc1bbe``), as on
+build (tile of run route-37, top of run engine-57, flow of commit ``9c0334b``), as on
 the release build before, with the top's 16 chains of 5,713 to 5,714 flops and
 the tile's 8 chains of 1,021 to 1,022 (``runs/own_checks.rst``).
 
-In shift mode, top sign-off 7 (engine-56) meets setup with 3.6 ns to spare
+In shift mode, top sign-off 8 (engine-57) meets setup with 3.6 ns to spare
 at SS and hold with +5.4 ps at FF, with the tiles as timing views. Timed flat
-with the tiles' clocks, hold in shift mode passes with +6.1 ps at SS and
-+4.2 ps at FF (``runs/own_checks.rst``).
+with the tiles' clocks, hold in shift mode passes with +6.7 ps at SS and
++4.7 ps at FF (``runs/own_checks.rst``).
 
 Hand-off
 --------

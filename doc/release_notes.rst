@@ -15,11 +15,12 @@ by ``make views`` and listed in the hand-off document (Kobellite-GPLL Engine
 Hand-off Views), and the integration notes give the clocks, resets, protocols
 and power hook-up.
 
-This draft describes the latest build: the tile of run route-37 at commit
-``34852be`` and the top of run engine-56 with the flow of commit ``9fc1bbe``,
-whose clock tree stage gives the top's port registers trees of their own and
-whose routed stage gives the cells of near-failing paths their SLVT twins and
-repacks the M4 patches at facing SRAM pins. The RTL of that
+This draft describes the latest build: the tile of run route-37 and the top
+of run engine-57, both built by the flow of commit ``9c0334b``. The top's
+clock tree stage gives its port registers trees of their own, and its routed
+stage gives the cells of near-failing paths their SLVT twins, routes again
+the nets at SRAM pins whose vias stood beside their pins, and repacks the M4
+patches there. The RTL of that
 build holds the changes after the freeze that the specification lists
 (Kobellite-GPLL Engine Specification, section RTL freeze); the last of them,
 ``6154db2``, takes a tile's debug answer one cycle after its acknowledge, as a
@@ -27,17 +28,18 @@ two-cycle path, and ``7476663`` only keeps that path's assertion quiet before
 the first reset. Synthesis gives the same netlists from ``6e98f72`` on. Each
 figure names the run that gave it.
 
-Release 1.0 is not made. The top is not signed off, and neither ``make
-signoff`` from a clean checkout nor ``signoff run --release`` was run on this
-build. On it, the whole sign-off of each level ran with ``--record``: tile
-sign-off 8 at ``34852be`` and top sign-off 7 at ``912d614`` (the layout of
-``9fc1bbe``). CI passed ``make test`` on a clean checkout of ``34852be``.
+Release 1.0 is not made. Both levels are signed off by one ``make
+signoff`` at commit ``9c0334b`` on the build made by ``make`` from the
+committed files: tile sign-off 9 and top sign-off 8, each with ``--record``.
+Neither ``make signoff`` from a clean checkout nor ``signoff run --release``
+was run. A clean checkout's ``make test`` at ``9c0334b`` passed and built a
+top whose DEF is identical to the one signed off.
 
 What is signed off
 ------------------
 
-The tile's eighth whole sign-off, in both modes at SS, TT and FF, printed
-**SIGNOFF PASS** (tile sign-off 8), with the figures of tile sign-off 7. The delivered tile is
+The tile's ninth whole sign-off, in both modes at SS, TT and FF, printed
+**SIGNOFF PASS** (tile sign-off 9), with the figures of tile sign-off 7. The delivered tile is
 that of run route-37, fitted to the outline at freeze; its layout is the same
 as in tile sign-off 5. The tile's run reads the top's RTL and bench for its
 mutant draw and gate-level runs, so it was repeated after the debug change:
@@ -64,38 +66,39 @@ control                    (86.7 % and 95 %
                            alone)
 ========================== ================== ==============================
 
-The top is **not signed off**. Its seventh whole sign-off (top sign-off 7, run
-engine-56) ended with SIGNOFF OPEN: twenty-eight checks pass, among them slack
-in both modes at every corner, the clock check with the port skew, DRC on the
-windows drawn, LVS, parasitics, the port buffers, the static drop, the RTL
-comparison, equivalence, the exceptions with the debug read's two-cycle
-paths, power, the gate-level runs, coverage, crossings, the mutant draw, the
-levels check against tile sign-off 8 and goals. Routing stays open.
+The top's eighth whole sign-off (top sign-off 8, run engine-57) printed
+**SIGNOFF PASS** with twenty-nine checks passing, among them routing with no
+violation, open or short, slack in both modes at every corner, the clock
+check with the port skew, DRC on the windows drawn, LVS, parasitics, the port
+buffers, the static drop, the RTL comparison, equivalence, the exceptions
+with the debug read's two-cycle paths, power, the gate-level runs, coverage,
+crossings, the mutant draw, the levels check against tile sign-off 9 and
+goals.
 
 ========================== ================== ==============================
 Top figure                 Value              Run
 ========================== ================== ==============================
-outline                    454.032 x          engine-56, top sign-off 7
+outline                    454.032 x          engine-57, top sign-off 8
                            232.470 um,        (limit 106,000 um2)
                            105,549 um2
 channels between tiles     9.936 um           engine-41 (same floorplan)
-results per cycle (W=128)  12.8, no bubble    top sign-off 7
-router checker's markers   24, no open or     top sign-off 7
+results per cycle (W=128)  12.8, no bubble    top sign-off 8
+router checker's markers   0, no open or      top sign-off 8
                            short
-setup slack (SS, OCV)      +17.0 ps           top sign-off 7
-hold slack (FF)            +5.4 ps            top sign-off 7
-port skew, SS / TT / FF    23.5 / 19.4 /      top sign-off 7 (limit 33.3 ps,
+setup slack (SS, OCV)      +17.0 ps           top sign-off 8
+hold slack (FF)            +5.4 ps            top sign-off 8
+port skew, SS / TT / FF    23.5 / 19.4 /      top sign-off 8 (limit 33.3 ps,
                            17.3 ps            specification 30 ps)
-static drop, VDD / VSS     1.28 % / 1.02 %    top sign-off 7 (share 2 %)
+static drop, VDD / VSS     1.28 % / 1.02 %    top sign-off 8 (share 2 %)
 combined drop, VDD / VSS   1.65 % / 1.45 %    own check (limit 3 %)
 flat timing, func          +18.5 ps setup     own check
-                           (SS), hold +4.2 ps
+                           (SS), hold +4.7 ps
                            (shift, FF)
-SLVT share, tile / top /   0.33 / 3.50 /      own check (limit 28 %)
+SLVT share, tile / top /   0.33 / 3.51 /      own check (limit 28 %)
 whole engine               1.18 %
-mutants caught, all and    96.7 % and 95 %    top sign-off 7 (bar 85 %)
+mutants caught, all and    96.7 % and 95 %    top sign-off 8 (bar 85 %)
 control
-power at TT (workload)     603.9 mW           top sign-off 7
+power at TT (workload)     603.9 mW           top sign-off 8
 ========================== ================== ==============================
 
 The project's own checks on this build also passed the scan shift through
@@ -109,7 +112,8 @@ Open items
 ----------
 
 Each item below stands in ``signoff/pending`` under the key named, with its
-figure. Until all of them are closed, the engine is not signed off.
+figure. Both are the project's own figures: sign-off passes at both levels
+with them open.
 
 .. list-table::
    :header-rows: 1
@@ -118,23 +122,6 @@ figure. Until all of them are closed, the engine is not signed off.
    * - Item
      - Figure
      - Cause
-   * - ``gpll_engine:routing``
-     - 24 markers of the router's checker, all on M4 at five pairs of SRAM
-       pins in both rows, with no open or short (top sign-off 7, engine-56)
-     - End-of-line keep-outs, end-of-line and metal spacing at the SRAM
-       pins. Each pin's via needs an M4 patch for the layer's minimum area,
-       and where the patches of two neighbouring pins face each other the gap
-       closes.
-   * - ``gpll_engine.router_violations``
-     - 19 router violations after the routed stage (engine-56)
-     - The same five pairs. The macros on their sides and the abstract with
-       its rails clear of the pins took the count from 4,922 to 56 at 14
-       pairs; routing the named nets again left them open (engine-36 to
-       engine-39); the routed stage's repacking of the patches cleared ten
-       pairs and moved one. At the five left no repacking within eight pins
-       on each side lowers the count: at one of them two pins with the via on
-       the pin stand between pins with offset vias whose M4 ends 278 nm apart,
-       where two patches and three end-of-line gaps need 312 nm.
    * - ``gpll_tile.wns_ps``
      - -0.2 ps on one end in the flow's routed report (route-37)
      - The report reads the output ``rb_wdata[57]`` with both corners in one
@@ -143,7 +130,7 @@ figure. Until all of them are closed, the engine is not signed off.
    * - ``tile_utilization``
      - The placed tile at 69.4 % of its core (route-37)
      - The clock tree, hold and routed repair bring it to 72.1 % (72.5 % with
-       taps in tile sign-offs 5 and 7), but the floorplan check judges the placed
+       taps in tile sign-offs 5, 7 and 9), but the floorplan check judges the placed
        layout against 72 % within 2 points.
 
 Known weaknesses
@@ -162,11 +149,12 @@ Known weaknesses
 * ASAP7 has one set of extraction rules, so the parasitics of all corners are
   the same wires.
 * The DRC deck ran on a draw of the windows, 36 of the tile's 88 (tile
-  sign-off 8) and 221 of the top's 1,104 (top sign-offs 6 and 7), so a marker
+  sign-offs 8 and 9) and 221 of the top's 1,104 (top sign-offs 6 to 8), so a marker
   outside them would not be seen.
 * Two of the top's mutants survive its bench, although the draw passes at
-  96.7 % and 95 % (top sign-offs 5 to 7). Survivor 13 holds the read enable of the
-  collector's stage for tile 7 at 1 under reset, and survivor 107 holds
+  96.7 % and 95 % (top sign-offs 5 to 8). Survivor 13 holds the read enable of the
+  collector's stage for tile 7 at 1 under reset, and survivor 108 (top
+  sign-off 8, 107 in sign-offs 6 and 7) holds
   lane 1's ``!s1_odd`` at 1 in tile 4's hold register. Neither changes
   anything that the top's ports can show, so no test at those ports can
   catch them. They are the faults that survived as 13 and 108 in top
@@ -174,9 +162,9 @@ Known weaknesses
 * The tile's mutants are all caught only with the tile port bench. The top's
   bench alone, which is what counts at a release, catches 86.7 % and 95 %
   (tile sign-off 7).
-* The top's hold margin is thin. Sign-off reads +5.4 ps at FF (top sign-off
-  7, +9.7 ps before the SLVT step), and flat timing with the tiles' clocks
-  +4.2 ps in shift mode and +4.7 ps in func mode at FF.
+* The top's hold margin is thin. Sign-off reads +5.4 ps at FF (top sign-offs
+  7 and 8, +9.7 ps before the SLVT step), and flat timing with the tiles'
+  clocks +4.7 ps in shift mode and +4.8 ps in func mode at FF.
 * The top's setup rests on 3,357 SLVT cells that the routed stage swaps in on
   the paths within 20 ps of failing in the flow's session; sign-off then
   reads +17.0 ps. That margin was set from one reading (engine-54), in which
@@ -186,8 +174,12 @@ Known weaknesses
 * The flow's own routed reports differ from sign-off on the same layouts. For
   the tile the flow reads -0.2 ps of setup where sign-off reads +18.6 ps
   (route-37). For the top it reads +19.7 ps of setup and +4.3 ps of hold
-  where sign-off reads +17.0 ps and +5.4 ps, and 19 router violations where
-  sign-off's checker finds 24 markers (engine-56).
+  where sign-off reads +17.0 ps and +5.4 ps (engine-57).
+* The top's routed stage takes about 49 minutes, about 30 of them in the
+  three routing calls that move nets off the SRAM pins' centre tracks, and
+  a clean ``make test`` now takes about two hours with a sign-off beside it.
+  The rounds take only the pins near a marker, so a new layout could still
+  leave a pin pair that neither the rounds nor the patch passes clear.
 * The port registers' clock arrival on the routed wires moves by about 10 ps
   between runs that differ only elsewhere (engine-47 against engine-54), and
   sign-off's setup from ``result_out_ready`` moved with it, from -8.3 to
