@@ -124,9 +124,12 @@ with them open.
      - Cause
    * - ``gpll_tile.wns_ps``
      - -0.2 ps on one end in the flow's routed report (route-37)
-     - The report reads the output ``rb_wdata[57]`` with both corners in one
-       session. Sign-off reads the same path at +30.8 ps (tile sign-off 4)
-       and the tile's setup at +18.6 ps (tile sign-offs 4, 5 and 7).
+     - The report reads the output ``rb_wdata[57]`` at -0.2 ps with one
+       corner loaded as with both, and at -5.3 ps with sign-off's reference
+       register for the port budget. Sign-off reads the same path at +30.8 ps
+       (tile sign-off 4) and the tile's setup at +18.6 ps (tile sign-offs 4,
+       5 and 7 to 9), so the two read the clock arrivals differently. The
+       cause was not found.
    * - ``tile_utilization``
      - The placed tile at 69.4 % of its core (route-37)
      - The clock tree, hold and routed repair bring it to 72.1 % (72.5 % with

@@ -347,3 +347,13 @@ Its figures equal the seventh run's: setup +18.6 ps at SS, hold +9.8 ps at FF,
 27.9 mW and 7,426 um2 of die, with coverage of lines and branches at 100 %.
 The DRC deck ran on the same 36 of 88 windows, so the other 52 were not
 checked.
+
+The flow's own routed report still reads -0.2 ps of setup on the output
+``rb_wdata[57]`` (the open item ``gpll_tile.wns_ps``). A scratch session on the
+routed tile read the same -0.2 ps with only the SS corner loaded and with
+both, so loading both corners in one session is not the cause. With the
+reference register that sign-off's constraints chose for the port budget
+(``g_lane[0].u_lane.i0_copy[5]``, where the flow's session chose
+``g_lane[1].u_lane.res_word[20]``) the session read -5.3 ps on the worst
+``rb_wdata`` bit. Sign-off reads the path at +30.8 ps, so the two read the
+clock arrivals of the same layout differently; the cause was not found.
