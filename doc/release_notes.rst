@@ -31,9 +31,9 @@ figure names the run that gave it.
 Release 1.0 is not made. Both levels are signed off by one ``make
 signoff`` at commit ``9c0334b`` on the build made by ``make`` from the
 committed files: tile sign-off 9 and top sign-off 8, each with ``--record``.
-Neither ``make signoff`` from a clean checkout nor ``signoff run --release``
-was run. A clean checkout's ``make test`` at ``9c0334b`` passed and built a
-top whose DEF is identical to the one signed off.
+A clean checkout of ``9c0334b`` passed ``make test`` and then ``make
+signoff`` (SIGNOFF PASS at both levels, every figure as recorded, every step
+passing). ``signoff run --release`` was not run.
 
 What is signed off
 ------------------

@@ -61,6 +61,13 @@ with 11 mutants set aside by rule, keeps the same two survivors, now numbered
 against tile sign-off 9. The DRC deck ran on 221 of the 1,104 windows, so the
 other 883 were not checked.
 
+A clean checkout of ``9c0334b``, after its ``make test``, then ran ``make
+signoff`` on eight jobs without ``--record``. The top's run printed
+``SIGNOFF PASS gpll_engine: 29 passed`` (lock not applicable, since the
+checkout had no locked limits beside it), its record check matched all 19
+figures of ``runs/signoff.csv``, and the draw kept the same two surviving
+faults. The tile's run passed as well, and every later step of the target.
+
 Seventh whole run (engine-56)
 -----------------------------
 

@@ -346,7 +346,9 @@ on four jobs with ``--record`` and took 33 minutes:
 Its figures equal the seventh run's: setup +18.6 ps at SS, hold +9.8 ps at FF,
 27.9 mW and 7,426 um2 of die, with coverage of lines and branches at 100 %.
 The DRC deck ran on the same 36 of 88 windows, so the other 52 were not
-checked.
+checked. In a clean checkout of the same commit, after its ``make test``,
+``make signoff`` on eight jobs passed the tile again (27 checks, lock not
+applicable there), and its record check matched all 18 recorded figures.
 
 The flow's own routed report still reads -0.2 ps of setup on the output
 ``rb_wdata[57]`` (the open item ``gpll_tile.wns_ps``). A scratch session on the
