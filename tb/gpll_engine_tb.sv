@@ -149,6 +149,8 @@ module gpll_engine_tb;
   bit pause_near_end = 1'b0;
   int corrupt_tag_beat = -1;
   bit sink_stalled = 1'b0;
+  int unsigned sink_stall_cycles = 0;
+  int unsigned sink_stall_period = 0;
   bit rounding_cases = 1'b0;
 
   // Random streams, one per user so that each repeats alone
@@ -157,6 +159,7 @@ module gpll_engine_tb;
   longint unsigned test_random;
   longint unsigned axi_random;
   bit axi_random_waits = 1'b0;
+  bit axi_back_to_back = 1'b0;
 
   // Bench state
   longint unsigned cycle = 0;
@@ -331,7 +334,8 @@ module gpll_engine_tb;
       return;
     end
     next_ready(sink_hold, sink_ready_state, sink_ready_percent, sink_random);
-    result_out_ready = sink_ready_state && !sink_stalled;
+    result_out_ready = sink_ready_state && !sink_stalled &&
+                       !(sink_stall_period != 0 && cycle % sink_stall_period < sink_stall_cycles);
   endfunction
 
   // Check one segment request against the context's own sequence of beats
@@ -647,12 +651,15 @@ module gpll_engine_tb;
             break;
           end
         end
-        if (write_completed)
+        // Skip the idle cycle after a response when asked, so that the next write meets the slave at its
+        // first ready cycle. BREADY then stays high until that write drives it.
+        if (write_completed && !axi_back_to_back)
           axi_edge();
         if (generation == reset_generation) begin
           s_axi_awvalid = 1'b0;
           s_axi_wvalid = 1'b0;
-          s_axi_bready = 1'b0;
+          if (!(write_completed && axi_back_to_back))
+            s_axi_bready = 1'b0;
         end
       end
       write_served++;
@@ -1322,12 +1329,131 @@ module gpll_engine_tb;
     reg_expect(REG_ERROR, 32'h0, "ERROR after the record that followed the stalled sink's reset");
   endtask
 
-  // Run 7: AXI reset alone in mid-traffic; the record goes on and completes
+  // Write START and assert the AXI reset for its minimum length, so that the register block first samples it
+  // low lag AXI cycles after the edge that completes the START's address and data. The reset is driven before
+  // that edge for a lag of 0, with the master's valids left up until the edge has passed.
+  task automatic start_meets_axi_reset(int unsigned lag, output bit offered, output bit completed,
+                                       output logic [1:0] response);
+    longint unsigned handshake_last;
+    bit released;
+    handshake_last = write_done_cycle;
+    offered = 1'b0;
+    released = 1'b0;
+    fork
+      axi_write(REG_CTRL, 32'h1, 4'hF, response, completed);
+
+      // Assert the reset
+      begin
+        wait (write_done_cycle != handshake_last);
+        start_write_cycle = write_done_cycle;
+        if (lag == 0) begin
+          s_axi_aresetn = 1'b0;
+          @(negedge clk);
+        end else begin
+          repeat (lag)
+            axi_edge();
+          s_axi_aresetn = 1'b0;
+        end
+        reset_generation++;
+        axi_idle();
+        repeat (AXI_RESET_CYCLES)
+          axi_edge();
+        s_axi_aresetn = 1'b1;
+        released = 1'b1;
+      end
+
+      // Watch for the START's response until the reset ends
+      begin
+        wait (write_done_cycle != handshake_last);
+        while (!released) begin
+          @(negedge clk);
+          #(settle_ns);
+          offered |= s_axi_bvalid;
+        end
+      end
+    join
+  endtask
+
+  // Sweep an AXI reset over the cycles after a START's handshake. A reset sampled at the handshake's own edge
+  // drops the START, and from the next edge on the START is taken and the record runs as written. The lag of
+  // 1 goes first, so that the dropped START finds the counters of a finished record.
+  task automatic sweep_start_reset();
+    int unsigned lags[5] = '{1, 0, 2, 3, 4};
+    record_plan_t plan;
+    logic [31:0] values_before[4];
+    logic [31:0] values_after[4];
+    logic [11:0] watched[4] = '{REG_STATUS, REG_EDGES, REG_RESULTS, REG_CYCLES};
+    logic [1:0] response;
+    bit offered;
+    bit completed;
+    bit ran;
+    bit changed;
+    string outcome;
+    string answer;
+    foreach (lags[step]) begin
+      int unsigned lag;
+      lag = lags[step];
+      plan = plan_record(128, 2, seed * 8 + lag);
+      plan.config_set.kp = 16'h1234;
+      plan.config_set.sp = 5'd3;
+      plan.config_set.ki = 16'h0100;
+      plan.config_set.si = 5'd9;
+      plan.config_set.i0 = 28'd123456;
+      $display("[%0d] %s: START meets an AXI reset %0d AXI cycles after its handshake", cycle, test_name, lag);
+      program_config(plan);
+      foreach (watched[k])
+        reg_read(watched[k], values_before[k]);
+
+      // Arm the written record, so that any request or beat is scored against it
+      arm_record(plan);
+      record_start_cycle = cycle;
+      last_progress = cycle;
+      start_meets_axi_reset(lag, offered, completed, response);
+      check_after_reset($sformatf("after the AXI reset %0d cycles after START", lag), 1'b0);
+
+      // Check the write response, which a later reset may or may not find already sent
+      if (lag <= 1 && offered)
+        fail($sformatf("START with an AXI reset %0d cycles after its handshake got a response", lag));
+      if (completed && response != RESP_OKAY)
+        fail($sformatf("START with an AXI reset %0d cycles after its handshake answered %b", lag, response));
+
+      // Tell a running record from none at all
+      reg_read(REG_STATUS, values_after[0]);
+      ran = values_after[0][STATUS_BUSY];
+      changed = 1'b0;
+      if (ran) begin
+        finish_record();
+      end else begin
+        repeat (100)
+          @(negedge clk);
+        foreach (watched[k]) begin
+          reg_read(watched[k], values_after[k]);
+          changed |= values_after[k] !== values_before[k];
+        end
+        if (requests_seen != 0 || beats_seen != 0 || changed)
+          fail($sformatf("START dropped by the AXI reset %0d cycles after it, yet %0d requests, %0d beats, STATUS 0x%0h EDGES %0d RESULTS %0d CYCLES %0d (before 0x%0h %0d %0d %0d)",
+                         lag, requests_seen, beats_seen, values_after[0], values_after[1], values_after[2], values_after[3], values_before[0],
+                         values_before[1], values_before[2], values_before[3]));
+        engine_armed = 1'b0;
+        record_active = 1'b0;
+      end
+      if (ran != (lag >= 1))
+        fail($sformatf("AXI reset %0d cycles after START: %s, expected %s", lag, ran ? "the record ran" : "no record",
+                       (lag >= 1) ? "the record as written" : "no record"));
+      outcome = ran ? "the record ran" : "no record";
+      answer = completed ? "taken" : (offered ? "offered, then dropped" : "none");
+      $display("[%0d] %s: AXI reset %0d cycles after START: %s, response %s, %0d errors so far", cycle, test_name,
+               lag, outcome, answer, errors);
+    end
+  endtask
+
+  // Run 7: AXI reset alone against a START, and in mid-traffic, where the record goes on and completes
   task automatic run_axi_reset();
     record_plan_t plan;
     logic [31:0] value;
     logic [1:0] response;
     bit completed;
+    sweep_start_reset();
     plan = plan_record(128, 200, seed);
     start_record(plan);
     reg_write(REG_DBG_ENTRY, 32'h0000_00B1);
@@ -1432,40 +1558,243 @@ module gpll_engine_tb;
     return {18'(segment + CONTEXTS), 10'h0, state.integ, state.phase};
   endfunction
 
-  // Read one context entry through the debug window
-  task automatic debug_read(int unsigned context_id, output logic [95:0] entry);
+  // DBG_ENTRY value of a context: tile in bits 7:5, entry 9 x lane + slot in bits 4:0
+  function automatic logic [31:0] entry_select(int unsigned context_id);
+    return {24'h0, 3'(context_id % 8), 5'(9 * ((context_id / 8) % 2) + context_id / 16)};
+  endfunction
+
+  // Poll STATUS until DBG_BUSY is low
+  task automatic wait_debug(string what);
     logic [31:0] status;
     int unsigned polls;
-    reg_write(REG_DBG_ENTRY, {24'h0, 3'(context_id % 8), 5'(9 * ((context_id / 8) % 2) + context_id / 16)});
-    reg_write(REG_DBG_CTRL, 32'h1);
     polls = 0;
     do begin
       reg_read(REG_STATUS, status);
       polls++;
     end while (status[STATUS_DBG_BUSY] && polls < 50);
     if (status[STATUS_DBG_BUSY])
-      fail("debug read never finished");
+      fail($sformatf("debug %s never finished", what));
+  endtask
+
+  // Read DBG_DATA0 to DBG_DATA2
+  task automatic read_debug_data(output logic [95:0] entry);
     reg_read(REG_DBG_DATA0, entry[31:0]);
     reg_read(REG_DBG_DATA1, entry[63:32]);
     reg_read(REG_DBG_DATA2, entry[95:64]);
   endtask
 
-  // Write one context entry through the debug window
-  task automatic debug_write(int unsigned context_id, logic [95:0] entry, logic [31:0] command = 32'h2);
-    logic [31:0] status;
-    int unsigned polls;
-    reg_write(REG_DBG_ENTRY, {24'h0, 3'(context_id % 8), 5'(9 * ((context_id / 8) % 2) + context_id / 16)});
+  // Read one context entry through the debug window
+  task automatic debug_read(int unsigned context_id, output logic [95:0] entry);
+    reg_write(REG_DBG_ENTRY, entry_select(context_id));
+    reg_write(REG_DBG_CTRL, 32'h1);
+    wait_debug("read");
+    read_debug_data(entry);
+  endtask
+
+  // Load the debug window for a write without starting it
+  task automatic load_debug_write(int unsigned context_id, logic [95:0] entry);
+    reg_write(REG_DBG_ENTRY, entry_select(context_id));
     reg_write(REG_DBG_DATA0, entry[31:0]);
     reg_write(REG_DBG_DATA1, entry[63:32]);
     reg_write(REG_DBG_DATA2, entry[95:64]);
+  endtask
+
+  // Write one context entry through the debug window
+  task automatic debug_write(int unsigned context_id, logic [95:0] entry, logic [31:0] command = 32'h2);
+    load_debug_write(context_id, entry);
     reg_write(REG_DBG_CTRL, command);
-    polls = 0;
-    do begin
+    wait_debug("write");
+  endtask
+
+  // Send a debug command and read STATUS in the same AXI cycle. The read samples STATUS at the edge before the
+  // command leaves the register block, so DONE without BUSY in it means that the engine was idle first.
+  task automatic command_with_status(logic [31:0] command, output logic [31:0] status);
+    fork
       reg_read(REG_STATUS, status);
-      polls++;
-    end while (status[STATUS_DBG_BUSY] && polls < 50);
-    if (status[STATUS_DBG_BUSY])
-      fail("debug write never finished");
+      reg_write(REG_DBG_CTRL, command);
+    join
+  endtask
+
+  // Start an empty record and send a debug command a number of core cycles after the START's handshake. The
+  // START's write skips the master's idle cycle, so the shortest delay is 6, where the slave takes the next
+  // write at its first ready cycle. Both handshakes fall on AXI clock edges, so the delay is even.
+  task automatic command_after_start(int unsigned delay, logic [31:0] command, output logic [31:0] status);
+    longint unsigned start_cycle;
+    axi_back_to_back = 1'b1;
+    reg_write(REG_CTRL, 32'h1);
+    axi_back_to_back = 1'b0;
+    start_cycle = write_done_cycle;
+    repeat (delay - 6)
+      @(negedge clk);
+    command_with_status(command, status);
+    if (write_done_cycle - start_cycle != delay)
+      fail($sformatf("debug command %0d cycles after START, planned %0d", write_done_cycle - start_cycle, delay));
+  endtask
+
+  // Check that a debug write was either refused with ERROR.DBG, leaving the entry as kept, or performed. A
+  // write sent after STATUS showed DONE without BUSY must be performed. DBG_DATA holds the written value in
+  // both cases. ERROR is cleared after. The outcome is R (refused), W (written), L (lost: neither flagged
+  // nor written) or C (flagged, yet the entry changed).
+  task automatic check_debug_write(int unsigned context_id, logic [95:0] written, logic [95:0] kept,
+                                   logic [31:0] status, output string outcome);
+    logic [31:0] error;
+    logic [95:0] data;
+    logic [95:0] entry;
+    bit refused;
+    wait_debug("write");
+    reg_read(REG_ERROR, error);
+    read_debug_data(data);
+    debug_read(context_id, entry);
+    refused = error[ERROR_DBG];
+    if (refused)
+      outcome = (entry === kept) ? "R" : "C";
+    else
+      outcome = (entry === written) ? "W" : "L";
+    if ((error & ~(32'h1 << ERROR_DBG)) != 0)
+      fail($sformatf("ERROR 0x%08h after a debug write to context %0d", error, context_id));
+    if (data !== written)
+      fail($sformatf("DBG_DATA 0x%024h after a debug write to context %0d, expected 0x%024h", data, context_id,
+                     written));
+    if (refused && entry !== kept)
+      fail($sformatf("refused debug write changed context %0d: 0x%024h, expected 0x%024h", context_id, entry, kept));
+    if (!refused && entry !== written)
+      fail($sformatf("debug write to context %0d neither refused nor performed: ERROR 0x%08h, entry 0x%024h, written 0x%024h",
+                     context_id, error, entry, written));
+    if (refused && status[STATUS_DONE] && !status[STATUS_BUSY])
+      fail($sformatf("debug write to context %0d refused after STATUS showed DONE without BUSY", context_id));
+    reg_write(REG_ERROR, 32'h7);
+  endtask
+
+  // Sweep a debug write over an empty record, from the START's handshake on
+  task automatic sweep_write_after_empty();
+    logic [31:0] status;
+    logic [95:0] pattern;
+    string outcome;
+    string outcomes;
+    outcomes = "";
+    for (int unsigned delay = 6; delay <= 40; delay += 2) begin
+      int unsigned context_id;
+      context_id = (delay * 37) % CONTEXTS;
+      pattern = {32'(delay) << 24 | 32'h00C0DE, 32'h5A5A_0000 | delay, 32'hA5A5_0000 | context_id};
+      load_debug_write(context_id, pattern);
+      reg_write(REG_ERROR, 32'h7);
+      command_after_start(delay, 32'h2, status);
+      check_debug_write(context_id, pattern, entry_after_record(context_id), status, outcome);
+      reg_expect(REG_STATUS, 32'h1 << STATUS_DONE, "STATUS after an empty record");
+      outcomes = {outcomes, $sformatf(" %0d:%s", delay, outcome)};
+    end
+    $display("[%0d] %s: debug write after an empty record's START (delay:outcome):%s", cycle, test_name, outcomes);
+  endtask
+
+  // Sweep a debug read over an empty record. The entry first holds a value other than its seed, and a read sent
+  // once STATUS shows DONE without BUSY must return what a read 50 cycles later returns.
+  task automatic sweep_read_after_empty();
+    logic [31:0] status;
+    logic [95:0] prior;
+    logic [95:0] first;
+    logic [95:0] second;
+    logic [95:0] seeded;
+    logic [31:0] settled;
+    string outcomes;
+    outcomes = "";
+    for (int unsigned delay = 6; delay <= 40; delay += 2) begin
+      int unsigned context_id;
+      int unsigned polls;
+      context_id = (delay * 53 + 7) % CONTEXTS;
+      seeded = entry_after_record(context_id);
+      prior = {32'h0DD0_0000 | delay, 32'h1234_0000 | context_id, 32'hFEED_0000 | delay};
+      debug_write(context_id, prior);
+      command_after_start(delay, 32'h1, status);
+      wait_debug("read");
+      read_debug_data(first);
+      polls = 0;
+      do begin
+        reg_read(REG_STATUS, settled);
+        polls++;
+      end while ((settled[STATUS_BUSY] || !settled[STATUS_DONE]) && polls < 50);
+      if (settled[STATUS_BUSY] || !settled[STATUS_DONE])
+        fail($sformatf("STATUS 0x%08h long after an empty record's START", settled));
+      repeat (50)
+        @(negedge clk);
+      debug_read(context_id, second);
+      if (second !== seeded)
+        fail($sformatf("context %0d reads 0x%024h after an empty record, expected its seed 0x%024h", context_id,
+                       second, seeded));
+      if (status[STATUS_DONE] && !status[STATUS_BUSY] && first !== second)
+        fail($sformatf("debug read of context %0d %0d cycles after START, with STATUS 0x%0h: 0x%024h, then 0x%024h",
+                       context_id, delay, status, first, second));
+      if (first !== prior && first !== seeded)
+        fail($sformatf("debug read of context %0d %0d cycles after START: 0x%024h, neither 0x%024h nor its seed",
+                       context_id, delay, first, prior));
+      outcomes = {outcomes, $sformatf(" %0d:%s%s", delay, (status[STATUS_DONE] && !status[STATUS_BUSY]) ? "D" : "B",
+                                      (first === prior) ? "p" : "s")};
+    end
+    $display("[%0d] %s: debug read after an empty record's START (delay:STATUS B or D, first read p prior or s seed):%s",
+             cycle, test_name, outcomes);
+  endtask
+
+  // Sweep a debug write around the last egress beat of one-segment records. The sink holds the last beat
+  // until the cycle that puts its transfer the given offset before the write's handshake, which falls on an
+  // AXI clock edge, so odd offsets are reached too. Each offset costs a record of about 5000 cycles, so the
+  // sweep is dense only near the cycle where the outcome changes.
+  task automatic sweep_write_at_last_beat();
+    int offsets[4] = '{-2, -1, 0, 4};
+    record_plan_t plan;
+    logic [31:0] status;
+    logic [95:0] pattern;
+    longint unsigned offered;
+    longint unsigned handshake;
+    longint unsigned transfer;
+    string outcome;
+    string outcomes;
+    outcomes = "";
+    foreach (offsets[step]) begin
+      int offset;
+      int unsigned context_id;
+      offset = offsets[step];
+      context_id = (step * 29) % CONTEXTS;
+      pattern = {32'hB0B0_0000 | 32'(offset + 100), 32'h7E57_0000 | context_id, 32'hC3C3_0000 | 32'(offset + 100)};
+      plan = plan_record(0, 1, seed * 32 + 32'(offset + 16));
+      load_debug_write(context_id, pattern);
+      reg_write(REG_ERROR, 32'h7);
+      start_record(plan);
+
+      // Hold the sink once 31 beats have left and wait for the last one
+      wait_beats(31);
+      sink_stalled = 1'b1;
+      while (!result_out_valid && cycle - last_progress < STALL_LIMIT)
+        @(negedge clk);
+      #(settle_ns);
+      offered = cycle;
+      if (beats_seen != 31 || !result_out_valid)
+        fail($sformatf("the last beat was not held: %0d beats out, valid %b", beats_seen, result_out_valid));
+
+      // Place the write's handshake on an AXI clock edge and the transfer offset cycles before it
+      handshake = offered + (axi_div ? 1 : 2);
+      while (longint'(handshake) - offset < longint'(offered) + 1)
+        handshake += 2;
+      transfer = longint'(handshake) - offset;
+      fork
+        begin
+          while (cycle + 1 < handshake)
+            @(posedge clk);
+          command_with_status(32'h2, status);
+        end
+        begin
+          while (cycle + 1 < transfer)
+            @(posedge clk);
+          sink_stalled = 1'b0;
+        end
+      join
+      wait_beats(32);
+      if (longint'(write_done_cycle) - longint'(last_beat_cycle) != offset)
+        fail($sformatf("debug write %0d cycles after the last beat, planned %0d",
+                       longint'(write_done_cycle) - longint'(last_beat_cycle), offset));
+      finish_record();
+      check_debug_write(context_id, pattern, entry_after_record(context_id), status, outcome);
+      outcomes = {outcomes, $sformatf(" %0d:%s", offset, outcome)};
+    end
+    $display("[%0d] %s: debug write around the last beat (offset:outcome):%s", cycle, test_name, outcomes);
   endtask
 
   // Check a register's writable bits, reset aside
@@ -1668,6 +1997,20 @@ module gpll_engine_tb;
     $display("[%0d] %s: record on the configuration written while busy", cycle, test_name);
     start_record(plan, 1'b0);
     finish_record();
+
+    // Sweep debug commands over the end of records, with the master's waits off to place them exactly
+    axi_random_waits = 1'b0;
+    plan = plan_record(48, 0, seed + 3);
+    program_config(plan);
+    config_now = plan.config_set;
+    segments_now = 0;
+    $display("[%0d] %s: debug writes after an empty record's START", cycle, test_name);
+    sweep_write_after_empty();
+    $display("[%0d] %s: debug reads after an empty record's START", cycle, test_name);
+    sweep_read_after_empty();
+    $display("[%0d] %s: debug writes around the last beat of a record", cycle, test_name);
+    sweep_write_at_last_beat();
+    axi_random_waits = 1'b1;
   endtask
 
   // Measure results per cycle and bubbles over the whole segment periods of the steady state, which runs from
@@ -1729,7 +2072,8 @@ module gpll_engine_tb;
 
   // Run 10: sustained workload for the throughput figure, at a 90-cycle round trip unless +round_trip names
   // another. Within the specification's round trip the steady state must give 12.8 results per cycle and no
-  // bubble.
+  // bubble. +sink_stall_cycles and +sink_stall_period hold the sink's ready low in the first cycles of each
+  // period, to measure the rate behind a stalling sink.
   task automatic run_workload();
     record_plan_t plan;
     int unsigned round_trip;
@@ -1738,12 +2082,14 @@ module gpll_engine_tb;
     int unsigned tile_missing[8];
     round_trip = ROUND_TRIP_LIMIT;
     void'($value$plusargs("round_trip=%d", round_trip));
+    void'($value$plusargs("sink_stall_cycles=%d", sink_stall_cycles));
+    void'($value$plusargs("sink_stall_period=%d", sink_stall_period));
     latency_min = round_trip;
     latency_max = round_trip;
     plan = plan_record(128, 3 * CONTEXTS, seed);
     run_record(plan);
     measure_steady(plan, 1'b1, rate, bubbles, tile_missing);
-    if (round_trip <= ROUND_TRIP_LIMIT && (bubbles != 0 || rate < 12.8))
+    if (round_trip <= ROUND_TRIP_LIMIT && sink_stall_cycles == 0 && (bubbles != 0 || rate < 12.8))
       fail($sformatf("throughput at a %0d-cycle round trip: %0.4f results per cycle, %0d bubbles", round_trip, rate,
                      bubbles));
   endtask
@@ -1777,7 +2123,7 @@ module gpll_engine_tb;
     // first cycle after a reset
     axi_random_waits = !(test_name inside {"workload", "core_reset", "axi_reset", "both_resets"});
     case (test_name)
-      "slow_sink", "mixed", "core_reset": cycle_limit = 120000;
+      "slow_sink", "mixed", "core_reset", "registers": cycle_limit = 120000;
       "gains": cycle_limit = 160000;
       default: cycle_limit = 80000;
     endcase
