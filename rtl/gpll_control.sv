@@ -64,25 +64,40 @@ module gpll_control (
   assign start_event = start_seen != start_last;
   assign dbg_event = dbg_seen != dbg_last;
 
-  // Start a record unless one is running, and capture its shape. BUSY lasts
-  // at least two cycles, so that the register block sees it on axi_clk even
-  // for an empty record.
+  // Start a record unless one is running. The record's shape is taken in the
+  // record_start cycle, at the same edge as the tile columns' copy of the
+  // configuration, so the feeder and the tiles always run one configuration.
+  //
+  // BUSY stays set until every tile has seeded its entries: a tile takes the
+  // start pulse three edges after record_start is set and seeds 18 entries
+  // after that, and a debug write that reached it while it seeds would be
+  // refused by the tile alone. settle counts SETTLE_CYCLES from record_start,
+  // so an empty record holds BUSY for SETTLE_CYCLES + 2 = 22 cycles, and a
+  // debug command that the control unit passes on after BUSY falls reaches
+  // every tile after its last seed write. A record with segments takes far
+  // longer than that to deliver its results, so the count ends BUSY there.
+  localparam logic [4:0] SETTLE_CYCLES = 5'd20;
+
   logic [26:0] result_target;
-  logic        started;
+  logic [4:0]  settle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       record_start <= 1'b0;
-      started <= 1'b0;
+      settle <= '0;
       busy <= 1'b0;
       done <= 1'b0;
     end else begin
       record_start <= start_event && !busy && !record_start;
-      started <= record_start;
+      if (record_start) begin
+        settle <= SETTLE_CYCLES;
+      end else if (settle != 5'd0) begin
+        settle <= settle - 5'd1;
+      end
       if (record_start) begin
         busy <= 1'b1;
         done <= 1'b0;
-      end else if (busy && !started && (count_results == 32'(result_target))) begin
+      end else if (busy && (settle == 5'd0) && (count_results == 32'(result_target))) begin
         busy <= 1'b0;
         done <= 1'b1;
       end
@@ -93,7 +108,7 @@ module gpll_control (
     if (!rst_n) begin
       warmup <= '0;
       segments <= '0;
-    end else if (start_event && !busy && !record_start) begin
+    end else if (record_start) begin
       warmup <= cfg_warmup;
       segments <= cfg_segments;
     end

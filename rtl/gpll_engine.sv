@@ -64,14 +64,14 @@ module gpll_engine (
     .axi_clk(axi_clk)
   );
 
-  // Register block
-  logic [4:0]  cfg_warmup;
-  logic [15:0] cfg_kp;
-  logic [4:0]  cfg_sp;
-  logic [15:0] cfg_ki;
-  logic [4:0]  cfg_si;
-  logic [27:0] cfg_i0;
-  logic [17:0] cfg_segments;
+  // Register block. The record_ signals are the configuration that the last START took.
+  logic [4:0]  record_warmup;
+  logic [15:0] record_kp;
+  logic [4:0]  record_sp;
+  logic [15:0] record_ki;
+  logic [4:0]  record_si;
+  logic [27:0] record_i0;
+  logic [17:0] record_segments;
   logic        start_toggle;
   logic        dbg_toggle;
   logic        dbg_write;
@@ -109,13 +109,13 @@ module gpll_engine (
     .s_axi_rresp(s_axi_rresp),
     .s_axi_rvalid(s_axi_rvalid),
     .s_axi_rready(s_axi_rready),
-    .cfg_warmup(cfg_warmup),
-    .cfg_kp(cfg_kp),
-    .cfg_sp(cfg_sp),
-    .cfg_ki(cfg_ki),
-    .cfg_si(cfg_si),
-    .cfg_i0(cfg_i0),
-    .cfg_segments(cfg_segments),
+    .record_warmup(record_warmup),
+    .record_kp(record_kp),
+    .record_sp(record_sp),
+    .record_ki(record_ki),
+    .record_si(record_si),
+    .record_i0(record_i0),
+    .record_segments(record_segments),
     .start_toggle(start_toggle),
     .dbg_toggle(dbg_toggle),
     .dbg_write(dbg_write),
@@ -150,8 +150,8 @@ module gpll_engine (
   gpll_control u_control (
     .clk(clk),
     .rst_n(reset_n),
-    .cfg_warmup(cfg_warmup),
-    .cfg_segments(cfg_segments),
+    .cfg_warmup(record_warmup),
+    .cfg_segments(record_segments),
     .start_toggle(start_toggle),
     .dbg_toggle(dbg_toggle),
     .dbg_write(dbg_write),
@@ -227,12 +227,12 @@ module gpll_engine (
     );
 
     always_ff @(posedge config_clk) begin
-      held_warmup <= cfg_warmup;
-      held_kp <= cfg_kp;
-      held_sp <= cfg_sp;
-      held_ki <= cfg_ki;
-      held_si <= cfg_si;
-      held_i0 <= cfg_i0;
+      held_warmup <= record_warmup;
+      held_kp <= record_kp;
+      held_sp <= record_sp;
+      held_ki <= record_ki;
+      held_si <= record_si;
+      held_i0 <= record_i0;
     end
 
     assign column_warmup[j] = held_warmup;

@@ -23,13 +23,13 @@ module gpll_regblock (
   output logic        s_axi_rvalid,
   input  logic        s_axi_rready,
 
-  output logic [4:0]  cfg_warmup,
-  output logic [15:0] cfg_kp,
-  output logic [4:0]  cfg_sp,
-  output logic [15:0] cfg_ki,
-  output logic [4:0]  cfg_si,
-  output logic [27:0] cfg_i0,
-  output logic [17:0] cfg_segments,
+  output logic [4:0]  record_warmup,
+  output logic [15:0] record_kp,
+  output logic [4:0]  record_sp,
+  output logic [15:0] record_ki,
+  output logic [4:0]  record_si,
+  output logic [27:0] record_i0,
+  output logic [17:0] record_segments,
   output logic        start_toggle,
   output logic        dbg_toggle,
   output logic        dbg_write,
@@ -126,9 +126,12 @@ module gpll_regblock (
   logic       bresp_error;
   logic       write_go;
 
+  // A write takes effect at the edge after its address and data are both held,
+  // unless either reset was sampled low at or before the edge that completed them:
+  // the reset then drops the transfer, and with it a START or debug command.
   assign s_axi_awready = axi_rst_n & ~aw_held & ~bvalid_q;
   assign s_axi_wready = axi_rst_n & ~w_held & ~bvalid_q;
-  assign write_go = aw_held & w_held;
+  assign write_go = aw_held & w_held & axi_rst_n;
 
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
@@ -213,6 +216,14 @@ module gpll_regblock (
   assign write_dbg_data2 = write_go & (write_word == ADDR_DBG_DATA2[11:2]);
 
   // Configuration registers
+  logic [4:0]  cfg_warmup;
+  logic [15:0] cfg_kp;
+  logic [4:0]  cfg_sp;
+  logic [15:0] cfg_ki;
+  logic [4:0]  cfg_si;
+  logic [27:0] cfg_i0;
+  logic [17:0] cfg_segments;
+
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
       cfg_warmup <= '0;
@@ -311,6 +322,23 @@ module gpll_regblock (
       start_pending <= 1'b1;
     end else if (busy_q) begin
       start_pending <= 1'b0;
+    end
+  end
+
+  // Take the record's configuration at the edge where START is taken. The core
+  // reads it only from these registers, and only while the record starts, so an
+  // AXI reset that clears the configuration registers after the START cannot
+  // give the feeder and the tiles different values. Every record loads them
+  // before the core reads them, so they need no reset.
+  always_ff @(posedge axi_clk) begin
+    if (start_request && !engine_busy) begin
+      record_warmup <= cfg_warmup;
+      record_kp <= cfg_kp;
+      record_sp <= cfg_sp;
+      record_ki <= cfg_ki;
+      record_si <= cfg_si;
+      record_i0 <= cfg_i0;
+      record_segments <= cfg_segments;
     end
   end
 
