@@ -84,8 +84,11 @@ The source answers each request on ``seg_req`` with one beat of 16 edges on
   which its beat is first offered with ``edge_in_valid``, is at most 90
   cycles. A longer round trip is still correct but costs throughput, since
   the contexts then run out of edges. The specification's ring reserve
-  (Kobellite-GPLL Engine Specification, section Ring reserve) leaves 17
-  cycles of margin beyond the 90.
+  (Kobellite-GPLL Engine Specification, section Ring reserve) leaves 9
+  cycles of margin beyond the 90. With a fixed round trip the testbench's
+  workload run (W = 128, 432 segments, seed 10, RTL of commit ``6226558``)
+  gave 12.8 results per cycle up to 99 cycles, 11.42 at 100, 10.04 at 101,
+  8.65 at 102 and 6.50 at 105.
 * It can take one request and deliver one beat per cycle, so that the engine
   reaches 16 edge updates per cycle.
 * It drops all outstanding requests on ``rst_n``, as above.
@@ -106,12 +109,27 @@ sink sorts beats by tag.
 
 With a warm-up of W = 128 edges, 512 of every 640 edge updates give a result,
 so the engine sends 12.8 results, or 0.8 beats, per cycle on average, and one
-beat per cycle at most. The sink must accept beats in 80 % of the cycles on
-average. It may stall at any time. The engine then stops reading its result
-buffers, its tiles hold their closing edges and the feeder stops requesting,
-and no result is lost or reordered. The sustained workload of the testbench
-measured 12.8 results per cycle with no bubble in both sign-off runs of the
-latest build: tile sign-off 9 and top sign-off 8 on run engine-57 (flow of
+beat per cycle at most. For 12.8 results per cycle the sink must take every
+beat in the cycle in which it is offered. Each stall can hold a tile's next
+close for a round of 144 cycles, so the rate falls with any stall. The sink
+may stall at any time. The engine then stops reading its result buffers, its
+tiles hold their closing edges and the feeder stops requesting, and no result
+is lost or reordered. The testbench's workload run (W = 128, 432 segments,
+90-cycle round trip, seed 10, RTL of commit ``6226558``) measured these rates
+with the sink's ready held low in the first cycles of each period:
+
+=============================== ===================
+Sink stall                      Results per cycle
+=============================== ===================
+none                            12.80
+1 cycle in 100                  12.54
+1 cycle in 20                   11.85
+1 cycle in 5                    10.12
+20 cycles in 100                8.90
+=============================== ===================
+
+The sustained workload of the testbench measured 12.8 results per cycle with
+no bubble in both sign-off runs of the latest build: tile sign-off 9 and top sign-off 8 on run engine-57 (flow of
 commit ``9c0334b``), as in tile sign-offs 7 and 8 and top sign-offs 5 to 7
 before.
 

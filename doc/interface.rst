@@ -92,7 +92,9 @@ in stream order. You may pause between beats for any number of cycles.
 ``edge_in_ready`` is low while ``rst_n`` is asserted, while no request is
 outstanding, and while the tile of the next expected beat is still writing
 the previous beat from its staging register, which takes 8 cycles from its
-transfer. A beat is taken for the oldest outstanding request. If its tag
+transfer. ``edge_in_ready`` is a register, so it takes a request into
+account from the second cycle after the request transfers. A beat is taken
+for the oldest outstanding request. If its tag
 differs from that request's context, ERROR.TAG is set and the beat is still
 written for the requested context.
 
@@ -131,9 +133,10 @@ context entry         96     tag 95:78, edge count 77:68, integrator 67:40,
 Registers
 ---------
 
-The register block decodes byte addresses 0x000 to 0xFFF. It honours byte
-strobes and answers OKAY, or SLVERR with read data 0 for an address that is
-not listed. Reset values apply after either reset unless a row says
+The register block decodes byte addresses 0x000 to 0xFFF. Address bits 1:0
+are ignored, so an unaligned address reaches the word that holds it, for
+reads and writes alike. It honours byte strobes and answers OKAY, or SLVERR
+with read data 0 for an address that is not listed. Reset values apply after either reset unless a row says
 otherwise.
 
 ========= ============ ====== ============ ============================================================
@@ -165,7 +168,10 @@ CTRL and DBG_CTRL read as 0. Fields not listed read as 0 and ignore writes.
 STATUS.BUSY is set from the START write until the record is done.
 STATUS.DONE is set when the record's last result beat has left the egress and
 cleared by the next START. The counters are cleared by START and count on
-``clk``, and a read returns a value a few cycles old.
+``clk``. A read of EDGES, RESULTS or CYCLES returns the count of at most 2
+``clk`` cycles before the read's address handshake. DONE is set within 4
+``clk`` cycles after the last result beat transfers, and CYCLES then holds
+the ``clk`` cycles from the START write's handshake to that transfer, less 3.
 
 ERROR.TAG is set by an ingress beat whose tag differs from the expected
 context, ERROR.DBG by a refused debug write and ERROR.START by a START while
@@ -175,10 +181,12 @@ The debug window reaches any context entry. You write DBG_ENTRY, then
 DBG_CTRL.READ, and when STATUS.DBG_BUSY is low again DBG_DATA0 to DBG_DATA2
 hold the entry. For a write you set DBG_DATA0 to DBG_DATA2 and DBG_ENTRY,
 then DBG_CTRL.WRITE. A write is refused while the engine is busy, which sets
-ERROR.DBG and leaves the entry and DBG_DATA as they were. If both bits are
-set, the command is a write. An entry number above 17 reads as 0 and ignores
-writes. A record with SEGMENTS at 0 sets BUSY for a few cycles and then
-DONE, with no request.
+ERROR.DBG and leaves the entry and DBG_DATA as they were. A write leaves
+DBG_DATA as written, and a read reloads it. If both bits are set, the command
+is a write. An entry number above 17 reads as 0 and ignores writes. A record
+with SEGMENTS at 0 keeps the engine busy for 22 ``clk`` cycles, while the
+tiles seed their entries, and then sets DONE, with no request. Once STATUS
+shows DONE without BUSY, no entry changes until the next START.
 
 Resets
 ------
@@ -197,9 +205,8 @@ Reset              Clock       Minimum length  Registered
 The engine's own registers clear in one cycle of either reset, because every
 valid, pointer, count and toggle register takes the reset directly and the
 AXI clock gate is open while ``rst_n`` is asserted. The registers without a
-reset (data paths, the register file and the SRAMs) are written before they
-are read again. ``rst_n`` reaches the tiles and the register block after
-three registers, which delay it but keep its length. The minimum
+reset (data paths and the SRAMs) are written before they are read again.
+``rst_n`` reaches the tiles and the register block after three registers, which delay it but keep its length. The minimum
 lengths leave the rest of the time to the AXI master and the edge source on
 the same resets: 16 core cycles are eight periods of the master's divided
 clock, and 4 ``axi_clk`` cycles cover a master that registers its own reset
@@ -210,7 +217,9 @@ State                            ``rst_n`` alone          ``s_axi_aresetn`` alon
 ================================ ======================== ======================== ========================
 record in progress               stopped, all results     continues on the         stopped
                                  in flight dropped        captured configuration
-contexts, rings, schedules       cleared                  kept                     cleared
+context entries                  kept, seeded again by    kept                     kept, seeded again by
+                                 START                                             START
+rings, schedules                 cleared                  kept                     cleared
 ``seg_req``, ``edge_in``,        valid and ready low      unaffected               valid and ready low
 ``result_out``
 AXI transfer in flight           dropped, no response     dropped, no response     dropped, no response
@@ -229,6 +238,14 @@ the first ``axi_clk`` cycle in which its ready output is high. A debug
 command that is in progress during ``s_axi_aresetn`` completes, and its
 result is kept.
 
+A write takes effect at the ``axi_clk`` edge after its address and data have
+both been taken, unless the register block sampled ``s_axi_aresetn`` low at
+the edge that took the later of the two. The reset then drops it. A START
+takes the record's whole configuration at the edge at which it takes effect,
+so a START that meets an AXI reset either starts no record or starts the
+record as configured before the reset, and its response is dropped while the
+reset is low.
+
 Where requests meet
 -------------------
 
@@ -244,6 +261,11 @@ two closing edges in one tile and cycle                cannot occur under the cl
 AXI read and write of one register at once             the read returns the value before the write
 write of the configuration while busy                  stored, and used from the next START
 START while busy                                       ignored, ERROR.START set
+START write and ``s_axi_aresetn``                      dropped if the reset is sampled low at the edge that
+                                                       completes the write's address and data, else taken and
+                                                       run on the configuration before the reset
+START or debug write within 4 ``clk`` cycles of the    taken, or refused with its ERROR bit; which one is free
+last result beat's transfer
 debug command while DBG_BUSY                           ignored
 write of DBG_ENTRY or DBG_DATA while DBG_BUSY          ignored
 debug read while busy                                  served, returns the entry at one cycle
@@ -254,7 +276,7 @@ beat for a full ring                                   cannot occur, because a b
 ingress beat with a wrong tag                          taken for the expected context, ERROR.TAG set
 ingress beat with no request outstanding               not taken, ``edge_in_ready`` is low
 source pause                                           lanes idle once their rings run dry; no result is lost
-burst after a pause                                    ``edge_in_ready`` low while the next beat's lane is still
+burst after a pause                                    ``edge_in_ready`` low while the next beat's tile is still
                                                        writing its staging register
 stalled sink                                           the egress beat holds; tiles and feeder stop in turn;
                                                        no result is lost or reordered
@@ -272,7 +294,7 @@ The widths below are for two lanes.
 Port                 Dir   Width Function
 ==================== ===== ===== ========================================================================
 ``clk``              in    1     core clock
-``rst_n``            in    1     core reset, registered once at the top
+``rst_n``            in    1     core reset, registered twice at the top
 ``tile_id``          in    3     tile number T, a strap
 ``record_start``     in    1     one-cycle pulse: capture ``cfg_*`` and seed the entries
 ``cfg_warmup``       in    5     W / 16
@@ -315,14 +337,18 @@ Tile protocols
 registers the pulse, captures ``cfg_*`` one cycle later, restarts its cycle
 counter, clears its rings and result bookkeeping, and seeds its 18 entries in
 the 18 cycles that follow. Its cycle 0 of the beat schedule is two cycles
-after ``record_start``.
+after ``record_start``. The tile registers ``rst_n``, so it takes
+``record_start`` and its other inputs from the second cycle in which
+``rst_n`` is high.
 
 The edge-buffer read is a clocked SRAM read. The SRAM samples ``eb_raddr``
 and ``eb_ren`` at the edge after the tile drives them, and the tile captures
 ``eb_rdata`` one cycle later. A word announced on ``eb_word_valid`` is written
 at the end of that cycle and may be read from the next. The feeder writes a
 beat of a slot only while that slot's ``eb_room`` bit is high, as seen when
-it made the request.
+it made the request. ``eb_room`` counts a word from the second cycle after
+its ``eb_word_valid``. After ``record_start`` the feeder samples ``eb_room``
+and writes words from the second cycle on.
 
 The tile writes the result buffer through ``rb_*``, at most one word a
 cycle. ``beat_valid`` is high in the same cycle as ``rb_wen`` for the beat's
@@ -334,5 +360,7 @@ tile from that notice on.
 
 A debug command is a one-cycle ``dbg_req`` with its operands. The tile
 answers with a one-cycle ``dbg_ack`` three cycles later, with
-``dbg_rdata`` holding the entry after the command. A write is made only while
-the tile is idle, and ``dbg_rdata`` then shows the new value.
+``dbg_rdata`` holding the entry after the command. A debug write is made only
+between records: after the record's last beat notice, and from the 20th cycle
+after ``record_start``. ``dbg_rdata`` then shows the new value. With LANES = 1
+the entries are 0 to 8, and higher entry numbers read as 0 and ignore writes.

@@ -401,11 +401,18 @@ boundary carries the master's own phase.
 
 Events between the two clocks cross as toggles, because a one-cycle ``clk``
 pulse can fall between two ``axi_clk`` edges. A START write flips a toggle in
-the register block. The record control on ``clk`` detects the flip, starts the
-record unless one is running, and takes W and L. In the same cycle each tile
-column takes the configuration into its own held register set, and the tiles,
-the feeder and the collector receive the start pulse one cycle later, so that
-the configuration reaches the eastern tiles within a tile's input budget. The
+the register block and, at the same ``axi_clk`` edge, copies the
+configuration registers into a record copy, which the core alone reads. An
+AXI reset after the START clears the configuration registers but not that
+copy. The record control on ``clk`` detects the flip and starts the record
+unless one is running. In the record_start cycle it takes W and L, and each
+tile column takes the configuration into its own held register set, both
+from the record copy. The tiles, the feeder and the collector receive the
+start pulse one cycle later, so that the configuration reaches the eastern
+tiles within a tile's input budget. The record control keeps BUSY set for at
+least 22 cycles from the start, which covers the tiles' seeding, so that the
+control unit and the tiles agree on when the engine is idle and a debug write
+is either refused with ERROR.DBG or made. The
 tag error toggle flips at most every second core cycle and holds a further
 mismatch until it can flip, so that two mismatches within one ``axi_clk``
 period still set ERROR.TAG.
@@ -721,7 +728,9 @@ margin                                           17
 
 The feeder therefore decides on a context's request in a window of 30 to 47
 cycles after that context's close, and the request offset D = 106 puts the
-decision 38 cycles after the close, near the middle of the window. The cycle
+decision 38 cycles after the close, near the middle of the window. Of the 17
+cycles of margin, 8 lie before the decision, so a source round trip can grow
+to 99 cycles before a context runs dry. The cycle
 model of the schedule (``model/schedule_model.py``) runs this arrangement at
 W = 128 with a 90-cycle round trip and shows no bubble and 12.8 results per
 cycle over three segment periods. The latencies in the table are the model's
@@ -901,11 +910,19 @@ Commit      Change                                        Reason
             read data one cycle after its acknowledge,    the debug read buses from
             as a two-cycle path; a debug command takes    the east tiles into the
             one clk cycle more                            debug data register
+``6226558`` the register block copies the configuration   the bench's axi_reset run: an
+            at the edge that takes START, and the control AXI reset after START gave
+            unit and the tile columns take W, L and the   the tiles a zero
+            gains from that copy in one cycle; a write    configuration; the registers
+            that meets either reset takes no effect; BUSY run: debug writes after an
+            lasts at least 22 cycles from record_start    empty record were lost
+                                                          without ERROR.DBG
 =========== ============================================= ============================
 
 The first change keeps the function and the register count, the second the
-function, and the third mends a fault. The fourth keeps the function and adds eight
-registers and one cycle to a debug command, which the register block's
+function, and the third and fifth mend faults. The fifth adds the record
+copy's 93 registers and a 5-bit counter in the control unit. The fourth keeps
+the function and adds eight registers and one cycle to a debug command, which the register block's
 DBG_BUSY handshake absorbs. The read data's paths into the debug data
 register have two cycles in the functional constraints; the assertion
 ``dbg_data_steady`` checks in every simulation that the data taken did not
