@@ -65,13 +65,15 @@ build/$(1)/flow/$(2).odb: build/$(1)/flow/$(2).sha
 endef
 
 # Stages in order, each with the stage whose database it opens
+# The top has an ECO stage on the routed database before the fill.
 FLOW_CHAIN := 2_power_grid:1_floorplan 3_scan_swap:2_power_grid 4_global_place:3_scan_swap \
   5_repair:4_global_place 6_detail_place:5_repair 7_clock_tree:6_detail_place \
-  8_global_route:7_clock_tree 9_detail_route:8_global_route 10_route_repair:9_detail_route \
-  11_finish:10_route_repair
+  8_global_route:7_clock_tree 9_detail_route:8_global_route 10_route_repair:9_detail_route
+gpll_tile_FLOW_TAIL := 11_finish:10_route_repair
+gpll_engine_FLOW_TAIL := 10_route_eco:10_route_repair 11_finish:10_route_eco
 $(foreach level,$(FLOW_LEVELS), \
   $(eval $(call flow_stage,$(level),1_floorplan,$($(level)_NETLIST))) \
-  $(foreach pair,$(FLOW_CHAIN),$(eval $(call flow_stage,$(level),$(word 1,$(subst :, ,$(pair))),\
+  $(foreach pair,$(FLOW_CHAIN) $($(level)_FLOW_TAIL),$(eval $(call flow_stage,$(level),$(word 1,$(subst :, ,$(pair))),\
     build/$(level)/flow/$(word 2,$(subst :, ,$(pair))).odb))))
 
 # Reports, pictures and targets of one level

@@ -7,7 +7,7 @@ set ::clock_tree_built 1
 
 # Report against the constraints as sign-off reads them
 unset -nocomplain macro_hold_ports
-flow_open_stage 10_route_repair $timing_corners
+flow_open_stage 10_route_eco $timing_corners
 
 # Remove drivers that nothing reads
 # Stitching took the scan outputs off the tie cells and port buffers that synthesis

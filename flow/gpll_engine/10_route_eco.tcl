@@ -1,0 +1,137 @@
+# Top ECO on the routed database
+
+source [file dirname [info script]]/../common/open.tcl
+source [file dirname [info script]]/settings.tcl
+set ::clock_tree_built 1
+flow_open_stage 10_route_repair $timing_corners
+read_guides $results/8_global_route.guide
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_min_layer-$max_route_layer
+
+# Time the repaired top on extracted wires
+set extract_options {}
+flow_hook extract
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules {*}$extract_options
+write_spef $results/eco.spef
+read_spef $results/eco.spef
+puts "flow: before the ECO setup [flow_slack max] ps, TNS [flow_tns] ps, hold [flow_slack min] ps"
+
+# Give each clock gate whose enable misses setup a copy of its enable logic beside it
+# A gate high in the tree sees its clock about 200 ps before the mean, and its enable
+# comes from a port with a budget from the mean. Placement puts the enable's gate near
+# its other loads: the west gate's enable (edge_in_valid and the registered ready)
+# ran from the port at x = 0 to a NAND2 at 54 um, a buffer at 71 and an inverter at
+# 103 um, and back to the gate at 28 um, -28.8 ps (engine-58). The copy takes the
+# same inputs as the first gate of the chain that is not a buffer or an inverter, with
+# an inverter after it where the chain inverts, and is placed at the clock gate.
+proc eco_enable_chain {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|HB|INV)} $master]} {
+      return [list $inst $inverted]
+    }
+    if {[string match INV* $master]} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set inverter [$db findMaster INVx2_ASAP7_75t_SL]
+set eco_insts {}
+set eco_nets {}
+set ends [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 10000 -endpoint_path_count 1]
+global_route -start_incremental
+foreach end $ends {
+  set pin [$end pin]
+  set gate [$block findInst [get_full_name [$pin instance]]]
+  if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]] || [get_name [$pin port]] ne "ENA"} {
+    continue
+  }
+  set enable [$gate findITerm ENA]
+  set chain [eco_enable_chain [$enable getNet]]
+  if {$chain eq ""} {
+    puts "flow: [$gate getName] enable has no gate to copy"
+    continue
+  }
+  lassign $chain source inverted
+  set index [llength $eco_insts]
+  set copy [odb::dbInst_create $block [$source getMaster] eco_enable_$index]
+  lappend eco_insts $copy
+  foreach iterm [$source getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+      lappend eco_nets $net
+    } elseif {[$iterm isOutputSignal]} {
+      set output [odb::dbNet_create $block eco_enable_${index}_net]
+      [$copy findITerm [[$iterm getMTerm] getName]] connect $output
+      lappend eco_nets $output
+    }
+  }
+  lappend eco_nets [$enable getNet]
+  $enable disconnect
+  if {$inverted} {
+    set invert [odb::dbInst_create $block $inverter eco_enable_${index}_inv]
+    lappend eco_insts $invert
+    [$invert findITerm A] connect $output
+    set output [odb::dbNet_create $block eco_enable_${index}_inv_net]
+    [$invert findITerm Y] connect $output
+    lappend eco_nets $output
+  }
+  $enable connect $output
+  lassign [$gate getLocation] x y
+  foreach inst [lrange $eco_insts $index end] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  puts "flow: [$gate getName] enable copied from [$source getName] ([[$source getMaster] getName])[expr {$inverted ? " with an inverter" : ""}]"
+}
+
+# Legalize the new cells alone and route their nets
+# Every other cell is locked, so that only the copies move.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $eco_insts $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental -allow_congestion
+foreach net [lsort -unique $eco_nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+if {[llength $eco_insts] > 0} {
+  detailed_route -output_drc $results/route_repair_drc.rpt -bottom_routing_layer M1 -top_routing_layer $max_route_layer \
+    -droute_end_iter $route_iterations -or_seed $route_seed -verbose 1
+}
+
+# Time the top after the ECO
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules {*}$extract_options
+write_spef $results/eco.spef
+read_spef $results/eco.spef
+puts "flow: ECO added [llength $eco_insts] cells on [llength [lsort -unique $eco_nets]] nets"
+puts "flow: after the ECO setup [flow_slack max] ps, TNS [flow_tns] ps, hold [flow_slack min] ps"
+
+flow_save 10_route_eco
+
+# Count the violations that the router left
+puts "flow: router violations [flow_router_violations $results/route_repair_drc.rpt]"
