@@ -48,6 +48,7 @@ set db [ord::get_db]
 set inverter [$db findMaster INVx2_ASAP7_75t_SL]
 set eco_insts {}
 set eco_nets {}
+set eco_added 0
 set ends [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 10000 -endpoint_path_count 1]
 global_route -start_incremental
 foreach end $ends {
@@ -66,6 +67,7 @@ foreach end $ends {
   set index [llength $eco_insts]
   set copy [odb::dbInst_create $block [$source getMaster] eco_enable_$index]
   lappend eco_insts $copy
+  incr eco_added
   foreach iterm [$source getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -85,6 +87,7 @@ foreach end $ends {
   if {$inverted} {
     set invert [odb::dbInst_create $block $inverter eco_enable_${index}_inv]
     lappend eco_insts $invert
+    incr eco_added
     [$invert findITerm A] connect $output
     set output [odb::dbNet_create $block eco_enable_${index}_inv_net]
     [$invert findITerm Y] connect $output
@@ -97,6 +100,39 @@ foreach end $ends {
     $inst setPlacementStatus PLACED
   }
   puts "flow: [$gate getName] enable copied from [$source getName] ([[$source getMaster] getName])[expr {$inverted ? " with an inverter" : ""}]"
+}
+
+# Give the buffers of constant outputs a stronger cell
+# Each output that the register map holds at 0 is driven by a tie cell through its
+# port buffer in the spine, about 87 um of wire from its port on the die's south edge
+# between the tiles. In engine-58 the buffer of s_axi_bresp[0] was an HB1xp67, which
+# gave 392.6 ps of slew at SS in sign-off against 320 (top sign-off 9). This session
+# propagates the constant and times no transition on such a net, so its repair does
+# not see the slew.
+set port_buffer [$db findMaster BUFx4_ASAP7_75t_L]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set buffer [$driver getInst]
+  if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set tie_net [[$buffer findITerm A] getNet]
+  set tie [expr {$tie_net eq "NULL" ? "NULL" : [$tie_net getFirstOutput]}]
+  if {$tie eq "NULL" || ![string match TIE* [[[$tie getInst] getMaster] getName]]} {
+    continue
+  }
+  set old [[$buffer getMaster] getName]
+  $buffer swapMaster $port_buffer
+  lappend eco_insts $buffer
+  lappend eco_nets $net $tie_net
+  puts "flow: [$bterm getName] buffer [$buffer getName] from $old to [$port_buffer getName]"
 }
 
 # Legalize the new cells alone and route their nets
@@ -128,7 +164,7 @@ if {[llength $eco_insts] > 0} {
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules {*}$extract_options
 write_spef $results/eco.spef
 read_spef $results/eco.spef
-puts "flow: ECO added [llength $eco_insts] cells on [llength [lsort -unique $eco_nets]] nets"
+puts "flow: ECO added $eco_added cells, placed [llength $eco_insts] and routed [llength [lsort -unique $eco_nets]] nets again"
 puts "flow: after the ECO setup [flow_slack max] ps, TNS [flow_tns] ps, hold [flow_slack min] ps"
 
 flow_save 10_route_eco
