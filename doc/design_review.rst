@@ -7,7 +7,9 @@ to R11 are the findings of that review. Rows L1 to L5 are failing cases found
 later, each of which held for the plan and is fixed in the specification. Row
 L6 is a failing case of the RTL found by a unit bench and fixed in the RTL,
 and row L7 a timing miss of the plan's debug read found by the top's sign-off
-and fixed in the RTL and the constraints. Rows C1 to C5 record the changes of
+and fixed in the RTL and the constraints. Rows L8 and L9 are failing cases of
+the register block and the record control found after sign-off and fixed in
+the RTL. Rows C1 to C5 record the changes of
 the specification against the plan, each with the failing case that it
 prevents, since a change of the architecture gets the same review. Row S6 is
 case 6 of the plan's second review, which asked for throughput at every source
@@ -216,6 +218,32 @@ serious means that the plan would have failed its function or a target.
      - RTL assertion ``dbg_data_steady`` in every bench run (seen to fail when
        the register takes the data at the acknowledge); ``test=registers``
        (debug window); sign-off timing of the top
+   * - L8
+     - An AXI reset first sampled at or just after a START write's handshake.
+       The control unit took W and L one core edge before the tile columns
+       took their copy, and the reset cleared the configuration between
+       them, so the feeder ran the written record while the tiles ran a zero
+       configuration. A START that the reset dropped still started a record.
+     - serious
+     - The register block copies the configuration at the edge that takes
+       START, and the control unit and the columns read only that copy, in
+       one cycle; a write that meets either reset takes no effect (commit
+       ``6226558``, after the RTL freeze).
+     - ``test=axi_reset`` (reset first sampled 0 to 4 AXI cycles after the
+       handshake: no record at 0, the written record bit-exact from 1 on;
+       fails before the fix)
+   * - L9
+     - A debug write 8 to 20 clk cycles after an empty record's START. The
+       control unit ended BUSY two cycles after record_start while the tiles
+       still seeded their entries, so a tile refused the write alone and
+       ERROR.DBG stayed clear; a debug read after DONE could return an entry
+       that changed later.
+     - serious
+     - BUSY lasts at least 22 cycles from record_start, past the last seed
+       write of every tile (commit ``6226558``).
+     - ``test=registers`` (debug writes and reads 6 to 40 cycles after an
+       empty record's START, and writes round the last beat of one-segment
+       records; fails before the fix)
    * - S6
      - The request offset (D = 106) and the egress phase are fixed for a
        90-cycle source round trip. A shorter round trip brings the words
@@ -328,6 +356,19 @@ mutant draw of the tile, ``--only mutants``     26 of 30 and 19 of 20 with the t
                                                 sign-off 9) and the top (top sign-off 8, with the
                                                 longer ``test=core_reset`` in its bench and mutant
                                                 draw, 29 of 30 and 19 of 20 caught), and the own checks
+``test=axi_reset``, START against an AXI reset  reset first sampled at the handshake's edge: no record,
+                                                no response; 1 to 4 AXI cycles later: the written
+                                                record bit-exact, configuration registers 0 after the
+                                                reset (RTL of ``6226558``). On the RTL before, lag 1
+                                                ran the tiles on a zero configuration (1,023 of 1,024
+                                                results wrong) and lag 0 started an empty record
+``test=registers``, debug commands round an     writes 6 to 40 cycles after an empty record's START
+empty record                                    refused with ERROR.DBG up to 22, made from 24; reads
+                                                steady once DONE shows; writes 2 cycles before to 4
+                                                after the last beat made or refused. On the RTL
+                                                before, 8 of 18 writes were lost with ERROR 0
+tile sign-off 10 and top sign-off 10            SIGNOFF PASS at both levels on the mended RTL (flow of
+                                                ``ae202d0``); flat timing fails hold by 2.1 ps (open)
 =============================================== ==========================================================
 
 The segment counter of the feeder was said to wrap for records longer than
@@ -355,4 +396,8 @@ top sign-off 8, 29 checks, with routing at no violation, open or short, slack
 in every mode at every corner (+17.0 ps setup at SS, +5.4 ps hold at FF), the
 two-cycle exceptions of row L7 and the clock check with the port skew at
 23.5 ps, so the spine of row R9 now routes clean. A clean checkout of
-the same commit gave the same verdicts after its ``make test``. The sign-off records hold every run.
+the same commit gave the same verdicts after its ``make test``. On the build
+of the register-block mend (top of run engine-58, flow of commit
+``ae202d0``), tile sign-off 10 and top sign-off 10 printed SIGNOFF PASS with
++14.2 ps of setup at SS and +5.4 ps of hold at FF, after top sign-off 9 failed
+one slew at a constant output's buffer. The sign-off records hold every run.

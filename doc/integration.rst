@@ -129,9 +129,9 @@ none                            12.80
 =============================== ===================
 
 The sustained workload of the testbench measured 12.8 results per cycle with
-no bubble in both sign-off runs of the latest build: tile sign-off 9 and top sign-off 8 on run engine-57 (flow of
-commit ``9c0334b``), as in tile sign-offs 7 and 8 and top sign-offs 5 to 7
-before.
+no bubble in both sign-off runs of the latest build: tile sign-off 10 and top
+sign-off 10 on run engine-58 (flow of commit ``ae202d0``), as in every
+sign-off since tile sign-off 7 and top sign-off 5.
 
 Tile views and abstract
 -----------------------
@@ -204,14 +204,14 @@ The static drop limit of 3 % per rail is shared as 1.0 % inside a tile and
 ============== ========= ========= ==============================================
 Level          VDD       VSS       Run
 ============== ========= ========= ==============================================
-tile           0.76 %    0.78 %    tile sign-off 9, route-37, build of ``9c0334b``
-top            1.28 %    1.02 %    top sign-off 8, engine-57, build of ``9c0334b``
-tile and top   1.65 %    1.45 %    own combined check, build of ``9c0334b``
+tile           0.76 %    0.78 %    tile sign-off 10, route-37, build of ``ae202d0``
+top            1.36 %    1.07 %    top sign-off 10, engine-58, build of ``ae202d0``
+tile and top   1.65 %    1.44 %    own combined check, build of ``ae202d0``
 ============== ========= ========= ==============================================
 
 These are the figures of the latest build, and each level meets its share.
-The top's worst ``VDD`` drop lies at an SRAM of tile 0's lane 0 and its worst
-``VSS`` drop at a clock leaf buffer of the spine's east half. The SRAM grid's
+The top's worst ``VDD`` drop lies at a clock buffer of the tiles' tree and its
+worst ``VSS`` drop at a clock leaf buffer, both in the spine's east half. The SRAM grid's
 halo stands at the macros' ends only, so the spine's M5 straps reach the rows
 next to the SRAM rows; with a halo on the long sides those rows were fed from
 their ends only and dropped 40 % (top sign-off 4, engine-31).
@@ -220,18 +220,18 @@ The top's figure counts 13.3 mW for each SRAM, which is its typical
 Liberty's power at the workload (8.3 mW) plus the 5 mW that the
 specification counts, so it is an estimate. The analysis feeds every M9 strap
 along its length, and you must do the same. In the sustained workload the top
-draws 603.9 mW at TT, tiles and SRAMs included (top sign-off 8, engine-57,
-build of ``9c0334b``), with each tile at the 27.9 mW of its own sign-off.
-The project's power report on the same inputs gives the top 552.3 mW at SS
-and 600.3 mW at TT, each tile 23.1 mW at SS (``runs/power_report.rst``). All
+draws 604.5 mW at TT, tiles and SRAMs included (top sign-off 10, engine-58,
+build of ``ae202d0``), with each tile at the 27.9 mW of its own sign-off.
+The project's power report on the same inputs gives the top 553.0 mW at SS
+and 601.0 mW at TT, each tile 23.1 mW at SS (``runs/power_report.rst``). All
 these figures are estimates for the same reason.
 
 Scan
 ----
 
 The top has 16 scan chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, with
-the enable ``scan_en``. Each chain joins 1,626 or 1,627 of the top's own flops
-with four tile chains in series, and holds 5,713 or 5,714 flops. A tile has
+the enable ``scan_en``. Each chain joins 1,632 or 1,633 of the top's own flops
+with four tile chains in series, and holds 5,719 or 5,720 flops. A tile has
 eight chains of 1,021 or 1,022 flops. Scan shift runs at 200 MHz with
 ``scan_en`` high, which also opens all clock gates. The chains are built of
 SDFH flops, which have only an inverted output, so each flop inverts the data
@@ -244,14 +244,15 @@ functional operation.
 chain of both levels against the flow's chain records, then shifts a pattern
 through each chain in the simulator and checks what comes out at
 ``scan_out``, and its failing case breaks one chain. It passed on the latest
-build (tile of run route-37, top of run engine-57, flow of commit ``9c0334b``), as on
-the release build before, with the top's 16 chains of 5,713 to 5,714 flops and
-the tile's 8 chains of 1,021 to 1,022 (``runs/own_checks.rst``).
+build (tile of run route-37, top of run engine-58, flow of commit ``ae202d0``),
+with the top's 16 chains of 5,719 to 5,720 flops and the tile's 8 chains of
+1,021 to 1,022 (``runs/own_checks.rst``).
 
-In shift mode, top sign-off 8 (engine-57) meets setup with 3.6 ns to spare
+In shift mode, top sign-off 10 (engine-58) meets setup with 3.6 ns to spare
 at SS and hold with +5.4 ps at FF, with the tiles as timing views. Timed flat
-with the tiles' clocks, hold in shift mode passes with +6.7 ps at SS and
-+4.7 ps at FF (``runs/own_checks.rst``).
+with the tiles' clocks, hold in shift mode reads -2.0 ps at SS and -2.1 ps at
+FF on ends of the egress register fed from ``result_out_ready``, an open item
+of the project's own check (``runs/own_checks.rst``).
 
 Hand-off
 --------

@@ -486,7 +486,16 @@ before one offset to the west leaves the pins between no room. The routed
 stage therefore takes the offset vias within five pins of each marker that is
 left, routes the nets on their centre tracks again under a temporary M5
 obstruction there, then routes the pins' own nets again, and repacks the
-patches once more. On run engine-57 the router then leaves no violation.
+patches once more. On runs engine-57 and engine-58 the router then leaves
+no violation.
+
+An ECO stage on the routed database follows, before the fill. It copies the
+first gate of each failing clock-gate enable's logic, with an inverter where
+the chain inverts, next to the clock gate, since a gate high in the tree
+sees its clock about 200 ps before the mean that a port's budget counts from.
+It also gives every port buffer that a tie cell drives a BUFx4, because the
+flow's timing propagates the constant and times no transition on that net,
+while sign-off holds its wire of about 87 um to the slew limit.
 
 The kit's abstract of the SRAM starts its M4 supply rails 0.024 um from its
 signal pins, where the technology asks 0.072 um between wide M4 and any other

@@ -16,35 +16,34 @@ Hand-off Views), and the integration notes give the clocks, resets, protocols
 and power hook-up.
 
 This draft describes the latest build: the tile of run route-37 and the top
-of run engine-57, both built by the flow of commit ``9c0334b``. The top's
+of run engine-58, both built by the flow of commit ``ae202d0``. The top's
 clock tree stage gives its port registers trees of their own, and its routed
 stage gives the cells of near-failing paths their SLVT twins, routes again
 the nets at SRAM pins whose vias stood beside their pins, and repacks the M4
-patches there. The RTL of that
-build holds the changes after the freeze that the specification lists
-(Kobellite-GPLL Engine Specification, section RTL freeze); the last of them,
-``6154db2``, takes a tile's debug answer one cycle after its acknowledge, as a
-two-cycle path, and ``7476663`` only keeps that path's assertion quiet before
-the first reset. Synthesis gives the same netlists from ``6e98f72`` on. Each
-figure names the run that gave it.
+patches there. An ECO stage on the routed database then copies the enable
+logic of a clock gate that misses setup beside it and strengthens the
+buffers of constant outputs. The RTL of that build holds the changes after
+the freeze that the specification lists (Kobellite-GPLL Engine
+Specification, section RTL freeze); the last of them, ``6226558``, makes a
+START take the record's configuration at one edge and holds BUSY until every
+tile has seeded its entries. Each figure names the run that gave it.
 
-Release 1.0 is not made. Both levels are signed off by one ``make
-signoff`` at commit ``9c0334b`` on the build made by ``make`` from the
-committed files: tile sign-off 9 and top sign-off 8, each with ``--record``.
-A clean checkout of ``9c0334b`` passed ``make test`` and then ``make
-signoff`` (SIGNOFF PASS at both levels, every figure as recorded, every step
-passing). ``signoff run --release`` was not run.
+Release 1.0 is not made. Both levels are signed off on the build made by
+``make`` from the committed files: tile sign-off 10 and top sign-off 10, each
+with ``--record``. The project's flat timing fails on hold at four ends
+(open, below). A clean checkout of ``be2ef32`` passed ``make test``.
+``signoff run --release`` was not run.
 
 What is signed off
 ------------------
 
-The tile's ninth whole sign-off, in both modes at SS, TT and FF, printed
-**SIGNOFF PASS** (tile sign-off 9), with the figures of tile sign-off 7. The delivered tile is
-that of run route-37, fitted to the outline at freeze; its layout is the same
-as in tile sign-off 5. The tile's run reads the top's RTL and bench for its
-mutant draw and gate-level runs, so it was repeated after the debug change:
-tile sign-off 6 failed its gate-level runs from an all-ones start on the new
-assertion, which fired before the first reset, and ``7476663`` mends that.
+The tile's tenth whole sign-off, in both modes at SS, TT and FF, printed
+**SIGNOFF PASS** (tile sign-off 10), with the figures of tile sign-off 7.
+The delivered tile is that of run route-37, fitted to the outline at freeze;
+its layout is the same as in tile sign-off 5. The tile's run reads the top's
+RTL and bench for its mutant draw and gate-level runs, so it was repeated
+after each change of those: tile sign-off 10 follows the register-block mend
+of ``6226558`` and its tests.
 
 ========================== ================== ==============================
 Tile figure                Value              Run
@@ -66,54 +65,56 @@ control                    (86.7 % and 95 %
                            alone)
 ========================== ================== ==============================
 
-The top's eighth whole sign-off (top sign-off 8, run engine-57) printed
+The top's tenth whole sign-off (top sign-off 10, run engine-58) printed
 **SIGNOFF PASS** with twenty-nine checks passing, among them routing with no
 violation, open or short, slack in both modes at every corner, the clock
 check with the port skew, DRC on the windows drawn, LVS, parasitics, the port
 buffers, the static drop, the RTL comparison, equivalence, the exceptions
 with the debug read's two-cycle paths, power, the gate-level runs, coverage,
-crossings, the mutant draw, the levels check against tile sign-off 9 and
-goals.
+crossings, the mutant draw, the levels check against tile sign-off 10 and
+goals. The ninth, on the same layout before the ECO stage strengthened the
+buffers of constant outputs, failed one pin's slew and was stopped.
 
 ========================== ================== ==============================
 Top figure                 Value              Run
 ========================== ================== ==============================
-outline                    454.032 x          engine-57, top sign-off 8
-                           232.470 um,        (limit 106,000 um2)
-                           105,549 um2
+outline                    454.032 x          engine-58, top sign-off 10
+                           232.740 um,        (limit 106,000 um2)
+                           105,671 um2
 channels between tiles     9.936 um           engine-41 (same floorplan)
-results per cycle (W=128)  12.8, no bubble    top sign-off 8
-router checker's markers   0, no open or      top sign-off 8
+results per cycle (W=128)  12.8, no bubble    top sign-off 10
+router checker's markers   0, no open or      top sign-off 10
                            short
-setup slack (SS, OCV)      +17.0 ps           top sign-off 8
-hold slack (FF)            +5.4 ps            top sign-off 8
-port skew, SS / TT / FF    23.5 / 19.4 /      top sign-off 8 (limit 33.3 ps,
-                           17.3 ps            specification 30 ps)
-static drop, VDD / VSS     1.28 % / 1.02 %    top sign-off 8 (share 2 %)
-combined drop, VDD / VSS   1.65 % / 1.45 %    own check (limit 3 %)
-flat timing, func          +18.5 ps setup     own check
-                           (SS), hold +4.7 ps
-                           (shift, FF)
-SLVT share, tile / top /   0.33 / 3.51 /      own check (limit 28 %)
-whole engine               1.18 %
-mutants caught, all and    96.7 % and 95 %    top sign-off 8 (bar 85 %)
+setup slack (SS, OCV)      +14.2 ps           top sign-off 10
+hold slack (FF)            +5.4 ps            top sign-off 10
+port skew, SS / TT / FF    24.8 / 20.8 /      top sign-off 10 (limit 33.3 ps,
+                           18.1 ps            specification 30 ps)
+static drop, VDD / VSS     1.36 % / 1.07 %    top sign-off 10 (share 2 %)
+combined drop, VDD / VSS   1.65 % / 1.44 %    own check (limit 3 %)
+flat timing                +18.5 ps setup     own check, open
+                           (func, SS), hold
+                           -2.1 ps (shift,
+                           FF)
+SLVT share, tile / top /   0.33 / 4.41 /      own check (limit 28 %)
+whole engine               1.41 %
+mutants caught, all and    96.7 % and 95 %    top sign-off 10 (bar 85 %)
 control
-power at TT (workload)     603.9 mW           top sign-off 8
+power at TT (workload)     604.5 mW           top sign-off 10
 ========================== ================== ==============================
 
-The project's own checks on this build also passed the scan shift through
-every chain (the top's 16 chains of 5,713 to 5,714 flops), the four-state
-reset run at both levels, the layout, clock-tree and SLVT checks and the
-combined static drop, and the floorplan check with the placed tile's
-utilization listed as open, and flat timing (``runs/own_checks.rst``). The
-power report gives the top 552.3 mW at SS and 600.3 mW at TT.
+The project's own checks on this build passed the scan shift through every
+chain (the top's 16 chains of 5,719 to 5,720 flops), the four-state reset run
+at both levels, the layout, clock-tree and SLVT checks, the combined static
+drop, and the floorplan check with the placed tile's utilization listed as
+open. Flat timing failed on hold (open, below; ``runs/own_checks.rst``). The
+power report gives the top 553.0 mW at SS and 601.0 mW at TT.
 
 Open items
 ----------
 
 Each item below stands in ``signoff/pending`` under the key named, with its
-figure. Both are the project's own figures: sign-off passes at both levels
-with them open.
+figure. All three are the project's own figures: sign-off passes at both
+levels with them open.
 
 .. list-table::
    :header-rows: 1
@@ -130,6 +131,14 @@ with them open.
        (tile sign-off 4) and the tile's setup at +18.6 ps (tile sign-offs 4,
        5 and 7 to 9), so the two read the clock arrivals differently. The
        cause was not found.
+   * - ``flat_timing``
+     - Hold at -2.1 ps (shift, FF), -1.9 ps (func, FF) and -0.2 ps (func,
+       SS) on four ends of the egress register from ``result_out_ready``
+       (engine-58)
+     - Flat timing takes the port budget from the mean clock arrival over
+       every sink, tiles included, which lies about 11 ps before sign-off's
+       mean over the top's port registers at FF. Sign-off reads the same ends
+       at +14.0 ps and more. No fix has been run.
    * - ``tile_utilization``
      - The placed tile at 69.4 % of its core (route-37)
      - The clock tree, hold and routed repair bring it to 72.1 % (72.5 % with
@@ -152,12 +161,12 @@ Known weaknesses
 * ASAP7 has one set of extraction rules, so the parasitics of all corners are
   the same wires.
 * The DRC deck ran on a draw of the windows, 36 of the tile's 88 (tile
-  sign-offs 8 and 9) and 221 of the top's 1,104 (top sign-offs 6 to 8), so a marker
-  outside them would not be seen.
+  sign-offs 8 to 10) and 221 of the top's 1,104 (top sign-offs 6 to 10), so a
+  marker outside them would not be seen.
 * Two of the top's mutants survive its bench, although the draw passes at
-  96.7 % and 95 % (top sign-offs 5 to 8). Survivor 13 holds the read enable of the
-  collector's stage for tile 7 at 1 under reset, and survivor 108 (top
-  sign-off 8, 107 in sign-offs 6 and 7) holds
+  96.7 % and 95 % (top sign-offs 5 to 10). Survivor 13 holds the read enable
+  of the collector's stage for tile 7 at 1 under reset, and survivor 107 (top
+  sign-off 10, 108 in sign-off 8, 107 in sign-offs 6 and 7) holds
   lane 1's ``!s1_odd`` at 1 in tile 4's hold register. Neither changes
   anything that the top's ports can show, so no test at those ports can
   catch them. They are the faults that survived as 13 and 108 in top
@@ -166,23 +175,39 @@ Known weaknesses
   bench alone, which is what counts at a release, catches 86.7 % and 95 %
   (tile sign-off 7).
 * The top's hold margin is thin. Sign-off reads +5.4 ps at FF (top sign-offs
-  7 and 8, +9.7 ps before the SLVT step), and flat timing with the tiles'
-  clocks +4.7 ps in shift mode and +4.8 ps in func mode at FF.
-* The top's setup rests on 3,357 SLVT cells that the routed stage swaps in on
-  the paths within 20 ps of failing in the flow's session; sign-off then
-  reads +17.0 ps. That margin was set from one reading (engine-54), in which
+  7 to 10), the flow's routed report +1.7 ps, and flat timing with the
+  tiles' clocks fails at -2.1 ps (open, above).
+* The top's setup rests on 4,163 SLVT cells that the routed stage swaps in on
+  the paths within 20 ps of failing in the flow's session, and on the ECO
+  stage's copy of one clock gate's enable logic; sign-off then reads
+  +14.2 ps. That margin was set from one reading (engine-54), in which
   the flow's session read the ready inputs 9.5 ps better and the egress
   outputs 78 ps worse than sign-off; a layout on which the two disagree more
   could leave a path under sign-off's bar.
 * The flow's own routed reports differ from sign-off on the same layouts. For
   the tile the flow reads -0.2 ps of setup where sign-off reads +18.6 ps
-  (route-37). For the top it reads +19.7 ps of setup and +4.3 ps of hold
-  where sign-off reads +17.0 ps and +5.4 ps (engine-57).
-* The top's routed stage takes about 49 minutes, about 30 of them in the
-  three routing calls that move nets off the SRAM pins' centre tracks, and
-  a clean ``make test`` now takes about two hours with a sign-off beside it.
-  The rounds take only the pins near a marker, so a new layout could still
-  leave a pin pair that neither the rounds nor the patch passes clear.
+  (route-37). For the top it reads +16.2 ps of setup and +1.7 ps of hold
+  where sign-off reads +14.2 ps and +5.4 ps (engine-58). The flow's session
+  propagates constants, so it times no transition on a net that a tie cell
+  drives; one such port buffer broke sign-off's slew limit (top sign-off 9)
+  before the ECO stage strengthened those buffers.
+* The top's routed stage takes about 40 minutes on the machine of the
+  latest build, and a clean ``make test`` about two hours with a sign-off
+  beside it. The centre-track rounds take only the pins near a marker, so a
+  new layout could still leave a pin pair that neither the rounds nor the
+  patch passes clear.
+* A small change of the top's netlist moves the whole layout. The 217 cells
+  of the register-block mend took setup on global routes from -8.2 to
+  -60.7 ps (engine-57 against engine-58), among it two hold buffers on the
+  ready input, and the ECO stage had to mend the one path left. Why hold
+  repair needed those buffers was not found.
+* The tests of the register-block mend reach a debug command only on
+  ``axi_clk`` edges, two core cycles apart, so odd delays after an empty
+  record's START and delays under 6 cycles are not exercised. The sweep
+  round the last result beat holds the sink, so the tiles are idle before
+  the beat transfers and no tile is still closing its last beat when the
+  control unit ends BUSY. The write response of a START that meets an AXI
+  reset 2 or more cycles after its handshake is printed but not checked.
 * The port registers' clock arrival on the routed wires moves by about 10 ps
   between runs that differ only elsewhere (engine-47 against engine-54), and
   sign-off's setup from ``result_out_ready`` moved with it, from -8.3 to

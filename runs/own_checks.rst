@@ -1,8 +1,58 @@
 Own checks on the final layouts
 ===============================
 
-Latest build (engine-57): make signoff
---------------------------------------
+Latest build (engine-58)
+------------------------
+
+``make power-report`` and ``make signoff-checks`` ran after tile sign-off 10
+and top sign-off 10 (tile of route-37, top of run engine-58 at the flow of
+commit ``ae202d0``), whose netlists, parasitics and voltage files they read.
+``make check-scan``, ``make check-xprop``, ``make check-routed``, ``make
+equiv-routed-engine`` and ``make check-floorplan`` ran on the same build
+after them. Flat timing fails on hold; every other check passes: the clock
+trees, the layout, the SLVT share, the combined static drop, the scan shift
+(16 chains of 5,719 to 5,720 flops at the top, 8 in the tile), the four-state
+reset runs, the routed check against ``signoff/pending`` (0 router
+violations, setup +16.2 ps and hold +1.7 ps in the flow's report), the
+floorplan check (the placed tile's utilization of 69.4 % listed as open) and
+the equivalence of the top's routed netlist with its RTL.
+
+===== ====== ============== ============== ========== ============= =========
+Mode  Corner Setup WNS (ps) Setup TNS (ps) Setup ends Hold WNS (ps) Hold ends
+===== ====== ============== ============== ========== ============= =========
+func  SS     +18.5          0.0            0          -0.2          1
+func  FF     +139.9         0.0            0          -1.9          3
+shift SS     +3,579.3       0.0            0          -2.0          1
+shift FF     +3,767.9       0.0            0          -2.1          4
+===== ====== ============== ============== ========== ============= =========
+
+.. code-block:: text
+
+   FAIL func SS: hold -0.2 ps from result_out_ready to u_collector.result_out_data[363]$_DFFE_PP_/D
+   FAIL func FF: hold -1.9 ps from result_out_ready to u_collector.result_out_data[376]$_DFFE_PP_/D
+   FAIL shift SS: hold -2.0 ps from result_out_ready to u_collector.result_out_data[363]$_DFFE_PP_/D
+   FAIL shift FF: hold -2.1 ps from result_out_ready to u_collector.result_out_data[376]$_DFFE_PP_/D
+   Flat timing of gpll_engine with 8 tiles FAILED
+
+Every failing end is a bit of the egress register fed from the ready input.
+Sign-off reads ``result_out_data[363]`` and ``[376]`` at +16.1 and +14.0 ps
+of hold at FF. The two differ in the reference of the port budget: flat
+timing takes the mean clock arrival over all 91,133 sinks, tiles included
+(298.2 ps at FF, 493.3 ps at SS), and sign-off the mean over the top's port
+registers (308.9 ps at FF, 515.9 ps at SS), so flat timing has the ready
+input arrive about 11 ps earlier at FF. The same paths keep +30.6 and
++36.1 ps of setup at SS in sign-off. The engine-57 build read +4.7 ps here
+(shift, FF) on a shift path. No fix was run on this build; the item stands in
+``signoff/pending`` as ``flat_timing``.
+
+The combined static drop is 1.65 % on ``VDD`` and 1.44 % on ``VSS``. The
+SLVT share is 0.33 % in the tile, 4.41 % in the top's own cells (4,216 of
+95,544) and 1.41 % in all, against the specification's 28 %. The flat clock
+mean at SS is 493.3 ps over 91,133 sinks. The power report gives the top
+553.0 mW at SS and 601.0 mW at TT.
+
+Build of engine-57: make signoff
+--------------------------------
 
 ``make signoff`` at commit ``9c0334b`` ran the power report, ``make
 signoff-checks``, ``make check-scan`` and ``make check-xprop`` after tile

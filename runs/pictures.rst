@@ -33,10 +33,9 @@ Picture                                Commit    Run
 ``gpll_tile_placed_units.png``         dba66e0   route-37 (tile of the frozen outline)
 ``gpll_tile_congestion.png``           dba66e0   route-37
 ``gpll_tile_routed.png``               dba66e0   route-37
-``gpll_engine_placed_units.png``       304496b   engine-54
-``gpll_engine_congestion.png``         304496b   engine-54
-``gpll_engine_routed.png``             9c0334b   engine-57 (stages up to detailed
-                                                 routing as engine-54)
+``gpll_engine_placed_units.png``       ae202d0   engine-58
+``gpll_engine_congestion.png``         ae202d0   engine-58
+``gpll_engine_routed.png``             ae202d0   engine-58
 ``gpll_engine_sram_pins_before.png``   9fc1bbe   engine-54's routes, drawn from the
                                                  separate checkout of engine-56's
                                                  SLVT step alone
@@ -69,7 +68,7 @@ Top
 ---
 
 .. image:: gpll_engine_placed_units.png
-   :alt: placed top by unit, engine-54
+   :alt: placed top by unit, engine-58
 
 The feeder takes the spine's west half and the collector its east half, with
 the register block and the control in the middle, near the AXI4-Lite pins.
@@ -77,7 +76,7 @@ The SRAMs stand on their sides in a row along each tile edge of the spine,
 each under the tile pins that it serves.
 
 .. image:: gpll_engine_congestion.png
-   :alt: top global-route congestion, engine-54
+   :alt: top global-route congestion, engine-58
 
 The spine's logic runs at 60 to 90 %, warmest at the collector's east end
 near the egress pins and along the two rows next to the SRAM rows, which the

@@ -1,8 +1,34 @@
 Power of the sustained workload at SS and TT
 ============================================
 
-Latest build (engine-57)
+Latest build (engine-58)
 ------------------------
+
+``make power-report`` ran on the inputs of top sign-off 10 (run engine-58,
+flow of commit ``ae202d0``) and tile sign-off 10 (the tile of route-37),
+with the same script:
+
+================================= =========== ===========
+Figure (mW)                       SS          TT
+================================= =========== ===========
+top, all of it                    553.0       601.0
+each tile                         23.1        27.9
+the 24 SRAMs (Liberty)            196.8       196.8
+the 24 SRAMs (limits' 5 mW each)  120.0       120.0
+clock tree of the top             12.8        15.9
+repair and port buffers           8.1         9.5
+u_feeder                          17.4        20.7
+u_collector                       12.1        13.6
+================================= =========== ===========
+
+Sign-off's own figure at TT is 604.5 mW (top sign-off 10). Against
+engine-57, the top's own logic adds 0.7 mW at both corners, most of it in
+the clock tree and the collector, and the routed stage gave 4,163 cells
+their SLVT twins (3,420 in engine-57). The SRAM figures are estimates, and glitch power
+is left out, as below.
+
+Build of engine-57
+------------------
 
 ``make power-report`` ran inside ``make signoff`` at commit ``9c0334b``, on
 the inputs of top sign-off 8 (run engine-57) and tile sign-off 9 (the tile of

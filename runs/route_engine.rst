@@ -681,4 +681,69 @@ picture-sram-pins PINS_BOX="84.0 156.05 85.0 156.55"``, the first with
 ``PINS_DEF`` and ``PINS_REPORT`` naming a copy of engine-56's DEF and its
 router report.
 
+Layout of the mended register block and the enable ECO (engine-58)
+------------------------------------------------------------------
+
+engine-58 takes the netlist of commit ``6226558`` (54,225 cells, 217 more than
+engine-57's: the register block's record copy of the configuration and the
+control unit's settle counter) through the flow of ``9c0334b`` on the tile of
+route-37, which ``make`` rebuilt with the same results. Every stage moved:
+setup was -68.7 ps after the tree and -60.7 ps on global routes, where
+engine-57 had -28.7 and -8.2 ps. The worst ends on global routes were the two
+port groups again. Hold repair on the global routes had put two BUFx2 hold
+buffers between ``result_out_ready`` and its input buffer, 62 ps on every
+path from that port to the egress register, and the feeder's west clock
+gate's enable took a detour (below). Why hold repair needed those buffers at
+that port this time was not found.
+
+The routed stage then ran as before: 135 router violations after detailed
+routing, 56 markers at SRAM pin pairs, 16 and 12 after the patch passes, and
+0 after the first centre-track round (9 pins, 5 holder nets). Setup was
+-55.6 ps after the routed repair and -28.8 ps after the SLVT step, which gave
+4,163 cells their twins (4.48 % of the top's cells) and left one end below
+zero, ``edge_in_valid`` into the enable of ``u_feeder.u_west_gate``:
+
+.. code-block:: text
+
+   547.3  547.3   clock network delay (propagated)
+   330.0  877.3 ^ input external delay
+    18.3  900.0 ^ input26961/Y (BUFx12f_ASAP7_75t_SL)
+    18.3  918.3 v remap32347/Y (NAND2x2_ASAP7_75t_SL)
+    23.5  941.9 v rebuffer31934/Y (BUFx12f_ASAP7_75t_SL)
+    16.5  958.4 ^ u_feeder._25526_/Y (INVx11_ASAP7_75t_SL)
+     7.8  966.2 ^ u_feeder.u_west_gate.u_icg/ENA (ICGx1_ASAP7_75t_L)
+   342.6 1009.3   clock network delay (propagated)
+   -51.9  937.4   library setup time
+          -28.8   slack (VIOLATED)
+
+The clock gate stands high in the tree, so its clock arrives 205 ps before
+the mean that the port's budget counts from, and it takes 51.9 ps of setup.
+Its enable, ``edge_in_valid`` and the registered ready, ran from the port at
+x = 0 um to the NAND2 at 54 um, a buffer at 71 um and an inverter at 103 um,
+which also drives a load in the east, and back to the gate at 28 um. The new
+stage ``flow/gpll_engine/10_route_eco.tcl`` runs on the routed database
+before the fill. It finds the clock-gate enables that miss setup, copies the
+first gate of each enable's chain that is not a buffer or an inverter, adds
+an inverter where the chain inverts, places both at the clock gate with every
+other cell locked, and routes the changed nets again:
+
+======================================= =====================
+Figure                                  engine-58
+======================================= =====================
+setup after the SLVT step (ps)          -28.8 (TNS -28.8)
+hold after the SLVT step (ps)           +1.5
+cells added by the ECO                  2 (NAND2x2 and INVx2, SLVT)
+nets routed again                       5
+setup after the ECO (ps)                +16.3
+hold after the ECO (ps)                 +1.7
+router violations after the ECO         0
+routed setup, final report (ps)         +16.2
+hold, final report (ps)                 +1.7
+port registers from the mean, SS / FF   25.4 / 18.6 ps
+cells, final report                     95,544 (79.4 % of the core)
+======================================= =====================
+
+The ECO stage took about 4 minutes. The flow's hold at +1.7 ps is the
+thinnest of any adopted run (engine-57: +4.3 ps).
+
 .. image:: gpll_engine_routed.png

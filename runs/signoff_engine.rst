@@ -1,6 +1,94 @@
 Top sign-off
 ============
 
+Tenth whole run (engine-58): SIGNOFF PASS
+-----------------------------------------
+
+The tenth whole run took the top of run engine-58 with the port-buffer ECO
+(flow of commit ``ae202d0``), on the tile of route-37 and tile sign-off 10,
+in both modes on eight jobs with ``--record``, as ``make
+signoff-gpll_engine``. The make target built and checked the top's hand-off
+views first. The run took 85 minutes, with a clean-checkout run of ``make
+test`` beside it for most of that time. Short excerpt of its verdict:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 751 s
+   PASS  slack        36 of 36 items passed, 770 s
+   PASS  ir           2 of 2 items passed, 1748 s
+   PASS  routing      6 of 6 items passed, 2177 s
+   PASS  clocks       13 of 13 items passed, 2521 s
+   PASS  gatesim      24 of 24 items passed, 2844 s
+   PASS  mutants      2 of 2 items passed, 4285 s
+   PASS  drc          3 of 3 items passed, 5119 s
+         note: the deck ran on 221 of the die's 1104 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS gpll_engine: 29 passed; not applicable: frozen, antenna,
+   rebuilt, faults, record
+
+=========================== ================= =================
+Figure                      Eighth run        Tenth run
+                            (engine-57)       (engine-58)
+=========================== ================= =================
+die                         105,549 um2       105,671 um2
+cells (synthesis, counted   54,008            54,193
+by sign-off)
+router checker's markers    0                 0
+setup, func SS              +17.0 ps          +14.2 ps
+setup from result_out_ready +95.2 / +135.4 ps +93.2 / +130.6 ps
+(TT / FF)
+hold, FF                    +5.4 ps           +5.4 ps
+port skew, SS / TT / FF     23.5 / 19.4 /     24.8 / 20.8 /
+                            17.3 ps           18.1 ps
+static drop, VDD / VSS      1.28 / 1.02 %     1.36 / 1.07 %
+power (workload, TT)        603.9 mW          604.5 mW
+wire length                 1.430 x 10^6 um   1.411 x 10^6 um
+mutants caught              96.7 % and 95 %   96.7 % and 95 %
+=========================== ================= =================
+
+The worst setup at SS is the path that the ECO stage mended,
+``edge_in_valid`` into the enable of the feeder's west clock gate (+16.3 ps
+in the flow's session), and the ready input's paths to the egress register
+read +15.8 ps at SS. The worst hold is a shift path inside the collector's
+pipe, as before. The die is one row of 0.27 um taller, because the
+floorplan sizes the spine from the top's own cells, which grew with the
+record copy and the settle counter. The bench includes the new START and debug
+sweeps, and the draw, redrawn with 11 mutants set aside by rule, keeps the
+same two surviving faults, now numbered 13 and 107. The levels check passed
+against tile sign-off 10. The DRC deck ran on 221 of the 1,104 windows, so
+the other 883 were not checked.
+
+Ninth whole run (engine-58): FAIL on one slew, stopped
+------------------------------------------------------
+
+The ninth whole run took the top of run engine-58 (``runs/route_engine.rst``)
+at commit ``be2ef32``: the mended register block and control unit of
+``6226558``, the bench of ``eab6922`` and the routed stage's new ECO of the
+west clock gate's enable, on the tile of route-37 and tile sign-off 10, in
+both modes on eight jobs with ``--record``. It was stopped after 41 minutes,
+once the gate-level runs had passed, because its electrical check had failed:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 864 s
+         fail slew/func/SS: 1 pins over; worst _6219_/Y 0.3926 ns (at most 0.32)
+         fail slew/shift/SS: 1 pins over; worst _6219_/Y 0.3926 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 885 s
+   PASS  routing      6 of 6 items passed, 2111 s
+   PASS  clocks       13 of 13 items passed, 2305 s
+   PASS  gatesim      24 of 24 items passed, 2346 s
+
+``_6219_`` is the HB1xp67 port buffer of ``s_axi_bresp[0]``, which a tie
+cell in the spine feeds. It drove about 87 um of wire to the port on the
+south edge between the tiles. The flow's session propagates the constant and
+times no transition on that net, so its routed report listed no slew. The
+ECO stage now gives the buffer of every output that a tie cell drives a
+BUFx4 (commit ``ae202d0``), which swapped the buffers of ``s_axi_bresp[0]``
+and ``s_axi_rresp[0]`` and left the routed setup and hold unchanged. The
+mutant draw and DRC of this run did not finish, and the checks that had
+passed were run again in the tenth run.
+
 Eighth whole run (engine-57): SIGNOFF PASS
 ------------------------------------------
 

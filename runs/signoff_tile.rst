@@ -319,6 +319,40 @@ of die), with hold read as +9.7 ps at FF against +9.8 ps. The DRC deck ran on
 the same 36 of 88 windows.
 
 
+Tenth whole run: the mended register block's bench
+---------------------------------------------------
+
+The tenth whole run took the same tile (route-37, which ``make`` rebuilt on
+this machine from the committed files with the same flow report) with the bench
+of commit ``eab6922``, whose axi_reset and registers runs sweep a START
+against an AXI reset and debug commands round an empty record, and the
+mended top RTL of ``6226558`` for its mutant draw and gate-level runs. It ran
+as ``make signoff-gpll_tile`` on six jobs with ``--record`` and took 39
+minutes:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 516 s
+   PASS  routing      6 of 6 items passed, 561 s
+   PASS  bench        15 of 15 items passed, 1322 s
+   PASS  ir           2 of 2 items passed, 1666 s
+   PASS  drc          3 of 3 items passed, 1886 s
+         note: the deck ran on 36 of the die's 88 windows; --seed draws others
+   PASS  gatesim      24 of 24 items passed, 1977 s
+   PASS  mutants      2 of 2 items passed, 2338 s
+         note: all: 86.7% by the design's own bench alone, which is what binds at a release
+         note: control: 95.0% by the design's own bench alone, which is what binds at a release
+   SIGNOFF PASS gpll_tile: 27 passed; not applicable: frozen, macros, antenna,
+   rebuilt, levels, faults, record
+
+Its figures equal the ninth run's: setup +18.6 ps at SS, hold +9.8 ps at FF,
+27.9 mW, 7,426 um2 of die and 27,254 cells, with coverage of lines and
+branches at 100 % and 30 of 30 and 20 of 20 mutants caught. The record
+check wrote its 16 figures, which equal those in ``runs/signoff.csv``. The
+DRC deck ran on the same 36 of 88 windows, so the other 52 were not checked.
+The flow's own routed report still reads -0.2 ps (the open item
+``gpll_tile.wns_ps``).
+
 Ninth whole run: part of make signoff
 -------------------------------------
 
