@@ -138,7 +138,8 @@ levels with them open.
      - Flat timing takes the port budget from the mean clock arrival over
        every sink, tiles included, which lies about 11 ps before sign-off's
        mean over the top's port registers at FF. Sign-off reads the same ends
-       at +14.0 ps and more. No fix has been run.
+       at +14.0 ps and more. Hold steps tried on a scratch copy of the
+       routed top cost the ready paths their setup and were not adopted.
    * - ``tile_utilization``
      - The placed tile at 69.4 % of its core (route-37)
      - The clock tree, hold and routed repair bring it to 72.1 % (72.5 % with

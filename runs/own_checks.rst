@@ -42,8 +42,11 @@ timing takes the mean clock arrival over all 91,133 sinks, tiles included
 registers (308.9 ps at FF, 515.9 ps at SS), so flat timing has the ready
 input arrive about 11 ps earlier at FF. The same paths keep +30.6 and
 +36.1 ps of setup at SS in sign-off. The engine-57 build read +4.7 ps here
-(shift, FF) on a shift path. No fix was run on this build; the item stands in
-``signoff/pending`` as ``flat_timing``.
+(shift, FF) on a shift path. Three hold steps for the ECO stage, tried on a
+scratch copy of the routed top, either cost the ready paths their setup or
+left egress bits under the margin, and none was adopted
+(``runs/route_engine.rst``); the item stands in ``signoff/pending`` as
+``flat_timing``.
 
 The combined static drop is 1.65 % on ``VDD`` and 1.44 % on ``VSS``. The
 SLVT share is 0.33 % in the tile, 4.41 % in the top's own cells (4,216 of

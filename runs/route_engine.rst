@@ -746,4 +746,30 @@ cells, final report                     95,544 (79.4 % of the core)
 The ECO stage took about 4 minutes. The flow's hold at +1.7 ps is the
 thinnest of any adopted run (engine-57: +4.3 ps).
 
+After top sign-off 9 the ECO stage also gives the buffer of each output that a
+tie cell drives a BUFx4 (``s_axi_bresp[0]`` and ``s_axi_rresp[0]``), which left
+every figure above as it was. Flat timing then read hold at -2.1 ps on four
+ends of the egress register from ``result_out_ready`` (open item
+``flat_timing``), where this session reads +1.7 to +3.0 ps. Three hold steps
+for the ECO stage were run on a scratch copy of engine-58's routed database
+and not adopted:
+
+=============================================== ========== ========= ===========
+Step after the enable copy and port buffers     Cells      Setup     Hold
+                                                added      (ps)      (ps)
+=============================================== ========== ========= ===========
+none (engine-58 as adopted)                     2          +16.3     +1.7
+repair_timing -hold -hold_margin 8              3,592      +9.4      +9.8
+one LVT BUFx2 before each of the 36 ends under  36         -5.6      +8.0
+8 ps of hold whose setup kept 20 ps
+one SLVT BUFx2 before each such end whose setup 28         +7.4      +2.0
+kept 30 ps (8 egress bits left)
+=============================================== ========== ========= ===========
+
+An LVT BUFx2 behind the egress register's OAI322xp33 input mux took 31.9 ps
+at SS. The ready input's paths to the egress register keep 16 to 40 ps of
+setup at SS and 1.7 to 8 ps of hold at FF in this session, so a delay on
+those ends trades one margin for the other; a later clock on the egress
+register, or a hold margin in the routed stage's SLVT step, was not tried.
+
 .. image:: gpll_engine_routed.png
