@@ -31,7 +31,9 @@ tile has seeded its entries. Each figure names the run that gave it.
 Release 1.0 is not made. Both levels are signed off on the build made by
 ``make`` from the committed files: tile sign-off 10 and top sign-off 10, each
 with ``--record``. The project's flat timing fails on hold at four ends
-(open, below). A clean checkout of ``be2ef32`` passed ``make test``.
+(open, below). A clean checkout of ``be2ef32`` passed ``make test``, and so
+did the same checkout at ``ae202d0``, with DEFs and the top's final netlist
+identical to the ones signed off.
 ``signoff run --release`` was not run.
 
 What is signed off
