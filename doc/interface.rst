@@ -184,9 +184,11 @@ then DBG_CTRL.WRITE. A write is refused while the engine is busy, which sets
 ERROR.DBG and leaves the entry and DBG_DATA as they were. A write leaves
 DBG_DATA as written, and a read reloads it. If both bits are set, the command
 is a write. An entry number above 17 reads as 0 and ignores writes. A record
-with SEGMENTS at 0 keeps the engine busy for 22 ``clk`` cycles, while the
-tiles seed their entries, and then sets DONE, with no request. Once STATUS
-shows DONE without BUSY, no entry changes until the next START.
+with SEGMENTS at 0 sets DONE, with no request, once the tiles have seeded
+their entries: a STATUS read or a START handshaked 28 or more ``clk`` cycles
+after its START write's handshake finds the engine idle, and one handshaked
+earlier finds it busy. Once STATUS shows DONE without BUSY, no entry changes
+until the next START.
 
 Resets
 ------

@@ -410,7 +410,7 @@ tile column takes the configuration into its own held register set, both
 from the record copy. The tiles, the feeder and the collector receive the
 start pulse one cycle later, so that the configuration reaches the eastern
 tiles within a tile's input budget. The record control keeps BUSY set for at
-least 22 cycles from the start, which covers the tiles' seeding, so that the
+least 22 cycles from the record_start cycle, which covers the tiles' seeding, so that the
 control unit and the tiles agree on when the engine is idle and a debug write
 is either refused with ERROR.DBG or made. The
 tag error toggle flips at most every second core cycle and holds a further
