@@ -135,6 +135,121 @@ foreach bterm [$block getBTerms] {
   puts "flow: [$bterm getName] buffer [$buffer getName] from $old to [$port_buffer getName]"
 }
 
+# Give each short path from an input port a delay cell before the register's input mux
+# The egress register takes result_out_ready on two pins of its input mux: one from
+# the branch that sets setup, and one from a branch with a hold buffer per bit whose
+# paths keep about 60 ps of setup. The SLVT step swaps the cells that both branches
+# share, and its take-back keeps hold at 0 ps in this session. The flat timing check
+# takes the port budgets from the mean clock arrival of every register, the tiles'
+# too, and reads these ends about 4 ps worse at FF and about 15 ps worse at SS than
+# this session (engine-58: -2.1 ps at FF and -2.0 ps at SS in shift mode, where this
+# session reads +1.7 and +12.6 ps). A delay cell before the one mux pin that the short
+# path enters delays no other path. Each corner's margin covers its gap and leaves
+# about 5 ps over the flat check's reading. Of the cells, offered fastest first, the
+# first that brings the end to both margins and keeps every path through that pin at
+# the SLVT step's setup margin, which covers sign-off's reading of the ports' paths, is
+# kept; where none reaches the margins, the one that comes nearest and keeps the setup
+# margin, and where none keeps it, none. A second pin of the same mux gets a cell where
+# the other corner's short path enters it.
+set port_hold_margins {SS 20.0 FF 10.0}
+set port_hold_setup_margin 20.0
+set port_hold_cells {BUFx2_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L}
+
+# Give the hold of an end at each corner, and the corner that lies furthest under its margin
+proc eco_hold {pin} {
+  global port_hold_margins
+  set holds {}
+  set short ""
+  dict for {corner margin} $port_hold_margins {
+    set path [lindex [find_timing_paths -path_delay min -corner $corner -to $pin -group_path_count 1] 0]
+    set hold [sta::time_sta_ui [$path slack]]
+    dict set holds $corner $hold
+    if {$short eq "" || $hold - $margin < $short} {
+      set short [expr {$hold - $margin}]
+      set worst $corner
+    }
+  }
+  return [list $holds $short $worst]
+}
+proc eco_hold_text {holds} {
+  set text {}
+  dict for {corner hold} $holds {
+    lappend text [format "%.1f ps at %s" $hold $corner]
+  }
+  return [join $text ", "]
+}
+proc eco_setup_through {pin} {
+  return [sta::time_sta_ui [[lindex [find_timing_paths -path_delay max -through $pin -group_path_count 1] 0] slack]]
+}
+set dbu [$block getDbUnitsPerMicron]
+set port_hold_added 0
+set ends [find_timing_paths -path_delay min -from [all_inputs -no_clocks] \
+  -slack_max [tcl::mathfunc::max {*}[dict values $port_hold_margins]] -group_path_count 100000 -endpoint_path_count 1]
+foreach end $ends {
+  set end_pin [$end pin]
+  set end_name [get_full_name $end_pin]
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects $end_pin] -filter "direction == output"] 0]
+  set mux [get_full_name [$driver instance]]
+  set done {}
+  while {1} {
+    lassign [eco_hold $end_pin] holds short corner
+    if {$short >= 0} {
+      break
+    }
+    set load ""
+    set path [lindex [find_timing_paths -path_delay min -corner $corner -to $end_pin -group_path_count 1] 0]
+    foreach pin [[$path path] pins] {
+      if {[get_full_name [$pin instance]] eq $mux && [get_property $pin direction] eq "input"} {
+        set load $pin
+      }
+    }
+    if {$load eq ""} {
+      puts "flow: $end_name hold [eco_hold_text $holds] left, its short path enters no cell before the register"
+      break
+    }
+    set load_name [get_full_name $load]
+    if {$load_name in $done} {
+      puts "flow: $end_name hold [eco_hold_text $holds] left after a cell before $load_name"
+      break
+    }
+    lappend done $load_name
+    set load_net [$block findNet [get_full_name [get_nets -of_objects $load]]]
+    if {$load_net eq "NULL"} {
+      error "no net in the database for $load_name"
+    }
+    set setup_before [eco_setup_through $load]
+    lassign [[$block findInst [get_full_name [$end_pin instance]]] getLocation] x y
+    set buffer [insert_buffer -load_pins [list $load] -buffer_cell [lindex $port_hold_cells 0] -buffer_name port_hold \
+      -net_name port_hold_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+    set best ""
+    foreach cell $port_hold_cells {
+      replace_cell $buffer $cell
+      lassign [eco_hold $end_pin] cell_holds cell_short
+      set setup [eco_setup_through $load]
+      if {$setup >= $port_hold_setup_margin && ($best eq "" || ($best_short < 0 && $cell_short > $best_short))} {
+        lassign [list $cell $cell_holds $cell_short $setup] best best_holds best_short best_setup
+      }
+      if {$setup >= $port_hold_setup_margin && $cell_short >= 0} {
+        break
+      }
+    }
+    if {$best eq ""} {
+      remove_buffers $buffer
+      puts "flow: $end_name hold [eco_hold_text $holds] left, every cell takes $load_name under\
+        $port_hold_setup_margin ps of setup"
+      break
+    }
+    replace_cell $buffer $best
+    set inst [$block findInst [get_full_name $buffer]]
+    lappend eco_insts $inst
+    lappend eco_nets $load_net [[$inst findITerm Y] getNet]
+    incr port_hold_added
+    puts [format "flow: %s hold %s to %s, %s before %s, setup through it %.1f to %.1f ps" $end_name \
+      [eco_hold_text $holds] [eco_hold_text $best_holds] $best $load_name $setup_before $best_setup]
+  }
+}
+puts "flow: $port_hold_added delay cells on short paths from input ports"
+
 # Legalize the new cells alone and route their nets
 # Every other cell is locked, so that only the copies move.
 set locked {}
@@ -164,7 +279,7 @@ if {[llength $eco_insts] > 0} {
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules {*}$extract_options
 write_spef $results/eco.spef
 read_spef $results/eco.spef
-puts "flow: ECO added $eco_added cells, placed [llength $eco_insts] and routed [llength [lsort -unique $eco_nets]] nets again"
+puts "flow: ECO added [expr {$eco_added + $port_hold_added}] cells, placed [llength $eco_insts] and routed [llength [lsort -unique $eco_nets]] nets again"
 puts "flow: after the ECO setup [flow_slack max] ps, TNS [flow_tns] ps, hold [flow_slack min] ps"
 
 flow_save 10_route_eco
