@@ -1,8 +1,53 @@
 Own checks on the final layouts
 ===============================
 
-Latest build (engine-58)
+Latest build (engine-59)
 ------------------------
+
+``make power-report`` and ``make signoff-checks`` ran after tile sign-off 11
+and top sign-off 11 (tile of route-37, top of run engine-59 at the flow of
+commit ``56c0b2f``), whose netlists, parasitics and voltage files they read.
+``make check-scan``, ``make check-xprop``, ``make check-routed``, ``make
+equiv-routed-engine`` and ``make check-floorplan`` ran on the same build,
+beside top sign-off 11, on the flow's own netlists and reports. Every check
+passes: flat timing in every mode, the clock trees, the layout, the SLVT
+share, the combined static drop, the scan shift (16 chains of 5,719 to 5,720
+flops at the top, 8 of 1,021 to 1,022 in the tile), the four-state reset
+runs, the routed check against ``signoff/pending`` (0 router violations,
+setup +16.1 ps and hold +5.9 ps in the flow's report), the floorplan check
+(the placed tile's utilization of 69.4 % listed as open) and the equivalence
+of the top's routed netlist with its RTL.
+
+===== ====== ============== ============== ========== ============= =========
+Mode  Corner Setup WNS (ps) Setup TNS (ps) Setup ends Hold WNS (ps) Hold ends
+===== ====== ============== ============== ========== ============= =========
+func  SS     +18.5          0.0            0          +10.1         0
+func  FF     +139.4         0.0            0          +5.4          0
+shift SS     +3,580.7       0.0            0          +10.0         0
+shift FF     +3,768.1       0.0            0          +5.4          0
+===== ====== ============== ============== ========== ============= =========
+
+.. code-block:: text
+
+   Flat timing of gpll_engine with 8 tiles passed
+
+At SS the worst hold ends are egress bits fed from ``result_out_ready``
+(``result_out_data[27]`` at +10.0 ps in shift mode, ``[401]`` at +10.4 ps);
+at FF they are shift paths inside the collector's pipe
+(``g_pipe[0].data[349]`` to ``[285]`` at +5.4 ps, the path that sign-off
+reads at the same figure). The egress bits that failed on engine-58
+(``result_out_data[363]``, ``[376]`` and two more, -2.1 ps at worst) now
+have a delay cell before the mux pin of their short path and are not among
+the worst three of any session. The flat clock mean is 493.3 ps at SS and
+298.2 ps at FF over 91,133 sinks, as on engine-58.
+
+The combined static drop is 1.65 % on ``VDD`` and 1.44 % on ``VSS``. The
+SLVT share is 0.33 % in the tile, 4.46 % in the top's own cells (4,259 of
+95,587) and 1.42 % in all, against the specification's 28 %. The power
+report gives the top 553.0 mW at SS and 601.0 mW at TT, as on engine-58.
+
+Build of engine-58
+------------------
 
 ``make power-report`` and ``make signoff-checks`` ran after tile sign-off 10
 and top sign-off 10 (tile of route-37, top of run engine-58 at the flow of

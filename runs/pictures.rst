@@ -33,9 +33,10 @@ Picture                                Commit    Run
 ``gpll_tile_placed_units.png``         dba66e0   route-37 (tile of the frozen outline)
 ``gpll_tile_congestion.png``           dba66e0   route-37
 ``gpll_tile_routed.png``               dba66e0   route-37
-``gpll_engine_placed_units.png``       ae202d0   engine-58
-``gpll_engine_congestion.png``         ae202d0   engine-58
-``gpll_engine_routed.png``             ae202d0   engine-58
+``gpll_engine_placed_units.png``       ae202d0   engine-58 (engine-59 builds the same
+                                                 placement and global route)
+``gpll_engine_congestion.png``         ae202d0   engine-58 (likewise)
+``gpll_engine_routed.png``             56c0b2f   engine-59
 ``gpll_engine_sram_pins_before.png``   9fc1bbe   engine-54's routes, drawn from the
                                                  separate checkout of engine-56's
                                                  SLVT step alone

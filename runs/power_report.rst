@@ -1,8 +1,19 @@
 Power of the sustained workload at SS and TT
 ============================================
 
-Latest build (engine-58)
+Latest build (engine-59)
 ------------------------
+
+``make power-report`` ran on the inputs of top sign-off 11 (run engine-59,
+flow of commit ``56c0b2f``) and tile sign-off 11 (the tile of route-37),
+with the same script. Every figure of the table below for engine-58 came out
+the same to the tenth of a milliwatt: the top 553.0 mW at SS and 601.0 mW at
+TT, each tile 23.1 and 27.9 mW, repair and port buffers 8.1 and 9.5 mW, which
+hold the 43 delay cells of the ECO stage. Sign-off's own figure at TT is
+604.5 mW (top sign-off 11).
+
+Build of engine-58
+------------------
 
 ``make power-report`` ran on the inputs of top sign-off 10 (run engine-58,
 flow of commit ``ae202d0``) and tile sign-off 10 (the tile of route-37),

@@ -93,3 +93,4 @@ engine-55,gpll_engine,engine netlist of 54008 cells (6154db2),routed and repaire
 engine-56,gpll_engine,engine netlist of 54008 cells (6154db2),"routed and repaired (violations; engine-54 with the SLVT step and the SRAM pin patch repacking in the routed stage; adopted in 8613851 and 9fc1bbe)",454.0 x 232.5,79.0,89463,14791.7,-8.2,-164.0,4.9,2,19.7,0.0,19,route_engine.rst
 engine-57,gpll_engine,engine netlist of 54008 cells (6154db2),"routed and repaired (engine-56 with the SRAM centre-track rounds in the routed stage; adopted in 9c0334b)",454.0 x 232.5,79.0,89463,14791.7,-8.2,-164.0,4.9,2,19.7,0.0,0,route_engine.rst
 engine-58,gpll_engine,engine netlist of 54225 cells (6226558),"routed and repaired (the flow of engine-57 on the mended register block, with the new ECO stage that copies the west clock gate's enable logic beside it and strengthens the buffers of constant outputs; adopted in be2ef32 and ae202d0)",454.0 x 232.5,78.9,88155,14814.5,-60.7,-15610.1,7.5,2,16.2,0.0,0,route_engine.rst
+engine-59,gpll_engine,engine netlist of 54225 cells (6226558),"routed and repaired (engine-58 with the ECO stage's delay cells before the egress muxes' pins that the short paths from result_out_ready enter; adopted in 56c0b2f)",454.0 x 232.5,78.9,88155,14814.5,-60.7,-15610.1,7.5,2,16.1,0.0,0,route_engine.rst

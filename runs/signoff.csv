@@ -3,7 +3,7 @@ gpll_engine,bench_bubbles,0
 gpll_engine,bench_ramp_first_result_cycles,327
 gpll_engine,bench_ramp_steady_cycles,7238
 gpll_engine,bench_results_per_cycle,12.8
-gpll_engine,cell_area_um2,15304.8
+gpll_engine,cell_area_um2,15307.9
 gpll_engine,core_area_um2,27684.3
 gpll_engine,die_area_um2,105671
 gpll_engine,excepted_endpoints,192
@@ -15,7 +15,7 @@ gpll_engine,power_mw,604.531
 gpll_engine,setup_slack_ns,0.014225
 gpll_engine,synth_cells,54193
 gpll_engine,timed_endpoints,115396
-gpll_engine,wire_length_um,1.41108e+06
+gpll_engine,wire_length_um,1.41115e+06
 gpll_tile,bench_bubbles,0
 gpll_tile,bench_ramp_first_result_cycles,327
 gpll_tile,bench_ramp_steady_cycles,7238

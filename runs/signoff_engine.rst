@@ -1,6 +1,63 @@
 Top sign-off
 ============
 
+Eleventh whole run (engine-59): SIGNOFF PASS
+--------------------------------------------
+
+The eleventh whole run took the top of run engine-59, whose ECO stage puts
+delay cells before the egress muxes' pins that the short paths from
+``result_out_ready`` enter (flow of commit ``56c0b2f``), on the tile of
+route-37 and tile sign-off 11, in both modes on eight jobs with
+``--record``. The top's hand-off views were built and checked first by
+``make route-engine views-gpll_engine``. The run took 94 minutes, with a
+clean-checkout run of ``make test`` and the project's scan, reset, routed,
+floorplan and equivalence checks beside it for part of that time. Short
+excerpt of its verdict:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1015 s
+   PASS  slack        36 of 36 items passed, 1034 s
+   PASS  ir           2 of 2 items passed, 2455 s
+   PASS  gatesim      24 of 24 items passed, 2578 s
+   PASS  routing      6 of 6 items passed, 2751 s
+   PASS  clocks       13 of 13 items passed, 2816 s
+   PASS  mutants      2 of 2 items passed, 4495 s
+   PASS  drc          3 of 3 items passed, 5613 s
+         note: the deck ran on 221 of the die's 1104 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS gpll_engine: 29 passed; not applicable: frozen, antenna,
+   rebuilt, faults, record
+
+=========================== ================= =================
+Figure                      Tenth run         Eleventh run
+                            (engine-58)       (engine-59)
+=========================== ================= =================
+die                         105,671 um2       105,671 um2
+cell area                   15,304.8 um2      15,307.9 um2
+router checker's markers    0                 0
+setup, func SS              +14.2 ps          +14.2 ps
+setup from result_out_ready +93.2 / +130.6 ps +93.2 / +130.3 ps
+(TT / FF)
+hold, FF                    +5.4 ps           +5.4 ps
+port skew, SS / TT / FF     24.8 / 20.8 /     24.8 / 20.8 /
+                            18.1 ps           18.1 ps
+static drop, VDD / VSS      1.36 / 1.07 %     1.36 / 1.07 %
+power (workload, TT)        604.5 mW          604.5 mW
+wire length                 1.411 x 10^6 um   1.411 x 10^6 um
+mutants caught              96.7 % and 95 %   96.7 % and 95 %
+=========================== ================= =================
+
+The 43 delay cells add 3.1 um2 of cells and about 70 um of wire. The worst
+setup at SS is still ``edge_in_valid`` into the enable of the feeder's west
+clock gate, and the worst hold a shift path inside the collector's pipe
+(``g_pipe[0].data[349]`` to ``[285]``); the egress ends that the cells
+delay are the worst in neither. The draw keeps the same two
+surviving faults, now numbered 13 and 108. The levels check passed against
+tile sign-off 11. The DRC deck ran on 221 of the 1,104 windows, so the other
+883 were not checked.
+
 Tenth whole run (engine-58): SIGNOFF PASS
 -----------------------------------------
 
