@@ -367,8 +367,8 @@ empty record                                    refused with ERROR.DBG up to 22,
                                                 steady once DONE shows; writes 2 cycles before to 4
                                                 after the last beat made or refused. On the RTL
                                                 before, 8 of 18 writes were lost with ERROR 0
-tile sign-off 10 and top sign-off 10            SIGNOFF PASS at both levels on the mended RTL (flow of
-                                                ``ae202d0``); flat timing fails hold by 2.1 ps (open)
+tile sign-off 11 and top sign-off 11            SIGNOFF PASS at both levels on the mended RTL (flow of
+                                                ``56c0b2f``); flat timing passes (hold +5.4 ps at FF)
 =============================================== ==========================================================
 
 The segment counter of the feeder was said to wrap for records longer than
@@ -397,7 +397,7 @@ in every mode at every corner (+17.0 ps setup at SS, +5.4 ps hold at FF), the
 two-cycle exceptions of row L7 and the clock check with the port skew at
 23.5 ps, so the spine of row R9 now routes clean. A clean checkout of
 the same commit gave the same verdicts after its ``make test``. On the build
-of the register-block mend (top of run engine-58, flow of commit
-``ae202d0``), tile sign-off 10 and top sign-off 10 printed SIGNOFF PASS with
-+14.2 ps of setup at SS and +5.4 ps of hold at FF, after top sign-off 9 failed
-one slew at a constant output's buffer. The sign-off records hold every run.
+of the register-block mend (top of run engine-59, flow of commit
+``56c0b2f``), tile sign-off 11 and top sign-off 11 printed SIGNOFF PASS with
++14.2 ps of setup at SS and +5.4 ps of hold at FF. The sign-off records hold
+every run.

@@ -214,13 +214,13 @@ Static drop
 ================ ====================== ========= ========= ==========================
 Level            Share of the 3 % limit VDD       VSS       Run
 ================ ====================== ========= ========= ==========================
-tile             1.0 %                  0.76 %    0.78 %    tile sign-off 10
-top              2.0 %                  1.36 %    1.07 %    top sign-off 10, engine-58
+tile             1.0 %                  0.76 %    0.78 %    tile sign-off 11
+top              2.0 %                  1.36 %    1.07 %    top sign-off 11, engine-59
 tile and top     3 %                    1.65 %    1.44 %    own combined check
 ================ ====================== ========= ========= ==========================
 
 The figures are those of the latest build (the tile of run route-37, the top
-of run engine-58 with the flow of commit ``ae202d0``), and each level meets
+of run engine-59 with the flow of commit ``56c0b2f``), and each level meets
 its share. The top's worst ``VDD`` drop, 9.5 mV, lies at a clock buffer of the
 tiles' tree in the spine's east half, and its worst ``VSS`` drop, 7.5 mV, at
 a clock leaf buffer beside it.
@@ -271,23 +271,24 @@ tile SDC           ``clk`` at 666.7 ps (func) and 5,000 ps (shift)
 tile GDS           104.976 x 70.740 um, 198 cells under ``gpll_tile``
 top LEF            block of 454.032 x 232.740 um, 1,241 pins (1,239 signal pins,
                    ``VDD`` and ``VSS``)
-top netlists       95,576 cells; the physical one 212,206, of them 116,630 fill,
+top netlists       95,619 cells; the physical one 212,243, of them 116,624 fill,
                    taps and decap, all on both supplies
-top SPEF           8 of 99,093 drivers without parasitics at each corner
+top SPEF           8 of 99,136 drivers without parasitics at each corner
 top SDC            ``clk`` at 666.65 ps and the generated ``axi_clk`` in both func
                    and shift, ``clk`` at 5,000 ps in shift
 top GDS            454.032 x 232.740 um, 284 cells under ``gpll_engine``
 ================== ================================================================
 
 The top's netlist counts the eight tiles and 24 SRAMs as cells of their own,
-so its 95,576 cells are the 95,544 of the routed report and those 32
+so its 95,619 cells are the 95,587 of the routed report and those 32
 blocks.
 
-The top's views in the table are those of run engine-58 (flow of commit
-``ae202d0``), built and checked by ``make route-engine views-gpll_engine`` on
-this machine's build before top sign-off 10. The checks of earlier tops (run
+The top's views in the table are those of run engine-59 (flow of commit
+``56c0b2f``), built and checked by ``make route-engine views-gpll_engine`` on
+this machine's build before top sign-off 11. The checks of earlier tops (run
 engine-57 at commit ``9c0334b``) read no driver without parasitics; engine-58
-leaves 8 of 99,093, within the check's limit of 1 %. A timing session's
+and engine-59 leave 8, of 99,136 in engine-59, within the check's limit of
+1 %. A timing session's
 report of unannotated drivers names them: the CON and SN outputs of eight
 adder cells in the feeder. The tile's views read back as on the release build.
 
@@ -306,17 +307,19 @@ Not built or not checked
   netlist, parasitics and SDC, with the tile's models or netlist inside.
 * The tile's timing models carry no power. The top's power counts each tile
   with the figure of the tile's own run.
-* Top sign-off 10 (run engine-58) passes, with +14.2 ps of setup at SS,
+* Top sign-off 11 (run engine-59) passes, with +14.2 ps of setup at SS,
   +5.4 ps of hold at FF and no router violation, open or short. The routed
-  stage swapped 4,163 of the top's cells to their SLVT twins (SLVT on 4.4 %
-  of the top's own cells), and its ECO stage copied one clock gate's enable
-  logic and strengthened two port buffers. Its port skew is 24.8 ps at SS,
-  20.8 ps at TT and 18.1 ps at FF, within the specification's 30 ps. The
-  flow's own report of the same layout reads +16.2 ps of setup and +1.7 ps
-  of hold, and the project's flat timing reads hold at -2.1 ps on four ends
-  from ``result_out_ready`` (open, ``runs/own_checks.rst``).
-* Eight outputs of adder cells in the feeder have no parasitics (run
-  engine-58); every other driver of the top has them at each corner. The six
+  stage swapped 4,163 of the top's cells to their SLVT twins (SLVT on 4.5 %
+  of the top's own cells with the ECO stage's cells), and its ECO stage
+  copied one clock gate's enable logic, strengthened two port buffers and
+  put 43 delay cells before the egress register's input gates on the short
+  paths from ``result_out_ready``. Its port skew is 24.8 ps at SS, 20.8 ps at
+  TT and 18.1 ps at FF, within the specification's 30 ps. The flow's own
+  report of the same layout reads +16.1 ps of setup and +5.9 ps of hold, and
+  the project's flat timing, with the tiles' netlists and parasitics, reads
+  hold at +10.0 ps at SS and +5.4 ps at FF (``runs/own_checks.rst``).
+* Eight outputs of adder cells in the feeder have no parasitics (runs
+  engine-58 and engine-59); every other driver of the top has them at each corner. The six
   without them in run engine-31 were not traced to their nets.
 * The layout and sign-off read a copy of the SRAM's abstract, written by
   ``flow/sram_abstract.py``, whose M4 supply rails start 0.100 um in from the
@@ -329,10 +332,10 @@ Not built or not checked
 * The check proves that each view is present and reads back. It does not
   compare views with each other. Sign-off's LVS compares the GDS with the
   netlist. Its DRC ran on a draw of 221 of the top's 1,104 windows (top
-  sign-off 10, run engine-58) and 36 of the tile's 88 (tile sign-off 10, run
+  sign-off 11, run engine-59) and 36 of the tile's 88 (tile sign-off 11, run
   route-37). The top's deck took the SRAMs as black boxes of their LEF pins.
 * No keep-out for chip-level cells around the top was set or checked beyond
   the outline and the blocked layers.
 * The project's floorplan check (utilization, keep-outs, pin sides, macro
   orientation, chains, routing layers) passed on the latest build (top of run
-  engine-58), with the placed tile's utilization of 69.4 % listed as open.
+  engine-59), with the placed tile's utilization of 69.4 % listed as open.

@@ -129,8 +129,8 @@ none                            12.80
 =============================== ===================
 
 The sustained workload of the testbench measured 12.8 results per cycle with
-no bubble in both sign-off runs of the latest build: tile sign-off 10 and top
-sign-off 10 on run engine-58 (flow of commit ``ae202d0``), as in every
+no bubble in both sign-off runs of the latest build: tile sign-off 11 and top
+sign-off 11 on run engine-59 (flow of commit ``56c0b2f``), as in every
 sign-off since tile sign-off 7 and top sign-off 5.
 
 Tile views and abstract
@@ -204,9 +204,9 @@ The static drop limit of 3 % per rail is shared as 1.0 % inside a tile and
 ============== ========= ========= ==============================================
 Level          VDD       VSS       Run
 ============== ========= ========= ==============================================
-tile           0.76 %    0.78 %    tile sign-off 10, route-37, build of ``ae202d0``
-top            1.36 %    1.07 %    top sign-off 10, engine-58, build of ``ae202d0``
-tile and top   1.65 %    1.44 %    own combined check, build of ``ae202d0``
+tile           0.76 %    0.78 %    tile sign-off 11, route-37, build of ``56c0b2f``
+top            1.36 %    1.07 %    top sign-off 11, engine-59, build of ``56c0b2f``
+tile and top   1.65 %    1.44 %    own combined check, build of ``56c0b2f``
 ============== ========= ========= ==============================================
 
 These are the figures of the latest build, and each level meets its share.
@@ -220,8 +220,8 @@ The top's figure counts 13.3 mW for each SRAM, which is its typical
 Liberty's power at the workload (8.3 mW) plus the 5 mW that the
 specification counts, so it is an estimate. The analysis feeds every M9 strap
 along its length, and you must do the same. In the sustained workload the top
-draws 604.5 mW at TT, tiles and SRAMs included (top sign-off 10, engine-58,
-build of ``ae202d0``), with each tile at the 27.9 mW of its own sign-off.
+draws 604.5 mW at TT, tiles and SRAMs included (top sign-off 11, engine-59,
+build of ``56c0b2f``), with each tile at the 27.9 mW of its own sign-off.
 The project's power report on the same inputs gives the top 553.0 mW at SS
 and 601.0 mW at TT, each tile 23.1 mW at SS (``runs/power_report.rst``). All
 these figures are estimates for the same reason.
@@ -244,15 +244,14 @@ functional operation.
 chain of both levels against the flow's chain records, then shifts a pattern
 through each chain in the simulator and checks what comes out at
 ``scan_out``, and its failing case breaks one chain. It passed on the latest
-build (tile of run route-37, top of run engine-58, flow of commit ``ae202d0``),
+build (tile of run route-37, top of run engine-59, flow of commit ``56c0b2f``),
 with the top's 16 chains of 5,719 to 5,720 flops and the tile's 8 chains of
 1,021 to 1,022 (``runs/own_checks.rst``).
 
-In shift mode, top sign-off 10 (engine-58) meets setup with 3.6 ns to spare
+In shift mode, top sign-off 11 (engine-59) meets setup with 3.6 ns to spare
 at SS and hold with +5.4 ps at FF, with the tiles as timing views. Timed flat
-with the tiles' clocks, hold in shift mode reads -2.0 ps at SS and -2.1 ps at
-FF on ends of the egress register fed from ``result_out_ready``, an open item
-of the project's own check (``runs/own_checks.rst``).
+with the tiles' netlists and clocks, hold in shift mode reads +10.0 ps at SS
+and +5.4 ps at FF (the project's own check, ``runs/own_checks.rst``).
 
 Hand-off
 --------

@@ -486,7 +486,7 @@ before one offset to the west leaves the pins between no room. The routed
 stage therefore takes the offset vias within five pins of each marker that is
 left, routes the nets on their centre tracks again under a temporary M5
 obstruction there, then routes the pins' own nets again, and repacks the
-patches once more. On runs engine-57 and engine-58 the router then leaves
+patches once more. On runs engine-57 to engine-59 the router then leaves
 no violation.
 
 An ECO stage on the routed database follows, before the fill. It copies the
@@ -495,7 +495,15 @@ the chain inverts, next to the clock gate, since a gate high in the tree
 sees its clock about 200 ps before the mean that a port's budget counts from.
 It also gives every port buffer that a tie cell drives a BUFx4, because the
 flow's timing propagates the constant and times no transition on that net,
-while sign-off holds its wire of about 87 um to the slew limit.
+while sign-off holds its wire of about 87 um to the slew limit. Last, it puts
+a delay cell before the pin of the register's input gate that each short
+path from an input port enters, where that end has under 10 ps of hold at FF
+or 20 ps at SS in the flow's reading: the project's flat timing check counts
+the port budgets from the mean clock arrival of every register, the tiles'
+too, and reads those ends about 4 ps worse at FF and 15 ps worse at SS. A
+cell is kept only if every path through that pin keeps 20 ps of setup, so
+only the short paths are delayed; on run engine-59 it placed 43 cells on the
+egress register's inputs from ``result_out_ready``.
 
 The kit's abstract of the SRAM starts its M4 supply rails 0.024 um from its
 signal pins, where the technology asks 0.072 um between wide M4 and any other
